@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk : tool names and the recipes that call them
+# ============================================================================
+
+ifndef tools_mk_included
+tools_mk_included := 1
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export THREADS PLATFORM_DIR
+
+# ---------------------------------------------------------------- synthesis
+# $(call synthesize,LEVEL,OUT_DIR,SDC,RTL_FILES)
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+
+# ---------------------------------------------------------------- layout
+# $(call lay_out,SCRIPT,LOG): one layout stage in a session of its own
+lay_out = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call draw,SCRIPT,LOG): a picture from a DEF, with the open tool's viewer
+draw = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(1) > $(2) 2>&1
+
+# ---------------------------------------------------------------- simulation
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# ---------------------------------------------------------------- equivalence
+# $(call prove,JOB,LOG): run in the job's own folder, inputs one level below
+prove = cd $(dir $(1)) && $(EQCHECK) --config $(notdir $(1)) > $(abspath $(2)) 2>&1
+
+endif
