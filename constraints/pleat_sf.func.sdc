@@ -1,0 +1,98 @@
+# ============================================================================
+# pleat_sf.func.sdc : top constraints, functional mode
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# ============================================================================
+# Clock clk_core
+# ============================================================================
+
+create_clock -name clk_core -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# ============================================================================
+# Clock clk_axi
+# ============================================================================
+
+# Divide by 2 in the divider wrapper. The clock is defined on the buffer
+# behind the divider register, because the tree builder fails on a clock
+# defined on the register's own output. Paths between clk_core and clk_axi
+# are timed as synchronous, since both come from one source edge.
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins *u_divide_buf/Y]
+set_clock_uncertainty -setup 27 [get_clocks clk_axi]
+set_clock_uncertainty -hold 8 [get_clocks clk_axi]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# The divider clocks the AXI domain in this mode, scan shift is off and
+# every clock gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Boundary cells and derates
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The delays are the specification's outside budgets, from the mean clock
+# arrival at the port registers.
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set axi_edge  [at_mean_arrival clk_axi]
+
+# ---------------------------------------------------------------- host ports
+set_input_delay  {*}$core_edge -max 364 [get_ports -filter "direction == input" host_*]
+set_input_delay  {*}$core_edge -min 0   [get_ports -filter "direction == input" host_*]
+set_output_delay {*}$core_edge -max 364 [get_ports -filter "direction == output" host_*]
+set_output_delay {*}$core_edge -min 0   [get_ports -filter "direction == output" host_*]
+
+# ---------------------------------------------------------------- memory channels
+set_input_delay  {*}$core_edge -max 409 [get_ports -filter "direction == input" mc_*]
+set_input_delay  {*}$core_edge -min 0   [get_ports -filter "direction == input" mc_*]
+set_output_delay {*}$core_edge -max 409 [get_ports -filter "direction == output" mc_*]
+set_output_delay {*}$core_edge -min 0   [get_ports -filter "direction == output" mc_*]
+
+# ---------------------------------------------------------------- dedup engine
+set_input_delay  {*}$core_edge -max 500 [get_ports -filter "direction == input" dedup_*]
+set_input_delay  {*}$core_edge -min 0   [get_ports -filter "direction == input" dedup_*]
+set_output_delay {*}$core_edge -max 500 [get_ports -filter "direction == output" dedup_*]
+set_output_delay {*}$core_edge -min 0   [get_ports -filter "direction == output" dedup_*]
+
+# ---------------------------------------------------------------- AXI4-Lite, against clk_axi
+set axi_outputs [get_ports -filter "direction == output" {axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay  {*}$axi_edge -max 910 [get_ports -filter "direction == input" axi_*]
+set_input_delay  {*}$axi_edge -min 0   [get_ports -filter "direction == input" axi_*]
+set_output_delay {*}$axi_edge -max 910 $axi_outputs
+set_output_delay {*}$axi_edge -min 0   $axi_outputs
+
+# ---------------------------------------------------------------- scan
+# In this mode the chains pass through SI pins that scan_en = 0 ignores.
+# They still get half a cycle each side, so that no endpoint is left open.
+set_input_delay  {*}$core_edge -max 455 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_edge -max 455 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------- asynchronous resets
+# Each reset reaches only the asynchronous pins of its synchronizer, which
+# releases it two clock edges later, so hold is not checked. A bound of
+# one period of its domain keeps the wire from the west edge short.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports rst_axi_n]

@@ -1,0 +1,61 @@
+# ============================================================================
+# pleat_sf.shift.sdc : top constraints, scan shift mode
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# ============================================================================
+# Clock clk_scan
+# ============================================================================
+
+# In test mode the mux in the divider wrapper passes clk to the AXI domain,
+# so this one clock shifts every chain.
+create_clock -name clk_scan -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# The test clock mux selects clk in this mode, every scan flop loads SI
+# and every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Boundary cells and derates
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Port budgets against clk_scan
+# ============================================================================
+# Each side of a port gets 4 ns of the 10 ns shift cycle. The functional
+# ports hold still while the chains shift, but their registers are still
+# clocked, so they get the same budget.
+
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival clk_scan]
+
+set timed_inputs  [get_ports -filter "direction == input" {scan_en scan_in* host_* mc_* dedup_* axi_*}]
+set timed_outputs [get_ports -filter "direction == output" {scan_out* host_* mc_* dedup_* axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay  {*}$scan_edge -max 4000 $timed_inputs
+set_input_delay  {*}$scan_edge -min 0    $timed_inputs
+set_output_delay {*}$scan_edge -max 4000 $timed_outputs
+set_output_delay {*}$scan_edge -min 0    $timed_outputs
+
+# ---------------------------------------------------------------- asynchronous resets
+# Each reset reaches only the asynchronous pins of its synchronizer, which
+# releases it two clock edges later, so hold is not checked.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports rst_axi_n]

@@ -1,0 +1,33 @@
+# ============================================================================
+# abstract.tcl : sf_slice LEF abstract or one corner's timing view
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner $::env(ABSTRACT_CORNER)
+read_db $build_dir/placed.odb
+
+if {$corner eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$slice_name.lef
+    exit
+}
+
+# The view is written from the functional SDC without its driving cells,
+# because the model would count the clock port's driver into every arc.
+set source_sdc [open $::env(SLICE_SDC_FUNC)]
+set view_sdc   [open $build_dir/abstract_$corner.sdc w]
+foreach line [split [read $source_sdc] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $view_sdc $line
+    }
+}
+close $source_sdc
+close $view_sdc
+
+read_timing_views $platform_dir $corner
+read_sdc $build_dir/abstract_$corner.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${slice_name}_$corner -cell_name $slice_name \
+    $build_dir/${slice_name}_$corner.lib

@@ -1,0 +1,48 @@
+# ============================================================================
+# pdn.tcl : sf_slice power grid, M1 to M6
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The M6 straps are the slice's supply pins, which the top's M7 straps cross.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.60
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.60
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ============================================================================
+# SRAM grids
+# ============================================================================
+
+# The SRAMs block only M1 to M4, so the core's M5 straps run on over them
+# and drop onto their M4 supply bars. Straps of their own would be cut off
+# from the core grid.
+define_pdn_grid -name sram -macro -cells $sram_masters \
+    -halo [list 2.0 2.0 2.0 2.0] -voltage_domains CORE
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $build_dir pdn

@@ -1,0 +1,25 @@
+# ============================================================================
+# picture.tcl : PNG of a sf_slice stage from its DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common views.tcl]
+
+read_physical_views $::env(PLATFORM_DIR)
+read_def $::env(PICTURE_DEF)
+
+# At this scale signal wires and the M5 straps would hide the floorplan, so
+# cells, SRAMs, pins and the M6 supply straps are drawn.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/*" visible true
+
+# The offscreen viewer has no window size, so the die is named outright.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+save_image -width 1200 \
+    -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    $::env(PICTURE_PNG)
+exit
