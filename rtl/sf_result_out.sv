@@ -1,0 +1,106 @@
+// ============================================================================
+// sf_result_out.sv : lookup result queue and output register
+// ============================================================================
+
+module sf_result_out
+  import sf_pkg::*;
+  import sf_bits_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // ---------------------------------------------------------------- stage 8 result
+  input  logic                    lookup_valid,
+  input  logic [3:0]              lookup_opcode,
+  input  logic [HOST_BITS-1:0]    lookup_host,
+  input  logic [REQ_TAG_BITS-1:0] lookup_tag,
+  input  logic [1:0]              lookup_meta,
+  input  logic                    lookup_snooped,
+  input  logic                    lookup_poisoned,
+  input  logic [SET_BITS-1:0]     lookup_set,
+  input  logic [WAY_BITS-1:0]     lookup_way,
+  input  logic [HOSTS-1:0]        lookup_sharers,
+  input  logic                    lookup_parked,
+  input  logic                    lookup_hit,
+  input  logic                    lookup_evicted,
+
+  // ---------------------------------------------------------------- result port
+  output logic                    result_valid,
+  output logic [RESULT_BITS-1:0]  result_data,
+  input  logic                    result_credit,
+  output logic [3:0]              result_free
+);
+
+  localparam int QUEUE_DEPTH = 6;
+  localparam int CREDIT_BITS = $clog2(RESULT_CREDITS + 1);
+
+  logic [RESULT_BITS-1:0] message;
+
+  always_comb begin
+    message                                = '0;
+    message[RES_OP_LSB +: 4]               = lookup_opcode;
+    message[RES_HOST_LSB +: HOST_BITS]     = lookup_host;
+    message[RES_TAG_LSB +: REQ_TAG_BITS]   = lookup_tag;
+    message[RES_META_LSB +: 2]             = lookup_meta;
+    message[RES_SNOOPED]                   = lookup_snooped;
+    message[RES_UNCORR]                    = lookup_poisoned;
+    message[RES_SET_LSB +: SET_BITS]       = lookup_set;
+    message[RES_WAY_LSB +: WAY_BITS]       = lookup_way;
+    message[RES_COUNT_LSB +: 5]            = count_ones(lookup_sharers);
+    message[RES_PARKED]                    = lookup_parked;
+    message[RES_HIT]                       = lookup_hit;
+    message[RES_EVICTED]                   = lookup_evicted;
+  end
+
+  // ---------------------------------------------------------------- queue, bypassed when empty
+  logic [RESULT_BITS-1:0]           queue_head;
+  logic                             queue_empty;
+  logic                             queue_full;
+  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+  logic                             credit_input;
+  logic [CREDIT_BITS-1:0]           credits;
+  logic                             send;
+  logic                             bypass;
+
+  assign send   = (credits != '0) && (!queue_empty || lookup_valid);
+  assign bypass = send && queue_empty;
+
+  sf_gated_fifo #(
+    .WIDTH (RESULT_BITS),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (lookup_valid && !bypass),
+    .push_data (message),
+    .pop       (send && !queue_empty),
+    .head      (queue_head),
+    .empty     (queue_empty),
+    .full      (queue_full),
+    .count     (queue_count)
+  );
+
+  // ---------------------------------------------------------------- credits and output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_input <= 1'b0;
+      credits      <= CREDIT_BITS'(RESULT_CREDITS);
+      result_valid <= 1'b0;
+      result_free  <= 4'(QUEUE_DEPTH);
+    end else begin
+      credit_input <= result_credit;
+      credits      <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_input);
+      result_valid <= send;
+      result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(lookup_valid && !bypass) + 4'(send && !queue_empty);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      result_data <= queue_empty ? message : queue_head;
+    end
+  end
+
+endmodule
