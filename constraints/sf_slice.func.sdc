@@ -64,8 +64,8 @@ set_input_delay  {*}$core_edge -min 0   [get_ports rst_n]
 # ---------------------------------------------------------------- request
 set_input_delay  {*}$core_edge -max $input_budget [get_ports {req_valid req_data[*]}]
 set_input_delay  {*}$core_edge -min 0             [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$core_edge -max $gated_budget [get_ports {req_credit req_read_credit}]
-set_output_delay {*}$core_edge -min 0             [get_ports {req_credit req_read_credit}]
+set_output_delay {*}$core_edge -max $gated_budget [get_ports {req_credit req_release_credit req_read_credit}]
+set_output_delay {*}$core_edge -min 0             [get_ports {req_credit req_release_credit req_read_credit}]
 
 # ---------------------------------------------------------------- split and commit
 set_input_delay  {*}$core_edge -max $input_budget  [get_ports {split_valid split_data[*] commit_taken}]

@@ -62,7 +62,7 @@ set slice_inputs {
     bist_start inject_single inject_double
 }
 set slice_outputs {
-    req_credit req_read_credit split_credit commit_valid commit_data[*]
+    req_credit req_release_credit req_read_credit split_credit commit_valid commit_data[*]
     result_valid result_data[*] bisnp_valid bisnp_data[*] birsp_credit
     slice_ready bist_busy bist_done bist_refused bist_fail[*] event_*
 }
