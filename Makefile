@@ -1,0 +1,73 @@
+# ============================================================================
+# Makefile : Pleat-SF build, checks and hand-off views
+# ============================================================================
+
+SHELL   := /bin/bash
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/common/stamp.mk
+include flow/slice/slice.mk
+include flow/top/top.mk
+include scripts/checks.mk
+
+# ============================================================================
+# Top synthesis
+# ============================================================================
+
+TOP_PACKAGES := $(SLICE_PACKAGES)
+TOP_RTL      := $(TOP_PACKAGES) $(sort $(wildcard rtl/psf_*.sv)) \
+                rtl/sf_clock_div.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv rtl/pleat_sf.sv
+
+.PHONY: synth-top
+
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.done: $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5, \
+        $(TOP_RTL) constraints/pleat_sf.func.sdc tools/synth.tcl flow/common/views.tcl $(SLICE_LIB))
+	mkdir -p $(TOP_BUILD)/synth
+	SLICE_LIB=$(SLICE_LIB) $(call synthesize,pleat_sf,$(TOP_BUILD)/synth,constraints/pleat_sf.func.sdc,$(TOP_RTL))
+	$(call copy_if_changed,$(TOP_BUILD)/synth/synth.v,$(TOP_BUILD)/synth.v)
+	touch $@
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.done ;
+
+# ============================================================================
+# Sign-off command, by group
+# ============================================================================
+
+.PHONY: lock bench early signoff
+
+lock:
+	$(SIGNOFF) lock
+
+# RTL and testbench at both levels; each run has its own folder, since a
+# run empties the one it writes.
+bench:
+	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/sf_slice.bench
+	$(SIGNOFF) run signoff/pleat_sf.toml --only lock,design,bench -j $(JOBS) --out build/signoff/pleat_sf.bench
+
+early: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+	$(SIGNOFF) run signoff/sf_slice.toml --early $(CHECK_SLICE_DEF) -j $(JOBS) --out build/signoff/sf_slice.early
+	$(SIGNOFF) run signoff/pleat_sf.toml --early $(CHECK_TOP_DEF) -j $(JOBS) --out build/signoff/pleat_sf.early
+
+signoff:
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/pleat_sf.toml -j $(JOBS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: all views checks ci
+
+views: place-slice abstract-slice place-top
+
+all: views
+
+checks: check-targets-slice check-targets-top check-targets-bad
+
+ci: bench views early checks

@@ -1,0 +1,46 @@
+# ============================================================================
+# checks.mk : project checks of the placed layouts against targets
+# ============================================================================
+
+OPENROAD      ?= openroad
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 2
+CHECK_BUILD   ?= build/check_targets
+
+CHECK_SLICE_DEF ?= build/sf_slice/placed.def
+CHECK_SLICE_LEF ?= build/sf_slice/sf_slice.lef
+CHECK_TOP_DEF   ?= build/pleat_sf/3_4_detail.def
+
+.PHONY: check-targets-slice check-targets-top check-targets-bad
+
+# $(call check_targets,LEVEL,FLOW_DIR,DEF,LOG)
+check_targets = mkdir -p $(CHECK_BUILD) && \
+    CHECK_LEVEL=$(1) CHECK_FLOW=$(2) CHECK_DEF=$(3) SLICE_LEF=$(CHECK_SLICE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/check_targets.tcl > $(4) 2>&1; \
+    status=$$?; grep -e '^ok:' -e '^miss:' -e '^check_targets:' -e 'Error' $(4); exit $$status
+
+# $(call expect_lines,EXPECTED,LOG): every expected line must be in the log
+expect_lines = while IFS= read -r line; do \
+        grep -qF -- "$$line" $(2) || { echo "checks.mk: the check did not report '$$line'"; exit 1; }; \
+    done < $(1)
+
+# ---------------------------------------------------------------- real layouts
+check-targets-slice: $(CHECK_SLICE_DEF)
+	@$(call check_targets,sf_slice,flow/slice,$<,$(CHECK_BUILD)/targets_sf_slice.log)
+
+check-targets-top: $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
+	@$(call check_targets,pleat_sf,flow/top,$<,$(CHECK_BUILD)/targets_pleat_sf.log)
+
+# ---------------------------------------------------------------- bad inputs
+# Each level gets a copy of its placed DEF with known misses, and the slice
+# is also read against a router setting that reaches M7. Both runs must fail
+# and report every line of their expected list.
+check-targets-bad: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
+	@mkdir -p $(CHECK_BUILD)
+	tclsh tests/cases/make_bad_def.tcl sf_slice $(CHECK_SLICE_DEF) $(CHECK_BUILD)/sf_slice_bad.def
+	tclsh tests/cases/make_bad_def.tcl pleat_sf $(CHECK_TOP_DEF) $(CHECK_BUILD)/pleat_sf_bad.def
+	@! ($(call check_targets,sf_slice,tests/cases/bad_settings,$(CHECK_BUILD)/sf_slice_bad.def,$(CHECK_BUILD)/bad_sf_slice.log))
+	@$(call expect_lines,tests/cases/sf_slice_bad.expected,$(CHECK_BUILD)/bad_sf_slice.log)
+	@! ($(call check_targets,pleat_sf,flow/top,$(CHECK_BUILD)/pleat_sf_bad.def,$(CHECK_BUILD)/bad_pleat_sf.log))
+	@$(call expect_lines,tests/cases/pleat_sf_bad.expected,$(CHECK_BUILD)/bad_pleat_sf.log)
+	@echo "check-targets-bad: both bad layouts fail with the expected misses"
