@@ -15,45 +15,46 @@ registered at the slice edge, and every output comes from a register,
 except that each valid and ready output is forced low by ``rst_n`` and while
 the slice is not initialized. Field layouts are those of ``sf_pkg``.
 
-=====================  =====  =====  ======================================================
-port                   dir    width  meaning
-=====================  =====  =====  ======================================================
-``clk``                in     1      core clock
-``rst_n``              in     1      synchronized core reset, active low
-``scan_en``            in     1      scan shift enable, also the clock gates' test enable
-``scan_in``            in     8      scan chain inputs
-``scan_out``           out    8      scan chain outputs
-``req_valid``          in     1      a request from the request crossbar
-``req_data``           in     70     host request bits 65:0 and the host number (69:66)
-``req_credit``         out    1      pulse: one intake entry freed
-``req_read_credit``    out    1      pulse: one park reservation freed
-``split_valid``        in     1      a split request
-``split_data``         in     64     split request
-``split_credit``       out    1      pulse: one split queue entry freed
-``commit_valid``       out    1      a commit is offered
-``commit_data``        out    61     frame, split tag, uncorrectable mark
-``commit_taken``       in     1      pulse: the commit transferred on ``dedup_commit_``
-``result_valid``       out    1      a lookup result
-``result_data``        out    48     lookup result
-``result_credit``      in     1      pulse: one entry of the top's result buffer freed
-``bisnp_valid``        out    1      a BISnp for one or more hosts
-``bisnp_data``         out    77     opcode, line, BI tag without slice, host vector
-``bisnp_credit``       in     1      pulse: one entry of the top's BISnp buffer freed
-``birsp_valid``        in     1      a BIRsp for this slice
-``birsp_data``         in     33     BI tag without slice, line bits 14:0, host
-``birsp_credit``       out    1      pulse: one BIRsp queue entry freed
-``bist_start``         in     1      pulse: start BIST
-``inject_single``      in     1      pulse: arm a single-bit error on the next way write
-``inject_double``      in     1      pulse: arm a double-bit error on the next way write
-``slice_ready``        out    1      initialized and not running BIST
-``bist_busy``          out    1      BIST running
-``bist_done``          out    1      BIST has ended since the last start
-``bist_refused``       out    1      the last BIST start was refused
-``bist_fail``          out    13     SRAM r failed the last march
-``event_corrected``    out    1      pulse: a lookup corrected a single-bit error
-``event_uncorrectable`` out   1      pulse: a lookup met a double-bit error
-``event_stale``        out    1      pulse: a BIRsp was dropped
-=====================  =====  =====  ======================================================
+=======================  =====  =====  ======================================================
+port                     dir    width  meaning
+=======================  =====  =====  ======================================================
+``clk``                  in     1      core clock
+``rst_n``                in     1      synchronized core reset, active low
+``scan_en``              in     1      scan shift enable, also the clock gates' test enable
+``scan_in``              in     8      scan chain inputs
+``scan_out``             out    8      scan chain outputs
+``req_valid``            in     1      a request from the request crossbar
+``req_data``             in     70     host request bits 65:0 and the host number (69:66)
+``req_credit``           out    1      pulse: one read intake entry freed
+``req_release_credit``   out    1      pulse: one release intake entry freed
+``req_read_credit``      out    1      pulse: one park reservation freed
+``split_valid``          in     1      a split request
+``split_data``           in     64     split request
+``split_credit``         out    1      pulse: one split queue entry freed
+``commit_valid``         out    1      a commit is offered
+``commit_data``          out    61     frame, split tag, uncorrectable mark
+``commit_taken``         in     1      pulse: the commit transferred on ``dedup_commit_``
+``result_valid``         out    1      a lookup result
+``result_data``          out    48     lookup result
+``result_credit``        in     1      pulse: one entry of the top's result buffer freed
+``bisnp_valid``          out    1      a BISnp for one or more hosts
+``bisnp_data``           out    77     opcode, line, BI tag without slice, host vector
+``bisnp_credit``         in     1      pulse: one entry of the top's BISnp buffer freed
+``birsp_valid``          in     1      a BIRsp for this slice
+``birsp_data``           in     33     BI tag without slice, line bits 14:0, host
+``birsp_credit``         out    1      pulse: one BIRsp queue entry freed
+``bist_start``           in     1      pulse: start BIST
+``inject_single``        in     1      pulse: arm a single-bit error on the next way write
+``inject_double``        in     1      pulse: arm a double-bit error on the next way write
+``slice_ready``          out    1      initialized and not running BIST
+``bist_busy``            out    1      BIST running
+``bist_done``            out    1      BIST has ended since the last start
+``bist_refused``         out    1      the last BIST start was refused
+``bist_fail``            out    13     SRAM r failed the last march (WAYS+1 bits)
+``event_corrected``      out    1      pulse: a lookup corrected a single-bit error
+``event_uncorrectable``  out    1      pulse: a lookup met a double-bit error
+``event_stale``          out    1      pulse: a BIRsp was dropped
+=======================  =====  =====  ======================================================
 
 2. Credit links
 ===============
@@ -67,8 +68,9 @@ sends only while it is above zero. The depths are the following.
 =====================  ==========  ======  ===========================================
 link                   sender      depth   credit returned when
 =====================  ==========  ======  ===========================================
-request, any           top         8       the request leaves the slice intake queue
-request, read          top         16      the read passes the CAM check unparked, or
+request, read          top         8       the read leaves the read intake queue
+request, release       top         8       the release leaves the release intake queue
+park reservation       top         16      the read passes the CAM check unparked, or
                                            leaves the park queue
 split                  top         4       the split takes a slot
 BIRsp                  top         8       the slice has counted or dropped it
@@ -76,8 +78,11 @@ lookup result          slice       4       the result leaves the top's buffer
 BISnp                  slice       4       every addressed host has taken the BISnp
 =====================  ==========  ======  ===========================================
 
-A read costs one credit of each request type, a release one of the first
-only, so a full park queue never stops a release.
+A read costs a read credit and a park reservation, and a release a release
+credit only. Reads and releases wait in separate intake queues in the slice,
+so a read that waits for a BI entry, a BISnp queue entry or a park entry
+never stops a release (a ``BICONFLICT`` that the same BI entry may wait
+for, for example).
 
 3. Commit handshake
 ===================

@@ -138,8 +138,10 @@ split slot (bits 7:4) and generation (bits 16:8).
 ---------
 
 A host answers each BISnp with exactly one BIRsp, after it has dropped or
-downgraded the line and after any write-back of that line has transferred on
-its request port.
+downgraded the line. Where it held the line modified, it first writes it back
+(``WR_BACK``) and sends the BIRsp only after the memory channel has
+completed that write. The completion follows the write-back's lookup
+result, so the write-back has left the block before its BIRsp arrives.
 
 ========  ==========  =================================================
 bits      field       meaning
@@ -193,7 +195,7 @@ bits      field       meaning
 45        parked      the request waited for a split to commit
 46        hit         the line was tracked when looked up
 47        evicted     the lookup evicted another line to make room
-========  ==================================================
+========  ==========  ==================================================
 
 For a ``BICONFLICT`` the result is the BIConflict acknowledgment. Its meta
 is 0 and its hit, count and way report the entry as it stands.
@@ -220,9 +222,10 @@ were sent. A release may overtake a read of the same host.
 ---------------
 
 ``host_birsp_ready`` is high when the host's BIRsp register is free and the
-block is initialized. Each slice has its own BIRsp queue of 8 entries at the
-top, so a slice that is slow to take BIRsp never holds a host's responses to
-another slice. ``dedup_split_ready`` is high when the split register is free
+block is initialized. Each slice has its own BIRsp queue at the top, and a
+host's BIRsp for a slice whose queue is full delays that host's later
+BIRsps only for a bounded time, because every slice retires at least one
+BIRsp every two cycles. ``dedup_split_ready`` is high when the split register is free
 and the block is initialized. A BISnp or result waits in the block as long
 as ready is low.
 
@@ -306,9 +309,9 @@ does the slice free the slot and replay the reads parked on the frame.
 
 A read of a pending frame is parked and replayed after the commit, in the
 order it was parked. Its result has ``parked`` set. Releases of a pending
-frame are never parked. They are looked up at once, and a ``WR_BACK``
-during a split therefore reaches the memory channel before the writer's
-BIRsp for that line can.
+frame are never parked. They are looked up at once, so a ``WR_BACK``
+during a split reaches the memory channel, and is completed there, before
+the BIRsp that the commit waits for can be sent (section 3.3).
 
 7. BIRsp
 ========
@@ -392,23 +395,26 @@ offset   name                type  content
 
 Fail map bit ``13*s+r`` is set when SRAM r of slice s failed its last march,
 where r is 0 to 11 for the way SRAMs and 12 for the acknowledgment SRAM.
+With another way count the map is packed the same way, with ``WAYS+1`` bits
+for each slice.
 
 10. Resets
 ==========
 
 Each domain has its own asynchronous reset, synchronized in the block.
 
-============  ================  =============================================
-reset         minimum low       effect
-============  ================  =============================================
-``rst_core_n``  16 clk cycles   every core register, the slices, the counters
-                                and ``clk_axi`` (held low until the reset
-                                ends); then the initialization pass
-``rst_axi_n``   8 clk_axi       the AXI4-Lite slave and ``CONTROL``; needs
-                cycles with     ``clk_axi`` running, so it must end at least
-                ``clk_axi``     8 clk_axi cycles after ``rst_core_n`` ends
-                running
-============  ================  =============================================
+================  ==================  ===========================================
+reset             minimum low         effect
+================  ==================  ===========================================
+``rst_core_n``    16 clk cycles       every core register, the slices, the
+                                      counters and ``clk_axi`` (held low until
+                                      the reset ends), then the initialization
+                                      pass
+``rst_axi_n``     8 clk_axi cycles    the AXI4-Lite slave and ``CONTROL``. It
+                  with ``clk_axi``    needs ``clk_axi`` running, so it must end
+                  running             at least 8 clk_axi cycles after
+                                      ``rst_core_n`` ends
+================  ==================  ===========================================
 
 While ``rst_core_n`` is low and during the initialization pass (256 cycles
 after the synchronized reset ends), every core-domain ready and valid output
@@ -417,10 +423,11 @@ A core reset alone leaves the AXI registers as they were but stops
 ``clk_axi``, so no AXI transfer takes place during it. An AXI reset alone
 leaves the core domain running: lookups, splits and counters go on.
 
-A core reset ends every split. BISnps sent before it may still be answered
-after it; such BIRsps are dropped and counted, because every slot and entry
-then carries a new generation. The dedup engine must resend a split that
-had not committed before the reset.
+A core reset ends every split and empties the directory. It is valid only
+when the host link layers are reset with the core domain, so that no host
+holds a line of device memory afterwards and no BISnp sent before the reset
+is answered after it. The dedup engine must resend a split that had not
+committed before the reset.
 
 11. Initialization and BIST
 ===========================

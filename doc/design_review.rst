@@ -1,0 +1,300 @@
+.. ===========================================================================
+.. design_review.rst : Pleat-SF review findings and their coverage
+.. ===========================================================================
+
+==========================
+Pleat-SF design review
+==========================
+
+1. Findings of the plan review
+==============================
+
+The plan was checked against the requirements by working concrete cases
+through it. Each finding below has a failing case, its severity, the fix now
+in the specification or the reason for none, and the test or run that covers
+it. A serious finding loses data or coherence, hangs the block or misses a
+target. A minor one is fixed by a local change. The findings of the first
+review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Two hosts read one line in consecutive cycles. The second lookup
+       compares at stage 6 before the first update has reached a write
+       buffer, so it writes a sharer vector without the first host or
+       allocates the line again.
+     - serious
+     - Stage 7 takes the previous lookup's update of the same set with its
+       replacement pointer and decides again. Stage 6 takes every buffered
+       update newer than its read.
+     - sf_pipeline.m, test=same_set
+   * - R2
+     - A line of frame F is evicted and its BISnp waits. F is then split, the
+       walk misses the evicted line, and the commit leaves before the
+       eviction's BIRsp while a host still holds the line.
+     - serious
+     - BI entries keep their frame, and a split does not commit while a BI
+       entry of its frame is outstanding, including one made in the cycle
+       the split is allocated.
+     - sf_messages.m, test=evict_split
+   * - R3
+     - A write buffer is one entry from full and four updates to its way are
+       already past the intake. A drain asked for only when the buffer is
+       full comes too late, so an update is lost or stage 7 must stall.
+     - serious
+     - A drain cycle is inserted while a buffer has no more free entries
+       than the lookups in flight. Updates to one set and way merge.
+     - sf_pipeline.m, test=workload (one-way pattern)
+   * - R4
+     - Every set starts its replacement at the same way, so the 64 lines of
+       a frame land in one way and each walk lookup needs its own drain. A
+       slice then manages 0.5 lookups a cycle and the block 3.0, below the
+       storm goal of 5.0.
+     - serious
+     - The invalid-way search and the replacement pointer start at way
+       ``set mod WAYS``. The buffers are sized for both rate bounds.
+     - test=workload (storm figure and one-way pattern)
+   * - R5
+     - A host with a read in flight to line L receives a BISnp for L during a
+       split and sends BIConflict. Parked behind the split, BIConflict is
+       never acknowledged, the host never answers, and the slice hangs. If
+       the host answers at once instead, its read data can arrive after the
+       commit.
+     - serious
+     - BIConflict is never parked. Its acknowledgment leaves on ``mc_``
+       after every earlier result of that host and line.
+     - sf_messages.m, test=conflict
+   * - R6
+     - Each BIRsp clears one bit of a 256-bit acknowledgment row without a
+       write mask, two port cycles each, so a slice retires at most 0.5 a
+       cycle. One host's BIRsp stream then holds its answers to other
+       slices, their evictions cannot retire, and lookups stop.
+     - serious
+     - Outstanding counts are kept in flops, the open rows of the split
+       being walked are merged in flops, and each slice has its own BIRsp
+       queue at the top. The specification states the accepted BIRsp rate.
+     - test=birsp, test=workload
+   * - R7
+     - The SRAMs keep their power-up contents through reset. The first lookup
+       reads X in four-state simulation and random entries in silicon, and
+       the first split of a slot starts with random outstanding bits.
+     - serious
+     - The initialization pass writes every way row invalid and every
+       acknowledgment row zero, and the readies stay low until it ends.
+     - four-state simulation after reset, test=resets
+   * - R8
+     - A BIRsp for a BISnp sent before a core reset, or a duplicate, matches
+       a reused slot and clears a bit that a newer split has set. That
+       split commits while a host still holds the line.
+     - serious
+     - The BI tag carries the slot's generation. A BIRsp counts only if its
+       generation matches and its outstanding bit is set, and any other is
+       dropped and counted. The reset case is completed by F4.
+     - test=birsp, test=resets
+   * - R9
+     - BIST is started over AXI4-Lite while a slice serves traffic with
+       splits pending. The march overwrites the directory and the
+       acknowledgment rows, and later splits commit without snooping the
+       hosts that hold lines.
+     - serious
+     - BIST is accepted only before the first transfer after a core reset
+       and ends with the initialization pass. Any other start is refused and
+       shown in ``STATUS``.
+     - test=bist, test=regs, BIST simulation on the final netlists
+   * - R10
+     - Over the slices the top has only vertical M7, so about 2,100
+       horizontal crossbar wires cross the middle of the band. In a 62 um
+       band they take 93 to 95% of the M4 and M6 tracks before the band's
+       own cells.
+     - serious
+     - The band is sized for 60% of its M4 and M6 tracks, about 100 um, with
+       the muxes near its middle. The die is refitted to about 580 x 440 um.
+     - top global route (overflow and congestion)
+   * - R11
+     - The slice's own IR run feeds its M6 pins along their length, while at
+       the top M6 is fed only where M7 crosses it. At 40 um between feeds
+       the drop along M6 adds about 0.9%, which is in neither level's figure
+       and changes with each placement's offset.
+     - serious
+     - M7 straps of each net lie at most 20 um apart over every slice, the
+       column pitch is a whole number of strap pitches, and drop is
+       reported flat through the slice grid for each placement.
+     - per-placement IR script at 1.25 times workload power
+   * - R12
+     - A 160 x 155 um slice at 64% leaves 0.123 um2 a cell for 48,000
+       cells, while the 13,000 scan flops alone take 4,700 um2.
+     - minor
+     - The slice core is planned at about 28,000 um2 and fixed by the first
+       placed slice.
+     - slice placement (utilization)
+   * - R13
+     - A ready output held in a boundary register stays high for one edge
+       after its domain's reset asserts, so a transfer is taken and lost.
+     - minor
+     - Boundary ready and valid outputs are forced low by the synchronized
+       reset of their domain.
+     - test=resets (reset during a transfer)
+   * - R14
+     - A register behind a closed clock gate misses its synchronous reset
+       and keeps a power-up value. A phantom CAM entry then parks every
+       request to its frame.
+     - minor
+     - Clock gates open while their domain is in reset.
+     - four-state simulation after reset
+
+2. Findings of the second review
+================================
+
+The second review added the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The park queue is full of reads of a pending frame. The next read at
+       the intake cannot be parked and blocks the BIConflict behind it. The
+       split waits for that host's BIRsp, the host waits for its BIConflict
+       acknowledgment, and the slice hangs.
+     - serious
+     - Each host keeps at most 6 reads outstanding. Reads and releases have
+       separate queues at the top and separate credits to the slice, and
+       read credits equal the park queue depth, so every read that reaches
+       the intake can be parked.
+     - sf_pipeline.m, test=conflict
+   * - S2
+     - A slice frees the slot and replays the parked reads as soon as it
+       offers the commit. The commit waits behind another slice's commit or
+       a low ``dedup_commit_ready``, and a replayed read is served under the
+       old mapping.
+     - serious
+     - The commit point is the transfer on ``dedup_commit_``, which the top
+       reports to the slice with the ``commit_taken`` pulse.
+     - test=commit_hold, sf_messages.m
+   * - S3
+     - A host holding a modified line of a pending frame writes it back
+       before it answers the BISnp. Parked behind the split, the write-back
+       waits for a commit that waits for the host's answer.
+     - serious
+     - Releases are never parked and are looked up at once.
+     - test=conflict, sf_messages.m
+
+3. Further findings
+===================
+
+The cases below were found by working the plan and the interface through
+the same kinds of case. The fixes of F2, F4 and F5 also change text of the
+Pleat-SF interface (sections 6, 10 and 4.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - Stage 2 takes about 860 ps at SS before derating. With the 5% late
+       derate it takes 903 ps, and with the 27 ps setup uncertainty it needs
+       930 ps of the 909 ps period before the flop's own setup time.
+     - serious
+     - The register loaded at edge 1 is placed beside the request muxes near
+       the band middle, so the wire from the host's pins to the middle falls
+       in cycle 1. Cycle 2 keeps the arbitration, the mux and the wire to
+       the slice column. Latency is unchanged.
+     - top global route (setup at SS)
+   * - F2
+     - A host holds a modified line L of pending frame F. It receives
+       ``BISnpInv``, sends ``WR_BACK`` for L and then its BIRsp. The
+       slice's ``mc_ready`` is low, so its result credits, pipeline and
+       intake fill and the ``WR_BACK`` waits in the host's release queue.
+       The BIRsp passes on its own queue, the split commits, and the dedup
+       engine remaps F before the write-back reaches the memory channel.
+     - serious
+     - The commit is offered only when no release of the frame is on its
+       way from a host input register to the transfer of its result on
+       ``mc_``.
+     - test=commit_hold (write-back with ``mc_`` backpressure),
+       sf_messages.m
+   * - F3
+     - ``mc_ready`` is held low. The top's 4 result entries fill, and the
+       lookups already in stages 5 to 7 finish with nowhere to go. In the
+       same way, with all 16 BI entries waiting for BIRsp, a read that
+       misses in a full set reaches stage 7 without a BI entry. Stage 7
+       cannot stall without breaking the set bypass and the buffer count.
+       Holding the intake instead keeps a BIConflict behind a read that
+       waits for a BI entry, while that entry waits for the BIRsp of the
+       host that sent the BIConflict.
+     - serious
+     - The intake reserves the result queue entry, BI entry and BISnp queue
+       entry of each lookup before issuing it, counting the lookups between
+       the intake and the stage that takes each resource. A read that cannot reserve is parked with the reads
+       behind it, so releases pass.
+     - sf_pipeline.m, test=random (port backpressure)
+   * - F4
+     - Host A holds line L of frame F. A core reset empties the directory,
+       the dedup engine resends the split of F, the walk finds no entry for
+       L, and the commit leaves while A holds L. The generations are core
+       registers and restart at the reset, so the first slot allocated
+       after it reuses a generation of the BISnps sent before it, and a
+       late BIRsp of those can count.
+     - serious
+     - A core reset is valid only with the host link layers reset with the
+       core domain, so no host holds a line and no earlier BISnp is
+       answered after it. The interface's claim that every slot then carries
+       a new generation is withdrawn.
+     - test=resets (core reset in mid-split, links reset)
+   * - F5
+     - A host has one BIRsp register. When slice 2's BIRsp queue is full,
+       the register holds a BIRsp for slice 2, and the host's next BIRsp for
+       slice 3 waits with it. The interface states that a slow slice never
+       holds a host's answers to another slice.
+     - minor
+     - No hardware change. Every slice retires at least one BIRsp every two
+       cycles, so the wait is bounded, and the interface states the bound in
+       place of the claim.
+     - test=birsp
+   * - F6
+     - At ``WAYS`` = 16 the 17th SRAM of slice 0 sets fail map bit 13s + r =
+       16, which is way 3 of slice 1, and the map needs 102 bits where the
+       registers hold 78.
+     - minor
+     - The fail map bit becomes (WAYS + 1)s + r, with a fourth fail
+       register for sizes above 12 ways.
+     - test=bist, test=regs
+
+4. Checked without a fault
+==========================
+
+The budgets below were recomputed and showed no failing case.
+
+=======================================  ===================================================
+item                                     result
+=======================================  ===================================================
+north edge pins                          2,912 host pins on the 520 um west of the keep-out,
+                                         under 12% of the M3 and M5 tracks
+south and west edge pins                 300 ``mc_`` pins on 580 um, 252 pins on 440 um
+stage 5 (SRAM read and SEC-DED)          about 825 ps with the SRAM derate, 866 ps with
+                                         OCV, within 909 ps less 27 ps, with the uncorrected
+                                         compare as the fallback
+write-buffer depth                       5 entries reach 12 lookups in 13 cycles with 3
+                                         lookups between the decision and the write,
+                                         and the 6 of the package leave one spare
+slice core                               17,907 um2 of cells and SRAM, 28,000 um2 at 64%
+M7 over the slices                       about 360 wires cross a slice column (13% of its
+                                         M7 tracks), and the 0.544 um straps leave 87%
+=======================================  ===================================================

@@ -1,0 +1,696 @@
+.. ===========================================================================
+.. spec.rst : Pleat-SF snoop filter specification
+.. ===========================================================================
+
+=========================
+Pleat-SF specification
+=========================
+
+1. Design
+=========
+
+Pleat-SF is the back-invalidation snoop filter of a CXL pooled-memory device
+that lets 16 hosts share deduplicated memory frames. For every line of device
+memory that a host may cache, the block records which hosts may hold it. It
+sends BISnp to hosts when a tracking entry is given up, when a host asks for
+ownership and when the dedup engine splits a frame copy-on-write. It counts
+the BIRsp that come back and tells the dedup engine when a split may commit.
+A frame is 4 KiB (64 lines of 64 bytes). A line address has 46 bits (host
+physical address bits 51:6) and a frame number 40 bits. The block is built in
+ASAP7.
+
+The block has two levels, which are listed below. The top instantiates the
+slice with no parameter override, so the sizing parameter ``WAYS`` is set
+once, in ``sf_pkg``.
+
+=========  ============  ====================  ============================================
+level      module        own cells (estimate)  macros
+=========  ============  ====================  ============================================
+slice      ``sf_slice``  48,000                12 ``fakeram_256x64`` behind ``sf_way_ram``,
+                                               1 ``fakeram7_64x256`` behind ``sf_ack_ram``
+top        ``pleat_sf``  30,000                6 ``sf_slice``
+=========  ============  ====================  ============================================
+
+Slice s owns the frames whose number is congruent to s modulo 6, and each
+slice serves one DDR5 channel. The six slices are one netlist, one layout and
+one power grid, each placed in R0. At 12 ways the block contains 78 SRAMs.
+
+1.1 Slice units
+---------------
+
+A slice accepts one lookup per cycle, from a host or from its own split
+sequencer. Its units are the following.
+
+===================  ===========================================================
+unit                 content
+===================  ===========================================================
+intake               input registers, intake queue, 16-entry split-frame CAM
+                     (40-bit frame numbers), park queue, arbitration between
+                     host lookups, walk lookups, replays and drain cycles
+lookup pipeline      12 way SRAMs, SEC-DED decode, tag compare, set bypass,
+                     one write buffer per way, replacement pointers in flops,
+                     lookup-result register
+BI issue queue       BISnp requests (line, host vector, BI tag) and the
+                     16 BI entries that wait for their BIRsp
+split sequencer      16 split slots, the walk, the acknowledgment SRAM with
+                     4 rows a slot, outstanding counts in flops, the commit
+BIST                 march engine for the 13 SRAMs and the initialization pass
+===================  ===========================================================
+
+1.2 Top units
+-------------
+
+The top holds the units below.
+
+=====================  ===========================================================
+unit                   content
+=====================  ===========================================================
+host ports             16 groups of request, BISnp and BIRsp registers under
+                       their pins, with each host's read and release queues
+request crossbar       slice selection and six 16-to-1 round-robin arbiters with
+                       their request muxes, credit counters for each slice
+BI crossbar            a 6-to-1 arbiter per host, multicast BISnp entries retired
+                       once every addressed host has taken them
+response crossbar      BIRsp routed by the slice index of the BI tag, with a
+                       queue for each slice
+dedup and ``mc_``      split routing by frame modulo 6, commit arbitration,
+                       six result buffers and ``mc_`` output registers
+control                AXI4-Lite slave, registers, BIST control, fail map,
+                       event counters
+clock, reset, test     divider and test clock mux wrapper, reset synchronizers,
+                       scan ports and chain stitching
+=====================  ===========================================================
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The clock names are fixed, because the locked limits refer to them.
+
+=============  ===========================  =======  =====  ==========================
+clock          source                       period   mode   registers
+=============  ===========================  =======  =====  ==========================
+``clk_core``   port ``clk``                 909 ps   func   slices, crossbars, every
+                                                            port other than AXI
+``clk_axi``    ``clk_core`` divided by 2    1818 ps  func   AXI4-Lite slave and
+                                                            registers
+``clk_scan``   port ``clk``                 10 ns    shift  every scan flop
+=============  ===========================  =======  =====  ==========================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Timing
+is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+``clk_axi`` is made by one register of the clock-divider wrapper, so it has a
+fixed phase to ``clk_core`` and paths between the two are timed as
+synchronous paths. The divided clock leaves on ``axi_aclk`` so that the
+AXI4-Lite master runs on the same edges, and the ``axi_`` ports are timed
+against ``clk_axi``.
+
+2.2 Modes
+---------
+
+Each mode has its own SDC, and the mode names are fixed.
+
+=========  =============  ===========  ========================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ========================================
+func       0              0            ``clk_core`` and ``clk_axi``
+shift      1              1            ``clk_scan`` on every chain, passed to the
+                                       AXI domain by the test clock mux
+=========  =============  ===========  ========================================
+
+2.3 Resets
+----------
+
+Each clock domain has an active-low asynchronous reset. It is asserted
+asynchronously through a reset synchronizer wrapper, released on the second
+edge of its own clock, and used as a synchronous reset behind the wrapper,
+because the ASAP7 scan flops have no asynchronous reset. The slices receive
+the synchronized core reset as ``rst_n``. The minimum lengths below are those
+of Pleat-SF interface section 10, with what each length must clear.
+
+==============  =====================  =================================================
+reset           minimum low            what it must clear
+==============  =====================  =================================================
+``rst_core_n``  16 ``clk_core``        the core synchronizer, the divider (``clk_axi``
+                cycles                 is held low), every core register, credit counters
+                                       set to their depths, then the initialization pass
+``rst_axi_n``   8 ``clk_axi`` cycles   the AXI synchronizer, the AXI4-Lite slave and
+                with ``clk_axi``       ``CONTROL``
+                running
+==============  =====================  =================================================
+
+Every boundary ready and valid output is forced low by the synchronized reset
+of its domain on a timed path, so no transfer is taken in the cycle a reset
+asserts. Clock gates are opened while their domain is in reset, so that gated
+registers see the synchronous reset. The initialization pass (section 9)
+counts as part of the core reset, and the core-domain readies stay low until
+it ends.
+
+A core reset alone leaves the AXI registers as they were. It stops
+``clk_axi``, so no AXI transfer takes place during it, and an AXI transaction
+that was open resumes when the clock returns. A ``CONTROL`` write whose pulse
+has not reached the slices when the core reset asserts has no effect. An AXI
+reset alone leaves the core domain running, and lookups, splits and counters
+go on. When both resets are applied, the AXI reset must end at least 8
+``clk_axi`` cycles after the core reset ends, because its synchronizer needs
+``clk_axi`` edges. What a core reset does to splits in progress and to the
+answers of BISnps sent before it is stated in Pleat-SF interface section 10.
+
+The initialization pass leaves the directory empty. A core reset therefore
+keeps the snoop filter coherent only when no host holds a line of device
+memory as it ends, so the host link layers must be reset with the core
+domain.
+
+3. Lookup pipeline and latency
+==============================
+
+The contention-free path from the host input register to the output
+registers is allotted as below. Edge n loads the register named in row n, and
+the logic named in row n runs in the cycle that ends at edge n.
+
+=====  =====  ===================================================================
+edge   level  register loaded and the logic before it
+=====  =====  ===================================================================
+0      top    host input register (the request transfers)
+1      top    request register near the band middle, slice selected by frame
+              number modulo 6
+2      top    per-slice 16-to-1 arbitration and request mux, crossbar register
+              above the slice column
+3      slice  slice input register
+4      slice  split-CAM check and stall, SRAM address and drain select
+5      slice  SRAM read and SEC-DED correction
+6      slice  tag compare with the write-buffer bypass
+7      slice  previous-cycle set bypass, update, victim, write-buffer entry,
+              BI decision
+8      slice  slice output registers (lookup result, BI queue head)
+9      top    ``mc_`` output register, BISnp buffer
+10     top    per-host 6-to-1 BISnp arbitration
+11     top    ``host_bisnp_`` output register
+=====  =====  ===================================================================
+
+A request therefore reaches the ``mc_`` output register after 9 cycles and a
+BISnp that it causes reaches the ``host_bisnp_`` output register after 11.
+The limit of 11 cycles applies to both. The testbench measures it in every
+run, in the terms of Pleat-SF interface section 12.
+
+Stages 2 and 5 have the least margin at SS. The stage 5 figure is an
+estimate, because the SRAMs have only a typical timing view, which is
+derated by 10% for SS. The register of edge 1 is placed beside the request
+muxes near the middle of the band, so the wire from a host's pins to the
+middle falls in cycle 1 and cycle 2 carries only the arbitration, the mux
+and the wire to the slice column. If placed timing shows stage 5 short, the
+tag compare can run on the uncorrected tags beside the SEC-DED decode and
+replay the lookup on a nonzero syndrome, which keeps the 11 cycles. The
+split-CAM check includes a split allocated in the same cycle.
+
+4. Messages
+===========
+
+The fields of the host request, BISnp, BIRsp, split request, remap commit
+and lookup result are given in Pleat-SF interface section 3, and the BI tag
+fields in its section 3.2. The slice-side forms of these messages, which drop
+the slice index from the BI tag and add the host number or host vector, are
+given in Pleat-SF integration notes section 1. Bit positions are defined once,
+in ``sf_pkg``.
+
+5. Directory
+============
+
+5.1 Way entry and SEC-DED code
+------------------------------
+
+A way entry has 57 data bits and 7 check bits, stored as one 64-bit word of
+its way SRAM. The data bits are placed as follows.
+
+=======  ===========  =================================================
+bits     field        meaning
+=======  ===========  =================================================
+37:0     tag          ``{line[45:9], line[6]}``
+40:38    state        valid (38), exclusive (39), poisoned (40)
+56:41    sharers      one bit per host
+63:57    check        SEC-DED (64,57) check bits
+=======  ===========  =================================================
+
+The code is a Hsiao code. Each data bit has a 7-bit column of odd weight
+of at least 3: the 35 columns of weight 3, the 21 of weight 5 and the one of
+weight 7, taken in ascending order of weight and then of value. Check bit j
+(word bit 57 + j) is the XOR of the data bits whose column has bit j set. The
+syndrome is the stored check bits XOR those computed on read. A zero syndrome
+is clean. An odd-weight syndrome is a single-bit error in the data bit with
+that column, or in check bit j for a syndrome of weight one. A nonzero
+syndrome of even weight is a double-bit error. The all-zero word is a valid
+codeword, so the invalid entry written by the initialization pass is zero.
+
+A corrected entry is counted in ``CORRECTED`` and written back. A
+double-bit error is counted in ``UNCORRECTABLE``, and the entry is rebuilt as
+valid and poisoned, with every host a sharer and the tag of the request, as
+Pleat-SF interface section 5.1 states. Error injection through ``CONTROL``
+flips data bit 0 (single) or data bits 0 and 1 (double) of the next way write
+in the selected slice.
+
+5.2 Set and tag
+---------------
+
+The set of a line is ``{line[8:7], line[5:0]}`` and its tag
+``{line[45:9], line[6]}``. The set therefore takes the line number within the
+frame and frame bits 2:1, while frame bit 0 lies in the tag. Because the
+slice is chosen by the frame number modulo 6, frame bit 0 of every frame in a
+slice equals bit 0 of the slice index, and frame bits 2:1 spread the frames of
+a slice over the four set groups. The 64 lines of one frame fall in 64
+different sets of one slice.
+
+5.3 Replacement
+---------------
+
+A read that misses takes the first invalid way, searched upwards from way
+``set mod WAYS`` with wrap-around. If every way is valid, the victim is the
+way of the set's replacement pointer, which starts at ``set mod WAYS`` after
+reset and moves up one way, wrapping, at each eviction in its set. The
+pointers (256 of 4 bits) live in flops, since they change on every
+eviction and the set bypass reads them in the same cycle. Starting every
+set at a different way spreads the lines of one frame over all ways, which
+keeps the write buffers near their even-spread rate (section 6.2).
+
+6. Updates
+==========
+
+6.1 Set bypass
+--------------
+
+An update is decided at stage 7, two cycles after its SRAM read. The tag
+compare at stage 6 takes every update that has reached a write buffer since
+the request read its set. Stage 7 also takes the update that the previous
+lookup made in the cycle before when the set is the same, together with its
+replacement pointer, and decides hit, merge, victim and BI again on that way
+in the same cycle. Back-to-back lookups to one set therefore see each other's
+updates.
+
+6.2 Write buffers
+-----------------
+
+Every lookup reads all ways of its set, and each way SRAM has a single
+port, so an update cannot be written in the cycle it is made. It goes to the
+write buffer of its way instead, and merges with an entry there for the same
+set. Every read searches the buffers. A buffer writes its oldest entry into
+its SRAM in any cycle in which stage 5 does not read. A lookup adds at most
+one entry to any one buffer, including the write-back of a corrected entry.
+
+The intake decides at stage 4 whether the next SRAM slot is a lookup or a
+drain cycle, which writes one entry of every buffer. It inserts a drain
+cycle when any buffer has no more free entries than the lookups in stages 5
+to 7, whose updates have not yet reached the buffers. Let N be that count of
+lookups (at most 3) and D the buffer depth. Admitting a lookup needs at
+least N + 1 free entries, so no update ever finds its buffer full and stage
+7 never stalls.
+
+The depth follows from the two rate bounds when every lookup writes:
+
+* With writes spread evenly over the 12 ways, one drain cycle retires one
+  entry of each way. Twelve lookups then need one drain cycle, and the bound
+  is 12 lookups in 13 cycles, provided every buffer holds an entry when the
+  drain reaches the SRAM. A drain is inserted once the fullest buffer holds
+  D - N entries, and the emptiest buffer then holds at least D - N - 1. The
+  bound therefore needs D - N - 1 >= 1, so D >= N + 2 = 5.
+* With every write in one way, each lookup reads that way and adds an entry
+  that needs a cycle without a read. The bound is one lookup in two cycles,
+  and it is reached at any depth of 2 or more.
+
+``WRITE_BUFFER_DEPTH`` is 6, one entry above the bound, so that a lookup
+that also writes back a corrected entry in another way does not unbalance
+the buffers by more than the spare entry. For the block, the bounds are 5.54
+lookups a cycle with writes spread evenly and 3.0 with every write in one
+way. The storm figure of the testbench includes the one-way pattern.
+
+6.3 Resources reserved at the intake
+------------------------------------
+
+Stages 5 to 7 cannot stall, because the set bypass and the write-buffer
+count assume one lookup a cycle behind the SRAM read. Every resource that a
+lookup may take after its read is therefore reserved at the intake, counting
+the lookups between the intake and the stage that takes the resource. Write
+buffers are taken at stage 7, and BI entries and queue entries at stage 8. A
+host lookup reserves an entry of the slice's result queue, a read also
+reserves a BI entry, and a read or a walk lookup reserves a BISnp queue
+entry. A read that cannot reserve a BI entry or a BISnp queue entry is
+parked, as are the reads behind it, and is replayed in order once they are
+free. Releases, which never send a BISnp, are not held behind it.
+
+7. BI queue, splits and BIRsp
+=============================
+
+7.1 Evictions and ownership snoops
+----------------------------------
+
+A BISnp for an eviction or for an ownership or downgrade request is tracked
+in a BI entry, which keeps its line, its frame number, its host vector and
+its generation until every addressed host has answered. Outstanding answers
+of a BI entry are counted in flops. A split does not commit while a BI entry
+of a line of its frame is outstanding, including one made in the cycle the
+split is allocated.
+
+7.2 Splits
+----------
+
+A split takes a slot and enters its frame in the split-frame CAM. The
+sequencer injects walk lookups for lines 0 to 63 of the frame, one at a
+time, between host lookups. For each tracked line every sharer other than
+the writer receives ``BISnpInv``, and the outstanding bits of the line (one
+per host) are set in the slot's acknowledgment rows. Each slot has 4 rows of
+one ``fakeram7_64x256`` (16 slots x 4 rows), each row holding 16 lines x 16
+hosts. The count of outstanding acknowledgments of each slot is kept in
+flops for the commit.
+
+The commit is offered once the walk has ended, the count is zero, no BI
+entry of a line of the frame is outstanding, and no release of the frame is
+on its way from a host input register to the transfer of its result on
+``mc_``. The last condition keeps a write-back that a host sent before its
+BIRsp ahead of the commit, even when ``mc_ready`` holds the write-back's
+result in the block. The commit point is the transfer on ``dedup_commit_``,
+which the top reports to the slice with ``commit_taken``. Only then does the
+slice free the slot, remove the frame from the CAM and replay the reads
+parked on it.
+
+A read of a pending frame is parked and replayed after the commit, so
+lookups of other frames pass it. Releases of a pending frame, ``BICONFLICT``
+included, are never parked. A write-back of a modified line is therefore
+looked up while the split that needs it is waiting, and a ``BICONFLICT``
+acknowledgment leaves on ``mc_`` after every earlier result of that host and
+line.
+
+7.3 BIRsp
+---------
+
+A BIRsp counts only if the generation in its BI tag matches the slot or
+entry, its line bits match, and the host's outstanding bit is set. Any other
+BIRsp is dropped and counted in ``STALE_BIRSPS``. Each slot and BI entry
+advances its 9-bit generation at each allocation.
+
+A slice takes one BIRsp a cycle from its BIRsp queue. The acknowledgment
+SRAM has no write mask, so each change is a read-modify-write of a 256-bit
+row, and the rates depend on where the outstanding bit lies:
+
+* A BIRsp for a BI entry is retired in flops, one a cycle.
+* A BIRsp for a row that the sequencer holds open in flops, which are the
+  rows of the split being walked, is merged there, one a cycle. Each open
+  row is written back once.
+* A BIRsp for a split that is not being walked costs two port cycles of the
+  acknowledgment SRAM, so these retire at most one every two cycles.
+
+The sustained rate of a mix is measured by the testbench. A BIRsp for a slice
+whose queue at the top is full holds the host's BIRsp register, and so delays
+that host's BIRsp to other slices as well. The delay is bounded, because
+every slice retires at least one BIRsp every two cycles.
+
+8. Host flow control
+====================
+
+Each host port has a read queue of 6 entries and a release queue of 2, and
+``host_req_ready`` follows the release queue only (Pleat-SF interface section
+4.1). Ready cannot depend on the request offered, so reads are limited by
+the host, which keeps at most 6 reads outstanding, and the read queue never
+overflows. Each slice link carries two credit types (Pleat-SF integration
+notes section 2). A read costs one intake credit and one of 16 read credits,
+which equal the park queue depth. A release costs an intake credit only.
+
+Without this split, the park queue can deadlock the slice. When the park
+queue is full of reads of a pending frame, the next read at the head of the
+intake cannot be parked, and a ``BICONFLICT`` behind it is never looked up.
+The host that sent it waits for its acknowledgment before it answers the
+BISnp, the split waits for that BIRsp, and the park queue empties only after
+the commit. With read credits, every read that reaches the intake has a park
+entry reserved, so the intake queue always drains. Releases use their own
+queue at the top, so a read waiting for a read credit never stops a release
+of the same host, and ``BICONFLICT`` reaches the slice.
+
+9. Initialization and BIST
+==========================
+
+After the core reset each slice runs the initialization pass. It writes
+every way row as the all-zero invalid entry and every acknowledgment row as
+zero, in 256 cycles with all 13 SRAMs in parallel, using the BIST address
+counter. ``slice_ready`` stays low until it ends.
+
+BIST is accepted only before the first transfer on any core-domain port after
+the core reset, because the march overwrites the directory. Any other start
+is refused and shown in ``STATUS``. The march of Pleat-SF interface section 11 runs at
+1.1 GHz through the test muxes of the SRAM wrappers. It takes 10 port cycles
+a row, 2,560 cycles for the way SRAMs and 640 for the acknowledgment SRAM,
+and is followed by the initialization pass. The fail map and its register
+bits are given in Pleat-SF interface section 9.
+
+10. Floorplan
+=============
+
+10.1 Die and band
+-----------------
+
+The die is a rectangle of about 580 x 440 um (1.3:1), fixed once the first
+placed slice gives the slice outline. The top's band runs along the north
+edge and holds the host ports under their pins, the crossbars with their muxes
+grouped near the middle, and the control logic at the west end. A strip of
+top rows along the south edge holds the result buffers and ``mc_`` output
+registers. The 60 x 60 um fuse keep-out lies at the east end of the band. It
+takes no cells and no routing on M1 to M7, the host pins stay west of it, and
+no slice touches it.
+
+Over the slices the top has only M7, which is vertical, so every horizontal
+crossbar wire runs in the band. About 2,100 wires cross a vertical cut at the
+band middle (the requests of half the hosts, every slice's BISnp, half the
+BIRsp, dedup and control). The band height follows from the horizontal
+tracks that can take them, listed below from the ASAP7 technology LEF.
+
+=====  ========  ============  ========================================
+layer  pitch     tracks a um   use in the band
+=====  ========  ============  ========================================
+M2     0.036 um  27.8          not counted, rails on every row and cell
+                               pin access
+M4     0.048 um  20.8          crossbar
+M6     0.064 um  15.6 (14.7)   crossbar, less the band's M6 straps
+=====  ========  ============  ========================================
+
+The band's M6 grid takes a VDD and a VSS strap of 0.288 um in every 10.8 um,
+5 tracks each, which leaves 94% of M6. M4 and M6 then give 35.5 tracks a
+micron. At no more than 60% use of those tracks the band must be 2,100 /
+(0.6 x 35.5) = 98.5 um tall, about 100 um on the row grid. At 62 um the same
+cut would take 93 to 95% of the M4 and M6 tracks.
+
+10.2 Slices
+-----------
+
+Below the band lie two rows of three slices. Slice s is in column s/2 (west
+to east) and row s mod 2 (0 south, 1 north), so the ``mc_`` ports lie on the
+south edge in slice order and slice 5 is under the keep-out. Channels between
+slices, between the rows and between the band and the north row are at most
+12 um. The arrangement is drawn below roughly to scale.
+
+::
+
+    +------------------------------------------------+--------+
+    | band: host ports 0..15, crossbars, control     |keep-out|
+    +---------------+----------------+---------------+--------+
+    | slice 1       | slice 3        | slice 5                |
+    +---------------+----------------+------------------------+
+    | slice 0       | slice 2        | slice 4                |
+    +---------------+----------------+------------------------+
+    | south strip: result buffers, mc_ registers              |
+    +---------------------------------------------------------+
+       mc 0, mc 1      mc 2, mc 3       mc 4, mc 5   (south edge)
+
+The slices use M1 to M6 only. Each slice has its top-facing pins on its north
+edge and its ``mc_`` pins on its south edge. The south row reaches the band
+on M7 over the north row, and the north row reaches the south strip on M7
+over the south row. Slice origins are placed on a step of 1.728 um, the least
+common multiple of the cell site (0.054 um) and the M3, M5 and M7 pitches, so
+that every copy sees the same tracks.
+
+The ports of the top lie on the edges below.
+
+=====================================  =======================================
+ports                                  edge
+=====================================  =======================================
+``host_req_``, ``host_bisnp_``,        north, host h west of host h+1, clear
+``host_birsp_``                        of the keep-out
+``mc_``                                south, in slice order
+``dedup_``, ``axi_``, clock, resets,   west
+test and scan ports
+=====================================  =======================================
+
+10.3 Slice core
+---------------
+
+Inside a slice the way SRAMs stand in four columns of three. The outer
+column of each pair is flush with the west or east core edge, and each pair
+faces its pins to one compare channel (ways 0 to 5 and 6 to 11). The intake,
+write buffers, replacement pointers and sequencer sit in the middle, with the
+acknowledgment SRAM at the south edge beside the sequencer. The core area is
+derived below at 64% utilization (cells, taps and macros over the core).
+
+==============================  =======  =============  ==========
+item                            count    unit area      area
+==============================  =======  =============  ==========
+``fakeram_256x64``              12       16.72 x 42.0   8,427 um2
+``fakeram7_64x256``             1        33.25 x 46.8   1,556 um2
+scan flops (SDFHx1)             13,000   0.3645 um2     4,739 um2
+other cells (estimate)          35,000   0.091 um2      3,185 um2
+total                                                   17,907 um2
+==============================  =======  =============  ==========
+
+At 64% the core is 27,980 um2, about 181 um wide and 155 um tall. The height
+holds a column of three way SRAMs (126 um) with room for the rows above and
+below, and the width holds four SRAM columns (67 um), two compare channels
+and the middle. The SRAM sizes come from their abstracts, so the core area is
+an estimate until the first placed slice fixes the outline.
+
+11. Clocking
+============
+
+The clock-divider wrapper holds one register that toggles on ``clk_core``
+and is cleared by the synchronized core reset, so ``clk_axi`` stays low while
+the core is in reset. The generated clock is defined on a gate after that
+register. In test mode a clock mux in the same wrapper passes ``clk`` to the
+AXI domain, so one scan clock shifts every chain. ``axi_aclk`` is driven from
+the same divided clock.
+
+The clock trees have the following targets at SS.
+
+=====================================  ==================================
+item                                   target
+=====================================  ==================================
+slice insertion delay                  about 300 ps
+skew among the flops of one level      50 ps at most
+SRAM clock pins                        on the register tree, within the
+                                       flop skew
+top registers that exchange data       balanced to the slice insertion
+with a slice                           delay in the slice timing view
+=====================================  ==================================
+
+The slice's timing views are written one corner at a time, from an SDC
+without a driving cell on the clock port, so that the top reads the
+slice's own clock-to-output.
+
+12. Power grid
+==============
+
+12.1 Grid
+---------
+
+Bumps lie on a 50 um array over the whole die, alternating VDD and VSS. The
+bumps over the keep-out feed only the fuse bank and are no source for the
+block. M8 and M9 carry power only. The top runs M9 under the bump columns,
+M8 across them, and M7 straps that drop onto the slices' M6 straps. The M7
+straps share their tracks with the crossbar wires over the slices.
+
+Over every slice the M7 straps of each net lie at most 20 um apart, and the
+slice column pitch is a whole number of M7 strap pitches, so all six slices
+are fed at the same points of their M6 straps. The strap pitch is 8.64 um, a
+multiple of the M7 track (135 tracks) and of the slice placement step. The
+slice grid is M1 rails, M2 and M5 straps, and M6 straps that are its supply
+pins, dense enough to hold in every placement whatever its offset to the
+bumps.
+
+12.2 IR budget
+--------------
+
+Static drop must stay within 3% per rail at 1.25 times peak-workload power.
+Drop is linear in current, so that is 2.4% at workload power, split as
+below.
+
+=======================================  ==========  ==========  =============
+share                                    limit       at 0.63 V   judged by
+=======================================  ==========  ==========  =============
+slice, fed along its M6 pins             0.8%        5.0 mV      slice sign-off
+bumps to slice pins and top cells        1.6%        10.1 mV     top sign-off
+flat, bumps through the slice grid,      3% at 1.25  18.9 mV     per-placement
+each of six placements                   x power                 IR script
+=======================================  ==========  ==========  =============
+
+The slice's own run feeds its M6 pins along their whole length, so the drop
+along M6 between the top's M7 feed points is in neither level's figure. That
+drop grows with the square of the feed spacing. At 40 um it is about 0.9%,
+at the 20 um limit about 0.23%, and at 8.64 um about 0.04%. The
+per-placement script reports drop flat through the slice grid, fed only at
+the M7 crossings, at 1.25 times workload power for each placement, with the
+keep-out bumps removed.
+
+12.3 Workload current
+---------------------
+
+The sign-off workload is the copy-on-write storm, in which all six slices
+split frames while every slice accepts a lookup each cycle and every way SRAM
+is read each cycle. Its activity window is the power window. The estimate
+below takes 2.5 mW for an SRAM at one access a cycle and the SS Liberty for
+the cells. Every figure in it is an estimate.
+
+==================================  ========  ==================  =========
+contributor                         count     unit figure         power
+==================================  ========  ==================  =========
+way SRAM reads                      72        2.5 mW              180 mW
+acknowledgment SRAM accesses        6         2.5 mW              15 mW
+flops with their clock tree         95,000    1.3 fJ a cycle      136 mW
+other cells switching               320,000   0.2 x 0.5 fJ        35 mW
+leakage (SS, 100 C, 32% SLVT)                                     15 mW
+total                                                             381 mW
+==================================  ========  ==================  =========
+
+The flop figure is the SDFHx1 clock-pin energy of about 0.5 fJ a cycle and
+0.18 fJ for charging its 0.45 fF pin at 0.63 V, doubled for the tree. The
+leakage includes 10 mW of SRAM leakage from the typical-only SRAM view. At
+0.63 V the workload draws about 0.60 A, and 0.76 A at 1.25 times. One slice
+takes about 60 mW (95 mA), about 2.1 W/mm2 over its core. The typical-only
+SRAM Liberty views charge about 3 mW each at 1.1 GHz from the clock pin
+alone (2.69 pJ a cycle), more than 2.5 mW, so no macro power is added to the
+sign-off activity.
+
+13. Scan
+========
+
+Every flop of the slices and the top is a scan flop in one of 8 chains,
+except the stages below, which are left out.
+
+==================================  =============================================
+left out                            reason
+==================================  =============================================
+clock-divider register              it makes ``clk_axi``, and the test clock mux
+                                    bypasses it in test mode
+reset synchronizer stages           they need an asynchronous assert, which no
+                                    ASAP7 scan flop has
+==================================  =============================================
+
+Chain i starts at ``scan_in[i]``, runs through the top's segment i and then
+chain i of slices 0 to 5 in order, and ends at ``scan_out[i]``. A lockup
+latch is placed wherever a chain passes from one clock tree to another, at
+every slice entry and exit, and wherever it changes clock edge. No chain ends
+on a synchronizer's first stage. Clock gates use the ICG behind
+``sf_clock_gate``, whose test enable is ``scan_en``, so every gate is open in
+shift. A chain holds about 12,000 flops, so one load takes about 120 us at
+100 MHz.
+
+14. Sizing
+==========
+
+``WAYS`` sets the size. It is planned at 12 and accepted from 6 to 16, and
+the floorplan, the register map and the fail map are given for 12. The main
+cell estimates are the following.
+
+===============================  ==========  ===================================
+item                             cells       note
+===============================  ==========  ===================================
+slice at 12 ways                 48,000      about 13,000 flops, 5,200 of them
+                                             in the write buffers
+top                              30,000      about 8,400 flops in the host read
+                                             and release queues
+block at 12 ways                 318,000     six slices and the top
+block at 6 ways                  about 2/3   the way SRAMs, write buffers and
+                                             compare scale with ``WAYS``
+===============================  ==========  ===================================
+
+SLVT cells are at most 32% of the cells of each level.
+
+15. Protocol model results
+==========================
+
+The message and pipeline protocols are model-checked in Murphi, and the
+models are in model/. Their results, what they leave out and the choices
+their writing required are given in model/README.rst.
