@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include model/model.mk
 
 # ============================================================================
 # Top synthesis
