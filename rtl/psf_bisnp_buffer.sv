@@ -1,0 +1,208 @@
+// ============================================================================
+// psf_bisnp_buffer.sv : one slice's BISnp entries and their offer
+// ============================================================================
+
+module psf_bisnp_buffer
+  import sf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic                          in_valid,
+  input  logic [SBISNP_BITS-1:0]        in_data,
+  output logic                          credit,
+
+  input  logic [HOSTS-1:0]              host_room,
+  input  logic [HOSTS-1:0]              take,
+  output logic [HOSTS-1:0]              offer_for_host,
+  output logic [SBISNP_HOSTS_LSB-1:0]   offer_data
+);
+
+  localparam int ENTRIES      = BISNP_CREDITS;
+  localparam int PAYLOAD_BITS = SBISNP_HOSTS_LSB;
+  localparam int OWED_BITS    = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0][HOSTS-1:0]        pending;
+  logic [ENTRIES-1:0][HOSTS-1:0]        pending_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]      older;
+  logic [ENTRIES-1:0][PAYLOAD_BITS-1:0] entry_data;
+  logic [ENTRIES-1:0]                   busy;
+  logic [ENTRIES-1:0]                   allocate;
+  logic                                 retired;
+  logic [ENTRIES-1:0]                   entry_clk;
+  logic [HOSTS-1:0]                     in_hosts;
+  logic                                 in_empty;
+  logic [ENTRIES-1:0]                   offer;
+
+  // oldest entry of a set, by the age matrix
+  function automatic logic [ENTRIES-1:0] oldest_of(input logic [ENTRIES-1:0] members,
+                                                   input logic [ENTRIES-1:0][ENTRIES-1:0] age);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      oldest_of[entry] = members[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry) begin
+          oldest_of[entry] = oldest_of[entry] && !(members[other] && age[other][entry]);
+        end
+      end
+    end
+  endfunction
+
+  assign in_hosts = in_data[SBISNP_HOSTS_LSB +: HOSTS];
+  assign in_empty = in_valid && (in_hosts == '0);
+
+  // ---------------------------------------------------------------- allocation
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      busy[entry] = |pending[entry];
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      allocate[entry] = in_valid && !in_empty && !busy[entry];
+      for (int lower = 0; lower < entry; lower++) begin
+        allocate[entry] = allocate[entry] && busy[lower];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- pending hosts
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int host = 0; host < HOSTS; host++) begin
+        pending_next[entry][host] = allocate[entry] ? in_hosts[host]
+                                                    : pending[entry][host] && !(offer[entry] && take[host]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- age order
+  // older[i][j] is set when entry i was written before entry j
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (allocate[entry]) begin
+          for (int other = 0; other < ENTRIES; other++) begin
+            older[entry][other] <= 1'b0;
+            older[other][entry] <= (other != entry);
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- entry data
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : entries
+    logic [PAYLOAD_BITS-1:0] word;
+
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[entry] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      word <= in_data[PAYLOAD_BITS-1:0];
+    end
+
+    assign entry_data[entry] = word;
+  end
+
+  // ---------------------------------------------------------------- next offer
+  // The choice assumes that every host offered the current entry takes it,
+  // so that a stream of BISnps is offered one a cycle. The oldest
+  // entry with a pending host that has room is the oldest pending entry of
+  // every such host, so those hosts may take it. A host that lost its own
+  // arbitration is corrected from take and meets its entry again later.
+  logic [HOSTS-1:0]              assumed_take;
+  logic [HOSTS-1:0]              lost;
+  logic [ENTRIES-1:0][HOSTS-1:0] pending_assumed;
+  logic [ENTRIES-1:0]            useful;
+  logic [ENTRIES-1:0]            offer_next;
+  logic                          offer_same;
+  logic [HOSTS-1:0]              offer_hosts;
+  logic [HOSTS-1:0]              offer_for_host_next;
+  logic [PAYLOAD_BITS-1:0]       offer_data_next;
+  logic                          offer_clk;
+
+  assign assumed_take = offer_for_host;
+  assign lost         = assumed_take & ~take;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pending_assumed[entry] = pending[entry] & ~({HOSTS{offer[entry]}} & assumed_take);
+      useful[entry]          = |(pending_assumed[entry] & host_room);
+    end
+
+    offer_next = oldest_of(useful, older);
+    offer_same = (offer_next == offer) && (offer != '0);
+
+    offer_hosts     = '0;
+    offer_data_next = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      offer_hosts     = offer_hosts | ({HOSTS{offer_next[entry]}} & pending_assumed[entry]);
+      offer_data_next = offer_data_next | ({PAYLOAD_BITS{offer_next[entry]}} & entry_data[entry]);
+    end
+
+    offer_for_host_next = (lost & {HOSTS{offer_same}}) | (~lost & offer_hosts & host_room);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer          <= '0;
+      offer_for_host <= '0;
+    end else begin
+      offer          <= offer_next;
+      offer_for_host <= offer_for_host_next;
+    end
+  end
+
+  sf_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      ((|offer_next) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_data <= offer_data_next;
+  end
+
+  // ---------------------------------------------------------------- credits
+  // Only the offered entry loses pending hosts, so at most one entry retires
+  // a cycle. A BISnp for no host is credited at once, and when both happen
+  // the second credit waits in a count.
+  logic [HOSTS-1:0]     offer_pending;
+  logic [OWED_BITS-1:0] owed;
+  logic [OWED_BITS-1:0] owed_total;
+
+  always_comb begin
+    offer_pending = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      offer_pending = offer_pending | ({HOSTS{offer[entry]}} & pending[entry]);
+    end
+  end
+
+  assign retired    = (offer_pending != '0) && ((offer_pending & ~take) == '0);
+  assign owed_total = owed + OWED_BITS'(in_empty) + OWED_BITS'(retired);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed   <= '0;
+      credit <= 1'b0;
+    end else begin
+      owed   <= owed_total - OWED_BITS'(owed_total != '0);
+      credit <= owed_total != '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,206 @@
+// ============================================================================
+// psf_dedup_port.sv : split routing and remap-commit arbitration
+// ============================================================================
+
+module psf_dedup_port
+  import sf_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 port_enable,
+  input  logic                                 port_open,
+
+  input  logic                                 dedup_split_valid,
+  output logic                                 dedup_split_ready,
+  input  logic [SPLIT_BITS-1:0]                dedup_split_data,
+  output logic [SLICES-1:0]                    slice_split_valid,
+  output logic [SPLIT_BITS-1:0]                slice_split_data,
+  input  logic [SLICES-1:0]                    slice_split_credit,
+
+  input  logic [SLICES-1:0]                    slice_commit_valid,
+  input  logic [SLICES-1:0][SCOMMIT_BITS-1:0]  slice_commit_data,
+  output logic [SLICES-1:0]                    slice_commit_taken,
+  output logic                                 dedup_commit_valid,
+  input  logic                                 dedup_commit_ready,
+  output logic [COMMIT_BITS-1:0]               dedup_commit_data,
+  output logic                                 commit_event
+);
+
+  localparam int CREDIT_BITS = $clog2(SPLIT_QUEUE_DEPTH + 1);
+
+  // ---------------------------------------------------------------- split input register
+  logic                  split_ready_q;
+  logic                  split_transfer;
+  logic                  split_valid_q;
+  logic                  split_routed;
+  logic [SPLIT_BITS-1:0] split_q;
+  logic [SLICES-1:0]     split_slice;
+  logic [SLICES-1:0]     split_slice_q;
+  logic [SLICES-1:0]     split_send;
+  logic                  split_sent;
+  logic                  split_valid_next;
+  logic                  split_clk;
+  logic                  split_out_clk;
+
+  assign dedup_split_ready = split_ready_q && port_enable;
+  assign split_transfer    = dedup_split_valid && split_ready_q && port_open;
+
+  sf_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (split_transfer || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_q <= dedup_split_data;
+  end
+
+  // The slice is found in the cycle after the transfer, because the port's
+  // input delay leaves too little of the cycle for the modulo.
+  psf_frame_slice u_frame_slice (
+    .frame        (split_q[SPLIT_FRAME_LSB +: FRAME_BITS]),
+    .slice_select (split_slice)
+  );
+
+  // ---------------------------------------------------------------- split credits
+  logic [SLICES-1:0]                  split_credit_q;
+  logic [SLICES-1:0]                  split_credit_ok;
+  logic [SLICES-1:0][CREDIT_BITS-1:0] split_credits;
+  logic [SLICES-1:0][CREDIT_BITS-1:0] split_credits_next;
+
+  assign split_send       = {SLICES{split_valid_q && split_routed}} & split_slice_q & split_credit_ok;
+  assign split_sent       = |split_send;
+  assign split_valid_next = split_transfer || (split_valid_q && !split_sent);
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      split_credits_next[slice] = split_credits[slice]
+                                - CREDIT_BITS'(split_send[slice])
+                                + CREDIT_BITS'(split_credit_q[slice]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid_q     <= 1'b0;
+      split_ready_q     <= 1'b0;
+      split_routed      <= 1'b0;
+      split_slice_q     <= '0;
+      slice_split_valid <= '0;
+      split_credit_q    <= '0;
+      split_credit_ok   <= '1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        split_credits[slice] <= CREDIT_BITS'(SPLIT_QUEUE_DEPTH);
+      end
+    end else begin
+      split_valid_q     <= split_valid_next;
+      split_ready_q     <= !split_valid_next;
+      split_routed      <= split_valid_q && !split_sent;
+      split_slice_q     <= split_slice;
+      slice_split_valid <= split_send;
+      split_credit_q    <= slice_split_credit;
+      split_credits     <= split_credits_next;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        split_credit_ok[slice] <= split_credits_next[slice] != '0;
+      end
+    end
+  end
+
+  // every slice sees the same data, only its own valid
+  sf_clock_gate u_split_out_gate (
+    .clk         (clk),
+    .enable      (split_sent || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (split_out_clk)
+  );
+
+  always_ff @(posedge split_out_clk) begin
+    slice_split_data <= split_q;
+  end
+
+  // ---------------------------------------------------------------- commit arbitration
+  logic [SLICES-1:0]      commit_seen;
+  logic [SLICES-1:0]      commit_claimed;
+  logic [SLICES-1:0]      commit_owner;
+  logic [SLICES-1:0]      commit_request;
+  logic [SLICES-1:0]      commit_grant;
+  logic                   commit_out_valid;
+  logic                   commit_out_free;
+  logic                   commit_load;
+  logic                   commit_transfer;
+  logic [SCOMMIT_BITS-1:0] commit_selected;
+  logic [SLICE_BITS-1:0]  commit_slice;
+  logic                   commit_clk;
+
+  // A slice is claimed from its grant until its registered commit_valid
+  // falls, so that one commit is never offered twice.
+  assign commit_request     = commit_seen & ~commit_claimed;
+  assign dedup_commit_valid = commit_out_valid && port_enable;
+  assign commit_transfer    = commit_out_valid && port_open && dedup_commit_ready;
+  assign commit_out_free    = !commit_out_valid || commit_transfer;
+  assign commit_load        = commit_out_free && (|commit_request);
+
+  psf_rr_arbiter #(
+    .COUNT (SLICES)
+  ) u_commit_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (commit_request),
+    .advance (commit_out_free),
+    .grant   (commit_grant)
+  );
+
+  always_comb begin
+    commit_selected = '0;
+    commit_slice    = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      commit_selected = commit_selected | ({SCOMMIT_BITS{commit_grant[slice]}} & slice_commit_data[slice]);
+      commit_slice    = commit_slice | ({SLICE_BITS{commit_grant[slice]}} & SLICE_BITS'(slice));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_seen        <= '0;
+      commit_claimed     <= '0;
+      commit_owner       <= '0;
+      commit_out_valid   <= 1'b0;
+      slice_commit_taken <= '0;
+      commit_event       <= 1'b0;
+    end else begin
+      commit_seen <= slice_commit_valid;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (commit_load && commit_grant[slice]) begin
+          commit_claimed[slice] <= 1'b1;
+        end else if (!commit_seen[slice]) begin
+          commit_claimed[slice] <= 1'b0;
+        end
+      end
+      if (commit_load) begin
+        commit_owner <= commit_grant;
+      end
+      if (commit_out_free) begin
+        commit_out_valid <= commit_load;
+      end
+      slice_commit_taken <= {SLICES{commit_transfer}} & commit_owner;
+      commit_event       <= commit_transfer;
+    end
+  end
+
+  sf_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  // the slice index and the uncorrectable mark take the top four bits
+  always_ff @(posedge commit_clk) begin
+    dedup_commit_data <= {commit_selected[SCOMMIT_BITS-1],
+                          commit_slice,
+                          commit_selected[SCOMMIT_BITS-2:0]};
+  end
+
+endmodule
