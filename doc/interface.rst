@@ -218,6 +218,18 @@ release of the same host.
 Within one host, requests of one class reach their slice in the order they
 were sent. A release may overtake a read of the same host.
 
+A host has at most one request of a line outstanding, ``BICONFLICT``
+aside. It sends a read, ``WR_BACK`` or ``CLEAN_EVICT`` of a line only after
+the memory channel has completed its earlier request of that line, so the
+order between its two classes never matters for one line.
+
+When a BISnp arrives for a line that the host has a read of outstanding,
+the host sends ``BICONFLICT`` for that line and waits for its
+acknowledgment. If the read's result came before the acknowledgment, the
+host answers the BISnp as for a line it holds. Otherwise the read is
+ordered after the BISnp, and the host answers at once as for a line it
+does not hold.
+
 4.2 Other ports
 ---------------
 
@@ -347,6 +359,8 @@ of the same host and line             result of that host and line that was look
                                       parked is ordered after the BISnp that caused the
                                       ``BICONFLICT``.
 read of a pending frame               parked until the commit has transferred
+read of a frame whose earlier         parked behind them, even after the commit, so
+parked reads are still replaying      that the reads of one host keep their order
 read of a frame whose split is        parked; the CAM check covers a split allocated in
 allocated in the same cycle           the cycle of the check
 release of a pending frame            looked up at once
