@@ -10,6 +10,7 @@ LAYPNR   ?= laypnr
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,6 +27,14 @@ lay_out = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call draw,SCRIPT,LOG): a picture from a DEF, with the open tool's viewer
 draw = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(1) > $(2) 2>&1
+
+# $(call stream,SCRIPT,LOG): a GDS from a DEF, by the open layout viewer in batch
+stream = $(KLAYOUT) -b -r $(1) > $(2) 2>&1
+
+# $(call tree_bounds,SKEW,SLEW): laypnr's own bounds on a clock tree, in ps.
+# A level passes them in CTS_ARGS, which its clock tree script adds to
+# clock_tree_synthesis, so the script names no option beyond OpenROAD's.
+tree_bounds = -max_skew $(1) -max_sink_slew $(2)
 
 # ---------------------------------------------------------------- simulation
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
