@@ -43,7 +43,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # Port budgets against clk_core
 # ============================================================================
 # The delays are the top's share of each path. A registered input keeps
-# 120 ps of the 882 ps inside the slice and a registered output 180 ps.
+# 120 ps of the 882 ps inside the slice and a registered output 200 ps.
 # Each valid, credit and ready output is its register ANDed with rst_n, so
 # the path from the top's reset synchronizer through the slice and back to
 # the top is split 250 ps, 182 ps inside and 450 ps.
@@ -52,7 +52,13 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
 set input_budget  762
-set output_budget 702
+
+# A registered input changes no sooner than 40 ps after the mean clock
+# arrival, since the top drives it from a register (about 33 ps from clock
+# to output at the fast corner) through at least one gate. Hold repair pads
+# the input paths to it, and flat timing holds the top to it.
+set input_hold    40
+set output_budget 682
 set gated_budget  450
 
 # ---------------------------------------------------------------- reset
@@ -63,13 +69,13 @@ set_input_delay  {*}$core_edge -min 0   [get_ports rst_n]
 
 # ---------------------------------------------------------------- request
 set_input_delay  {*}$core_edge -max $input_budget [get_ports {req_valid req_data[*]}]
-set_input_delay  {*}$core_edge -min 0             [get_ports {req_valid req_data[*]}]
+set_input_delay  {*}$core_edge -min $input_hold   [get_ports {req_valid req_data[*]}]
 set_output_delay {*}$core_edge -max $gated_budget [get_ports {req_credit req_release_credit req_read_credit}]
 set_output_delay {*}$core_edge -min 0             [get_ports {req_credit req_release_credit req_read_credit}]
 
 # ---------------------------------------------------------------- split and commit
 set_input_delay  {*}$core_edge -max $input_budget  [get_ports {split_valid split_data[*] commit_taken}]
-set_input_delay  {*}$core_edge -min 0              [get_ports {split_valid split_data[*] commit_taken}]
+set_input_delay  {*}$core_edge -min $input_hold    [get_ports {split_valid split_data[*] commit_taken}]
 set_output_delay {*}$core_edge -max $gated_budget  [get_ports {split_credit commit_valid}]
 set_output_delay {*}$core_edge -min 0              [get_ports {split_credit commit_valid}]
 set_output_delay {*}$core_edge -max $output_budget [get_ports {commit_data[*]}]
@@ -77,7 +83,7 @@ set_output_delay {*}$core_edge -min 0              [get_ports {commit_data[*]}]
 
 # ---------------------------------------------------------------- lookup result
 set_input_delay  {*}$core_edge -max $input_budget  [get_ports result_credit]
-set_input_delay  {*}$core_edge -min 0              [get_ports result_credit]
+set_input_delay  {*}$core_edge -min $input_hold    [get_ports result_credit]
 set_output_delay {*}$core_edge -max $gated_budget  [get_ports result_valid]
 set_output_delay {*}$core_edge -min 0              [get_ports result_valid]
 set_output_delay {*}$core_edge -max $output_budget [get_ports {result_data[*]}]
@@ -85,7 +91,7 @@ set_output_delay {*}$core_edge -min 0              [get_ports {result_data[*]}]
 
 # ---------------------------------------------------------------- BISnp and BIRsp
 set_input_delay  {*}$core_edge -max $input_budget  [get_ports {bisnp_credit birsp_valid birsp_data[*]}]
-set_input_delay  {*}$core_edge -min 0              [get_ports {bisnp_credit birsp_valid birsp_data[*]}]
+set_input_delay  {*}$core_edge -min $input_hold    [get_ports {bisnp_credit birsp_valid birsp_data[*]}]
 set_output_delay {*}$core_edge -max $gated_budget  [get_ports {bisnp_valid birsp_credit}]
 set_output_delay {*}$core_edge -min 0              [get_ports {bisnp_valid birsp_credit}]
 set_output_delay {*}$core_edge -max $output_budget [get_ports {bisnp_data[*]}]
@@ -93,7 +99,7 @@ set_output_delay {*}$core_edge -min 0              [get_ports {bisnp_data[*]}]
 
 # ---------------------------------------------------------------- BIST, error injection and events
 set_input_delay  {*}$core_edge -max $input_budget  [get_ports {bist_start inject_single inject_double}]
-set_input_delay  {*}$core_edge -min 0              [get_ports {bist_start inject_single inject_double}]
+set_input_delay  {*}$core_edge -min $input_hold    [get_ports {bist_start inject_single inject_double}]
 set_output_delay {*}$core_edge -max $gated_budget  [get_ports slice_ready]
 set_output_delay {*}$core_edge -min 0              [get_ports slice_ready]
 set_output_delay {*}$core_edge -max $output_budget [get_ports {bist_busy bist_done bist_refused bist_fail[*] event_*}]

@@ -49,13 +49,16 @@ set scan_edge [at_mean_arrival clk_scan]
 
 # ---------------------------------------------------------------- scan
 set_input_delay  {*}$scan_edge -max 4000 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$scan_edge -min 0    [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$scan_edge -min 0    [get_ports scan_en]
+set_input_delay  {*}$scan_edge -min 40   [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0    [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- other ports
 # The functional ports hold still while the chains shift, but their
-# registers are still clocked, so they get the same budget.
+# registers are still clocked, so they get the same budget. Every input,
+# scan_in too, comes from a register of the top, so it changes no sooner
+# than 40 ps after the clock, as in the functional mode.
 set slice_inputs {
     rst_n req_valid req_data[*] split_valid split_data[*] commit_taken
     result_credit bisnp_credit birsp_valid birsp_data[*]
@@ -67,6 +70,6 @@ set slice_outputs {
     slice_ready bist_busy bist_done bist_refused bist_fail[*] event_*
 }
 set_input_delay  {*}$scan_edge -max 4000 [get_ports $slice_inputs]
-set_input_delay  {*}$scan_edge -min 0    [get_ports $slice_inputs]
+set_input_delay  {*}$scan_edge -min 40   [get_ports $slice_inputs]
 set_output_delay {*}$scan_edge -max 4000 [get_ports $slice_outputs]
 set_output_delay {*}$scan_edge -min 0    [get_ports $slice_outputs]

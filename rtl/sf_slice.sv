@@ -63,6 +63,9 @@ module sf_slice
   logic start_input;
   logic single_input;
   logic double_input;
+  logic request_seen;
+  logic split_seen;
+  logic response_seen;
   logic transfer_input;
   logic ready;
   logic run;
@@ -74,16 +77,24 @@ module sf_slice
       start_input    <= 1'b0;
       single_input   <= 1'b0;
       double_input   <= 1'b0;
-      transfer_input <= 1'b0;
+      request_seen   <= 1'b0;
+      split_seen     <= 1'b0;
+      response_seen  <= 1'b0;
       ready          <= 1'b0;
     end else begin
       start_input    <= bist_start;
       single_input   <= inject_single;
       double_input   <= inject_double;
-      transfer_input <= req_valid || split_valid || birsp_valid;
+      request_seen   <= req_valid;
+      split_seen     <= split_valid;
+      response_seen  <= birsp_valid;
       ready          <= initialized && !bist_busy;
     end
   end
+
+  // The three valids are registered apart and joined after the registers,
+  // because an input keeps only 120 ps of its cycle inside the slice.
+  assign transfer_input = request_seen || split_seen || response_seen;
 
   assign run = ready && !bist_active;
 

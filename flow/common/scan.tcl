@@ -214,3 +214,15 @@ proc scan_drop_driver {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# ---------------------------------------------------------------- enable tree
+# Every mode holds the scan enable by case analysis, so repair passes over
+# its net and leaves the SE pins behind it at whatever slew they get. This
+# lifts the case for one repair of slew and load. The parasitics must be
+# estimated again once the case is gone, or the repair still sees a
+# constant net. The caller reads its SDC again afterwards.
+proc scan_enable_repair {port margin estimate} {
+    unset_case_analysis [get_ports $port]
+    estimate_parasitics $estimate
+    repair_design -slew_margin $margin -cap_margin $margin
+}

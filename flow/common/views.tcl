@@ -18,20 +18,22 @@ proc read_physical_views {platform_dir} {
 
 # ---------------------------------------------------------------- Liberty
 # corner is ss, tt or ff. The SRAMs ship a typical view only, which every
-# corner reads, and the SDC derates it by 10%.
-proc read_timing_views {platform_dir corner} {
+# corner reads, and the SDC derates it by 10%. A session with several
+# corners names the one that each set of views belongs to.
+proc read_timing_views {platform_dir corner {scene ""}} {
     global sram_masters
     set lib_dir $platform_dir/lib/NLDM
     set tag [string toupper $corner]
+    set scene_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt {RVT LVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     foreach sram $sram_masters {
-        read_liberty $lib_dir/$sram.lib
+        read_liberty {*}$scene_args $lib_dir/$sram.lib
     }
 }
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(ABSTRACT_CORNER)
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 if {$corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$slice_name.lef
@@ -24,10 +24,15 @@ foreach line [split [read $source_sdc] "\n"] {
 close $source_sdc
 close $view_sdc
 
+# The tree is built, so the port budgets count from the mean clock arrival
+# on the extracted wires, and the model carries the slice's own latency.
+# The SPEF is read again behind the SDC, whose loads count only then.
 read_timing_views $platform_dir $corner
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
 read_sdc $build_dir/abstract_$corner.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${slice_name}_$corner -cell_name $slice_name \
     $build_dir/${slice_name}_$corner.lib

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : sf_slice outline, SRAM columns, pins, scan swap, taps
+# floorplan.tcl : sf_slice outline, SRAM columns, scan swap, taps
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -114,24 +114,6 @@ place_macro -macro_name [$ack getName] \
 foreach inst [concat {*}[dict values $srams]] {
     $inst setPlacementStatus FIRM
 }
-
-# ============================================================================
-# Pins
-# ============================================================================
-
-# result_* south, every other port north
-set north {}
-set south {}
-foreach term [$block getBTerms] {
-    if {[string match result_* [$term getName]]} {
-        lappend south [$term getName]
-    } else {
-        lappend north [$term getName]
-    }
-}
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # ============================================================================
 # Scan flops and taps

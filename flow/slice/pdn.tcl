@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : sf_slice power grid, M1 to M6
+# pdn.tcl : sf_slice power grid, M1 to M6, and pins
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -44,5 +44,27 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# The pins go in after the grid, so that none lands on an M5 strap that
+# runs out to the die edge.
+set north {}
+set south {}
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[string match result_* [$term getName]]} {
+        lappend south [$term getName]
+    } else {
+        lappend north [$term getName]
+    }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 save_stage $build_dir pdn

@@ -16,6 +16,16 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/*" visible true
 
+# A routed stage shows its signal and clock wires on every layer in place
+# of the supply straps.
+if {[info exists ::env(PICTURE_WIRES)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
+
 # The offscreen viewer has no window size, so the die is named outright.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -25,10 +25,18 @@ proc snap_up {value step} {
 }
 
 # A saved stage holds its own LEF, so a session adds only Liberty and SDC.
-proc open_stage {name mode {corner ss}} {
+# With more than one corner, each corner's views are read under its name.
+proc open_stage {name mode {corners ss}} {
     global platform_dir build_dir
     read_db $build_dir/$name.odb
-    read_timing_views $platform_dir $corner
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_timing_views $platform_dir $corner $corner
+        }
+    } else {
+        read_timing_views $platform_dir $corners
+    }
     read_sdc $::env(SLICE_SDC_[string toupper $mode])
     source $platform_dir/setRC.tcl
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# slice.mk : sf_slice synthesis, floorplan, placement and abstract
+# slice.mk : sf_slice flow from synthesis to GDS and abstract
 # ============================================================================
 
 include tools/tools.mk
@@ -18,14 +18,23 @@ SLICE_RTL      := $(SLICE_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/
 
 SLICE_COMMON := flow/common/views.tcl flow/common/scan.tcl $(SLICE_FLOW)/setup.tcl
 
+# clock tree bounds, ps
+SLICE_MAX_SKEW      := 30
+SLICE_MAX_SINK_SLEW := 60
+
 export SLICE_BUILD SLICE_SDC_FUNC SLICE_SDC_SHIFT
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice
 
 synth-slice:     $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/pdn.odb
 place-slice:     $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/placed_func.rpt \
                  $(SLICE_BUILD)/placed_shift.rpt $(SLICE_BUILD)/placed.png
+cts-slice:       $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/cts_func.rpt $(SLICE_BUILD)/cts_func_ff.rpt
+route-slice:     $(SLICE_BUILD)/routed.odb
+final-slice:     $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png \
+                 $(SLICE_BUILD)/final_func.rpt $(SLICE_BUILD)/final_func_ff.rpt \
+                 $(SLICE_BUILD)/final_shift.rpt $(SLICE_BUILD)/final_shift_ff.rpt
 abstract-slice:  $(SLICE_BUILD)/sf_slice.lef $(SLICE_BUILD)/sf_slice_ss.lib \
                  $(SLICE_BUILD)/sf_slice_ff.lib $(SLICE_BUILD)/sf_slice_tt.lib
 
@@ -64,12 +73,62 @@ $(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLIC
 	PICTURE_DEF=$(SLICE_BUILD)/placed.def PICTURE_PNG=$@ \
 	    $(call draw,$(SLICE_FLOW)/picture.tcl,$(SLICE_BUILD)/picture.log)
 
+# ---------------------------------------------------------------- clock tree and its reports
+# The tree bounds are set in this file, which the stamp therefore covers.
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts.md5, \
+        $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_FLOW)/slice.mk tools/tools.mk)
+	CTS_ARGS="$(call tree_bounds,$(SLICE_MAX_SKEW),$(SLICE_MAX_SINK_SLEW))" \
+	    $(call lay_out,$(SLICE_FLOW)/cts.tcl,$(SLICE_BUILD)/cts.log)
+
+$(SLICE_BUILD)/cts_func.rpt: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts_report.md5, \
+        $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
+	REPORT_STAGE=cts REPORT_MODE=func $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func.log)
+
+$(SLICE_BUILD)/cts_func_ff.rpt: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts_report.md5, \
+        $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
+	REPORT_STAGE=cts REPORT_MODE=func REPORT_CORNER=ff \
+	    $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func_ff.log)
+
+# ---------------------------------------------------------------- global and detailed route
+# grouted.odb is left on the way, after the repair on the global routes.
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/route.md5, \
+        $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
+	$(call lay_out,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/route.log)
+
+# ---------------------------------------------------------------- fill, final views, GDS and picture
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/routed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/finish.md5, \
+        $(SLICE_FLOW)/finish.tcl $(SLICE_COMMON))
+	$(call lay_out,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/finish.log)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/stream.md5, \
+        $(SLICE_FLOW)/stream.py)
+	STREAM_DEF=$(SLICE_BUILD)/final.def STREAM_GDS=$@.new \
+	    $(call stream,$(SLICE_FLOW)/stream.py,$(SLICE_BUILD)/stream.log)
+	mv -f $@.new $@
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/final_picture.md5, \
+        $(SLICE_FLOW)/picture.tcl flow/common/views.tcl)
+	PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	    $(call draw,$(SLICE_FLOW)/picture.tcl,$(SLICE_BUILD)/final_picture.log)
+
+# One session for each mode and corner, as sign-off times them. The slow
+# corner's reports carry no corner in their names.
+$(SLICE_BUILD)/final_%.rpt: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/final_report.md5, \
+        $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT))
+	REPORT_STAGE=final REPORT_MODE=$* $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*.log)
+
+$(SLICE_BUILD)/final_%_ff.rpt: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/final_report.md5, \
+        $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT))
+	REPORT_STAGE=final REPORT_MODE=$* REPORT_CORNER=ff \
+	    $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*_ff.log)
+
 # ---------------------------------------------------------------- abstract for the top
-# One session for the LEF and one for each corner's timing view.
-$(SLICE_BUILD)/sf_slice.lef: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/lef.md5, \
+# One session for the LEF and one for each corner's timing view, all from
+# the routed slice.
+$(SLICE_BUILD)/sf_slice.lef: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/lef.md5, \
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON))
 	ABSTRACT_CORNER=lef $(call lay_out,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_lef.log)
 
-$(SLICE_BUILD)/sf_slice_%.lib: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/abstract.md5, \
+$(SLICE_BUILD)/sf_slice_%.lib: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/abstract.md5, \
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
 	ABSTRACT_CORNER=$* $(call lay_out,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_$*.log)
