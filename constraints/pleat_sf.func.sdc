@@ -88,6 +88,17 @@ set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 
+# ---------------------------------------------------------------- slice resets
+set slice_syncs   [get_cells {u_core_reset_sync.slices*.u_slice.*}]
+set slice_outputs [get_pins -of_objects [get_cells {u_slice_*}] -filter "direction == output"]
+
+# Each slice ANDs its valid, credit and ready outputs with rst_n and with a
+# ready register that rst_n clears and that rises only after the 256-cycle
+# initialization pass. A release of rst_n therefore never changes one of
+# those outputs in the next cycle, so the paths from the slice synchronizers
+# through the slice outputs are false. The assertion is asynchronous.
+set_false_path -from $slice_syncs -through $slice_outputs
+
 # ---------------------------------------------------------------- asynchronous resets
 # Each reset reaches only the asynchronous pins of its synchronizer, which
 # releases it two clock edges later, so hold is not checked. A bound of

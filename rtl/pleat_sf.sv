@@ -55,28 +55,23 @@ module pleat_sf
 );
 
   // ---------------------------------------------------------------- clocks and resets
-  logic rst_core_sync_n;
-  logic rst_port_sync_n;
-  logic rst_axi_sync_n;
-  logic clk_axi;
-  logic slices_ready_q;
-  logic port_enable;
-  logic port_open;
+  logic              rst_core_sync_n;
+  logic              dedup_rst_n;
+  logic [HOSTS-1:0]  host_rst_n;
+  logic [SLICES-1:0] result_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic              rst_axi_sync_n;
+  logic              clk_axi;
+  logic              slices_ready_q;
 
-  sf_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (rst_core_sync_n)
-  );
-
-  // A second synchronizer forces the core-domain port outputs, so that the
-  // reset tree of the core registers stays off the port paths. It asserts
-  // with the first, and slices_ready_q keeps the ports closed until well
-  // after either has released.
-  sf_reset_sync u_port_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (rst_port_sync_n)
+  psf_core_resets u_core_reset_sync (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .control_rst_n (rst_core_sync_n),
+    .dedup_rst_n   (dedup_rst_n),
+    .host_rst_n    (host_rst_n),
+    .result_rst_n  (result_rst_n),
+    .slice_rst_n   (slice_rst_n)
   );
 
   sf_clock_div u_clock_div (
@@ -116,6 +111,7 @@ module pleat_sf
   logic [SLICES-1:0][SBIRSP_BITS-1:0]  slice_birsp_data;
   logic [SLICES-1:0]                   slice_birsp_credit;
   logic                                bist_start;
+  logic                                slice_bist_start;
   logic [SLICES-1:0]                   inject_single;
   logic [SLICES-1:0]                   inject_double;
   logic [SLICES-1:0]                   slice_ready;
@@ -127,8 +123,8 @@ module pleat_sf
   logic [SLICES-1:0]                   event_uncorrectable;
   logic [SLICES-1:0]                   event_stale;
 
-  // Every core-domain ready and valid output is forced low by a
-  // synchronized reset, so none is taken in the cycle it asserts.
+  // The ports stay closed until the slices are initialized, and each port
+  // group registers slices_ready_q again before its pins.
   always_ff @(posedge clk) begin
     if (!rst_core_sync_n) begin
       slices_ready_q <= 1'b0;
@@ -136,9 +132,6 @@ module pleat_sf
       slices_ready_q <= &slice_ready;
     end
   end
-
-  assign port_open   = slices_ready_q;
-  assign port_enable = rst_port_sync_n && slices_ready_q;
 
   // ---------------------------------------------------------------- host ports
   logic [HOSTS-1:0]                    read_valid;
@@ -157,15 +150,16 @@ module pleat_sf
   logic [HOSTS-1:0][BIRSP_BITS-1:0]    birsp_data;
   logic [HOSTS-1:0]                    birsp_pop;
   logic [HOSTS-1:0]                    birsp_misrouted;
+  logic [HOSTS-1:0]                    host_transfer_seen;
 
   // request bits 79:66 are reserved and not read
   for (genvar host = 0; host < HOSTS; host++) begin : host_ports
     psf_host_port u_port (
       .clk              (clk),
-      .rst_n            (rst_core_sync_n),
+      .rst_n            (host_rst_n[host]),
       .scan_en          (scan_en),
-      .port_enable      (port_enable),
-      .port_open        (port_open),
+      .slices_ready     (slices_ready_q),
+      .transfer_seen    (host_transfer_seen[host]),
       .host_req_valid   (host_req_valid[host]),
       .host_req_ready   (host_req_ready[host]),
       .host_req_data    (host_req_data[REQ_BITS*host +: REQ_USED_BITS]),
@@ -240,13 +234,14 @@ module pleat_sf
 
   // ---------------------------------------------------------------- dedup and memory channel ports
   logic commit_event;
+  logic dedup_transfer_seen;
 
   psf_dedup_port u_dedup_port (
     .clk                (clk),
-    .rst_n              (rst_core_sync_n),
+    .rst_n              (dedup_rst_n),
     .scan_en            (scan_en),
-    .port_enable        (port_enable),
-    .port_open          (port_open),
+    .slices_ready       (slices_ready_q),
+    .transfer_seen      (dedup_transfer_seen),
     .dedup_split_valid  (dedup_split_valid),
     .dedup_split_ready  (dedup_split_ready),
     .dedup_split_data   (dedup_split_data),
@@ -265,10 +260,9 @@ module pleat_sf
   for (genvar slice = 0; slice < SLICES; slice++) begin : result_ports
     psf_result_port u_port (
       .clk           (clk),
-      .rst_n         (rst_core_sync_n),
+      .rst_n         (result_rst_n[slice]),
       .scan_en       (scan_en),
-      .port_enable   (port_enable),
-      .port_open     (port_open),
+      .slices_ready  (slices_ready_q),
       .result_valid  (slice_result_valid[slice]),
       .result_data   (slice_result_data[slice]),
       .result_credit (slice_result_credit[slice]),
@@ -276,6 +270,40 @@ module pleat_sf
       .mc_ready      (mc_ready[slice]),
       .mc_data       (mc_data[RESULT_BITS*slice +: RESULT_BITS])
     );
+  end
+
+  // ---------------------------------------------------------------- BIST start and status
+  // A slice sees only its own ports, so the top keeps the rule that a start
+  // after the first transfer on a host, BIRsp or dedup port is refused. The
+  // start waits two cycles, the time the port flags take to reach
+  // transfer_seen_q, so that a transfer in the cycle of the start counts.
+  logic [1:0]                bist_delay;
+  logic                      transfer_seen_q;
+  logic                      top_refused;
+  logic [23:0]               status_q;
+  logic [SLICES-1:0][WAYS:0] bist_fail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_sync_n) begin
+      bist_delay       <= '0;
+      transfer_seen_q  <= 1'b0;
+      top_refused      <= 1'b0;
+      slice_bist_start <= 1'b0;
+    end else begin
+      bist_delay       <= {bist_delay[0], bist_start};
+      transfer_seen_q  <= (|host_transfer_seen) || dedup_transfer_seen;
+      slice_bist_start <= bist_delay[1] && !transfer_seen_q;
+      if (bist_delay[1]) begin
+        top_refused <= transfer_seen_q;
+      end
+    end
+  end
+
+  // The status levels are registered in clk_core without a reset, which
+  // keeps the slices' reset gating out of the AXI read path.
+  always_ff @(posedge clk) begin
+    status_q    <= {bist_refused | {SLICES{top_refused}}, bist_done, bist_busy, slice_ready};
+    bist_fail_q <= bist_fail;
   end
 
   // ---------------------------------------------------------------- control
@@ -307,8 +335,8 @@ module pleat_sf
     .axi_rdata    (axi_rdata),
     .axi_rresp    (axi_rresp),
     .counters     (counters),
-    .status       ({bist_refused, bist_done, bist_busy, slice_ready}),
-    .bist_fail    (bist_fail),
+    .status       (status_q),
+    .bist_fail    (bist_fail_q),
     .bist_level   (bist_level),
     .single_level (single_level),
     .double_level (double_level),
@@ -343,7 +371,7 @@ module pleat_sf
   // ---------------------------------------------------------------- slices
   sf_slice u_slice_0 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[0]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -367,7 +395,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[0]),
     .birsp_data          (slice_birsp_data[0]),
     .birsp_credit        (slice_birsp_credit[0]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[0]),
     .inject_double       (inject_double[0]),
     .slice_ready         (slice_ready[0]),
@@ -382,7 +410,7 @@ module pleat_sf
 
   sf_slice u_slice_1 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[1]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -406,7 +434,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[1]),
     .birsp_data          (slice_birsp_data[1]),
     .birsp_credit        (slice_birsp_credit[1]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[1]),
     .inject_double       (inject_double[1]),
     .slice_ready         (slice_ready[1]),
@@ -421,7 +449,7 @@ module pleat_sf
 
   sf_slice u_slice_2 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[2]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -445,7 +473,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[2]),
     .birsp_data          (slice_birsp_data[2]),
     .birsp_credit        (slice_birsp_credit[2]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[2]),
     .inject_double       (inject_double[2]),
     .slice_ready         (slice_ready[2]),
@@ -460,7 +488,7 @@ module pleat_sf
 
   sf_slice u_slice_3 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[3]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -484,7 +512,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[3]),
     .birsp_data          (slice_birsp_data[3]),
     .birsp_credit        (slice_birsp_credit[3]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[3]),
     .inject_double       (inject_double[3]),
     .slice_ready         (slice_ready[3]),
@@ -499,7 +527,7 @@ module pleat_sf
 
   sf_slice u_slice_4 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[4]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -523,7 +551,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[4]),
     .birsp_data          (slice_birsp_data[4]),
     .birsp_credit        (slice_birsp_credit[4]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[4]),
     .inject_double       (inject_double[4]),
     .slice_ready         (slice_ready[4]),
@@ -538,7 +566,7 @@ module pleat_sf
 
   sf_slice u_slice_5 (
     .clk                 (clk),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (slice_rst_n[5]),
     .scan_en             (scan_en),
     .scan_in             ('0),
     .scan_out            (),
@@ -562,7 +590,7 @@ module pleat_sf
     .birsp_valid         (slice_birsp_valid[5]),
     .birsp_data          (slice_birsp_data[5]),
     .birsp_credit        (slice_birsp_credit[5]),
-    .bist_start          (bist_start),
+    .bist_start          (slice_bist_start),
     .inject_single       (inject_single[5]),
     .inject_double       (inject_double[5]),
     .slice_ready         (slice_ready[5]),

@@ -182,6 +182,8 @@ module psf_bisnp_buffer
   // a cycle. A BISnp for no host is credited at once, and when both happen
   // the second credit waits in a count.
   logic [HOSTS-1:0]     offer_pending;
+  logic [HOSTS-1:0]     untaken;
+  logic                 offer_pending_any;
   logic [OWED_BITS-1:0] owed;
   logic [OWED_BITS-1:0] owed_total;
 
@@ -192,7 +194,22 @@ module psf_bisnp_buffer
     end
   end
 
-  assign retired    = (offer_pending != '0) && ((offer_pending & ~take) == '0);
+  // The take of every host is registered before the 16-host reduction, so
+  // an entry is credited one cycle after its last take. The take arrives
+  // late from the host arbiters, which leaves no time for the reduction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_pending_any <= 1'b0;
+    end else begin
+      offer_pending_any <= offer_pending != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    untaken <= offer_pending & ~take;
+  end
+
+  assign retired    = offer_pending_any && (untaken == '0);
   assign owed_total = owed + OWED_BITS'(in_empty) + OWED_BITS'(retired);
 
   always_ff @(posedge clk) begin

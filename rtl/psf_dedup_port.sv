@@ -8,8 +8,8 @@ module psf_dedup_port
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
-  input  logic                                 port_enable,
-  input  logic                                 port_open,
+  input  logic                                 slices_ready,
+  output logic                                 transfer_seen,
 
   input  logic                                 dedup_split_valid,
   output logic                                 dedup_split_ready,
@@ -28,6 +28,20 @@ module psf_dedup_port
 );
 
   localparam int CREDIT_BITS = $clog2(SPLIT_QUEUE_DEPTH + 1);
+
+  // ---------------------------------------------------------------- port enable
+  logic port_open;
+  logic port_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= slices_ready;
+    end
+  end
+
+  assign port_enable = port_open && rst_n;
 
   // ---------------------------------------------------------------- split input register
   logic                  split_ready_q;
@@ -118,6 +132,15 @@ module psf_dedup_port
 
   always_ff @(posedge split_out_clk) begin
     slice_split_data <= split_q;
+  end
+
+  // ---------------------------------------------------------------- first transfer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_seen <= 1'b0;
+    end else if (split_transfer) begin
+      transfer_seen <= 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------- commit arbitration

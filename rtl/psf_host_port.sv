@@ -8,8 +8,8 @@ module psf_host_port
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic                      port_enable,
-  input  logic                      port_open,
+  input  logic                      slices_ready,
+  output logic                      transfer_seen,
 
   input  logic                      host_req_valid,
   output logic                      host_req_ready,
@@ -43,6 +43,22 @@ module psf_host_port
   localparam int QUEUE_BITS    = SLICES + REQ_USED_BITS;
   localparam int RELEASE_COUNT = $clog2(HOST_RELEASE_DEPTH + 1);
   localparam int FRAME_LSB     = REQ_LINE_LSB + LINE_BITS - FRAME_BITS;
+
+  // ---------------------------------------------------------------- port enable
+  // rst_n comes from this port's own synchronizer. The slices' readiness is
+  // registered here, so that neither crosses the band on its way to a pin.
+  logic port_open;
+  logic port_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= slices_ready;
+    end
+  end
+
+  assign port_enable = port_open && rst_n;
 
   // ---------------------------------------------------------------- request input register
   logic                     request_ready_q;
@@ -248,6 +264,15 @@ module psf_host_port
 
   always_ff @(posedge birsp_clk) begin
     birsp_data <= host_birsp_data;
+  end
+
+  // ---------------------------------------------------------------- first transfer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_seen <= 1'b0;
+    end else if (request_transfer || birsp_transfer) begin
+      transfer_seen <= 1'b1;
+    end
   end
 
 endmodule

@@ -25,6 +25,8 @@ module psf_request_crossbar
   input  logic [SLICES-1:0]                   slice_req_read_credit
 );
 
+  logic [HOSTS-1:0]             read_masked;
+  logic [HOSTS-1:0]             release_masked;
   logic [SLICES-1:0][HOSTS-1:0] read_request;
   logic [SLICES-1:0][HOSTS-1:0] release_request;
   logic [SLICES-1:0][HOSTS-1:0] read_grant;
@@ -32,11 +34,16 @@ module psf_request_crossbar
   logic [HOSTS-1:0]             last_release;
 
   // ---------------------------------------------------------------- requests by slice
+  // The pops are registered, so a head that was granted is still shown for
+  // one cycle while its queue pops. That head is kept out of arbitration,
+  // which takes the host queues out of the arbiter's cycle. The masks are
+  // copies of the pop registers that stay beside the lanes, while the pops
+  // themselves run out to the host ports.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int host = 0; host < HOSTS; host++) begin
-        read_request[slice][host]    = read_valid[host] && read_slice[host][slice];
-        release_request[slice][host] = release_valid[host] && release_slice[host][slice];
+        read_request[slice][host]    = read_valid[host] && !read_masked[host] && read_slice[host][slice];
+        release_request[slice][host] = release_valid[host] && !release_masked[host] && release_slice[host][slice];
       end
     end
   end
@@ -63,12 +70,29 @@ module psf_request_crossbar
   end
 
   // ---------------------------------------------------------------- pops
+  logic [HOSTS-1:0] read_granted;
+  logic [HOSTS-1:0] release_granted;
+
   always_comb begin
-    read_pop    = '0;
-    release_pop = '0;
+    read_granted    = '0;
+    release_granted = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      read_pop    = read_pop | read_grant[slice];
-      release_pop = release_pop | release_grant[slice];
+      read_granted    = read_granted | read_grant[slice];
+      release_granted = release_granted | release_grant[slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pop       <= '0;
+      release_pop    <= '0;
+      read_masked    <= '0;
+      release_masked <= '0;
+    end else begin
+      read_pop       <= read_granted;
+      release_pop    <= release_granted;
+      read_masked    <= read_granted;
+      release_masked <= release_granted;
     end
   end
 
@@ -79,9 +103,9 @@ module psf_request_crossbar
       last_release <= '0;
     end else begin
       for (int host = 0; host < HOSTS; host++) begin
-        if (read_pop[host]) begin
+        if (read_granted[host]) begin
           last_release[host] <= 1'b0;
-        end else if (release_pop[host]) begin
+        end else if (release_granted[host]) begin
           last_release[host] <= 1'b1;
         end
       end

@@ -27,25 +27,25 @@ module psf_request_lane
   localparam int INTAKE_BITS = $clog2(INTAKE_DEPTH + 1);
   localparam int PARK_BITS   = $clog2(PARK_DEPTH + 1);
 
-  logic                     read_ok;
-  logic                     release_ok;
-  logic                     park_ok;
-  logic [HOSTS-1:0]         release_eligible;
-  logic [HOSTS-1:0]         read_eligible;
-  logic [HOSTS-1:0]         pick_release;
-  logic [HOSTS-1:0]         request;
-  logic [HOSTS-1:0]         grant;
-  logic                     request_any;
-  logic [REQ_USED_BITS-1:0] selected;
-  logic [HOST_BITS-1:0]     selected_host;
-  logic                     stage_clk;
+  logic                                read_allowed;
+  logic                                release_ok;
+  logic [HOSTS-1:0]                    release_eligible;
+  logic [HOSTS-1:0]                    read_eligible;
+  logic [HOSTS-1:0]                    pick_release;
+  logic [HOSTS-1:0]                    request;
+  logic [HOSTS-1:0]                    grant;
+  logic                                request_any;
+  logic [HOSTS-1:0][REQ_USED_BITS-1:0] head_data;
+  logic [REQ_USED_BITS-1:0]            selected;
+  logic [HOST_BITS-1:0]                selected_host;
+  logic                                stage_clk;
 
   // ---------------------------------------------------------------- eligibility
   // A read costs a read intake credit and a park reservation, a release its
   // own intake credit. When both heads of a host want this slice, the
   // host's turn bit picks one.
   assign release_eligible = release_request & {HOSTS{release_ok}};
-  assign read_eligible    = read_request & {HOSTS{read_ok && park_ok}};
+  assign read_eligible    = read_request & {HOSTS{read_allowed}};
   assign pick_release     = release_eligible & (~read_eligible | release_turn);
   assign request          = release_eligible | read_eligible;
   assign request_any      = |request;
@@ -65,14 +65,15 @@ module psf_request_lane
   assign read_grant    = grant & ~pick_release;
 
   // ---------------------------------------------------------------- request mux
+  // The class of each host is chosen beside the arbiter, so only the 16-way
+  // mux waits for the grant.
   always_comb begin
     selected      = '0;
     selected_host = '0;
     for (int host = 0; host < HOSTS; host++) begin
-      selected      = selected
-                    | ({REQ_USED_BITS{release_grant[host]}} & release_data[host])
-                    | ({REQ_USED_BITS{read_grant[host]}} & read_data[host]);
-      selected_host = selected_host | ({HOST_BITS{grant[host]}} & HOST_BITS'(host));
+      head_data[host] = pick_release[host] ? release_data[host] : read_data[host];
+      selected        = selected | ({REQ_USED_BITS{grant[host]}} & head_data[host]);
+      selected_host   = selected_host | ({HOST_BITS{grant[host]}} & HOST_BITS'(host));
     end
   end
 
@@ -97,6 +98,9 @@ module psf_request_lane
   end
 
   // ---------------------------------------------------------------- credits
+  // Both next counts, with and without a grant, come from registers alone,
+  // and the grant only selects one. That keeps the adders and the zero
+  // tests out of the cycle of the arbiter.
   logic                   read_credit_q;
   logic                   release_credit_q;
   logic                   park_credit_q;
@@ -105,15 +109,35 @@ module psf_request_lane
   logic [INTAKE_BITS-1:0] read_credits;
   logic [INTAKE_BITS-1:0] release_credits;
   logic [PARK_BITS-1:0]   park_credits;
+  logic [INTAKE_BITS-1:0] read_idle;
+  logic [INTAKE_BITS-1:0] read_taken;
+  logic [INTAKE_BITS-1:0] release_idle;
+  logic [INTAKE_BITS-1:0] release_taken;
+  logic [PARK_BITS-1:0]   park_idle;
+  logic [PARK_BITS-1:0]   park_taken;
   logic [INTAKE_BITS-1:0] read_next;
   logic [INTAKE_BITS-1:0] release_next;
   logic [PARK_BITS-1:0]   park_next;
+  logic                   read_ok_next;
+  logic                   release_ok_next;
+  logic                   park_ok_next;
 
   assign read_granted    = |read_grant;
   assign release_granted = |release_grant;
-  assign read_next       = read_credits - INTAKE_BITS'(read_granted) + INTAKE_BITS'(read_credit_q);
-  assign release_next    = release_credits - INTAKE_BITS'(release_granted) + INTAKE_BITS'(release_credit_q);
-  assign park_next       = park_credits - PARK_BITS'(read_granted) + PARK_BITS'(park_credit_q);
+
+  assign read_idle     = read_credits + INTAKE_BITS'(read_credit_q);
+  assign read_taken    = read_credits - INTAKE_BITS'(!read_credit_q);
+  assign release_idle  = release_credits + INTAKE_BITS'(release_credit_q);
+  assign release_taken = release_credits - INTAKE_BITS'(!release_credit_q);
+  assign park_idle     = park_credits + PARK_BITS'(park_credit_q);
+  assign park_taken    = park_credits - PARK_BITS'(!park_credit_q);
+
+  assign read_next       = read_granted ? read_taken : read_idle;
+  assign release_next    = release_granted ? release_taken : release_idle;
+  assign park_next       = read_granted ? park_taken : park_idle;
+  assign read_ok_next    = read_granted ? (read_taken != '0) : (read_idle != '0);
+  assign release_ok_next = release_granted ? (release_taken != '0) : (release_idle != '0);
+  assign park_ok_next    = read_granted ? (park_taken != '0) : (park_idle != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,9 +147,8 @@ module psf_request_lane
       read_credits     <= INTAKE_BITS'(INTAKE_DEPTH);
       release_credits  <= INTAKE_BITS'(INTAKE_DEPTH);
       park_credits     <= PARK_BITS'(PARK_DEPTH);
-      read_ok          <= 1'b1;
+      read_allowed     <= 1'b1;
       release_ok       <= 1'b1;
-      park_ok          <= 1'b1;
     end else begin
       read_credit_q    <= req_credit;
       release_credit_q <= req_release_credit;
@@ -133,9 +156,8 @@ module psf_request_lane
       read_credits     <= read_next;
       release_credits  <= release_next;
       park_credits     <= park_next;
-      read_ok          <= read_next != '0;
-      release_ok       <= release_next != '0;
-      park_ok          <= park_next != '0;
+      read_allowed     <= read_ok_next && park_ok_next;
+      release_ok       <= release_ok_next;
     end
   end
 

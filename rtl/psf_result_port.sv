@@ -8,8 +8,7 @@ module psf_result_port
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   port_enable,
-  input  logic                   port_open,
+  input  logic                   slices_ready,
 
   input  logic                   result_valid,
   input  logic [RESULT_BITS-1:0] result_data,
@@ -20,6 +19,8 @@ module psf_result_port
   output logic [RESULT_BITS-1:0] mc_data
 );
 
+  logic                   port_open;
+  logic                   port_enable;
   logic                   out_valid;
   logic                   out_free;
   logic                   buffer_empty;
@@ -28,6 +29,17 @@ module psf_result_port
   logic                   buffer_pop;
   logic                   out_load;
   logic                   out_clk;
+
+  // ---------------------------------------------------------------- port enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= slices_ready;
+    end
+  end
+
+  assign port_enable = port_open && rst_n;
 
   // ---------------------------------------------------------------- buffer
   // A result goes straight to the output register when that is free and

@@ -9,8 +9,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # buffer on a crossbar net half way down the die would otherwise be legalized
 # into the strip as often as into the band, and its net would run down to the
 # strip and back up. The strip is therefore an exclusive fence. Its members
-# are the result port registers and every other cell whose fanout ends only
-# at those registers, at mc_ ports or at slice result pins.
+# are the result port registers, their reset synchronizers and every other
+# cell whose fanout ends only at those registers, at mc_ ports or at slice
+# result pins.
 proc fence_strip {block} {
     global strip_members strip_verdicts
     set group [$block findGroup south_strip]
@@ -34,8 +35,12 @@ proc fence_strip {block} {
     set strip_members [dict create]
     set strip_verdicts [dict create]
     foreach inst [$block getInsts] {
-        if {[string match {result_ports*} [$inst getName]] && [[$inst getMaster] isSequential]} {
-            dict set strip_members [$inst getName] 1
+        set name [$inst getName]
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[string match {result_ports*} $name] || [string match {u_core_reset_sync.slices*.u_result.*} $name]} {
+            dict set strip_members $name 1
         }
     }
     foreach inst [$block getInsts] {
@@ -101,6 +106,68 @@ proc feeds_strip_only {inst} {
     return $verdict
 }
 
+# ---------------------------------------------------------------- south row slice pins
+# A south row slice reaches the band only on M7 over the north row, where no
+# cell can stand. Each signal pin on its north edge therefore gets a buffer
+# in the band's first row straight above it: after an output, so that the
+# slice's own driver sees only that M7 run, and before an input, so that no
+# band wire hangs off the M7 run. The clock and constant inputs are left
+# alone.
+proc buffer_south_pins {block slices buffer_cell} {
+    set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    set band_y {}
+    foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y > $die_middle && ($band_y eq "" || $y < $band_y)} {
+            set band_y $y
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set buffer_y [um [expr {$band_y + $row_height / 2}]]
+
+    set inserted 0
+    foreach slice $slices {
+        set inst [$block findInst $slice]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin_name [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin_name eq "clk" || [string match result_* $pin_name]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                continue
+            }
+            set location [list [um $x] $buffer_y]
+            if {[$iterm isOutputSignal]} {
+                insert_buffer -buffer_cell $buffer_cell -net [get_nets [exact [$net getConstName]]] \
+                    -location $location -buffer_name south_out
+            } elseif {[$iterm isInputSignal] && ![net_is_constant $net]} {
+                set pin [get_pins [exact $slice/$pin_name]]
+                insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location -buffer_name south_in
+            } else {
+                continue
+            }
+            incr inserted
+        }
+    }
+    puts "buffer_south_pins: $inserted buffers in the band's first row"
+}
+
+proc net_is_constant {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+# Names with brackets, read as they stand by get_pins and get_nets.
+proc exact {name} {
+    return [string map {[ \[ ] \]} $name]
+}
+
 set stage $::env(PLACE_STAGE)
 set inputs [dict create \
     tapscan 2_pdn \
@@ -120,6 +187,13 @@ if {$stage ne "tapscan"} {
     source $platform_dir/setRC.tcl
     set_routing_layers -signal M2-M7
     set_dont_use [dont_use_cells $top_name]
+
+    # Under ideal clocks the placer and the repairs take a clock gate's clock
+    # to arrive well ahead of its registers, which put the result port gates
+    # about 450 ps behind and made setup repair give up on every other path.
+    # The gates are timed on ideal clocks like the registers until the tree
+    # is built.
+    set_clock_latency 0 [get_pins *u_icg/CLK]
 }
 
 switch $stage {
@@ -130,9 +204,10 @@ switch $stage {
             -endcap_master  TAPCELL_ASAP7_75t_R
 
         # ------------------------------------------------------------ scan flops
-        # The clock divider and the reset synchronizer stages stay plain flops
-        # outside the chains.
-        scan_swap $block scan_en {u_clock_div* u_core_reset_sync* u_axi_reset_sync*}
+        # The clock divider and the stages of every reset synchronizer (core,
+        # AXI, each port group and each slice) stay plain flops outside the
+        # chains.
+        scan_swap $block scan_en {u_clock_div* *reset_sync*}
         connect_supplies
         save_stage $build_dir 3_1_tapscan
     }
@@ -145,14 +220,28 @@ switch $stage {
     }
 
     repair {
+        # ------------------------------------------------------------ slew, load and setup
+        # Setup repair sizes and buffers only. Pin swaps and rebuilt logic
+        # would leave registers and cones that the equivalence check of the
+        # placed netlist cannot pair with the RTL.
+        buffer_south_pins $block {u_slice_0 u_slice_2 u_slice_4} BUFx12f_ASAP7_75t_R
         estimate_parasitics -placement
-        repair_design
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -skip_pin_swap -setup_margin 10
         fence_strip $block
         connect_supplies
         save_stage $build_dir 3_3_repair
     }
 
     detail {
+        # ------------------------------------------------------------ legalize and repair again
+        # Setup is repaired a second time on legal places, and slew and load
+        # after it, because setup repair sizes down drivers of long wires.
+        detailed_placement
+        estimate_parasitics -placement
+        repair_timing -setup -skip_pin_swap -setup_margin 10
+        repair_design -slew_margin 10 -cap_margin 10
+        fence_strip $block
         detailed_placement
         improve_placement
         check_placement -verbose
@@ -166,6 +255,7 @@ switch $stage {
         report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
         report_checks -path_delay min -group_path_count 5 >> $report
         report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+        report_checks -path_delay max -slack_max 0 -group_path_count 400 -format end >> $report
         report_design_area >> $report
         puts [format "placed: wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
             [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
@@ -185,5 +275,20 @@ switch $stage {
         }
         puts [format "placed: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
             $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+
+        # ------------------------------------------------------------ threshold voltage mix
+        set vt_count [dict create R 0 L 0 SL 0]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "CORE" && ![string match TAPCELL* [$master getName]]
+                && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+                dict incr vt_count $vt
+            }
+        }
+        set cells [tcl::mathop::+ {*}[dict values $vt_count]]
+        puts [format "placed: %d cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $cells \
+            [expr {100.0 * [dict get $vt_count R] / $cells}] \
+            [expr {100.0 * [dict get $vt_count L] / $cells}] \
+            [expr {100.0 * [dict get $vt_count SL] / $cells}]]
     }
 }
