@@ -11,7 +11,7 @@ CHECK_SLICE_DEF ?= build/sf_slice/placed.def
 CHECK_SLICE_LEF ?= build/sf_slice/sf_slice.lef
 CHECK_TOP_DEF   ?= build/pleat_sf/3_4_detail.def
 
-.PHONY: check-targets-slice check-targets-top check-targets-bad
+.PHONY: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad
 
 # $(call check_targets,LEVEL,FLOW_DIR,DEF,LOG)
 check_targets = mkdir -p $(CHECK_BUILD) && \
@@ -44,3 +44,17 @@ check-targets-bad: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
 	@! ($(call check_targets,pleat_sf,flow/top,$(CHECK_BUILD)/pleat_sf_bad.def,$(CHECK_BUILD)/bad_pleat_sf.log))
 	@$(call expect_lines,tests/cases/pleat_sf_bad.expected,$(CHECK_BUILD)/bad_pleat_sf.log)
 	@echo "check-targets-bad: both bad layouts fail with the expected misses"
+
+# ---------------------------------------------------------------- threshold-voltage share
+CHECK_SLICE_NETLIST ?= build/sf_slice/final.v
+CHECK_TOP_NETLIST   ?= build/pleat_sf/synth.v
+
+check-vt-slice: $(CHECK_SLICE_NETLIST)
+	python3 scripts/vt_share.py $<
+
+check-vt-top: $(CHECK_TOP_NETLIST)
+	python3 scripts/vt_share.py $<
+
+# The slice netlist against a 5% limit must fail.
+check-vt-bad: $(CHECK_SLICE_NETLIST)
+	! python3 scripts/vt_share.py $< 5

@@ -43,6 +43,52 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# ---------------------------------------------------------------- unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["host_req_data[66]", "host_req_data[67]", "host_req_data[68]", "host_req_data[69]", "host_req_data[70]", "host_req_data[71]", "host_req_data[72]", "host_req_data[73]",
+           "host_req_data[74]", "host_req_data[75]", "host_req_data[76]", "host_req_data[77]", "host_req_data[78]", "host_req_data[79]", "host_req_data[146]", "host_req_data[147]",
+           "host_req_data[148]", "host_req_data[149]", "host_req_data[150]", "host_req_data[151]", "host_req_data[152]", "host_req_data[153]", "host_req_data[154]", "host_req_data[155]",
+           "host_req_data[156]", "host_req_data[157]", "host_req_data[158]", "host_req_data[159]", "host_req_data[226]", "host_req_data[227]", "host_req_data[228]", "host_req_data[229]",
+           "host_req_data[230]", "host_req_data[231]", "host_req_data[232]", "host_req_data[233]", "host_req_data[234]", "host_req_data[235]", "host_req_data[236]", "host_req_data[237]",
+           "host_req_data[238]", "host_req_data[239]", "host_req_data[306]", "host_req_data[307]", "host_req_data[308]", "host_req_data[309]", "host_req_data[310]", "host_req_data[311]",
+           "host_req_data[312]", "host_req_data[313]", "host_req_data[314]", "host_req_data[315]", "host_req_data[316]", "host_req_data[317]", "host_req_data[318]", "host_req_data[319]",
+           "host_req_data[386]", "host_req_data[387]", "host_req_data[388]", "host_req_data[389]", "host_req_data[390]", "host_req_data[391]", "host_req_data[392]", "host_req_data[393]",
+           "host_req_data[394]", "host_req_data[395]", "host_req_data[396]", "host_req_data[397]", "host_req_data[398]", "host_req_data[399]", "host_req_data[466]", "host_req_data[467]",
+           "host_req_data[468]", "host_req_data[469]", "host_req_data[470]", "host_req_data[471]", "host_req_data[472]", "host_req_data[473]", "host_req_data[474]", "host_req_data[475]",
+           "host_req_data[476]", "host_req_data[477]", "host_req_data[478]", "host_req_data[479]", "host_req_data[546]", "host_req_data[547]", "host_req_data[548]", "host_req_data[549]",
+           "host_req_data[550]", "host_req_data[551]", "host_req_data[552]", "host_req_data[553]", "host_req_data[554]", "host_req_data[555]", "host_req_data[556]", "host_req_data[557]",
+           "host_req_data[558]", "host_req_data[559]", "host_req_data[626]", "host_req_data[627]", "host_req_data[628]", "host_req_data[629]", "host_req_data[630]", "host_req_data[631]",
+           "host_req_data[632]", "host_req_data[633]", "host_req_data[634]", "host_req_data[635]", "host_req_data[636]", "host_req_data[637]", "host_req_data[638]", "host_req_data[639]",
+           "host_req_data[706]", "host_req_data[707]", "host_req_data[708]", "host_req_data[709]", "host_req_data[710]", "host_req_data[711]", "host_req_data[712]", "host_req_data[713]",
+           "host_req_data[714]", "host_req_data[715]", "host_req_data[716]", "host_req_data[717]", "host_req_data[718]", "host_req_data[719]", "host_req_data[786]", "host_req_data[787]",
+           "host_req_data[788]", "host_req_data[789]", "host_req_data[790]", "host_req_data[791]", "host_req_data[792]", "host_req_data[793]", "host_req_data[794]", "host_req_data[795]",
+           "host_req_data[796]", "host_req_data[797]", "host_req_data[798]", "host_req_data[799]", "host_req_data[866]", "host_req_data[867]", "host_req_data[868]", "host_req_data[869]",
+           "host_req_data[870]", "host_req_data[871]", "host_req_data[872]", "host_req_data[873]", "host_req_data[874]", "host_req_data[875]", "host_req_data[876]", "host_req_data[877]",
+           "host_req_data[878]", "host_req_data[879]", "host_req_data[946]", "host_req_data[947]", "host_req_data[948]", "host_req_data[949]", "host_req_data[950]", "host_req_data[951]",
+           "host_req_data[952]", "host_req_data[953]", "host_req_data[954]", "host_req_data[955]", "host_req_data[956]", "host_req_data[957]", "host_req_data[958]", "host_req_data[959]",
+           "host_req_data[1026]", "host_req_data[1027]", "host_req_data[1028]", "host_req_data[1029]", "host_req_data[1030]", "host_req_data[1031]", "host_req_data[1032]", "host_req_data[1033]",
+           "host_req_data[1034]", "host_req_data[1035]", "host_req_data[1036]", "host_req_data[1037]", "host_req_data[1038]", "host_req_data[1039]", "host_req_data[1106]", "host_req_data[1107]",
+           "host_req_data[1108]", "host_req_data[1109]", "host_req_data[1110]", "host_req_data[1111]", "host_req_data[1112]", "host_req_data[1113]", "host_req_data[1114]", "host_req_data[1115]",
+           "host_req_data[1116]", "host_req_data[1117]", "host_req_data[1118]", "host_req_data[1119]", "host_req_data[1186]", "host_req_data[1187]", "host_req_data[1188]", "host_req_data[1189]",
+           "host_req_data[1190]", "host_req_data[1191]", "host_req_data[1192]", "host_req_data[1193]", "host_req_data[1194]", "host_req_data[1195]", "host_req_data[1196]", "host_req_data[1197]",
+           "host_req_data[1198]", "host_req_data[1199]", "host_req_data[1266]", "host_req_data[1267]", "host_req_data[1268]", "host_req_data[1269]", "host_req_data[1270]", "host_req_data[1271]",
+           "host_req_data[1272]", "host_req_data[1273]", "host_req_data[1274]", "host_req_data[1275]", "host_req_data[1276]", "host_req_data[1277]", "host_req_data[1278]", "host_req_data[1279]"]
+reason = "reserved bits 79:66 of every host request, which the interface says are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+           "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+           "axi_wdata[30]", "axi_wdata[31]", "axi_wdata[11]", "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]",
+           "axi_wdata[6]", "axi_wdata[7]"]
+reason = "write data bits that no register field takes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in*"]
+reason = "the scan chains are stitched in the layout, after synthesis"
+
 # ---------------------------------------------------------------- resets
 [[crossing]]
 scheme = "reset"
