@@ -69,6 +69,23 @@ views: place-slice abstract-slice place-top
 
 all: views
 
-checks: check-targets-slice check-targets-top check-targets-bad
+checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad
 
 ci: bench views early checks
+
+# ============================================================================
+# Pictures for the README
+# ============================================================================
+
+.PHONY: pictures
+
+pictures: runs/pleat_sf_placed.png runs/sf_slice_final.png
+
+runs/pleat_sf_placed.png: $(TOP_BUILD)/3_4_detail.odb flow/top/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/3_4_detail.def \
+	    PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
+runs/sf_slice_final.png: $(SLICE_BUILD)/final.odb flow/slice/picture.tcl
+	PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_WIDTH=480 \
+	    $(call draw,flow/slice/picture.tcl,$(SLICE_BUILD)/readme_picture.log)

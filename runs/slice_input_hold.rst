@@ -45,9 +45,10 @@ hold, FF (ps)               -29.8       -0.3        +3.1        +7.2
 hold, shift, SS (ps)        n/a         n/a         -31.1       +10.0
 ==========================  ==========  ==========  ==========  ==========
 
-Run S5 is the layout of commit 23ac999. Its clock tree has 288 ps of
-latency at SS, 21.4 ps of skew and 26.3 ps of slew at TT (sign-off's
-figures), and routing ended with no overflow and no router violation.
+Run S5 is the layout of commit 23ac999. Sign-off gives its clock tree 250
+ps of mean latency at SS, 34.7 ps of skew, 21.3 ps of skew at the port
+registers and 27.0 ps of clock-pin slew at TT, and routing ended with no
+overflow and no router violation.
 
 3. Not checked
 ==============

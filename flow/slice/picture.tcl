@@ -29,7 +29,8 @@ if {[info exists ::env(PICTURE_WIRES)]} {
 # The offscreen viewer has no window size, so the die is named outright.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-save_image -width 1200 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width \
     -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
     $::env(PICTURE_PNG)
 exit

@@ -12,6 +12,7 @@ read_def $::env(PICTURE_DEF)
 # offscreen and closes again. Wires and the grid, which covers the die on M7
 # to M9, are left out so that the cells show.
 set ::picture_png $::env(PICTURE_PNG)
+set ::picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 gui::show {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -24,6 +25,6 @@ gui::show {
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -resolution 0.25 $::picture_png
+    save_image -resolution $::picture_resolution $::picture_png
 } false
 exit
