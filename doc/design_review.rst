@@ -242,8 +242,8 @@ Pleat-SF interface (sections 6, 10 and 4.2).
      - serious
      - The intake reserves the result queue entry, BI entry and BISnp queue
        entry of each lookup before issuing it, counting the lookups between
-       the intake and the stage that takes each resource. A read that cannot reserve is parked with the reads
-       behind it, so releases pass.
+       the intake and the stage that takes each resource. A read that cannot
+       reserve is parked with the reads behind it, so releases pass.
      - sf_pipeline.m, test=random (port backpressure)
    * - F4
      - Host A holds line L of frame F. A core reset empties the directory,
@@ -277,7 +277,99 @@ Pleat-SF interface (sections 6, 10 and 4.2).
        register for sizes above 12 ways.
      - test=bist, test=regs
 
-4. Checked without a fault
+4. Findings on the design as built
+==================================
+
+The cases below were found in the RTL, the protocol models and the layout
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B8 are
+open and have no fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - Every BI entry waits for a BIRsp, and a read that needs a BI entry
+       waits at the intake. The host whose BIRsp is awaited has a read of
+       that line in flight, so it sends ``BICONFLICT`` and answers only after
+       the acknowledgment. The ``BICONFLICT`` waits behind the read in the
+       one intake queue, and the slice hangs.
+     - serious
+     - Reads and releases wait in separate intake queues with separate
+       credits (read 8, release 8, park reservation 16). A read waits in its
+       own queue while a resource it may need is not free, and a release
+       never waits behind a read.
+     - test=conflict (``BICONFLICT`` behind a full park queue). No test
+       fills all 16 BI entries.
+   * - B2
+     - A host writes back a modified line of a pending frame while
+       ``mc_ready`` is low and then sends its BIRsp. The write-back's result
+       waits in the block, the BIRsp completes the count, and the commit
+       leaves before the write-back reaches memory.
+     - serious
+     - A host sends its BIRsp only after the memory channel has completed
+       the write-back, so the count cannot reach zero before it.
+     - test=random (``mc_`` backpressure with modified lines),
+       test=conflict
+   * - B3
+     - A core reset restarts every generation at 0. A late BIRsp to a BISnp
+       sent before the reset matches a slot or BI entry allocated after it
+       and clears a bit that a new split or eviction has set.
+     - serious
+     - A core reset is valid only with the host link layers reset with the
+       core domain, so no such BIRsp arrives.
+     - test=birsp (core reset in mid-split, split sent again)
+   * - B4
+     - One core reset synchronizer at the west end of the band fans out to
+       the port gates of every group, about 600 um to the ``mc_`` ports, and
+       through each slice's ``rst_n`` to its gated outputs. Placement missed
+       setup by 460.6 ps.
+     - serious
+     - A reset synchronizer for each port group and each slice, all fed
+       from ``rst_core_n``, each placed beside the outputs that it forces
+       low.
+     - run T2
+   * - B5
+     - A registered slice input keeps 120 ps inside the slice. With a
+       minimum input delay of 0, setup slack plus hold slack is -7 to -15 ps
+       at SS, so 177 inputs cannot meet both checks.
+     - serious
+     - The slice constraints give registered inputs a minimum input delay
+       of 40 ps, which the top must keep, and registered outputs 200 ps
+       inside. Flat timing of the two levels, which shows the top's side,
+       has not been run.
+     - runs S2 to S5
+   * - B6
+     - A read whose result has ``snooped`` set (an ownership or downgrade
+       snoop) leaves on ``mc_`` before the BIRsp of the previous owner. The
+       interface does not say when the memory channel may complete it, so
+       the read can return data before that owner's write-back.
+     - serious
+     - Open. The proposed fix holds such a result in its BI entry until
+       every snooped host has answered.
+     - none, neither protocol model checks it
+   * - B7
+     - The slice outputs are sized for a 4 fF load but drive up to 64 fF of
+       top wire, on the M7 run between a slice row and the band or the south
+       strip. The top's placement has 394 pins over the 320 ps slew limit.
+     - serious
+     - Open. A slice run with a larger output load placed the input hold
+       buffers so that setup missed by 7.5 ps on five input registers, so
+       the load stays at 4 fF until the input paths are reworked.
+     - run T2
+   * - B8
+     - The testbench measures 4.614 lookups a cycle in the copy-on-write
+       storm against the goal of 5.0, and 0.67 in the one-way pattern.
+     - serious
+     - Open. The cause has not been found.
+     - test=workload
+
+5. Checked without a fault
 ==========================
 
 The budgets below were recomputed and showed no failing case.

@@ -192,7 +192,7 @@ bits      field       meaning
 35:28     set         directory set
 39:36     way         way of the entry used, 0 when no entry was used
 44:40     count       number of hosts in the entry after the update
-45        parked      the request waited for a split to commit
+45        parked      the request was parked in the slice (section 6)
 46        hit         the line was tracked when looked up
 47        evicted     the lookup evicted another line to make room
 ========  ==========  ==================================================
@@ -261,9 +261,11 @@ bit      state         meaning
 =======  ============  =================================================
 
 A single-bit error in an entry is corrected and counted, and the corrected
-entry is written back. A double-bit error is counted, and the entry is
-taken as valid, poisoned, with every host a sharer and the tag of the
-request (a miss on any other line). Its set is written back in that form.
+entry is written back. A double-bit error is counted. The lowest way of the
+set with a double-bit error is taken as valid, poisoned, with every host a
+sharer and the tag of the request (a miss on any other line), but only when
+no other way holds the request's line. Every other way of the set with a
+double-bit error is freed. The set is written back in that form.
 
 5.2 Allocation and replacement
 ------------------------------
@@ -332,9 +334,9 @@ A BIRsp is routed by the slice field of its BI tag. It counts only if the
 generation in its BI tag equals the generation of that BI entry or split
 slot, its line bits match the line of the entry or frame, and the host's
 outstanding bit for that line is set. It then clears that bit. Any other
-BIRsp is dropped and counted in ``STALE_BIRSPS``. A slice takes one BIRsp a
-cycle. Each BI entry and split slot advances its generation each time it is
-allocated.
+BIRsp is dropped and counted in ``STALE_BIRSPS``. A slice takes at most one
+BIRsp a cycle and at least one every two cycles. Each BI entry and split
+slot advances its generation each time it is allocated.
 
 8. Ordering
 ===========

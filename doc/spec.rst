@@ -21,15 +21,15 @@ ASAP7.
 
 The block has two levels, which are listed below. The top instantiates the
 slice with no parameter override, so the sizing parameter ``WAYS`` is set
-once, in ``sf_pkg``.
+once, in ``sf_pkg``. The cell counts of both levels are given in section 14.
 
-=========  ============  ====================  ============================================
-level      module        own cells (estimate)  macros
-=========  ============  ====================  ============================================
-slice      ``sf_slice``  48,000                12 ``fakeram_256x64`` behind ``sf_way_ram``,
-                                               1 ``fakeram7_64x256`` behind ``sf_ack_ram``
-top        ``pleat_sf``  30,000                6 ``sf_slice``
-=========  ============  ====================  ============================================
+=========  ============  ============================================
+level      module        macros
+=========  ============  ============================================
+slice      ``sf_slice``  12 ``fakeram_256x64`` behind ``sf_way_ram``,
+                         1 ``fakeram7_64x256`` behind ``sf_ack_ram``
+top        ``pleat_sf``  6 ``sf_slice``
+=========  ============  ============================================
 
 Slice s owns the frames whose number is congruent to s modulo 6, and each
 slice serves one DDR5 channel. The six slices are one netlist, one layout and
@@ -44,14 +44,16 @@ sequencer. Its units are the following.
 ===================  ===========================================================
 unit                 content
 ===================  ===========================================================
-intake               input registers, intake queue, 16-entry split-frame CAM
-                     (40-bit frame numbers), park queue, arbitration between
-                     host lookups, walk lookups, replays and drain cycles
+intake               input registers, read and release intake queues,
+                     16-entry split-frame CAM (40-bit frame numbers), park
+                     queue, arbitration between replays, walk lookups, reads
+                     and releases
 lookup pipeline      12 way SRAMs, SEC-DED decode, tag compare, set bypass,
                      one write buffer per way, replacement pointers in flops,
                      lookup-result register
-BI issue queue       BISnp requests (line, host vector, BI tag) and the
-                     16 BI entries that wait for their BIRsp
+BI issue queue       BISnp queue (line, host vector, BI tag) and the 16 BI
+                     entries that wait for their BIRsp
+result output        lookup-result queue towards the ``mc_`` port
 split sequencer      16 split slots, the walk, the acknowledgment SRAM with
                      4 rows a slot, outstanding counts in flops, the commit
 BIST                 march engine for the 13 SRAMs and the initialization pass
@@ -77,8 +79,9 @@ dedup and ``mc_``      split routing by frame modulo 6, commit arbitration,
                        six result buffers and ``mc_`` output registers
 control                AXI4-Lite slave, registers, BIST control, fail map,
                        event counters
-clock, reset, test     divider and test clock mux wrapper, reset synchronizers,
-                       scan ports and chain stitching
+clock, reset, test     divider and test clock mux wrapper, a reset synchronizer
+                       for each port group and each slice, scan ports and
+                       chain stitching
 =====================  ===========================================================
 
 2. Clocks, modes and resets
@@ -126,9 +129,9 @@ shift      1              1            ``clk_scan`` on every chain, passed to th
 Each clock domain has an active-low asynchronous reset. It is asserted
 asynchronously through a reset synchronizer wrapper, released on the second
 edge of its own clock, and used as a synchronous reset behind the wrapper,
-because the ASAP7 scan flops have no asynchronous reset. The slices receive
-the synchronized core reset as ``rst_n``. The minimum lengths below are those
-of Pleat-SF interface section 10, with what each length must clear.
+because the ASAP7 scan flops have no asynchronous reset. The minimum
+lengths below are those of Pleat-SF interface section 10, with what each
+length must clear.
 
 ==============  =====================  =================================================
 reset           minimum low            what it must clear
@@ -143,8 +146,14 @@ reset           minimum low            what it must clear
 
 Every boundary ready and valid output is forced low by the synchronized reset
 of its domain on a timed path, so no transfer is taken in the cycle a reset
-asserts. Clock gates are opened while their domain is in reset, so that gated
-registers see the synchronous reset. The initialization pass (section 9)
+asserts. The top has one core reset synchronizer for each port group and one
+for each slice, all fed from ``rst_core_n`` and each placed beside the logic
+that it resets. Each forces the valid and ready outputs of its group low
+at once, and each slice receives the output of its synchronizer as
+``rst_n``. A single synchronizer at the west end of the band would have to
+reach the ``mc_`` port gates about 600 um away within the cycle. Clock gates
+are opened while their domain is in reset, so that gated registers see the
+synchronous reset. The initialization pass (section 9)
 counts as part of the core reset, and the core-domain readies stay low until
 it ends.
 
@@ -244,11 +253,15 @@ syndrome of even weight is a double-bit error. The all-zero word is a valid
 codeword, so the invalid entry written by the initialization pass is zero.
 
 A corrected entry is counted in ``CORRECTED`` and written back. A
-double-bit error is counted in ``UNCORRECTABLE``, and the entry is rebuilt as
-valid and poisoned, with every host a sharer and the tag of the request, as
-Pleat-SF interface section 5.1 states. Error injection through ``CONTROL``
-flips data bit 0 (single) or data bits 0 and 1 (double) of the next way write
-in the selected slice.
+double-bit error is counted in ``UNCORRECTABLE``. The lowest way of the set
+with a double-bit error is rebuilt as the request's line, valid and poisoned,
+with every host a sharer, but only when no other way of the set holds that
+line. Every other way of the set with a double-bit error is freed. Only one
+way may become the line, because two entries of one line would be unsafe. A
+later update or release changes only the way that it hits, and the other
+entry would keep sharers that no BISnp reaches. Error injection through
+``CONTROL`` flips data bit 0 (single) or data bits 0 and 1 (double) of the
+next way write in the selected slice.
 
 5.2 Set and tag
 ---------------
@@ -293,9 +306,11 @@ updates.
 Every lookup reads all ways of its set, and each way SRAM has a single
 port, so an update cannot be written in the cycle it is made. It goes to the
 write buffer of its way instead, and merges with an entry there for the same
-set. Every read searches the buffers. A buffer writes its oldest entry into
-its SRAM in any cycle in which stage 5 does not read. A lookup adds at most
-one entry to any one buffer, including the write-back of a corrected entry.
+set. Every read searches the buffers. A buffer writes its lowest occupied
+slot, not its oldest entry, into its SRAM in any cycle in which stage 5 does
+not read. This order is safe because entries of one set merge, so a buffer
+never holds two entries for one SRAM row. A lookup adds at most one entry
+to any one buffer, including the write-back of a corrected entry.
 
 The intake decides at stage 4 whether the next SRAM slot is a lookup or a
 drain cycle, which writes one entry of every buffer. It inserts a drain
@@ -323,19 +338,39 @@ the buffers by more than the spare entry. For the block, the bounds are 5.54
 lookups a cycle with writes spread evenly and 3.0 with every write in one
 way. The storm figure of the testbench includes the one-way pattern.
 
-6.3 Resources reserved at the intake
-------------------------------------
+6.3 Intake queues and reserved resources
+----------------------------------------
 
 Stages 5 to 7 cannot stall, because the set bypass and the write-buffer
 count assume one lookup a cycle behind the SRAM read. Every resource that a
 lookup may take after its read is therefore reserved at the intake, counting
 the lookups between the intake and the stage that takes the resource. Write
-buffers are taken at stage 7, and BI entries and queue entries at stage 8. A
-host lookup reserves an entry of the slice's result queue, a read also
-reserves a BI entry, and a read or a walk lookup reserves a BISnp queue
-entry. A read that cannot reserve a BI entry or a BISnp queue entry is
-parked, as are the reads behind it, and is replayed in order once they are
-free. Releases, which never send a BISnp, are not held behind it.
+buffers are taken at stage 7, and BI entries and queue entries at stage 8.
+
+Reads and releases wait in separate intake queues, each with its own credit
+at the top, and every read also holds a park reservation. The queues,
+credits and reserved resources are listed below.
+
+=======================  =======  ===============================================
+queue or credit          entries  taken by
+=======================  =======  ===============================================
+read intake queue        8        every read, one read credit each
+release intake queue     8        every release, ``BICONFLICT`` included, one
+                                  release credit each
+park reservation         16       every read, so that a read that must park
+                                  always finds a park queue entry
+result queue             6        every host lookup and replay
+BISnp queue              6        every read, replay and walk lookup
+BI entries               16       every read and replay
+write-buffer room        6 a way  every lookup (section 6.2)
+=======================  =======  ===============================================
+
+A read waits at the head of the read intake queue while a BI entry, a BISnp
+queue entry, a result queue entry or the write-buffer room that it may need
+is not free. Such a read is not parked. A release waits only for its result
+queue entry and write-buffer room, in its own queue, so a release never
+waits behind a read. Replays of parked reads go first, and walk lookups,
+reads and releases then take turns.
 
 7. BI queue, splits and BIRsp
 =============================
@@ -353,28 +388,33 @@ split is allocated.
 7.2 Splits
 ----------
 
-A split takes a slot and enters its frame in the split-frame CAM. The
-sequencer injects walk lookups for lines 0 to 63 of the frame, one at a
-time, between host lookups. For each tracked line every sharer other than
+A split takes a slot and enters its frame in the split-frame CAM. It is
+allocated only when no committed slot still has parked reads to replay, so
+that a frame is never pending in one slot while its reads replay from
+another. The sequencer injects walk lookups for lines 0 to 63 of the frame,
+one at a time, between host lookups. For each tracked line every sharer other than
 the writer receives ``BISnpInv``, and the outstanding bits of the line (one
 per host) are set in the slot's acknowledgment rows. Each slot has 4 rows of
 one ``fakeram7_64x256`` (16 slots x 4 rows), each row holding 16 lines x 16
 hosts. The count of outstanding acknowledgments of each slot is kept in
 flops for the commit.
 
-The commit is offered once the walk has ended, the count is zero, no BI
-entry of a line of the frame is outstanding, and no release of the frame is
-on its way from a host input register to the transfer of its result on
-``mc_``. The last condition keeps a write-back that a host sent before its
-BIRsp ahead of the commit, even when ``mc_ready`` holds the write-back's
-result in the block. The commit point is the transfer on ``dedup_commit_``,
-which the top reports to the slice with ``commit_taken``. Only then does the
-slice free the slot, remove the frame from the CAM and replay the reads
-parked on it.
+The commit is offered once the walk has ended, the count is zero and no BI
+entry of a line of the frame is outstanding. A host that held a line
+modified sends its BIRsp only after the memory channel has completed the
+write-back (Pleat-SF interface section 3.3). Every write-back of the frame
+has therefore left the block before the count reaches zero, even when
+``mc_ready`` held its result in the block. The commit point is the
+transfer on ``dedup_commit_``, which the top reports to the slice with
+``commit_taken``. Only then does the slice free the slot, remove the frame
+from the CAM and replay the reads parked on it.
 
 A read of a pending frame is parked and replayed after the commit, so
-lookups of other frames pass it. Releases of a pending frame, ``BICONFLICT``
-included, are never parked. A write-back of a modified line is therefore
+lookups of other frames pass it. A read of a frame that arrives while older
+parked reads of that frame are still replaying is parked behind them, so the
+reads of one host keep their order, and its result also has ``parked`` set.
+Releases of a pending frame, ``BICONFLICT`` included, are never parked. A
+write-back of a modified line is therefore
 looked up while the split that needs it is waiting, and a ``BICONFLICT``
 acknowledgment leaves on ``mc_`` after every earlier result of that host and
 line.
@@ -384,19 +424,29 @@ line.
 
 A BIRsp counts only if the generation in its BI tag matches the slot or
 entry, its line bits match, and the host's outstanding bit is set. Any other
-BIRsp is dropped and counted in ``STALE_BIRSPS``. Each slot and BI entry
-advances its 9-bit generation at each allocation.
+BIRsp is dropped and counted in ``STALE_BIRSPS``. A BIRsp whose slice field
+is 6 or 7 names no slice, so the top drops it and counts it there too.
 
-A slice takes one BIRsp a cycle from its BIRsp queue. The acknowledgment
-SRAM has no write mask, so each change is a read-modify-write of a 256-bit
-row, and the rates depend on where the outstanding bit lies:
+Each slot and BI entry advances its 9-bit generation at each allocation, and
+every generation restarts at 0 on the core reset. A late BIRsp to a BISnp
+sent before the reset could then match a new allocation. This is safe only
+with the core-reset rule of Pleat-SF interface section 10, under which the
+host link layers are reset with the core domain and no such BIRsp arrives.
 
-* A BIRsp for a BI entry is retired in flops, one a cycle.
-* A BIRsp for a row that the sequencer holds open in flops, which are the
-  rows of the split being walked, is merged there, one a cycle. Each open
-  row is written back once.
-* A BIRsp for a split that is not being walked costs two port cycles of the
-  acknowledgment SRAM, so these retire at most one every two cycles.
+The head of the BIRsp queue is registered, which adds one cycle of latency
+to every BIRsp. The acknowledgment SRAM has no write mask, so each change to
+it is a read-modify-write of a 256-bit row. The retire rates therefore
+depend on where the outstanding bit lies, as listed below.
+
+=========================  ==================  =================================
+BIRsp for                  rate                retired in
+=========================  ==================  =================================
+a BI entry                 one a cycle         flops
+the split being walked     one a cycle         open rows held in flops, each
+                                               written back once
+any other split            one every 2 cycles  its acknowledgment row, read and
+                                               written
+=========================  ==================  =================================
 
 The sustained rate of a mix is measured by the testbench. A BIRsp for a slice
 whose queue at the top is full holds the host's BIRsp register, and so delays
@@ -410,19 +460,26 @@ Each host port has a read queue of 6 entries and a release queue of 2, and
 ``host_req_ready`` follows the release queue only (Pleat-SF interface section
 4.1). Ready cannot depend on the request offered, so reads are limited by
 the host, which keeps at most 6 reads outstanding, and the read queue never
-overflows. Each slice link carries two credit types (Pleat-SF integration
-notes section 2). A read costs one intake credit and one of 16 read credits,
-which equal the park queue depth. A release costs an intake credit only.
+overflows. A read costs the top a read credit and a park reservation of its
+slice, and a release costs a release credit only (section 6.3).
 
-Without this split, the park queue can deadlock the slice. When the park
-queue is full of reads of a pending frame, the next read at the head of the
-intake cannot be parked, and a ``BICONFLICT`` behind it is never looked up.
-The host that sent it waits for its acknowledgment before it answers the
-BISnp, the split waits for that BIRsp, and the park queue empties only after
-the commit. With read credits, every read that reaches the intake has a park
-entry reserved, so the intake queue always drains. Releases use their own
-queue at the top, so a read waiting for a read credit never stops a release
-of the same host, and ``BICONFLICT`` reaches the slice.
+The request crossbar grants a host at most once every two cycles in each
+class, because it pops the host queues from registers. A single host that
+streams one class therefore runs at half rate. The top returns a result
+credit to a slice when the result enters the ``mc_`` output register.
+
+Reads and releases are kept apart from the host port to the lookup, because
+a shared path can deadlock the slice in two ways. When every BI entry waits
+for a BIRsp, a read that needs a BI entry waits at the intake. The host whose
+BIRsp is awaited may have a read of that line in flight, in which case it
+sends ``BICONFLICT`` and answers only after the acknowledgment. Behind the
+read in one queue, the ``BICONFLICT`` would never be looked up. In the same
+way, when the park queue is full of reads of a pending frame, the next read
+cannot be parked, and the split waits for a BIRsp that waits for a
+``BICONFLICT`` behind that read. Separate intake queues let every release
+pass a waiting read, and the park reservations ensure that a read which must
+park finds an entry. The release queue at the top keeps a read that waits
+for a credit from stopping a release of the same host.
 
 9. Initialization and BIST
 ==========================
@@ -433,9 +490,11 @@ zero, in 256 cycles with all 13 SRAMs in parallel, using the BIST address
 counter. ``slice_ready`` stays low until it ends.
 
 BIST is accepted only before the first transfer on any core-domain port after
-the core reset, because the march overwrites the directory. Any other start
-is refused and shown in ``STATUS``. The march of Pleat-SF interface section 11 runs at
-1.1 GHz through the test muxes of the SRAM wrappers. It takes 10 port cycles
+the core reset, because the march overwrites the directory. The top refuses
+a start after any transfer on a host, BIRsp or dedup port since the core
+reset, and ``STATUS`` then shows the start refused for all six slices. The
+march of Pleat-SF interface section 11 runs at 1.1 GHz through the test
+muxes of the SRAM wrappers. It takes 10 port cycles
 a row, 2,560 cycles for the way SRAMs and 640 for the acknowledgment SRAM,
 and is followed by the initialization pass. The fail map and its register
 bits are given in Pleat-SF interface section 9.
@@ -446,9 +505,11 @@ bits are given in Pleat-SF interface section 9.
 10.1 Die and band
 -----------------
 
-The die is a rectangle of about 580 x 440 um (1.3:1), fixed once the first
-placed slice gives the slice outline. The top's band runs along the north
-edge and holds the host ports under their pins, the crossbars with their muxes
+The die is 601.344 x 460.890 um (1.30:1), as placed in run T2. Its width is
+the first slice origin (5.184 um) and three slice column pitches of
+198.720 um, each 23 M7 strap pitches of 8.64 um and the first such multiple
+that leaves a channel of at least 4 um beside the slice. The top's band
+runs along the north edge and holds the host ports under their pins, the crossbars with their muxes
 grouped near the middle, and the control logic at the west end. A strip of
 top rows along the south edge holds the result buffers and ``mc_`` output
 registers. The 60 x 60 um fuse keep-out lies at the east end of the band. It
@@ -473,8 +534,8 @@ M6     0.064 um  15.6 (14.7)   crossbar, less the band's M6 straps
 The band's M6 grid takes a VDD and a VSS strap of 0.288 um in every 10.8 um,
 5 tracks each, which leaves 94% of M6. M4 and M6 then give 35.5 tracks a
 micron. At no more than 60% use of those tracks the band must be 2,100 /
-(0.6 x 35.5) = 98.5 um tall, about 100 um on the row grid. At 62 um the same
-cut would take 93 to 95% of the M4 and M6 tracks.
+(0.6 x 35.5) = 98.5 um tall, and it is built as 365 cell rows (98.55 um,
+run T2). At 62 um the same cut would take 93 to 95% of the M4 and M6 tracks.
 
 10.2 Slices
 -----------
@@ -537,14 +598,20 @@ other cells (estimate)          35,000   0.091 um2      3,185 um2
 total                                                   17,907 um2
 ==============================  =======  =============  ==========
 
-At 64% the core is 27,980 um2, about 181 um wide and 155 um tall. The height
-holds a column of three way SRAMs (126 um) with room for the rows above and
-below, and the width holds four SRAM columns (67 um), two compare channels
-and the middle. The SRAM sizes come from their abstracts, so the core area is
-an estimate until the first placed slice fixes the outline.
+At 64% the estimate gives a core of 27,980 um2, about 181 um wide and
+155 um tall. The height holds a column of three way SRAMs (126 um) with room
+for the rows above and below, and the width holds four SRAM columns (67 um),
+two compare channels and the middle. The floorplan repeats this sizing on
+the synthesized netlist, with each flop counted at the size of its scan flop
+and the height rounded up to a multiple of 2.16 um. The slice has more cells
+than the estimate (section 14), and its outline as built is 191.268 x
+168.480 um (run S5).
 
-11. Clocking
-============
+11. Clocking and slice ports
+============================
+
+11.1 Clock trees
+----------------
 
 The clock-divider wrapper holds one register that toggles on ``clk_core``
 and is cleared by the synchronized core reset, so ``clk_axi`` stays low while
@@ -569,6 +636,43 @@ with a slice                           delay in the slice timing view
 The slice's timing views are written one corner at a time, from an SDC
 without a driving cell on the clock port, so that the top reads the
 slice's own clock-to-output.
+
+11.2 Slice port budgets
+-----------------------
+
+A cycle leaves 882 ps after the setup uncertainty. The slice constraints
+split it at each port between the top (outside) and the slice (inside), as
+listed below. The top must meet the outside share and the minimum input
+delay.
+
+=====================  =======  ======  =====================
+ports                  outside  inside  minimum input delay
+=====================  =======  ======  =====================
+registered inputs      762 ps   120 ps  40 ps
+registered outputs     682 ps   200 ps
+reset-gated outputs    450 ps   432 ps
+``rst_n``              250 ps   632 ps  0 ps
+=====================  =======  ======  =====================
+
+Setup and hold of a registered input are checked in the same cycle, both
+from the mean clock arrival, so the sum of their slacks is fixed by the flop
+and the clock tree. The SDFH setup and hold (about 40 ps), both
+uncertainties (35 ps) and the early and late derates on two clock paths of
+about 300 ps (about 41 ps) together take more than the 120 ps inside. With
+a minimum input delay of 0 the sum was -7 to -15 ps at SS on the 177
+registered inputs (run S2), and no repair of the data path could meet both
+checks. The top drives every slice input from a register, about 33 ps from
+clock to output at FF, through at least one gate. The slice therefore takes
+40 ps as the minimum input delay in both modes, and hold repair pads its
+inputs to it. The padding made an output path miss setup by 12.7 ps (run
+S4), so registered outputs keep 200 ps inside rather than 180 ps (run S5).
+Only flat timing of the two levels can show that the top keeps the 40 ps.
+
+Each valid, credit and ready output is its register ANDed with ``rst_n``,
+so one path runs from the top's reset synchronizer through the slice and
+back to the top in a cycle. It is split 250 ps before the slice, 182 ps inside for the gate and a
+slice height of wire, and 450 ps after it. The 632 ps that ``rst_n`` keeps
+inside carry its synchronous reset tree.
 
 12. Power grid
 ==============
@@ -670,27 +774,92 @@ shift. A chain holds about 12,000 flops, so one load takes about 120 us at
 14. Sizing
 ==========
 
-``WAYS`` sets the size. It is planned at 12 and accepted from 6 to 16, and
-the floorplan, the register map and the fail map are given for 12. The main
-cell estimates are the following.
+``WAYS`` sets the size. It is 12 and accepted from 6 to 16, and the
+floorplan, the register map and the fail map are given for 12. The planned
+cell counts and those at synthesis are listed below, with the run whose
+netlist gave each figure.
 
-===============================  ==========  ===================================
-item                             cells       note
-===============================  ==========  ===================================
-slice at 12 ways                 48,000      about 13,000 flops, 5,200 of them
-                                             in the write buffers
-top                              30,000      about 8,400 flops in the host read
-                                             and release queues
-block at 12 ways                 318,000     six slices and the top
-block at 6 ways                  about 2/3   the way SRAMs, write buffers and
-                                             compare scale with ``WAYS``
-===============================  ==========  ===================================
+================  =======  ==========================  ======
+level             planned  at synthesis                run
+================  =======  ==========================  ======
+slice, 12 ways    48,000   58,313 (15,837 registers)   S5
+top               30,000   60,119                      T2
+block, 12 ways    318,000  409,997
+================  =======  ==========================  ======
+
+Most of the slice's excess over the plan is one inverter for each flop,
+because the kit's flops have only an inverted output (QN). The slice also has
+about 2,800 more flops than the plan counted. Lowering ``WAYS`` to about 8
+would bring the slice near 48,000 cells but leave 54 SRAMs instead of the
+required 78, so ``WAYS`` stays 12. At 6 ways the block is about two thirds
+of its 12-way size, since the way SRAMs, write buffers and compare scale
+with ``WAYS``.
 
 SLVT cells are at most 32% of the cells of each level.
 
 15. Protocol model results
 ==========================
 
-The message and pipeline protocols are model-checked in Murphi, and the
-models are in model/. Their results, what they leave out and the choices
-their writing required are given in model/README.rst.
+The message and pipeline protocols are checked in two Murphi models, which
+are described in Pleat-SF protocol models. Both verifiers report no error,
+within the 300 s limit of a run, as listed below.
+
+=================  ==========  ============
+model              states      run time
+=================  ==========  ============
+``sf_messages.m``  4,470,004   153 to 202 s
+``sf_pipeline.m``  3,136,554   128 s
+=================  ==========  ============
+
+Each model is kept at the smallest size at which requests collide. What each
+covers and leaves out is given in the table below.
+
+=================  =====================================  =====================================
+model              covers                                 leaves out
+=================  =====================================  =====================================
+``sf_messages.m``  two hosts, one slice, the memory       several slices and the crossbars'
+                   channel and the dedup engine on one    order, more than one split slot,
+                   frame of two lines, with separate      generations and stale BIRsp,
+                   read and release queues, parking and   reserved opcodes, read overruns, ECC
+                   replay, the walk, ownership,           errors, core reset, BIST, more than
+                   downgrade and eviction snoops in 2 BI  one read outstanding per host and a
+                   entries, BIRsp counting and            clean exclusive owner
+                   ``BICONFLICT``
+``sf_pipeline.m``  the lookup pipeline cycle by cycle on  ``RD_OWN``, ``WR_BACK`` and
+                   2 sets of 2 ways, with the CAM check,  ``BICONFLICT``, backpressure on
+                   the write-buffer search, the stage 7   ``mc_``, the BIRsp queue and the
+                   bypass, write buffers with merging     drain bound, because its buffers
+                   and drain, replacement pointers, the   never fill at two sets
+                   park queue, walk injection and BI
+                   entries
+=================  =====================================  =====================================
+
+The models pass only with the rules below, which the design follows where
+the table states them.
+
+==============================  ==================================================
+stated in                       rule
+==============================  ==================================================
+Pleat-SF interface section 4.1  a host has at most one request of a line
+                                outstanding, ``BICONFLICT`` aside
+Pleat-SF interface section 4.1  the ``BICONFLICT`` answer rule
+section 6.1                     stage 7 takes the previous cycle's update of the
+                                same set and decides again
+section 6.3                     the intake reserves a BI entry and BISnp room for
+                                every lookup between the intake and stage 7,
+                                since stage 7 cannot stall
+section 7.2                     the commit point is the transfer on
+                                ``dedup_commit_``, and parked reads replay only
+                                after it
+section 7.2                     releases are never parked
+section 7.2                     parked reads leave in park order, and a read of a
+                                frame with reads still parked parks behind them
+==============================  ==================================================
+
+Removing any of these rules but the intake reservation and the two host
+rules makes a variant of a model fail, as Pleat-SF protocol models section 6
+lists.
+Neither model checks single ownership while a BI entry is outstanding, or
+that a read result with ``snooped`` set returns the data of the previous
+owner's write-back. When the memory channel may complete such a read is
+still open (Pleat-SF design review, section 4).
