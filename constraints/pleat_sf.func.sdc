@@ -80,6 +80,12 @@ set_input_delay  {*}$axi_edge -min 0   [get_ports -filter "direction == input" a
 set_output_delay {*}$axi_edge -max 910 $axi_outputs
 set_output_delay {*}$axi_edge -min 0   $axi_outputs
 
+# axi_aclk carries clk_axi out to the AXI master, which clocks its side of
+# the port on it. It gets the budget of the AXI outputs, so the master sees
+# the clock within the same window as the data it clocks.
+set_output_delay {*}$axi_edge -max 910 [get_ports axi_aclk]
+set_output_delay {*}$axi_edge -min 0   [get_ports axi_aclk]
+
 # ---------------------------------------------------------------- scan
 # In this mode the chains pass through SI pins that scan_en = 0 ignores.
 # They still get half a cycle each side, so that no endpoint is left open.

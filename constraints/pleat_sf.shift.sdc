@@ -46,7 +46,7 @@ source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival clk_scan]
 
 set timed_inputs  [get_ports -filter "direction == input" {scan_en scan_in* host_* mc_* dedup_* axi_*}]
-set timed_outputs [get_ports -filter "direction == output" {scan_out* host_* mc_* dedup_* axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
+set timed_outputs [get_ports -filter "direction == output" {scan_out* host_* mc_* dedup_* axi_aclk axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
 set_input_delay  {*}$scan_edge -max 4000 $timed_inputs
 set_input_delay  {*}$scan_edge -min 0    $timed_inputs
 set_output_delay {*}$scan_edge -max 4000 $timed_outputs

@@ -23,8 +23,15 @@ name = "shift"
 sdc  = ["constraints/pleat_sf.shift.sdc"]
 
 # ---------------------------------------------------------------- ports
+# Shift mode gives every port 4 ns of the 10 ns shift cycle on each side.
 [[timing.port]]
-name    = "*"
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
