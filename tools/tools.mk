@@ -44,4 +44,16 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # $(call prove,JOB,LOG): run in the job's own folder, inputs one level below
 prove = cd $(dir $(1)) && $(EQCHECK) --config $(notdir $(1)) > $(abspath $(2)) 2>&1
 
+# $(call prove_netlist,TOP,NETLIST,RTL_FILES,STAGES,WORK_DIR,BLACKBOXES,REMOVED_PORTS)
+# writes the reference and the job from tools/eqcheck/TOP.yaml, and passes
+# on exit 0 alone. STAGES may be empty where the job takes no hints. The
+# caller sets EQUIV_LIBERTY and EQUIV_BUDGET_S (s).
+PROVE_FILES := tools/eqcheck/prove.py $(wildcard tools/eqcheck/*.yaml)
+
+prove_netlist = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/eqcheck/prove.py \
+    --top $(1) --netlist $(2) $(addprefix --stages ,$(4)) --work $(5) \
+    $(addprefix --blackbox ,$(6)) $(addprefix --remove-port ,$(7)) \
+    $(addprefix --liberty ,$(EQUIV_LIBERTY)) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
+    $(3)
+
 endif
