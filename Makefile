@@ -36,6 +36,8 @@ $(TOP_BUILD)/synth.done: $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5, \
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.done ;
 
+include flow/common/equiv.mk
+
 # ============================================================================
 # Sign-off command, by group
 # ============================================================================
@@ -71,7 +73,7 @@ all: views
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad
 
-ci: bench views early checks
+ci: bench views early checks equiv-slice equiv-top
 
 # ============================================================================
 # Pictures for the README

@@ -1,0 +1,46 @@
+# ============================================================================
+# equiv.mk : netlists of the slice and the top against their RTL
+# ============================================================================
+
+include tools/tools.mk
+
+EQUIV_BUILD    := build/equiv
+EQUIV_BUDGET_S := 900
+
+# The slow views, as synthesis reads them. Only the cell functions count
+# here, and they are the same at every corner.
+EQUIV_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT, \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                 $(EQUIV_LIB_DIR)/fakeram_256x64.lib \
+                 $(EQUIV_LIB_DIR)/fakeram7_64x256.lib
+
+.PHONY: equiv-slice equiv-top
+
+equiv-slice: $(EQUIV_BUILD)/sf_slice/proved
+equiv-top:   $(EQUIV_BUILD)/pleat_sf/proved
+
+# ---------------------------------------------------------------- slice
+# The routed netlist has its scan chains stitched. Scan is held off, and the
+# chain outputs are taken off both sides, since the RTL ties them low.
+$(SLICE_BUILD)/final.v: $(SLICE_BUILD)/final.odb ;
+
+$(EQUIV_BUILD)/sf_slice/proved: $(SLICE_BUILD)/final.v $(SLICE_RTL) $(PROVE_FILES)
+	rm -f $@
+	$(call prove_netlist,sf_slice,$(SLICE_BUILD)/final.v,$(SLICE_RTL),$(SLICE_BUILD)/synth/stages,$(@D),,scan_out)
+	touch $@
+
+# ---------------------------------------------------------------- top
+# The synthesized top, each slice a black box compared at its pins. The
+# slice RTL is read only for the ports of the box. This file must be
+# included after TOP_RTL is set, or the prerequisites are empty.
+EQUIV_TOP_RTL = $(TOP_RTL) rtl/sf_slice.sv
+
+$(EQUIV_BUILD)/pleat_sf/proved: $(TOP_BUILD)/synth.v $(EQUIV_TOP_RTL) $(PROVE_FILES)
+	rm -f $@
+	$(call prove_netlist,pleat_sf,$(TOP_BUILD)/synth.v,$(EQUIV_TOP_RTL),,$(@D),sf_slice,scan_out)
+	touch $@
