@@ -1,0 +1,1799 @@
+// ============================================================================
+// pleat_sf_tb.sv : self-checking testbench of the Pleat-SF top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module pleat_sf_tb;
+
+  import sf_pkg::*;
+  import sf_ref_model_pkg::*;
+
+  // ---------------------------------------------------------------- register map
+  localparam logic [7:0] ADDR_ID            = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL       = 8'h04;
+  localparam logic [7:0] ADDR_STATUS        = 8'h08;
+  localparam logic [7:0] ADDR_BIST_FAIL0    = 8'h0C;
+  localparam logic [7:0] ADDR_BIST_FAIL1    = 8'h10;
+  localparam logic [7:0] ADDR_BIST_FAIL2    = 8'h14;
+  localparam logic [7:0] ADDR_CORRECTED     = 8'h18;
+  localparam logic [7:0] ADDR_UNCORRECTABLE = 8'h1C;
+  localparam logic [7:0] ADDR_STALE_BIRSPS  = 8'h20;
+  localparam logic [7:0] ADDR_READ_OVERRUNS = 8'h24;
+  localparam logic [7:0] ADDR_COMMITS       = 8'h28;
+  localparam logic [31:0] ID_VALUE          = 32'h5053_4601;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int MAX_LATENCY = 11;
+
+  // ---------------------------------------------------------------- clock
+  real    period_ns;
+  logic   clk;
+
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ---------------------------------------------------------------- ports
+  logic                 rst_core_n;
+  logic                 rst_axi_n;
+  logic                 test_mode;
+  logic                 scan_en;
+  logic [7:0]           scan_in;
+  wire  [7:0]           scan_out;
+  logic [15:0]          host_req_valid;
+  wire  [15:0]          host_req_ready;
+  logic [16*80-1:0]     host_req_data;
+  wire  [15:0]          host_bisnp_valid;
+  logic [15:0]          host_bisnp_ready;
+  wire  [16*64-1:0]     host_bisnp_data;
+  logic [15:0]          host_birsp_valid;
+  wire  [15:0]          host_birsp_ready;
+  logic [16*32-1:0]     host_birsp_data;
+  wire  [5:0]           mc_valid;
+  logic [5:0]           mc_ready;
+  wire  [6*48-1:0]      mc_data;
+  logic                 dedup_split_valid;
+  wire                  dedup_split_ready;
+  logic [63:0]          dedup_split_data;
+  wire                  dedup_commit_valid;
+  logic                 dedup_commit_ready;
+  wire  [63:0]          dedup_commit_data;
+  wire                  axi_aclk;
+  logic                 axi_awvalid;
+  wire                  axi_awready;
+  logic [7:0]           axi_awaddr;
+  logic                 axi_wvalid;
+  wire                  axi_wready;
+  logic [31:0]          axi_wdata;
+  logic [3:0]           axi_wstrb;
+  wire                  axi_bvalid;
+  logic                 axi_bready;
+  wire  [1:0]           axi_bresp;
+  logic                 axi_arvalid;
+  wire                  axi_arready;
+  logic [7:0]           axi_araddr;
+  wire                  axi_rvalid;
+  logic                 axi_rready;
+  wire  [31:0]          axi_rdata;
+  wire  [1:0]           axi_rresp;
+
+  pleat_sf dut (.*);
+
+  // ---------------------------------------------------------------- bench state
+  typedef struct {
+    logic [3:0]  opcode;
+    logic [45:0] line;
+    logic [15:0] tag;
+  } host_op_t;
+
+  typedef struct {
+    logic [63:0] data;
+    longint      due;
+    int          state;
+    logic [15:0] wait_tag;
+  } snoop_t;
+
+  localparam int SNOOP_WAIT     = 0;
+  localparam int SNOOP_CONFLICT = 1;
+  localparam int SNOOP_ACT      = 2;
+  localparam int SNOOP_WB       = 3;
+
+  sf_ref_model model;
+  longint      cycle;
+  bit          live;
+  bit          reset_checks;
+  longint      core_release;
+  string       test_name;
+
+  host_op_t    host_queue [HOSTS][$];
+  host_op_t    urgent_queue [HOSTS][$];
+  host_op_t    presented [HOSTS];
+  bit          presenting [HOSTS];
+  logic [15:0] next_tag [HOSTS];
+  int          reads_out [HOSTS];
+  int          read_limit [HOSTS];
+  byte         cache [HOSTS][logic [45:0]];
+  int          read_inflight [HOSTS][logic [45:0]];
+  int          release_queued [HOSTS][logic [45:0]];
+  int          release_inflight [HOSTS][logic [45:0]];
+  host_op_t    sent_ops [int];
+  snoop_t      snoops [HOSTS][$];
+  logic [31:0] birsp_queue [HOSTS][$];
+  bit          birsp_presenting [HOSTS];
+  bit          birsp_duplicate [HOSTS];
+  logic [31:0] last_birsp [HOSTS];
+
+  // agent settings
+  int          snoop_ready_mode [HOSTS];
+  int          snoop_ready_percent;
+  int          snoop_delay_min [HOSTS];
+  int          snoop_delay_max [HOSTS];
+  int          dirty_percent;
+  bit          gen_on [HOSTS];
+  int          gen_mode;
+  int          gen_percent;
+  int          gen_own_percent;
+  int          gen_release_percent;
+  logic [39:0] gen_frames [HOSTS][$];
+  int          gen_lines;
+  int          mc_mode [SLICES];
+  int          mc_percent;
+  int          commit_mode;
+  int          commit_percent;
+
+  // dedup engine
+  logic [63:0] split_queue [$];
+  bit          split_presenting;
+  bit          frame_pending [logic [39:0]];
+  int          split_writer [logic [39:0]];
+  longint      commit_cycle [logic [39:0]];
+  longint      commits_seen;
+  longint      first_split_cycle;
+  longint      last_commit_cycle;
+  bit          split_random;
+  logic [39:0] split_frames [$];
+  int          split_percent;
+  logic [19:0] split_tag;
+
+  // latency
+  bit          probe_on;
+  int          probe_key;
+  longint      probe_start;
+  int          probe_slice;
+  bit          probe_result_seen;
+  bit          probe_bisnp_seen [HOSTS];
+  longint      last_activity;
+  int          max_latency;
+  int          latency_count;
+
+  // progress
+  longint      last_progress;
+  longint      watchdog_cycles;
+  longint      results_total;
+
+  // ================================================================
+  // host agents
+  // ================================================================
+  function automatic bit is_release(logic [3:0] opcode);
+    return opcode == OP_WR_BACK || opcode == OP_CLEAN_EVICT;
+  endfunction
+
+  function automatic logic [15:0] enqueue(int h, logic [3:0] opcode, logic [45:0] line);
+    host_op_t op;
+    op.opcode = opcode;
+    op.line = line;
+    op.tag = next_tag[h];
+    next_tag[h] = next_tag[h] + 16'd1;
+    host_queue[h].push_back(op);
+    if (is_release(opcode)) begin
+      if (release_queued[h].exists(line)) release_queued[h][line]++;
+      else release_queued[h][line] = 1;
+    end
+    return op.tag;
+  endfunction
+
+  function automatic void enqueue_urgent(int h, logic [3:0] opcode, logic [45:0] line, output logic [15:0] tag);
+    host_op_t op;
+    op.opcode = opcode;
+    op.line = line;
+    op.tag = next_tag[h];
+    next_tag[h] = next_tag[h] + 16'd1;
+    urgent_queue[h].push_back(op);
+    if (is_release(opcode)) begin
+      if (release_queued[h].exists(line)) release_queued[h][line]++;
+      else release_queued[h][line] = 1;
+    end
+    tag = op.tag;
+  endfunction
+
+  function automatic int holding(int h, logic [45:0] line);
+    if (cache[h].exists(line)) return cache[h][line];
+    return 0;
+  endfunction
+
+  function automatic int inflight(int h, logic [45:0] line);
+    if (read_inflight[h].exists(line)) return read_inflight[h][line];
+    return 0;
+  endfunction
+
+  function automatic int queued_release(int h, logic [45:0] line);
+    if (release_queued[h].exists(line)) return release_queued[h][line];
+    return 0;
+  endfunction
+
+  function automatic int inflight_release(int h, logic [45:0] line);
+    if (release_inflight[h].exists(line)) return release_inflight[h][line];
+    return 0;
+  endfunction
+
+  function automatic bit snoop_on_line(int h, logic [45:0] line);
+    foreach (snoops[h][i]) if (snoops[h][i].data[46:1] == line) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit queued_read(int h, logic [45:0] line);
+    foreach (host_queue[h][i]) if (host_queue[h][i].line == line) return 1;
+    if (presenting[h] && presented[h].line == line) return 1;
+    return 0;
+  endfunction
+
+  function automatic void drop_line(int h, logic [45:0] line);
+    if (cache[h].exists(line)) cache[h].delete(line);
+  endfunction
+
+  // ---------------------------------------------------------------- random traffic
+  function automatic void generate_request(int h);
+    logic [39:0] frame;
+    logic [45:0] line;
+    int          state;
+    logic [15:0] tag;
+    if (gen_frames[h].size() == 0) return;
+    frame = gen_frames[h][$urandom % gen_frames[h].size()];
+    line = {frame, 6'($urandom % gen_lines)};
+    if (inflight(h, line) > 0 || queued_release(h, line) > 0 || inflight_release(h, line) > 0 ||
+        snoop_on_line(h, line) || queued_read(h, line)) return;
+    if (model.outstanding.exists(h * 65536 + int'(next_tag[h]))) return;
+    state = holding(h, line);
+    case (gen_mode)
+      1: begin
+        // read again a line that is already shared, which writes nothing
+        if (state == 1 && reads_out[h] < read_limit[h]) tag = enqueue(h, OP_RD_SHARED, line);
+        else if (state == 1) tag = enqueue(h, OP_BICONFLICT, line);
+      end
+      default: begin
+        if (state == 0) begin
+          if (reads_out[h] < read_limit[h])
+            tag = enqueue(h, ($urandom % 100 < gen_own_percent) ? OP_RD_OWN : OP_RD_SHARED, line);
+        end else if ($urandom % 100 < gen_release_percent) begin
+          tag = enqueue(h, (state == 3) ? OP_WR_BACK : OP_CLEAN_EVICT, line);
+        end else if (state == 1 && reads_out[h] < read_limit[h]) begin
+          tag = enqueue(h, OP_RD_OWN, line);
+        end
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- snoop handling
+  function automatic void snoop_step(int h);
+    int i = 0;
+    while (i < snoops[h].size()) begin
+      logic [45:0] line = snoops[h][i].data[46:1];
+      bit          done = 0;
+      case (snoops[h][i].state)
+        SNOOP_WAIT: begin
+          if (cycle >= snoops[h][i].due) begin
+            if (inflight(h, line) > 0) begin
+              logic [15:0] tag;
+              enqueue_urgent(h, OP_BICONFLICT, line, tag);
+              snoops[h][i].wait_tag = tag;
+              snoops[h][i].state = SNOOP_CONFLICT;
+            end else begin
+              snoops[h][i].state = SNOOP_ACT;
+            end
+          end
+        end
+        SNOOP_ACT: begin
+          // a write-back of the line must have its lookup result before the BIRsp goes
+          if (queued_release(h, line) == 0 && inflight_release(h, line) == 0) begin
+            int state = holding(h, line);
+            if (state == 3) begin
+              logic [15:0] tag;
+              enqueue_urgent(h, OP_WR_BACK, line, tag);
+              snoops[h][i].wait_tag = tag;
+              snoops[h][i].state = SNOOP_WB;
+            end else begin
+              if (snoops[h][i].data[0] == BISNP_INV) drop_line(h, line);
+              else if (state == 2) cache[h][line] = 1;
+              done = 1;
+            end
+          end
+        end
+        SNOOP_WB: begin
+          if (queued_release(h, line) == 0 && !sent_ops.exists(h * 65536 + int'(snoops[h][i].wait_tag))) done = 1;
+        end
+        default: ;
+      endcase
+      if (done) begin
+        logic [31:0] response = {line[14:0], snoops[h][i].data[63:47]};
+        birsp_queue[h].push_back(response);
+        if (birsp_duplicate[h]) begin
+          birsp_queue[h].push_back(response);
+          birsp_duplicate[h] = 0;
+        end
+        snoops[h].delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  function automatic void agent_result(int s, logic [47:0] data);
+    int       h = int'(data[7:4]);
+    int       key = h * 65536 + int'(data[23:8]);
+    host_op_t op;
+    if (!sent_ops.exists(key)) return;
+    op = sent_ops[key];
+    sent_ops.delete(key);
+    if (op.opcode == OP_RD_SHARED || op.opcode == OP_RD_OWN) begin
+      reads_out[h]--;
+      read_inflight[h][op.line]--;
+      if (read_inflight[h][op.line] == 0) read_inflight[h].delete(op.line);
+      if (data[25:24] == META_A) cache[h][op.line] = ($urandom % 100 < dirty_percent) ? 3 : 2;
+      else if (data[25:24] == META_S && holding(h, op.line) < 2) cache[h][op.line] = 1;
+    end else if (is_release(op.opcode)) begin
+      release_inflight[h][op.line]--;
+      if (release_inflight[h][op.line] == 0) release_inflight[h].delete(op.line);
+    end else if (op.opcode == OP_BICONFLICT) begin
+      foreach (snoops[h][i])
+        if (snoops[h][i].state == SNOOP_CONFLICT && snoops[h][i].wait_tag == op.tag) snoops[h][i].state = SNOOP_ACT;
+    end
+  endfunction
+
+  // no host but the writer may hold a line of a frame once its commit has transferred
+  function automatic void check_commit_caches(logic [39:0] frame, int writer);
+    for (int h = 0; h < HOSTS; h++) begin
+      if (h != writer) begin
+        for (int i = 0; i < 64; i++) begin
+          if (holding(h, {frame, 6'(i)}) != 0)
+            model.fail($sformatf("host %0d still holds line %h at the commit of frame %h", h, {frame, 6'(i)}, frame));
+        end
+      end
+    end
+  endfunction
+
+  // ================================================================
+  // one clock edge
+  // ================================================================
+  function automatic bit core_outputs_low();
+    return host_req_ready == 0 && host_bisnp_valid == 0 && host_birsp_ready == 0 && mc_valid == 0 &&
+           !dedup_split_ready && !dedup_commit_valid;
+  endfunction
+
+  function automatic void monitor_edge();
+    bit activity = 0;
+
+    // host requests
+    for (int h = 0; h < HOSTS; h++) begin
+      if (host_req_valid[h] && host_req_ready[h]) begin
+        host_op_t op = presented[h];
+        int       key = h * 65536 + int'(op.tag);
+        activity = 1;
+        last_progress = cycle;
+        if (probe_on) probe_on = 0;
+        if (cycle - last_activity >= 16 && model.outstanding.num() == 0 && model.splits.size() == 0 && agents_quiet()) begin
+          probe_on = 1;
+          probe_key = key;
+          probe_start = cycle;
+          probe_slice = slice_of(op.line);
+          probe_result_seen = 0;
+          for (int g = 0; g < HOSTS; g++) probe_bisnp_seen[g] = 0;
+        end
+        model.add_request(h, op.opcode, op.tag, op.line);
+        sent_ops[key] = op;
+        if (op.opcode == OP_RD_SHARED || op.opcode == OP_RD_OWN) begin
+          reads_out[h]++;
+          if (read_inflight[h].exists(op.line)) read_inflight[h][op.line]++;
+          else read_inflight[h][op.line] = 1;
+        end else if (is_release(op.opcode)) begin
+          drop_line(h, op.line);
+          if (release_inflight[h].exists(op.line)) release_inflight[h][op.line]++;
+          else release_inflight[h][op.line] = 1;
+          release_queued[h][op.line]--;
+          if (release_queued[h][op.line] == 0) release_queued[h].delete(op.line);
+        end
+        presenting[h] = 0;
+      end
+    end
+
+    // lookup results
+    for (int s = 0; s < SLICES; s++) begin
+      logic [47:0] data = mc_data[48*s +: 48];
+      if (mc_valid[s]) begin
+        activity = 1;
+        if (probe_on && s == probe_slice && !probe_result_seen &&
+            int'(data[7:4]) * 65536 + int'(data[23:8]) == probe_key) begin
+          probe_result_seen = 1;
+          record_latency(cycle - 1 - probe_start, "lookup result");
+        end
+        if (probe_on && s == probe_slice && !mc_ready[s]) probe_on = 0;
+      end
+      if (mc_valid[s] && mc_ready[s]) begin
+        last_progress = cycle;
+        results_total++;
+        model.on_result(s, data);
+        agent_result(s, data);
+      end
+    end
+
+    // BISnp
+    for (int h = 0; h < HOSTS; h++) begin
+      if (host_bisnp_valid[h]) begin
+        activity = 1;
+        if (probe_on && !probe_bisnp_seen[h]) begin
+          probe_bisnp_seen[h] = 1;
+          if (host_bisnp_ready[h]) record_latency(cycle - 1 - probe_start, "BISnp");
+          else probe_on = 0;
+        end
+      end
+      if (host_bisnp_valid[h] && host_bisnp_ready[h]) begin
+        snoop_t sn;
+        logic [63:0] data = host_bisnp_data[64*h +: 64];
+        last_progress = cycle;
+        model.on_bisnp(h, data);
+        sn.data = data;
+        sn.due = cycle + snoop_delay_min[h] + (snoop_delay_max[h] > snoop_delay_min[h] ?
+                 $urandom % (snoop_delay_max[h] - snoop_delay_min[h] + 1) : 0);
+        sn.state = SNOOP_WAIT;
+        sn.wait_tag = '0;
+        snoops[h].push_back(sn);
+      end
+    end
+
+    // BIRsp
+    for (int h = 0; h < HOSTS; h++) begin
+      if (host_birsp_valid[h]) activity = 1;
+      if (host_birsp_valid[h] && host_birsp_ready[h]) begin
+        last_progress = cycle;
+        model.on_birsp(h, host_birsp_data[32*h +: 32]);
+        last_birsp[h] = host_birsp_data[32*h +: 32];
+        birsp_presenting[h] = 0;
+        if (probe_on) probe_on = 0;
+      end
+    end
+
+    // dedup engine
+    if (dedup_split_valid) activity = 1;
+    if (dedup_split_valid && dedup_split_ready) begin
+      last_progress = cycle;
+      model.on_split(dedup_split_data);
+      if (first_split_cycle == 0) first_split_cycle = cycle;
+      split_presenting = 0;
+      if (probe_on) probe_on = 0;
+    end
+    if (dedup_commit_valid) activity = 1;
+    if (dedup_commit_valid && dedup_commit_ready) begin
+      logic [39:0] frame = dedup_commit_data[39:0];
+      last_progress = cycle;
+      model.on_commit(dedup_commit_data);
+      if (frame_pending.exists(frame)) begin
+        check_commit_caches(frame, split_writer[frame]);
+        frame_pending.delete(frame);
+      end
+      commit_cycle[frame] = cycle;
+      commits_seen++;
+      last_commit_cycle = cycle;
+    end
+
+    if (probe_on && cycle - probe_start > 24) probe_on = 0;
+    if (activity) last_activity = cycle;
+  endfunction
+
+  function automatic void record_latency(longint latency, string what);
+    latency_count++;
+    if (int'(latency) > max_latency) max_latency = int'(latency);
+    if (latency > MAX_LATENCY)
+      model.fail($sformatf("contention-free %s took %0d cycles (request at cycle %0d)", what, latency, probe_start));
+  endfunction
+
+  function automatic bit agents_quiet();
+    for (int h = 0; h < HOSTS; h++) begin
+      if (snoops[h].size() != 0 || birsp_queue[h].size() != 0 || birsp_presenting[h]) return 0;
+    end
+    return !split_presenting && split_queue.size() == 0;
+  endfunction
+
+  function automatic bit bench_idle();
+    for (int h = 0; h < HOSTS; h++) begin
+      if (host_queue[h].size() != 0 || urgent_queue[h].size() != 0 || presenting[h] || reads_out[h] != 0) return 0;
+    end
+    return agents_quiet() && model.quiet() && mc_valid == 0 && host_bisnp_valid == 0 && !dedup_commit_valid;
+  endfunction
+
+  // ---------------------------------------------------------------- drive
+  function automatic void drive_edge();
+    for (int h = 0; h < HOSTS; h++) begin
+      snoop_step(h);
+      if (!presenting[h]) begin
+        if (urgent_queue[h].size() != 0) begin
+          presented[h] = urgent_queue[h].pop_front();
+          presenting[h] = 1;
+        end else begin
+          if (host_queue[h].size() == 0 && gen_on[h] && $urandom % 100 < gen_percent) generate_request(h);
+          if (host_queue[h].size() != 0) begin
+            logic [3:0] opcode = host_queue[h][0].opcode;
+            if (is_release(opcode) || opcode == OP_BICONFLICT || opcode > OP_BICONFLICT || reads_out[h] < read_limit[h]) begin
+              presented[h] = host_queue[h].pop_front();
+              presenting[h] = 1;
+            end
+          end
+        end
+      end
+      if (!birsp_presenting[h] && birsp_queue[h].size() != 0) begin
+        host_birsp_data[32*h +: 32] <= birsp_queue[h].pop_front();
+        birsp_presenting[h] = 1;
+      end
+      host_req_valid[h] <= presenting[h];
+      host_req_data[80*h +: 80] <= {14'd0, presented[h].line, presented[h].tag, presented[h].opcode};
+      host_birsp_valid[h] <= birsp_presenting[h];
+      case (snoop_ready_mode[h])
+        0: host_bisnp_ready[h] <= 1'b1;
+        1: host_bisnp_ready[h] <= ($urandom % 100 < snoop_ready_percent);
+        default: host_bisnp_ready[h] <= 1'b0;
+      endcase
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      case (mc_mode[s])
+        0: mc_ready[s] <= 1'b1;
+        1: mc_ready[s] <= ($urandom % 100 < mc_percent);
+        default: mc_ready[s] <= 1'b0;
+      endcase
+    end
+
+    if (!split_presenting && split_queue.size() == 0 && split_random && split_frames.size() != 0 &&
+        $urandom % 1000 < split_percent) begin
+      logic [39:0] frame = split_frames[$urandom % split_frames.size()];
+      if (!frame_pending.exists(frame)) queue_split(frame, int'($urandom % HOSTS));
+    end
+    if (!split_presenting && split_queue.size() != 0) begin
+      dedup_split_data <= split_queue.pop_front();
+      split_presenting = 1;
+    end
+    dedup_split_valid <= split_presenting;
+    case (commit_mode)
+      0: dedup_commit_ready <= 1'b1;
+      1: dedup_commit_ready <= ($urandom % 100 < commit_percent);
+      default: dedup_commit_ready <= 1'b0;
+    endcase
+  endfunction
+
+  function automatic void queue_split(logic [39:0] frame, int writer);
+    split_queue.push_back({split_tag, 4'(writer), frame});
+    split_tag = split_tag + 20'd1;
+    frame_pending[frame] = 1;
+    split_writer[frame] = writer;
+  endfunction
+
+  // ---------------------------------------------------------------- reset checks
+  int core_low_edges;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.now = cycle;
+
+    if (!rst_core_n) core_low_edges++;
+    else core_low_edges = 0;
+    if (reset_checks && core_low_edges >= 2) begin
+      if (!core_outputs_low()) model.fail("a core ready or valid output is high during the core reset");
+      if (axi_aclk !== 1'b0) model.fail("clk_axi runs during the core reset");
+    end
+    if (reset_checks && rst_core_n && cycle - core_release < 256 && host_req_ready != 0)
+      model.fail($sformatf("host_req_ready high %0d cycles after the core reset ended", cycle - core_release));
+
+    if (live && rst_core_n) begin
+      monitor_edge();
+      model.tick();
+      if (bench_idle()) last_progress = cycle;
+      if (cycle - last_progress > 6000) begin
+        model.fail("no transfer for 6000 cycles with work outstanding");
+        finish_run();
+      end
+    end
+    drive_edge();
+
+    if (cycle > watchdog_cycles) begin
+      model.fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if (reset_checks && !rst_axi_n &&
+        (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 || axi_rvalid !== 1'b0))
+      model.fail("an AXI ready or valid output is high during the AXI reset");
+  end
+
+  // ================================================================
+  // sequencing helpers
+  // ================================================================
+  function automatic void phase(string name);
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!(host_req_ready == 16'hFFFF && dedup_split_ready)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) begin
+        model.fail("ports not ready after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    while (!bench_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("block not idle after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_result(int h, logic [15:0] tag, int limit);
+    int waited = 0;
+    while (sent_ops.exists(h * 65536 + int'(tag)) || host_queue[h].size() != 0 || presenting[h]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("host %0d tag %h got no result in %0d cycles", h, tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void flush_core();
+    for (int h = 0; h < HOSTS; h++) begin
+      host_queue[h].delete();
+      urgent_queue[h].delete();
+      presenting[h] = 0;
+      reads_out[h] = 0;
+      cache[h].delete();
+      read_inflight[h].delete();
+      release_queued[h].delete();
+      release_inflight[h].delete();
+      gen_on[h] = 0;
+      snoops[h].delete();
+      birsp_queue[h].delete();
+      birsp_presenting[h] = 0;
+    end
+    sent_ops.delete();
+    split_queue.delete();
+    split_presenting = 0;
+    split_random = 0;
+    frame_pending.delete();
+    probe_on = 0;
+    model.reset();
+  endfunction
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_core_n = 1'b0;
+    flush_core();
+    wait_cycles(length);
+    rst_core_n = 1'b1;
+    core_release = cycle;
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    wait_cycles(20);
+    rst_core_n = 1'b1;
+    core_release = cycle;
+    wait_cycles(24);
+    rst_axi_n = 1'b1;
+    live = 1;
+    wait_ready();
+  endtask
+
+  function automatic logic [39:0] frame_in(int s, int n);
+    return 40'd6 * (40'(n) + 40'h0_1234_5678) + 40'(s);
+  endfunction
+
+  function automatic logic [45:0] line_in(logic [39:0] frame, int index);
+    return {frame, 6'(index)};
+  endfunction
+
+  function automatic void set_snoop_delay(int low, int high);
+    for (int h = 0; h < HOSTS; h++) begin
+      snoop_delay_min[h] = low;
+      snoop_delay_max[h] = high;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- AXI4-Lite master
+  longint axi_aw_cycle;
+  longint axi_ar_cycle;
+
+  task automatic axi_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, output bit done);
+    bit aw_done = 0;
+    bit w_done = 0;
+    int edges = 0;
+    done = 0;
+    resp = 2'bxx;
+    @(posedge axi_aclk);
+    axi_awvalid <= 1'b1;
+    axi_awaddr <= addr;
+    axi_wvalid <= 1'b1;
+    axi_wdata <= data;
+    axi_wstrb <= strobe;
+    axi_bready <= 1'b1;
+    while (1) begin
+      @(posedge axi_aclk);
+      edges++;
+      if (!rst_axi_n) begin
+        axi_abort();
+        return;
+      end
+      if (axi_awvalid && axi_awready) begin
+        aw_done = 1;
+        axi_awvalid <= 1'b0;
+        axi_aw_cycle = cycle;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_done = 1;
+        axi_wvalid <= 1'b0;
+      end
+      if (axi_bvalid && axi_bready && aw_done && w_done) begin
+        resp = axi_bresp;
+        axi_bready <= 1'b0;
+        done = 1;
+        return;
+      end
+      if (edges > 400) begin
+        model.fail($sformatf("AXI write to %h not answered", addr));
+        axi_abort();
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
+    bit ar_done = 0;
+    int edges = 0;
+    done = 0;
+    data = 'x;
+    resp = 2'bxx;
+    @(posedge axi_aclk);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= addr;
+    axi_rready <= 1'b1;
+    while (1) begin
+      @(posedge axi_aclk);
+      edges++;
+      if (!rst_axi_n) begin
+        axi_abort();
+        return;
+      end
+      if (axi_arvalid && axi_arready) begin
+        ar_done = 1;
+        axi_arvalid <= 1'b0;
+        axi_ar_cycle = cycle;
+      end
+      if (axi_rvalid && axi_rready && ar_done) begin
+        data = axi_rdata;
+        resp = axi_rresp;
+        axi_rready <= 1'b0;
+        done = 1;
+        return;
+      end
+      if (edges > 400) begin
+        model.fail($sformatf("AXI read of %h not answered", addr));
+        axi_abort();
+        return;
+      end
+    end
+  endtask
+
+  function automatic void axi_abort();
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_bready <= 1'b0;
+    axi_arvalid <= 1'b0;
+    axi_rready <= 1'b0;
+  endfunction
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    if (!done) model.fail($sformatf("read of register %h aborted", addr));
+    else if (resp != RESP_OKAY) model.fail($sformatf("read of register %h returned %b", addr, resp));
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_write(addr, data, 4'hF, resp, done);
+    if (!done) model.fail($sformatf("write of register %h aborted", addr));
+    else if (resp != RESP_OKAY) model.fail($sformatf("write of register %h returned %b", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) model.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic expect_counters(string what);
+    reg_expect(ADDR_CORRECTED, 32'(model.corrected), {what, ", CORRECTED"});
+    reg_expect(ADDR_UNCORRECTABLE, 32'(model.uncorrectable), {what, ", UNCORRECTABLE"});
+    reg_expect(ADDR_STALE_BIRSPS, 32'(model.stale), {what, ", STALE_BIRSPS"});
+    reg_expect(ADDR_READ_OVERRUNS, 32'(model.overruns), {what, ", READ_OVERRUNS"});
+    reg_expect(ADDR_COMMITS, 32'(model.commits), {what, ", COMMITS"});
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, output logic [31:0] status);
+    int tries = 0;
+    reg_read(ADDR_STATUS, status);
+    while ((status & mask) != value) begin
+      wait_cycles(32);
+      reg_read(ADDR_STATUS, status);
+      tries++;
+      if (tries > limit) begin
+        model.fail($sformatf("STATUS %h never reached %h under mask %h", status, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  // ================================================================
+  // traffic phases
+  // ================================================================
+  function automatic void random_traffic(int first_host, int last_host, int frames_per_slice, int base);
+    for (int h = first_host; h <= last_host; h++) begin
+      gen_frames[h].delete();
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < frames_per_slice; n++) gen_frames[h].push_back(frame_in(s, base + 4 * n));
+      gen_on[h] = 1;
+    end
+  endfunction
+
+  function automatic void traffic_off();
+    for (int h = 0; h < HOSTS; h++) gen_on[h] = 0;
+    split_random = 0;
+  endfunction
+
+  task automatic release_all();
+    logic [15:0] tag;
+    wait_quiet(20000);
+    for (int h = 0; h < HOSTS; h++)
+      foreach (cache[h][line]) tag = enqueue(h, (cache[h][line] == 3) ? OP_WR_BACK : OP_CLEAN_EVICT, line);
+    wait_quiet(20000);
+  endtask
+
+  // isolated requests for the latency figure
+  task automatic latency_probes(int base);
+    logic [15:0] tag;
+    traffic_off();
+    for (int s = 0; s < SLICES; s++) mc_mode[s] = 0;
+    for (int h = 0; h < HOSTS; h++) snoop_ready_mode[h] = 0;
+    commit_mode = 0;
+    wait_quiet(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      logic [45:0] line = line_in(frame_in(s, base), s);
+      wait_cycles(24);
+      tag = enqueue(0, OP_RD_SHARED, line);
+      wait_result(0, tag, 200);
+      wait_cycles(24);
+      tag = enqueue(1, OP_RD_OWN, line);
+      wait_result(1, tag, 200);
+      wait_quiet(2000);
+      wait_cycles(24);
+      tag = enqueue(1, OP_WR_BACK, line);
+      wait_result(1, tag, 200);
+    end
+    wait_quiet(2000);
+  endtask
+
+  // ================================================================
+  // tests
+  // ================================================================
+  task automatic test_smoke();
+    logic [15:0] tag;
+    logic [39:0] frame = frame_in(0, 1);
+    logic [31:0] value;
+
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+
+    // misses, hits and an ownership snoop
+    for (int s = 0; s < SLICES; s++) begin
+      tag = enqueue(s, OP_RD_SHARED, line_in(frame_in(s, 0), 3));
+      tag = enqueue(s + 6, OP_RD_SHARED, line_in(frame_in(s, 0), 3));
+    end
+    wait_quiet(2000);
+    tag = enqueue(2, OP_RD_OWN, line_in(frame_in(0, 0), 3));
+    wait_quiet(2000);
+    tag = enqueue(2, OP_WR_BACK, line_in(frame_in(0, 0), 3));
+    tag = enqueue(1, OP_CLEAN_EVICT, line_in(frame_in(1, 0), 3));
+    wait_quiet(2000);
+
+    // one split with two tracked lines
+    tag = enqueue(3, OP_RD_SHARED, line_in(frame, 0));
+    tag = enqueue(4, OP_RD_SHARED, line_in(frame, 0));
+    tag = enqueue(5, OP_RD_OWN, line_in(frame, 63));
+    wait_quiet(2000);
+    queue_split(frame, 4);
+    wait_quiet(4000);
+    tag = enqueue(3, OP_RD_SHARED, line_in(frame, 0));
+    wait_quiet(2000);
+    reg_expect(ADDR_COMMITS, 32'd1, "COMMITS after one split");
+
+    // short random run
+    random_traffic(0, 15, 2, 100);
+    gen_percent = 30;
+    wait_cycles(600);
+    traffic_off();
+    wait_quiet(8000);
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- throughput
+  task automatic test_workload();
+    logic [15:0] tag;
+    longint      start_results;
+    longint      start_cycle;
+    longint      walk_start;
+    real         figure;
+
+    // lines that every host shares in its own slice
+    for (int h = 0; h < HOSTS; h++) begin
+      gen_frames[h].delete();
+      gen_frames[h].push_back(frame_in(h % SLICES, 10 + h));
+      for (int i = 0; i < 12; i++) tag = enqueue(h, OP_RD_SHARED, line_in(frame_in(h % SLICES, 10 + h), i));
+    end
+    wait_quiet(4000);
+
+    // lookups with no directory write
+    gen_mode = 1;
+    gen_lines = 12;
+    gen_percent = 100;
+    for (int h = 0; h < HOSTS; h++) gen_on[h] = 1;
+    wait_cycles(200);
+    start_results = results_total;
+    start_cycle = cycle;
+    wait_cycles(1500);
+    figure = real'(results_total - start_results) / real'(cycle - start_cycle);
+    $display("FIGURE lookups_per_cycle %0.3f", figure);
+    traffic_off();
+    wait_quiet(4000);
+    gen_mode = 0;
+
+    // lines of the frames to be split, two sharers each
+    for (int s = 0; s < SLICES; s++) begin
+      for (int n = 0; n < 4; n++) begin
+        logic [39:0] frame = frame_in(s, 200 + 4 * n);
+        for (int i = 0; i < 64; i++) begin
+          tag = enqueue((s + n + i) % HOSTS, OP_RD_SHARED, line_in(frame, i));
+          tag = enqueue((s + n + i + 7) % HOSTS, OP_RD_SHARED, line_in(frame, i));
+        end
+      end
+    end
+    wait_quiet(20000);
+
+    // copy-on-write storm
+    set_snoop_delay(1, 3);
+    random_traffic(0, 15, 6, 400);
+    gen_lines = 64;
+    gen_percent = 100;
+    gen_own_percent = 40;
+    gen_release_percent = 50;
+    wait_cycles(300);
+    start_results = results_total;
+    walk_start = model.walk_lines;
+    first_split_cycle = 0;
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < SLICES; s++) queue_split(frame_in(s, 200 + 4 * n), (s + n) % HOSTS);
+    start_cycle = cycle;
+    while (frame_pending.size() != 0 && cycle - start_cycle < 20000) wait_cycles(1);
+    figure = real'(results_total - start_results + model.walk_lines - walk_start) / real'(last_commit_cycle - first_split_cycle + 1);
+    $display("FIGURE storm_start_ns %0.1f", real'(first_split_cycle) * period_ns);
+    $display("FIGURE storm_end_ns %0.1f", real'(last_commit_cycle) * period_ns);
+    $display("FIGURE storm_lookups_per_cycle %0.3f", figure);
+    traffic_off();
+    wait_quiet(20000);
+
+    // every write of the run lands in one way, with the sets filled in lockstep
+    release_all();
+    begin
+      logic [45:0] lines [SLICES][$];
+      int          next [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        int bucket [4][$];
+        next[s] = 0;
+        for (int n = 2000; n < 2400; n++) begin
+          logic [39:0] frame = frame_in(s, n);
+          bucket[frame[2:1]].push_back(n);
+        end
+        for (int round = 0; round < WAYS; round++)
+          for (int set = 0; set < SETS; set += WAYS)
+            lines[s].push_back(line_in(frame_in(s, bucket[set / 64][round]), set % 64));
+      end
+      wait_cycles(20);
+      start_results = results_total;
+      start_cycle = cycle;
+      while (cycle - start_cycle < 500) begin
+        for (int h = 0; h < HOSTS; h++) begin
+          int s = h % SLICES;
+          if (host_queue[h].size() < 2 && next[s] < lines[s].size()) begin
+            tag = enqueue(h, OP_RD_SHARED, lines[s][next[s]]);
+            next[s]++;
+          end
+        end
+        wait_cycles(1);
+      end
+      figure = real'(results_total - start_results) / real'(cycle - start_cycle);
+      $display("FIGURE oneway_lookups_per_cycle %0.3f", figure);
+      wait_quiet(20000);
+    end
+    latency_probes(5000);
+  endtask
+
+  // ---------------------------------------------------------------- one set
+  task automatic test_same_set();
+    logic [15:0] tag;
+    logic [39:0] frame = frame_in(2, 30);
+    logic [45:0] line = line_in(frame, 9);
+
+    // back-to-back misses and hits to one line
+    for (int h = 0; h < 4; h++) tag = enqueue(h, OP_RD_SHARED, line);
+    wait_quiet(2000);
+    tag = enqueue(4, OP_RD_OWN, line);
+    tag = enqueue(5, OP_RD_SHARED, line);
+    tag = enqueue(6, OP_RD_OWN, line);
+    wait_quiet(2000);
+
+    // fill one set past its ways in back-to-back cycles, twice round the pointer
+    for (int k = 1; k <= 30; k++) tag = enqueue(k % HOSTS, OP_RD_SHARED, line_in(frame + 40'(24 * k), 9));
+    wait_quiet(4000);
+    for (int k = 1; k <= 30; k++) tag = enqueue((k + 3) % HOSTS, (k % 2) ? OP_RD_OWN : OP_RD_SHARED, line_in(frame + 40'(24 * k), 9));
+    wait_quiet(4000);
+
+    // a run of updates to one way: every host joins then leaves one line
+    for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, 20));
+    wait_quiet(2000);
+    for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(frame, 20));
+    for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_OWN, line_in(frame, 20));
+    wait_quiet(4000);
+
+    // the lines of a fresh frame spread over the ways
+    for (int i = 0; i < 64; i++) tag = enqueue(i % HOSTS, OP_RD_SHARED, line_in(frame_in(2, 40), i));
+    wait_quiet(4000);
+
+    // misses to sets that start at one way, back to back
+    for (int k = 0; k < 48; k++) begin
+      logic [39:0] fresh = frame_in(3, 100 + k);
+      int set0 = int'({fresh[2:1], 6'd0});
+      int index = (12 - set0 % 12) % 12;
+      tag = enqueue(k % HOSTS, OP_RD_SHARED, line_in(fresh, index));
+    end
+    wait_quiet(4000);
+
+    random_traffic(0, 15, 1, 60);
+    gen_lines = 4;
+    gen_percent = 60;
+    wait_cycles(1500);
+    traffic_off();
+    wait_quiet(8000);
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- eviction then split
+  task automatic test_evict_split();
+    logic [15:0] tag;
+    for (int offset = -3; offset <= 3; offset++) begin
+      logic [39:0] frame = frame_in(1, 50 + 100 * (offset + 3));
+      int          index = 10 + offset + 3;
+      logic [45:0] line = line_in(frame, index);
+      tag = enqueue(1, OP_RD_SHARED, line);
+      tag = enqueue(3, OP_RD_SHARED, line_in(frame, 40));
+      for (int k = 1; k <= 11; k++) tag = enqueue(2 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), index));
+      wait_quiet(3000);
+
+      // the eviction's BISnp to host 1 waits while the split is sent
+      snoop_ready_mode[1] = 2;
+      if (offset < 0) begin
+        tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), index));
+        wait_cycles(-offset);
+        queue_split(frame, 3);
+      end else begin
+        queue_split(frame, 3);
+        wait_cycles(offset);
+        tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), index));
+      end
+      wait_cycles(300);
+      if (commit_cycle.exists(frame)) model.fail($sformatf("frame %h committed while an eviction of its line waited", frame));
+      snoop_ready_mode[1] = 0;
+      wait_quiet(4000);
+    end
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- BIConflict and write-backs in a split
+  task automatic test_conflict();
+    logic [15:0] tag;
+    logic [39:0] frame;
+    logic [45:0] line;
+
+    // R5: a read in flight to the snooped line
+    frame = frame_in(0, 70);
+    line = line_in(frame, 5);
+    tag = enqueue(3, OP_RD_SHARED, line);
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_quiet(2000);
+    snoop_delay_min[3] = 30;
+    snoop_delay_max[3] = 30;
+    queue_split(frame, 0);
+    wait_cycles(4);
+    tag = enqueue(3, OP_RD_OWN, line);
+    wait_quiet(4000);
+    set_snoop_delay(1, 4);
+
+    // issue 5 case 1: reads of the frame fill the park queue while host 3 waits for its acknowledgment
+    frame = frame_in(0, 74);
+    line = line_in(frame, 8);
+    for (int i = 0; i < 16; i++) tag = enqueue(3, OP_RD_SHARED, line_in(frame, i));
+    wait_quiet(2000);
+    snoop_ready_mode[3] = 2;
+    queue_split(frame, 0);
+    wait_cycles(6);
+    tag = enqueue(3, OP_RD_OWN, line);
+    wait_cycles(4);
+    for (int h = 4; h < 8; h++)
+      for (int i = 0; i < 6; i++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, 20 + 6 * (h - 4) + i));
+    wait_cycles(60);
+    snoop_ready_mode[3] = 0;
+    wait_quiet(6000);
+
+    // issue 5 case 3: the walk's victim writes back its modified line
+    frame = frame_in(0, 78);
+    dirty_percent = 100;
+    tag = enqueue(2, OP_RD_OWN, line_in(frame, 11));
+    tag = enqueue(5, OP_RD_OWN, line_in(frame, 12));
+    wait_quiet(2000);
+    dirty_percent = 50;
+    queue_split(frame, 2);
+    wait_quiet(4000);
+    if (holding(2, line_in(frame, 11)) != 3) model.fail("the writer lost its own modified line in the split");
+
+    random_traffic(0, 15, 2, 300);
+    split_frames.delete();
+    for (int s = 0; s < SLICES; s++) split_frames.push_back(frame_in(s, 300));
+    split_random = 1;
+    split_percent = 20;
+    gen_lines = 16;
+    gen_percent = 50;
+    wait_cycles(2000);
+    traffic_off();
+    wait_quiet(10000);
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- BIRsp
+  task automatic test_birsp();
+    logic [15:0] tag;
+    logic [39:0] frame;
+    logic [39:0] other;
+    logic [31:0] value;
+    longint      split_start;
+
+    // R6: every host answers slice 0 at once, while slice 1 needs its own answers
+    frame = frame_in(0, 90);
+    other = frame_in(1, 90);
+    for (int i = 0; i < 16; i++)
+      for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, i));
+    for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_SHARED, line_in(other, h));
+    wait_quiet(8000);
+    set_snoop_delay(0, 0);
+    queue_split(frame, 0);
+    queue_split(other, 15);
+    split_start = cycle;
+    while (frame_pending.size() != 0 && cycle - split_start < 4000) wait_cycles(1);
+
+    // a slice retires at least one BIRsp every two cycles, so 240 take at most 480
+    if (!commit_cycle.exists(frame) || commit_cycle[frame] - split_start > 2 * 240 + 200)
+      model.fail($sformatf("slice 0 took %0d cycles to commit a walk with 240 BIRsps", cycle - split_start));
+    if (!commit_cycle.exists(other) || commit_cycle[other] - split_start > 2 * 240 + 200)
+      model.fail($sformatf("slice 1 took %0d cycles to commit beside a slice with 240 BIRsps", cycle - split_start));
+    wait_quiet(8000);
+    set_snoop_delay(1, 6);
+
+    // R8: a duplicate answer, then the old answer again while the next split waits on the same line bits
+    frame = frame_in(2, 92);
+    other = frame + 40'd1536;
+    tag = enqueue(7, OP_RD_SHARED, line_in(frame, 4));
+    wait_quiet(2000);
+    birsp_duplicate[7] = 1;
+    queue_split(frame, 0);
+    wait_quiet(4000);
+    tag = enqueue(7, OP_RD_SHARED, line_in(other, 4));
+    wait_quiet(2000);
+    snoop_delay_min[7] = 200;
+    snoop_delay_max[7] = 200;
+    queue_split(other, 0);
+    while (snoops[7].size() == 0) wait_cycles(1);
+    birsp_queue[7].push_back(last_birsp[7]);
+    wait_quiet(6000);
+    set_snoop_delay(1, 6);
+
+    // a forged BIRsp
+    birsp_queue[8].push_back({15'h1234, 9'h1A5, 4'h7, 1'b0, 3'd2});
+    wait_quiet(2000);
+    expect_counters("after a duplicate and a forged BIRsp");
+
+    // core reset in mid-split with BISnps unanswered, then the split sent again
+    frame = frame_in(4, 94);
+    for (int h = 1; h < 5; h++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, h));
+    wait_quiet(2000);
+    set_snoop_delay(400, 400);
+    queue_split(frame, 0);
+    wait_cycles(150);
+    core_reset(16);
+    wait_ready();
+    set_snoop_delay(1, 6);
+    expect_counters("after a core reset in mid-split");
+    for (int h = 1; h < 5; h++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, h + 8));
+    wait_quiet(2000);
+    queue_split(frame, 0);
+    wait_quiet(4000);
+    expect_counters("after the split was sent again");
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- BIST
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [15:0] tag;
+    logic [39:0] frame = frame_in(3, 110);
+
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_status(32'h0000_0FC0, 32'h0000_0FC0, 8, status);
+    wait_status(32'h0003_FFFF, 32'h0003_F03F, 400, status);
+    if (status[23:18] != 0) model.fail($sformatf("BIST start refused after the reset: STATUS %h", status));
+    reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after BIST");
+    reg_expect(ADDR_BIST_FAIL1, 32'h0, "fail map after BIST");
+    reg_expect(ADDR_BIST_FAIL2, 32'h0, "fail map after BIST");
+    wait_ready();
+
+    // traffic with a split pending, then a refused start
+    for (int i = 0; i < 8; i++) tag = enqueue(i, OP_RD_SHARED, line_in(frame, i));
+    wait_quiet(2000);
+    snoop_ready_mode[1] = 2;
+    queue_split(frame, 0);
+    random_traffic(2, 15, 2, 120);
+    gen_percent = 40;
+    wait_cycles(50);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_status(32'h00FC_0000, 32'h00FC_0000, 8, status);
+    for (int k = 0; k < 6; k++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[11:6] != 0 || status[5:0] != 6'h3F) model.fail($sformatf("refused BIST start changed STATUS to %h", status));
+      wait_cycles(40);
+    end
+    snoop_ready_mode[1] = 0;
+    wait_cycles(400);
+    traffic_off();
+    wait_quiet(8000);
+    reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after a refused start");
+    expect_counters("after a refused start");
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic bist_outcome(string what);
+    logic [31:0] status;
+    wait_status(32'h0000_0FFF, 32'h0000_003F, 400, status);
+    if (status[23:18] != 0) model.fail($sformatf("%s: BIST start refused, STATUS %h", what, status));
+    if (status[17:12] != 0 && status[17:12] != 6'h3F) model.fail($sformatf("%s: slices disagree on BIST, STATUS %h", what, status));
+    reg_expect(ADDR_BIST_FAIL0, 32'h0, what);
+    reg_expect(ADDR_BIST_FAIL2, 32'h0, what);
+  endtask
+
+  task automatic core_reset_at(longint start, int offset);
+    while (cycle < start + offset) @(negedge clk);
+    core_reset(16);
+  endtask
+
+  task automatic axi_reset_at(longint start, int offset);
+    while (cycle < start + offset) @(negedge clk);
+    rst_axi_n = 1'b0;
+    wait_cycles(16);
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] tag;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          done;
+
+    // core reset alone in mid-traffic, with a request waiting at its end
+    phase("core reset in mid-traffic");
+    random_traffic(0, 15, 2, 130);
+    gen_percent = 40;
+    wait_cycles(400);
+    core_reset(16);
+    tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(0, 131), 1));
+    tag = enqueue(1, OP_RD_OWN, line_in(frame_in(0, 131), 1));
+    wait_ready();
+    wait_quiet(2000);
+    expect_counters("after a core reset");
+    random_traffic(0, 15, 2, 140);
+    split_frames.delete();
+    for (int s = 0; s < SLICES; s++) split_frames.push_back(frame_in(s, 140));
+    split_random = 1;
+    split_percent = 30;
+    wait_cycles(300);
+
+    // AXI reset alone in mid-traffic, then a read in its first cycle
+    phase("AXI reset in mid-traffic");
+    rst_axi_n = 1'b0;
+    wait_cycles(16);
+    rst_axi_n = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, "first read after an AXI reset");
+    wait_cycles(300);
+    traffic_off();
+    wait_quiet(8000);
+    expect_counters("after an AXI reset");
+
+    // both resets together at their minimum length
+    phase("both resets");
+    @(negedge clk);
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    flush_core();
+    wait_cycles(16);
+    rst_core_n = 1'b1;
+    core_release = cycle;
+    wait_cycles(16);
+    rst_axi_n = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, "first read after both resets");
+    wait_ready();
+
+    // a core reset in each cycle of a CONTROL write and of a register read
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("core reset %0d cycles into a CONTROL write", offset));
+      axi_aw_cycle = 0;
+      fork
+        axi_write(ADDR_CONTROL, 32'h1, 4'hF, resp, done);
+        begin
+          while (axi_aw_cycle == 0) @(negedge clk);
+          core_reset_at(axi_aw_cycle, offset);
+        end
+      join
+      if (!done || resp != RESP_OKAY) model.fail($sformatf("CONTROL write across a core reset at offset %0d ended %0d %b", offset, done, resp));
+      bist_outcome($sformatf("core reset %0d cycles into a CONTROL write", offset));
+      core_reset(16);
+      wait_ready();
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("core reset %0d cycles into a register read", offset));
+      axi_ar_cycle = 0;
+      fork
+        axi_read(ADDR_ID, value, resp, done);
+        begin
+          while (axi_ar_cycle == 0) @(negedge clk);
+          core_reset_at(axi_ar_cycle, offset);
+        end
+      join
+      if (!done || resp != RESP_OKAY || value != ID_VALUE)
+        model.fail($sformatf("ID read across a core reset at offset %0d gave %h %b", offset, value, resp));
+      wait_ready();
+    end
+
+    // an AXI reset in each cycle of the same transfers
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("AXI reset %0d cycles into a CONTROL write", offset));
+      core_reset(16);
+      wait_ready();
+      wait_cycles(24);
+      axi_aw_cycle = 0;
+      fork
+        axi_write(ADDR_CONTROL, 32'h1, 4'hF, resp, done);
+        begin
+          while (axi_aw_cycle == 0) @(negedge clk);
+          axi_reset_at(axi_aw_cycle, offset);
+        end
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "first read after an AXI reset in a write");
+      bist_outcome($sformatf("AXI reset %0d cycles into a CONTROL write", offset));
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("AXI reset %0d cycles into a register read", offset));
+      axi_ar_cycle = 0;
+      fork
+        axi_read(ADDR_STATUS, value, resp, done);
+        begin
+          while (axi_ar_cycle == 0) @(negedge clk);
+          axi_reset_at(axi_ar_cycle, offset);
+        end
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "first read after an AXI reset in a read");
+    end
+    wait_ready();
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- registers
+  task automatic test_regs();
+    logic [15:0] tag;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          done;
+    logic [39:0] frame;
+    logic [45:0] line;
+    logic [7:0]  unmapped [5] = '{8'h2C, 8'h30, 8'h80, 8'hFC, 8'h02};
+
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_STATUS, 32'h0000_003F, "STATUS after the reset");
+    reg_expect(ADDR_BIST_FAIL0, 32'h0, "BIST_FAIL0 after the reset");
+    reg_expect(ADDR_BIST_FAIL1, 32'h0, "BIST_FAIL1 after the reset");
+    reg_expect(ADDR_BIST_FAIL2, 32'h0, "BIST_FAIL2 after the reset");
+    expect_counters("after the reset");
+
+    // writes that change nothing
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // single-bit error in slice 2
+    reg_write(ADDR_CONTROL, 32'h0000_1200);
+    wait_cycles(20);
+    model.armed[2] = 1;
+    line = line_in(frame_in(2, 150), 7);
+    tag = enqueue(0, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    wait_cycles(100);
+    tag = enqueue(1, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    wait_cycles(100);
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    expect_counters("after a single-bit error");
+    axi_write(ADDR_CORRECTED, 32'h0, 4'h7, resp, done);
+    if (resp != RESP_OKAY) model.fail("write with three strobes not answered OKAY");
+    expect_counters("after a write with three strobes");
+    reg_write(ADDR_CORRECTED, 32'h0);
+    model.corrected = 0;
+    expect_counters("after CORRECTED was cleared");
+
+    // double-bit error in slice 3
+    reg_write(ADDR_CONTROL, 32'h0000_2300);
+    wait_cycles(20);
+    model.armed[3] = 2;
+    line = line_in(frame_in(3, 150), 9);
+    tag = enqueue(0, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    wait_cycles(100);
+    tag = enqueue(4, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    tag = enqueue(5, OP_RD_OWN, line);
+    wait_quiet(3000);
+    tag = enqueue(5, OP_CLEAN_EVICT, line);
+    wait_quiet(1000);
+    expect_counters("after a double-bit error");
+    reg_write(ADDR_UNCORRECTABLE, 32'h0);
+    model.uncorrectable = 0;
+
+    // stale and duplicate BIRsps
+    line = line_in(frame_in(1, 150), 3);
+    tag = enqueue(6, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    birsp_duplicate[6] = 1;
+    tag = enqueue(7, OP_RD_OWN, line);
+    wait_quiet(1000);
+    birsp_queue[9].push_back({15'h0, 17'h1_FFF1});
+    wait_quiet(1000);
+    expect_counters("after stale BIRsps");
+    reg_write(ADDR_STALE_BIRSPS, 32'h0);
+    model.stale = 0;
+
+    // a read beyond the read queue while the slice is full of parked reads
+    frame = frame_in(4, 150);
+    commit_mode = 2;
+    queue_split(frame, 0);
+    wait_cycles(80);
+    for (int h = 0; h < 3; h++)
+      for (int i = 0; i < 6; i++) tag = enqueue(h, OP_RD_SHARED, line_in(frame, 6 * h + i));
+    wait_cycles(60);
+    read_limit[3] = 7;
+    for (int i = 0; i < 7; i++) tag = enqueue(3, OP_RD_SHARED, line_in(frame, 30 + i));
+    wait_cycles(60);
+    read_limit[3] = 6;
+    commit_mode = 0;
+    wait_cycles(400);
+    begin
+      int key = 3 * 65536 + int'(tag);
+      if (!sent_ops.exists(key)) model.fail("the seventh read of host 3 was not the one discarded");
+      else begin
+        model.drop_request(3, tag);
+        sent_ops.delete(key);
+        reads_out[3]--;
+        read_inflight[3].delete(line_in(frame, 36));
+      end
+    end
+    wait_quiet(2000);
+    expect_counters("after a read overrun");
+    reg_write(ADDR_READ_OVERRUNS, 32'h0);
+    model.overruns = 0;
+    reg_write(ADDR_COMMITS, 32'h0);
+    model.commits = 0;
+    expect_counters("after every counter was cleared");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], value, resp, done);
+      if (resp != RESP_SLVERR || value != 0) model.fail($sformatf("read of unmapped %h gave %h %b", unmapped[i], value, resp));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp, done);
+      if (resp != RESP_SLVERR) model.fail($sformatf("write of unmapped %h gave %b", unmapped[i], resp));
+    end
+    expect_counters("after unmapped accesses");
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- commits held
+  task automatic test_commit_hold();
+    logic [15:0] tag;
+    logic [39:0] frame = frame_in(0, 160);
+    logic [15:0] parked_tag [6];
+    longint      result_cycle;
+
+    for (int i = 0; i < 8; i++) tag = enqueue(8 + i, OP_RD_SHARED, line_in(frame, i));
+    for (int s = 1; s < SLICES; s++) tag = enqueue(s, OP_RD_SHARED, line_in(frame_in(s, 160), 2));
+    wait_quiet(2000);
+
+    // held commit ready, then the five other slices first
+    commit_mode = 2;
+    snoop_delay_min[8] = 60;
+    snoop_delay_max[8] = 60;
+    queue_split(frame, 0);
+    for (int s = 1; s < SLICES; s++) queue_split(frame_in(s, 160), 0);
+    wait_cycles(12);
+    for (int i = 0; i < 6; i++) parked_tag[i] = enqueue(4, OP_RD_SHARED, line_in(frame, i));
+    while (!dedup_commit_valid) wait_cycles(1);
+    wait_cycles(25);
+    commit_mode = 0;
+    while (frame_pending.exists(frame)) begin
+      if (!sent_ops.exists(4 * 65536 + int'(parked_tag[0])) && host_queue[4].size() == 0 && !presenting[4])
+        model.fail("host 4's parked read left before the commit of its frame");
+      wait_cycles(1);
+    end
+    wait_quiet(4000);
+    set_snoop_delay(1, 6);
+
+    // reads parked on one split stay parked through another split's commit in the same slice
+    begin
+      logic [39:0] first = frame_in(0, 164);
+      logic [39:0] second = frame_in(0, 165);
+      // the frame is split again at once after a commit that replayed a read of it
+      commit_mode = 2;
+      queue_split(second, 0);
+      wait_cycles(12);
+      tag = enqueue(9, OP_RD_SHARED, line_in(second, 3));
+      wait_cycles(120);
+      snoop_delay_min[9] = 150;
+      snoop_delay_max[9] = 150;
+      commit_mode = 0;
+      while (frame_pending.exists(second)) wait_cycles(1);
+      wait_result(9, tag, 400);
+      queue_split(second, 0);
+      queue_split(first, 0);
+      wait_cycles(12);
+      for (int i = 0; i < 6; i++) parked_tag[i] = enqueue(4, OP_RD_SHARED, line_in(second, 10 + i));
+      while (frame_pending.exists(second)) begin
+        if (!sent_ops.exists(4 * 65536 + int'(parked_tag[0])) && host_queue[4].size() == 0 && !presenting[4])
+          model.fail("a read parked on one split left at the commit of another split of its slice");
+        wait_cycles(1);
+      end
+      wait_quiet(4000);
+      set_snoop_delay(1, 6);
+    end
+
+    // commit ready toggling with traffic
+    random_traffic(0, 15, 2, 170);
+    split_frames.delete();
+    for (int s = 0; s < SLICES; s++) split_frames.push_back(frame_in(s, 170));
+    split_random = 1;
+    split_percent = 30;
+    commit_mode = 1;
+    commit_percent = 10;
+    gen_percent = 40;
+    gen_lines = 8;
+    wait_cycles(2500);
+    traffic_off();
+    commit_mode = 0;
+    wait_quiet(10000);
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic test_random();
+    random_traffic(0, 15, 14, 180);
+    split_frames.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n < 3; n++) split_frames.push_back(frame_in(s, 180 + 4 * n));
+    split_random = 1;
+    split_percent = 15;
+    gen_lines = 12;
+    gen_percent = 50;
+    gen_own_percent = 40;
+    gen_release_percent = 40;
+    dirty_percent = 50;
+    set_snoop_delay(0, 40);
+    snoop_ready_percent = 70;
+    mc_percent = 70;
+    commit_percent = 50;
+    for (int h = 0; h < HOSTS; h++) snoop_ready_mode[h] = ($urandom % 3 == 0) ? 1 : 0;
+    for (int s = 0; s < SLICES; s++) mc_mode[s] = ($urandom % 2) ? 1 : 0;
+    commit_mode = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(1500);
+      for (int h = 0; h < HOSTS; h++) snoop_ready_mode[h] = ($urandom % 3 == 0) ? 1 : 0;
+      for (int s = 0; s < SLICES; s++) mc_mode[s] = ($urandom % 2) ? 1 : 0;
+      gen_lines = 4 + $urandom % 40;
+    end
+    traffic_off();
+    wait_quiet(20000);
+    expect_counters("after random traffic");
+    latency_probes(900);
+  endtask
+
+  // ================================================================
+  // run
+  // ================================================================
+  function automatic void finish_run();
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    $finish;
+  endfunction
+
+  initial begin
+    int seed;
+    model = new();
+    cycle = 0;
+    live = 0;
+    reset_checks = 0;
+    core_release = 0;
+    core_low_edges = 0;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    host_req_valid = '0;
+    host_req_data = '0;
+    host_bisnp_ready = '0;
+    host_birsp_valid = '0;
+    host_birsp_data = '0;
+    mc_ready = '0;
+    dedup_split_valid = 1'b0;
+    dedup_split_data = '0;
+    dedup_commit_ready = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    for (int h = 0; h < HOSTS; h++) begin
+      presenting[h] = 0;
+      presented[h] = '{opcode: 4'd0, line: 46'd0, tag: 16'd0};
+      next_tag[h] = 16'(h * 4096);
+      reads_out[h] = 0;
+      read_limit[h] = HOST_READ_DEPTH;
+      birsp_presenting[h] = 0;
+      birsp_duplicate[h] = 0;
+      last_birsp[h] = '0;
+      snoop_ready_mode[h] = 0;
+      snoop_delay_min[h] = 1;
+      snoop_delay_max[h] = 6;
+      gen_on[h] = 0;
+    end
+    for (int s = 0; s < SLICES; s++) mc_mode[s] = 0;
+    snoop_ready_percent = 50;
+    dirty_percent = 50;
+    gen_mode = 0;
+    gen_percent = 50;
+    gen_own_percent = 30;
+    gen_release_percent = 40;
+    gen_lines = 16;
+    mc_percent = 70;
+    commit_mode = 0;
+    commit_percent = 50;
+    split_presenting = 0;
+    commits_seen = 0;
+    first_split_cycle = 0;
+    last_commit_cycle = 0;
+    split_random = 0;
+    split_percent = 10;
+    split_tag = 20'h1_0000;
+    probe_on = 0;
+    probe_key = 0;
+    probe_start = 0;
+    probe_slice = 0;
+    probe_result_seen = 0;
+    last_activity = 0;
+    max_latency = 0;
+    latency_count = 0;
+    last_progress = 0;
+    results_total = 0;
+    axi_aw_cycle = 0;
+    axi_ar_cycle = 0;
+    watchdog_cycles = 60000;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (test_name == "workload" || test_name == "resets") watchdog_cycles = 120000;
+
+    wait_cycles(2);
+    reset_checks = 1;
+    if (test_name == "bist") begin
+      // the BIST start must come before any transfer on a core port
+      rst_core_n = 1'b0;
+      rst_axi_n = 1'b0;
+      wait_cycles(20);
+      rst_core_n = 1'b1;
+      core_release = cycle;
+      wait_cycles(24);
+      rst_axi_n = 1'b1;
+      live = 1;
+    end else begin
+      start_up();
+    end
+    last_progress = cycle;
+
+    case (test_name)
+      "smoke":       test_smoke();
+      "workload":    test_workload();
+      "same_set":    test_same_set();
+      "evict_split": test_evict_split();
+      "conflict":    test_conflict();
+      "birsp":       test_birsp();
+      "bist":        test_bist();
+      "resets":      test_resets();
+      "regs":        test_regs();
+      "commit_hold": test_commit_hold();
+      "random":      test_random();
+      default:       model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    traffic_off();
+    wait_quiet(20000);
+    model.final_check();
+    if (latency_count == 0) model.fail("no contention-free request was measured");
+    finish_run();
+  end
+
+endmodule
