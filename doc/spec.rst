@@ -787,9 +787,9 @@ top               30,000   60,119                      T2
 block, 12 ways    318,000  409,997
 ================  =======  ==========================  ======
 
-Most of the slice's excess over the plan is one inverter for each flop,
+Most of the slice's excess over the estimate is one inverter for each flop,
 because the kit's flops have only an inverted output (QN). The slice also has
-about 2,800 more flops than the plan counted. Lowering ``WAYS`` to about 8
+about 2,800 more flops than the estimate counted. Lowering ``WAYS`` to about 8
 would bring the slice near 48,000 cells but leave 54 SRAMs instead of the
 required 78, so ``WAYS`` stays 12. At 6 ways the block is about two thirds
 of its 12-way size, since the way SRAMs, write buffers and compare scale

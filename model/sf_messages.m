@@ -121,7 +121,7 @@ var
   evictBudget  : 0..EVICTIONS;
   splitBudget  : 0..SPLITS;
 
--- ---------------------------------------------------------------- queue helpers
+-- ---------------------------------------------------------------- queue functions
 procedure PushRequest(var queue : RequestQueue; line : Line; op : Opcode);
 begin
   queue.entry[queue.count].line := line;

@@ -1,5 +1,5 @@
 // ============================================================================
-// sf_bits_pkg.sv : bit-vector helpers for the slice
+// sf_bits_pkg.sv : bit-vector functions for the slice
 // ============================================================================
 
 package sf_bits_pkg;

@@ -30,10 +30,10 @@ SLVT share                    8.4%
 2. What it decided
 ==================
 
-The 12-way slice is about 10,000 cells over the plan's 48,000. Most of the
+The 12-way slice is about 10,000 cells over the estimate of 48,000. Most of the
 difference is one inverter for each of about 15,200 flops, because the
 kit's plain and scan flops have only an inverted output, and 2,800 more
-flops than the plan counted. Lowering the way count to about 8 would bring
+flops than the estimate counted. Lowering the way count to about 8 would bring
 the cell count near 48,000 but would leave 54 SRAMs instead of the 78 that
 the specification requires, so the way count stays at 12. The locked
 planned size of the slice (96,000 cells) is met with room.

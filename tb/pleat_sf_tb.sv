@@ -1155,7 +1155,7 @@ module pleat_sf_tb;
     wait_quiet(4000);
     set_snoop_delay(1, 4);
 
-    // issue 5 case 1: reads of the frame fill the park queue while host 3 waits for its acknowledgment
+    // reads of the frame fill the park queue while host 3 waits for its acknowledgment
     frame = frame_in(0, 74);
     line = line_in(frame, 8);
     for (int i = 0; i < 16; i++) tag = enqueue(3, OP_RD_SHARED, line_in(frame, i));
@@ -1171,7 +1171,7 @@ module pleat_sf_tb;
     snoop_ready_mode[3] = 0;
     wait_quiet(6000);
 
-    // issue 5 case 3: the walk's victim writes back its modified line
+    // the walk's victim writes back its modified line
     frame = frame_in(0, 78);
     dirty_percent = 100;
     tag = enqueue(2, OP_RD_OWN, line_in(frame, 11));
