@@ -27,8 +27,10 @@ TOP_RTL      := $(TOP_PACKAGES) $(sort $(wildcard rtl/psf_*.sv)) \
 
 synth-top: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.done: $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5, \
-        $(TOP_RTL) constraints/pleat_sf.func.sdc tools/synth.tcl flow/common/views.tcl $(SLICE_LIB))
+# The slice's timing view is built in the same run, so it cannot be stamped
+# when the Makefile is read, and it counts by its time.
+$(TOP_BUILD)/synth.done: $(SLICE_LIB) $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5, \
+        $(TOP_RTL) constraints/pleat_sf.func.sdc tools/synth.tcl flow/common/views.tcl)
 	mkdir -p $(TOP_BUILD)/synth
 	SLICE_LIB=$(SLICE_LIB) $(call synthesize,pleat_sf,$(TOP_BUILD)/synth,constraints/pleat_sf.func.sdc,$(TOP_RTL))
 	$(call copy_if_changed,$(TOP_BUILD)/synth/synth.v,$(TOP_BUILD)/synth.v)

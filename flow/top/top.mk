@@ -37,8 +37,10 @@ define top_run
 endef
 
 # ---------------------------------------------------------------- floorplan and grid
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(call content_stamp,$(TOP_BUILD)/stamps/floorplan.md5, \
-        $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST) $(SLICE_LEF) $(wildcard $(SLICE_LIB)) $(BUMP_MAP))
+# The netlist and the slice's views may not exist yet when this file is
+# read, so they count by their time and join the stamp once they exist.
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(call content_stamp,$(TOP_BUILD)/stamps/floorplan.md5, \
+        $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(wildcard $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB)) $(BUMP_MAP))
 	$(call top_run,$(TOP_FLOW)/floorplan.tcl,1_floorplan)
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(call content_stamp,$(TOP_BUILD)/stamps/pdn.md5, \
@@ -84,7 +86,7 @@ $(TOP_BUILD)/ir_top.dump: $(TOP_BUILD)/2_pdn.odb \
         $(call content_stamp,$(TOP_BUILD)/stamps/ir_dump.md5,$(TOP_FLOW)/ir_dump.tcl)
 	$(call top_run,$(TOP_FLOW)/ir_dump.tcl,ir_top_dump,IR_DB=$(TOP_BUILD)/2_pdn.odb IR_DUMP=$@)
 
-$(TOP_BUILD)/ir_slice.dump: $(call content_stamp,$(TOP_BUILD)/stamps/ir_slice.md5,$(TOP_FLOW)/ir_dump.tcl $(SLICE_GRID_DB))
+$(TOP_BUILD)/ir_slice.dump: $(SLICE_GRID_DB) $(call content_stamp,$(TOP_BUILD)/stamps/ir_slice.md5,$(TOP_FLOW)/ir_dump.tcl)
 	$(call top_run,$(TOP_FLOW)/ir_dump.tcl,ir_slice_dump,IR_DB=$(SLICE_GRID_DB) IR_DUMP=$@)
 
 $(TOP_BUILD)/ir_placement.rpt: $(TOP_BUILD)/ir_top.dump $(TOP_BUILD)/ir_slice.dump \
