@@ -96,13 +96,15 @@ set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- slice resets
 set slice_syncs   [get_cells {u_core_reset_sync.slices*.u_slice.*}]
-set slice_outputs [get_pins -of_objects [get_cells {u_slice_*}] -filter "direction == output"]
+set slice_outputs [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"]
 
 # Each slice ANDs its valid, credit and ready outputs with rst_n and with a
 # ready register that rst_n clears and that rises only after the 256-cycle
 # initialization pass. A release of rst_n therefore never changes one of
 # those outputs in the next cycle, so the paths from the slice synchronizers
-# through the slice outputs are false. The assertion is asynchronous.
+# through the slice outputs are false. The assertion of the reset is
+# asynchronous. The slice's assertion ready_low_after_release checks in
+# every testbench run that ready is low in the cycle after the release.
 set_false_path -from $slice_syncs -through $slice_outputs
 
 # ---------------------------------------------------------------- asynchronous resets

@@ -438,4 +438,8 @@ module sf_slice
   assign birsp_credit       = birsp_credit_reg       && rst_n && ready;
   assign slice_ready        = ready                  && rst_n;
 
+  // The top times no path from the release of rst_n through these outputs,
+  // which holds only because ready is still low in the first cycle after it.
+  ready_low_after_release: assert property (@(posedge clk) rst_n && !$past(rst_n) |-> !ready);
+
 endmodule

@@ -57,3 +57,13 @@ run with that load (not committed) placed the inputs' hold buffers so that
 setup then missed by 7.5 ps on five input registers, so the load stays at
 4 fF until the input paths are reworked. Hold, the clock tree, routing and
 the shift mode of the top were not run.
+
+4. Slice reset exception
+========================
+
+The false path from the slices' reset synchronizers through the slice
+outputs rests on ``ready`` being low in the first cycle after ``rst_n`` is
+released. The slice's assertion ``ready_low_after_release`` checks this in
+every testbench run. It was seen to fail (``Assertion failed in
+pleat_sf_tb.dut.u_slice_0.ready_low_after_release``, test=smoke) on a copy
+of the slice whose reset sets ``ready``, and it passes on the design.
