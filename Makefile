@@ -73,7 +73,8 @@ views: place-slice abstract-slice place-top
 
 all: views
 
-checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad
+checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
+        check-slack-slice check-slack-bad
 
 ci: bench views early checks equiv-slice equiv-top
 

@@ -11,7 +11,7 @@ CHECK_SLICE_DEF ?= build/sf_slice/placed.def
 CHECK_SLICE_LEF ?= build/sf_slice/sf_slice.lef
 CHECK_TOP_DEF   ?= build/pleat_sf/3_4_detail.def
 
-.PHONY: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad
+.PHONY: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad check-slack-slice check-slack-bad
 
 # $(call check_targets,LEVEL,FLOW_DIR,DEF,LOG)
 check_targets = mkdir -p $(CHECK_BUILD) && \
@@ -58,3 +58,16 @@ check-vt-top: $(CHECK_TOP_NETLIST)
 # The slice netlist against a 5% limit must fail.
 check-vt-bad: $(CHECK_SLICE_NETLIST)
 	! python3 scripts/vt_share.py $< 5
+
+# ---------------------------------------------------------------- routed slack
+# Setup and hold of the routed slice in both modes at SS and FF. A miss
+# fails unless signoff/pending lists it.
+CHECK_SLACK_REPORTS ?= build/sf_slice/final_func.rpt build/sf_slice/final_func_ff.rpt \
+                       build/sf_slice/final_shift.rpt build/sf_slice/final_shift_ff.rpt
+
+check-slack-slice: $(CHECK_SLACK_REPORTS)
+	python3 scripts/check_slack.py 0 $^
+
+# A margin of 100 ps must fail on the same reports.
+check-slack-bad: $(CHECK_SLACK_REPORTS)
+	! python3 scripts/check_slack.py 100 $^

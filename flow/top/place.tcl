@@ -4,108 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# ---------------------------------------------------------------- south strip fence
-# The strip holds the lookup-result buffers and mc_ registers alone. A repair
-# buffer on a crossbar net half way down the die would otherwise be legalized
-# into the strip as often as into the band, and its net would run down to the
-# strip and back up. The strip is therefore an exclusive fence. Its members
-# are the result port registers, their reset synchronizers and every other
-# cell whose fanout ends only at those registers, at mc_ ports or at slice
-# result pins.
-proc fence_strip {block} {
-    global strip_members strip_verdicts
-    set group [$block findGroup south_strip]
-    if {$group eq "NULL"} {
-        set rows_y [lsort -integer -unique [lmap row [$block getRows] {expr {[[$row getBBox] yMin]}}]]
-        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-        set strip_top [lindex $rows_y 0]
-        foreach y $rows_y {
-            if {$y > $strip_top + $row_height} {
-                break
-            }
-            set strip_top $y
-        }
-        set core [$block getCoreArea]
-        set region [odb::dbRegion_create $block south_strip]
-        odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {$strip_top + $row_height}]
-        $region setRegionType EXCLUSIVE
-        set group [odb::dbGroup_create $region south_strip]
-    }
-
-    set strip_members [dict create]
-    set strip_verdicts [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![[$inst getMaster] isSequential]} {
-            continue
-        }
-        if {[string match {result_ports*} $name] || [string match {u_core_reset_sync.slices*.u_result.*} $name]} {
-            dict set strip_members $name 1
-        }
-    }
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [$master isSequential]} {
-            continue
-        }
-        if {[feeds_strip_only $inst]} {
-            dict set strip_members [$inst getName] 1
-        }
-    }
-
-    foreach name [dict keys $strip_members] {
-        set inst [$block findInst $name]
-        if {[$inst getGroup] eq "NULL"} {
-            $group addInst $inst
-        }
-    }
-    puts "fence_strip: [dict size $strip_members] cells in the south strip"
-}
-
-proc feeds_strip_only {inst} {
-    global strip_members strip_verdicts
-    set name [$inst getName]
-    if {[dict exists $strip_verdicts $name]} {
-        return [dict get $strip_verdicts $name]
-    }
-    dict set strip_verdicts $name 0
-    set verdict 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        foreach bterm [$net getBTerms] {
-            if {![string match mc_* [$bterm getName]]} {
-                return 0
-            }
-            set verdict 1
-        }
-        foreach sink [$net getITerms] {
-            if {![$sink isInputSignal]} {
-                continue
-            }
-            set sink_inst [$sink getInst]
-            set master [$sink_inst getMaster]
-            if {[$master isBlock]} {
-                set ok [string match result_* [[$sink getMTerm] getName]]
-            } elseif {[dict exists $strip_members [$sink_inst getName]]} {
-                set ok 1
-            } elseif {[$master isSequential]} {
-                set ok 0
-            } else {
-                set ok [feeds_strip_only $sink_inst]
-            }
-            if {!$ok} {
-                return 0
-            }
-            set verdict 1
-        }
-    }
-    dict set strip_verdicts $name $verdict
-    return $verdict
-}
-
 # ---------------------------------------------------------------- south row slice pins
 # A south row slice reaches the band only on M7 over the north row, where no
 # cell can stand. Each signal pin on its north edge therefore gets a buffer
@@ -161,11 +59,6 @@ proc net_is_constant {net} {
         }
     }
     return [expr {[llength [$net getBTerms]] == 0}]
-}
-
-# Names with brackets, read as they stand by get_pins and get_nets.
-proc exact {name} {
-    return [string map {[ \[ ] \]} $name]
 }
 
 set stage $::env(PLACE_STAGE)

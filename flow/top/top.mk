@@ -73,6 +73,42 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_4_detail.odb \
 	    PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_splash $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	@test -s $@ || { echo "top.mk: no picture written, see $(TOP_BUILD)/picture.log"; exit 1; }
 
+# ---------------------------------------------------------------- clock tree, routing and final views
+# The tree bounds are set here, so the clock tree stamp covers this file.
+TOP_MAX_SKEW      ?= 30
+TOP_MAX_SINK_SLEW ?= 60
+
+# The fast slice view lies beside the slow one, where the layout scripts
+# look for it.
+SLICE_LIB_FF := $(SLICE_LIB:_ss.lib=_ff.lib)
+
+TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF))
+
+.PHONY: cts-top route-top final-top
+
+cts-top:   $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_4_detail.odb $(call content_stamp,$(TOP_BUILD)/stamps/cts.md5, \
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/top.mk tools/tools.mk)
+	$(call top_run,$(TOP_FLOW)/cts.tcl,4_cts,CTS_ARGS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_SINK_SLEW))")
+
+# 5_1_grouted.odb is left on the way, after the repair on the global routes.
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,$(TOP_BUILD)/stamps/route.md5, \
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/route.tcl)
+	$(call top_run,$(TOP_FLOW)/route.tcl,5_route)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
+        $(TOP_COMMON) $(TOP_FLOW)/finish.tcl)
+	$(call top_run,$(TOP_FLOW)/finish.tcl,6_finish)
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb \
+        $(call content_stamp,$(TOP_BUILD)/stamps/final_picture.md5,$(TOP_FLOW)/picture.tcl)
+	QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def \
+	    PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_splash $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1
+	@test -s $@ || { echo "top.mk: no picture written, see $(TOP_BUILD)/final_picture.log"; exit 1; }
+
 # ---------------------------------------------------------------- static IR for each slice placement
 # The logic figures are estimates until a power report of the storm workload
 # exists. They rest on 13,000 scan flops and 35,000 other cells a slice, and

@@ -1,0 +1,120 @@
+# ============================================================================
+# route.tcl : pleat_sf global route, repair, detailed route
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 4_cts {ss ff}
+set block [ord::get_db_block]
+
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use [dont_use_cells $top_name]
+set_wire_rc -clock -layer M5
+
+# M8 and M9 carry only the grid. M1 holds the cell pins and rails, so
+# signals and clocks are routed on M2 to M7, and only M7 crosses the slices.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The router ends a route with overflow without an error, and writes the
+# congestion report only where gcells stay over capacity. Any entry there
+# stops the stage ahead of detailed routing.
+proc check_congestion {report} {
+    if {![file exists $report]} {
+        puts "route: no gcell over capacity"
+        return
+    }
+    set stream [open $report]
+    set entries [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    if {$entries > 0} {
+        error "route: $entries gcells over capacity, see $report"
+    }
+}
+
+file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_repaired.rpt
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+check_congestion $build_dir/route_congestion.rpt
+check_band_cut $block 90.0
+
+# Each port budget counts from the register nearest the mean clock arrival
+# on the parasitics at hand, so the SDC is read again on the global routes.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+read_constraints
+report_port_clocks $block {ss ff}
+report_corner_slack {ss ff}
+
+# ---------------------------------------------------------------- repair on the global routes
+global_route -start_incremental
+
+scan_enable_repair scan_en 10 -global_routing
+read_constraints
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt
+check_congestion $build_dir/route_congestion_repaired.rpt
+check_band_cut $block 90.0
+
+connect_supplies
+save_stage $build_dir 5_1_grouted
+
+estimate_parasitics -global_routing
+report_design_area
+report_corner_slack {ss ff}
+
+# ---------------------------------------------------------------- antennas
+# The ASAP7 technology LEF carries no antenna rules and the kit has no
+# diode cell, so the counts logged here and after detailed routing are zero
+# by construction.
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Where the router cannot reach a pin it stalls for good (near 6,000
+# markers at the slice edges with an abstract that covers its own pins),
+# so the iterations are bounded and the marker check below ends the stage.
+detailed_route \
+    -output_drc $build_dir/route_drc.rpt \
+    -droute_end_iter 16 \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# A marker left by the router fails the stage. The layout is saved under
+# another name for a look, so that the next stage never takes it.
+set drc_report [open $build_dir/route_drc.rpt]
+set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+puts "route: $marker_count router violations"
+if {$marker_count > 0} {
+    save_stage $build_dir 5_2_route_failed
+    error "route: $marker_count violations left by detailed routing"
+}
+
+# The database goes out ahead of extraction, which drops the router's
+# patches. The timer sees the wires only through the SPEF read back.
+save_stage $build_dir 5_2_route
+report_cell_count $block route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef
+read_spef $build_dir/5_2_route.spef
+report_port_clocks $block {ss ff}
+report_corner_slack {ss ff}
