@@ -24,6 +24,12 @@ create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 27 [get_clocks clk_axi]
 set_clock_uncertainty -hold 8 [get_clocks clk_axi]
 
+# axi_aclk forwards clk_axi to the AXI master, which clocks its side of the
+# port on it, so it is a clock of its own at the pin.
+create_generated_clock -name axi_aclk -source [get_pins *u_divide_buf/Y] -divide_by 1 [get_ports axi_aclk]
+set_clock_uncertainty -setup 27 [get_clocks axi_aclk]
+set_clock_uncertainty -hold 8 [get_clocks axi_aclk]
+
 # ============================================================================
 # Mode
 # ============================================================================
@@ -80,11 +86,6 @@ set_input_delay  {*}$axi_edge -min 0   [get_ports -filter "direction == input" a
 set_output_delay {*}$axi_edge -max 910 $axi_outputs
 set_output_delay {*}$axi_edge -min 0   $axi_outputs
 
-# axi_aclk carries clk_axi out to the AXI master, which clocks its side of
-# the port on it. It gets the budget of the AXI outputs, so the master sees
-# the clock within the same window as the data it clocks.
-set_output_delay {*}$axi_edge -max 910 [get_ports axi_aclk]
-set_output_delay {*}$axi_edge -min 0   [get_ports axi_aclk]
 
 # ---------------------------------------------------------------- scan
 # In this mode the chains pass through SI pins that scan_en = 0 ignores.

@@ -22,6 +22,14 @@ sdc  = ["constraints/pleat_sf.func.sdc"]
 name = "shift"
 sdc  = ["constraints/pleat_sf.shift.sdc"]
 
+# ---------------------------------------------------------------- clocks
+# clk_axi forwarded on the axi_aclk pin
+[[timing.clock]]
+name           = ["axi_aclk"]
+modes          = ["func"]
+period_ns      = 1.818
+uncertainty_ns = [0.008, 0.027]
+
 # ---------------------------------------------------------------- ports
 # Shift mode gives every port 4 ns of the 10 ns shift cycle on each side.
 [[timing.port]]
