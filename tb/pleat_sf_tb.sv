@@ -1682,8 +1682,8 @@ module pleat_sf_tb;
     reset_checks = 0;
     core_release = 0;
     core_low_edges = 0;
-    rst_core_n = 1'b0;
-    rst_axi_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1757,6 +1757,10 @@ module pleat_sf_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (test_name == "workload" || test_name == "resets") watchdog_cycles = 120000;
 
+    // both resets fall after time zero, so that they act on a random start state as an edge
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
     wait_cycles(2);
     reset_checks = 1;
     if (test_name == "bist") begin

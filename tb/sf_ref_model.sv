@@ -456,29 +456,22 @@ package sf_ref_model_pkg;
       return 1;
     endfunction
 
-    function bit walk_snoops_seen(int m, split_c pending [$]);
-      snoop_key_t predicted [$];
-      snoop_key_t seen [$];
-      foreach (cand_all_snoops[m][i]) if (cand_all_snoops[m][i].kind == KIND_SPLIT) predicted.push_back(cand_all_snoops[m][i]);
+    function bit walk_snoops_seen(int m, split_c sp);
+      logic [45:0] line = {sp.frame, work_set_index};
+      snoop_key_t  predicted [$];
+      snoop_key_t  seen [$];
+      foreach (cand_all_snoops[m][i])
+        if (cand_all_snoops[m][i].kind == KIND_SPLIT && cand_all_snoops[m][i].line == line) predicted.push_back(cand_all_snoops[m][i]);
       foreach (received[j]) begin
-        if (!received[j].matched && !received[j].stale && received[j].key.kind == KIND_SPLIT) begin
-          foreach (pending[p]) begin
-            if (received[j].key.line[45:6] == pending[p].frame && received[j].key.slice == 3'(pending[p].slice) &&
-                set_of(received[j].key.line) == set_of(predicted_line(pending[p], m)) &&
-                received[j].seen < pending[p].commit_time)
-              seen.push_back(received[j].key);
-          end
-        end
+        if (!received[j].matched && !received[j].stale && received[j].key.kind == KIND_SPLIT &&
+            received[j].key.line == line && received[j].seen < sp.commit_time)
+          seen.push_back(received[j].key);
       end
       if (predicted.size() != seen.size()) return 0;
       predicted.sort();
       seen.sort();
       foreach (seen[i]) if (seen[i] != predicted[i]) return 0;
       return 1;
-    endfunction
-
-    function logic [45:0] predicted_line(split_c sp, int m);
-      return {sp.frame, work_set_index};
     endfunction
 
     function bit same_final(int a, int b);
@@ -743,15 +736,18 @@ package sf_ref_model_pkg;
           if (!same_snoops(fits[0], fits[i])) all_snoops = 0;
         end
         if (!all_final) begin
-          // Where the result does not decide the order, the walk's BISnps do once its split has
-          // committed, because every one of them has arrived by then.
-          bit committed = 1;
-          foreach (pending[p]) if (!pending[p].committed) committed = 0;
-          if (committed) begin
-            int decided [$];
-            foreach (fits[i]) if (walk_snoops_seen(fits[i], pending)) decided.push_back(fits[i]);
-            if (decided.size() == 1) chosen = decided[0];
+          // Where the result does not decide the order, a committed split's BISnps do, because
+          // every one of them has arrived by then. Other walks are taken as still to come.
+          int decided [$];
+          foreach (fits[i]) begin
+            bit agrees = 1;
+            foreach (pending[p]) begin
+              if (pending[p].committed && !walk_snoops_seen(fits[i], pending[p])) agrees = 0;
+              if (!pending[p].committed && fits[i][p]) agrees = 0;
+            end
+            if (agrees) decided.push_back(fits[i]);
           end
+          if (decided.size() != 0) chosen = decided[0];
         end else if (!all_snoops) begin
           // the walk and this lookup left the same set either way, only the BISnps differ
           for (int w = 0; w < WAYS; w++) dir[s][set][w] = cand_final[chosen][w];
