@@ -16,17 +16,18 @@ named. Placement figures rest on ideal clocks and estimated wires. Figures
 that touch an SRAM path rest on its typical-only timing view and are
 estimates.
 
-======  ========  ===========  ===========  ==========  ==========  ========  =====  ===========  =========================
-run     level     stage        WNS (ps)     TNS (ps)    hold (ps)   overflow  DRC    area (um2)   record
-======  ========  ===========  ===========  ==========  ==========  ========  =====  ===========  =========================
-S1      sf_slice  placement    0.0          0.0         +13.2       n/a       n/a    20,781       ``slice_first_place.rst``
-T1      pleat_sf  placement    -460.6       -55,371     -6.7        n/a       n/a    13,117       ``top_first_place.rst``
-S2      sf_slice  routed       -0.4         -0.4        -43.6       0         0      see record   ``slice_input_hold.rst``
-S3      sf_slice  routed       -20.8        -20.8       +1.5        0         0      see record   ``slice_input_hold.rst``
-S4      sf_slice  routed       -12.7        -12.7       +8.9        0         0      see record   ``slice_input_hold.rst``
-S5      sf_slice  routed       +3.2         0.0         +10.0       0         0      32,225 die   ``slice_input_hold.rst``
-T2      pleat_sf  placement    +12.5        0.0         -7.1        n/a       n/a    see record   ``top_first_place.rst``
-======  ========  ===========  ===========  ==========  ==========  ========  =====  ===========  =========================
+======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
+run     level     stage         WNS (ps)     TNS (ps)    hold (ps)   overflow  DRC    area (um2)   record
+======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
+S1      sf_slice  placement     0.0          0.0         +13.2       n/a       n/a    20,781       ``slice_first_place.rst``
+T1      pleat_sf  placement     -460.6       -55,371     -6.7        n/a       n/a    13,117       ``top_first_place.rst``
+S2      sf_slice  routed        -0.4         -0.4        -43.6       0         0      see record   ``slice_input_hold.rst``
+S3      sf_slice  routed        -20.8        -20.8       +1.5        0         0      see record   ``slice_input_hold.rst``
+S4      sf_slice  routed        -12.7        -12.7       +8.9        0         0      see record   ``slice_input_hold.rst``
+S5      sf_slice  routed        +3.2         0.0         +10.0       0         0      32,225 die   ``slice_input_hold.rst``
+T2      pleat_sf  placement     +12.5        0.0         -7.1        n/a       n/a    see record   ``top_first_place.rst``
+T3      pleat_sf  global route  -70.3        -900        -211.3      0         n/a    see record   ``top_first_route.rst``
+======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
 rows for T1, and the die area for S5. Run S5 was also judged by the sign-off
