@@ -109,7 +109,6 @@ package sf_ref_model_pkg;
     longint      order_count;
     longint      now;
     int          errors;
-    int          notes;
 
     // expected counter values
     int          corrected;
@@ -118,8 +117,7 @@ package sf_ref_model_pkg;
     int          overruns;
     int          commits;
 
-    // throughput counts
-    longint      results_seen;
+    // walk lookups for the storm figure
     longint      walk_lines;
 
     // one set under evaluation
@@ -147,11 +145,9 @@ package sf_ref_model_pkg;
 
     function new();
       errors = 0;
-      notes = 0;
       now = 0;
       group_count = 0;
       order_count = 0;
-      results_seen = 0;
       walk_lines = 0;
       reset();
     endfunction
@@ -159,11 +155,6 @@ package sf_ref_model_pkg;
     function void fail(string message);
       errors++;
       if (errors <= 40) $display("BENCH FAIL: cycle %0d: %s", now, message);
-    endfunction
-
-    function void note(string message);
-      notes++;
-      if (notes <= 20) $display("NOTE: cycle %0d: %s", now, message);
     endfunction
 
     // ---------------------------------------------------------------- core reset
@@ -565,7 +556,6 @@ package sf_ref_model_pkg;
     // ---------------------------------------------------------------- BISnp and BIRsp
     function void on_bisnp(int host, logic [63:0] data);
       received_t rx;
-      expected_t dummy;
       rx.key.host = 4'(host);
       rx.key.opcode = data[0];
       rx.key.line = data[46:1];
@@ -631,7 +621,6 @@ package sf_ref_model_pkg;
       entry_t      base [WAYS];
       int          base_pointer;
 
-      results_seen++;
       if (!outstanding.exists(key)) begin
         fail($sformatf("slice %0d result for no request: %s", s, result_text(data)));
         return;
