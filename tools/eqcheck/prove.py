@@ -108,10 +108,43 @@ def copy_netlist(args, inputs_dir):
         if changed != 1:
             fail(f"no output declaration of {port} in {args.netlist}")
 
+    for pin in args.tie_box_input:
+        body = tie_box_input(body, args.blackbox, pin)
+
     netlist = os.path.join(inputs_dir, "net.v")
     with open(netlist, "w") as copy:
         copy.write(text[:header.start(1)] + ports + ");" + body)
     return netlist
+
+
+# The RTL ties some inputs of a box low, where the layout wires them, as it
+# does the slices' scan_in with the stitched chains. Each connection of such
+# a pin on every box instance becomes a constant 0 of its width.
+def tie_box_input(body, boxes, pin):
+    connection = re.compile(r"\." + re.escape(pin) + r"\s*\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)")
+    spans = []
+    for box in boxes:
+        for instance in re.finditer(r"^\s*" + re.escape(box) + r"\s+\S+\s*\((.*?)\);", body, re.M | re.S):
+            found = connection.search(body, instance.start(1), instance.end(1))
+            if found is None:
+                fail(f"pin {pin} not connected on a {box} instance")
+            value = found.group(1)
+            if not value.startswith("{"):
+                fail(f"pin {pin} of a {box} instance is not connected bit by bit: {value}")
+            width = len([bit for bit in value.strip("{}").split(",") if bit.strip()])
+            spans.append((found.start(), found.end(), f".{pin}({width}'b0)"))
+    if not spans:
+        fail(f"no box instance with pin {pin}")
+
+    pieces = []
+    position = 0
+    for start, end, tie in sorted(spans):
+        pieces.append(body[position:start])
+        pieces.append(tie)
+        position = end
+    pieces.append(body[position:])
+    print(f"prove: {pin} tied low on {len(spans)} box instances")
+    return "".join(pieces)
 
 
 # ---------------------------------------------------------------- job file
@@ -155,6 +188,16 @@ def prove(args, job_path):
         for line in log:
             if "Verdict:" in line:
                 verdict = line.split("Verdict:", 1)[1].strip()
+    # A bad input passes only on a difference found, never on a run that
+    # could not decide.
+    if args.expect_difference:
+        if code == 1:
+            print(f"prove: {args.top} differs from its RTL, as expected: {verdict}")
+            return 0
+        print(f"prove: {args.top} was expected to differ, but exit {code} "
+              f"({EXIT_MEANING.get(code, 'equivalent' if code == 0 else 'stopped')})")
+        tail(log_path)
+        return 1
     if code == 0:
         print(f"prove: {args.top} proved: {verdict}")
         return 0
@@ -175,6 +218,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-box-input", action="append", default=[])
+    parser.add_argument("--expect-difference", action="store_true")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=900)
     parser.add_argument("rtl", nargs="+")
