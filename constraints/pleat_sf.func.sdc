@@ -95,6 +95,26 @@ set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 
+# A chain leaves each slice through a lockup latch, which passes its data
+# on the falling edge, into the next slice's scan_in or out at scan_out.
+# With scan_en held at 0 the slice's first scan flop selects D, but the
+# slice's timing model cannot see that case, so these links would be timed
+# as half-cycle paths that never carry data in this mode. Their setup is
+# therefore not checked here, and the shift mode times them. Hold stays
+# checked on them.
+set_false_path -setup -to [get_pins {u_slice_?/scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# The SI pins of the top's own scan flops load nothing while scan_en is 0
+# either, and the chain link into the south strip crosses the slices in
+# more than a cycle. The equivalence proof of the stitched top with scan_en
+# held at 0 (equiv-top-stitched) shows that no chain link acts here. Before
+# the scan swap there are no SI pins.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -setup -to $scan_inputs
+}
+
 # ---------------------------------------------------------------- slice resets
 set slice_syncs   [get_cells {u_core_reset_sync.slices*.u_slice.*}]
 set slice_outputs [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"]

@@ -24,7 +24,12 @@ set_case_analysis 1 [get_ports scan_en]
 # ============================================================================
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+
+# At the top a south row slice drives its north edge outputs, and a north
+# row slice its result outputs, over about 190 um of M7 across the other
+# row, where no cell can stand. That is 28 fF of wire and a buffer, so
+# every output is sized for 40 fF.
+set_load 40 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

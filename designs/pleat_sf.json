@@ -27,6 +27,7 @@
     "rtl/psf_bi_crossbar.sv",
     "rtl/psf_bisnp_buffer.sv",
     "rtl/psf_core_regs.sv",
+    "rtl/psf_core_resets.sv",
     "rtl/psf_dedup_port.sv",
     "rtl/psf_event_counter.sv",
     "rtl/psf_frame_slice.sv",

@@ -19,7 +19,7 @@ EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT, \
                  $(EQUIV_LIB_DIR)/fakeram_256x64.lib \
                  $(EQUIV_LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: equiv-slice equiv-top
+.PHONY: equiv-slice equiv-top equiv-top-stitched equiv-top-stitched-bad
 
 equiv-slice: $(EQUIV_BUILD)/sf_slice/proved
 equiv-top:   $(EQUIV_BUILD)/pleat_sf/proved
@@ -44,3 +44,22 @@ $(EQUIV_BUILD)/pleat_sf/proved: $(TOP_BUILD)/synth.v $(EQUIV_TOP_RTL) $(PROVE_FI
 	rm -f $@
 	$(call prove_netlist,pleat_sf,$(TOP_BUILD)/synth.v,$(EQUIV_TOP_RTL),,$(@D),sf_slice,scan_out)
 	touch $@
+
+# ---------------------------------------------------------------- stitched top
+# The placed top with its chains stitched, scan held off. The chains reach
+# the slices' scan_in pins, which the RTL ties low, so the copy ties them
+# low as well. That a slice ignores scan_in while scan_en is 0 is the
+# slice's own proof. Together they show that no chain link acts in the
+# functional mode. The routed top's proof ends without an answer within
+# the budget, since the tree builder's clock gate copies leave most
+# registers unpaired, so it is not the default here.
+EQUIV_STITCHED_TOP ?= build/flat_timing/3_4_detail.v
+
+equiv-top-stitched: $(EQUIV_STITCHED_TOP) $(EQUIV_TOP_RTL) $(PROVE_FILES)
+	$(call prove_netlist,pleat_sf,$(EQUIV_STITCHED_TOP),$(EQUIV_TOP_RTL),,$(EQUIV_BUILD)/pleat_sf_stitched,sf_slice,scan_out,scan_in)
+
+# One scan flop with its scan enable tied high loads its chain in the
+# functional mode, and the proof must fail.
+equiv-top-stitched-bad: $(EQUIV_STITCHED_TOP) $(EQUIV_TOP_RTL) $(PROVE_FILES)
+	python3 tests/cases/make_scan_leak.py $(EQUIV_STITCHED_TOP) $(EQUIV_BUILD)/pleat_sf_leak_netlist/leak.v
+	$(call prove_netlist,pleat_sf,$(EQUIV_BUILD)/pleat_sf_leak_netlist/leak.v,$(EQUIV_TOP_RTL),,$(EQUIV_BUILD)/pleat_sf_leak,sf_slice,scan_out,scan_in,bad)

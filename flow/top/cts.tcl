@@ -21,7 +21,8 @@ set_wire_rc -clock -layer M5
 # path, and the tree builder counts it in, so the slice clock pins are fed
 # about that much ahead of the top's registers. The skew and slew bounds
 # come as the router's own options in CTS_ARGS.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 
 # ---------------------------------------------------------------- tree
@@ -34,12 +35,95 @@ set strip_region [$strip_group getRegion]
 odb::dbGroup_destroy $strip_group
 odb::dbRegion_destroy $strip_region
 
+# A gate that drives a few hundred registers through its own subtree is
+# clocked that subtree's delay ahead of them, which its enable pays in
+# setup (150 ps at SS in the first tree). CTS_ARGS therefore also lets the
+# tree builder copy clock gates next to their registers, which keeps that
+# lead near the gate's own delay.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
+    -root_buf BUFx24_ASAP7_75t_L \
     -buf_list $clock_buffers \
     {*}$tree_args
 
 fence_strip $block
+detailed_placement
+
+# ---------------------------------------------------------------- runs across the slice rows
+# The strip and the south row slice clock pins are reached only over a
+# slice row, about 180 um of M7 with no place for a cell. Each clock net
+# that spans more than the limit gets the strongest buffer as its driver,
+# a buffer at the far end that takes all far loads, and M7 at three times
+# the width and twice the spacing, which cuts the run's resistance to a
+# third.
+create_ndr -name clock_trunk -width {M7 *3} -spacing {M7 *2}
+
+set run_limit 120.0
+set long_runs 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $run_limit} {
+            lappend far_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set far_x [expr {$far_x + [um $x]}]
+            set far_y [expr {$far_y + [um $y]}]
+        }
+    }
+    if {[llength $far_pins] == 0} {
+        continue
+    }
+    # A clock gate that drives a run gets a buffer of its own beside it
+    # for the far loads, so that the gate keeps its near registers. A new
+    # buffer in the strip joins the strip fence, which would otherwise push
+    # it out.
+    set driver_inst [$driver getInst]
+    set run_net $net
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+        replace_cell [get_cells [$driver_inst getName]] BUFx24_ASAP7_75t_L
+    } else {
+        lassign [$driver_inst getLocation] x y
+        set run_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [um $x] [um $y]] -buffer_name clock_run]
+        set run_inst [$block findInst [get_full_name $run_buffer]]
+        set run_net [[$run_inst findITerm Y] getNet]
+        if {[$driver_inst getGroup] ne "NULL"} {
+            [$driver_inst getGroup] addInst $run_inst
+        }
+    }
+    set far_count [llength $far_pins]
+    if {$far_count > 1} {
+        set far_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]] -buffer_name clock_far_end]
+        set strip_group [$block findGroup south_strip]
+        set strip_top [[lindex [[$strip_group getRegion] getBoundaries] 0] yMax]
+        if {[dbu [expr {$far_y / $far_count}]] < $strip_top} {
+            $strip_group addInst [$block findInst [get_full_name $far_buffer]]
+        }
+    }
+    assign_ndr -ndr clock_trunk -net [$run_net getName]
+    puts [format "cts: %s drives %d far clock pins from %s" [$net getName] $far_count [$driver_inst getName]]
+    incr long_runs
+}
+puts "cts: $long_runs clock runs across the slice rows"
+
 detailed_placement
 
 # ============================================================================
@@ -64,24 +148,29 @@ report_port_clocks $block {ss ff}
 
 # ---------------------------------------------------------------- slice clock delay
 # The tree builder balances a slice by the late clock tree path of its view
-# (280 to 350 ps at SS) rather than by its mean of 250 ps, so the slices'
-# own registers run 60 to 115 ps ahead of the top's port registers. A slice
-# that leads by more than 120 ps at SS gets buffers ahead of its clock pin,
-# beside its leaf buffer. Closing the lead fully cleared the hold misses on
-# the result data but cost 80 ps of setup on the slice valid outputs into
-# clock gate enables, so a lead of 100 ps is kept.
+# rather than by its mean, so the slices' own registers run up to 60 ps
+# ahead of the top's port registers. A slice
+# that leads by more than 15 ps at SS gets buffers beside its leaf buffer
+# until its registers line up with the port registers. Where the leaf
+# drives the slice alone, the buffers go ahead of the leaf, so that the
+# strong leaf still drives the run across the slice row.
 set slice_delay_cell BUFx4_ASAP7_75t_R
-set slice_lead 100.0
+set slice_lead_limit 15.0
+set port_mean [port_clock_mean ss]
 foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5} {
     set clock_pin [get_pins $slice/clk]
     for {set added 0} {$added < 12} {incr added} {
-        set lag [expr {[port_clock_mean ss] - [clock_arrival $clock_pin ss] - [slice_latency ss]}]
-        if {$lag < $slice_lead + 20.0} {
+        set lag [expr {$port_mean - [clock_arrival $clock_pin ss] - [slice_latency ss]}]
+        if {$lag < $slice_lead_limit} {
             break
         }
         set leaf [slice_clock_driver $block $slice]
         lassign [$leaf getLocation] x y
-        insert_buffer -buffer_cell $slice_delay_cell -load_pins $clock_pin \
+        set delayed_pin $clock_pin
+        if {[llength [[[[$block findInst $slice] findITerm clk] getNet] getITerms]] == 2} {
+            set delayed_pin [get_pins [$leaf getName]/A]
+        }
+        insert_buffer -buffer_cell $slice_delay_cell -load_pins $delayed_pin \
             -location [list [um $x] [um $y]] -buffer_name ${slice}_clock_delay
         estimate_parasitics -placement
     }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_4_eco_timing.odb
 set block [ord::get_db_block]
 
 # ============================================================================

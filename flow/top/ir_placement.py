@@ -4,8 +4,10 @@
 # ============================================================================
 
 import argparse
+import json
 import math
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -340,6 +342,37 @@ def solve(network, injections, sources):
     return result, iteration + 1
 
 
+# ---------------------------------------------------------------- power figures
+def read_power(path, level):
+    """Total and macro power (mW) of a level from a sign-off run's report."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    except ValueError as error:
+        raise InputError(f"{path}: not a sign-off report ({error})")
+    if report.get("top") != level:
+        raise InputError(f"{path} is a report of {report.get('top')}, not of {level}")
+    check = report.get("checks", {}).get("power")
+    if not check:
+        raise InputError(f"{path}: the power check was not run")
+    if check.get("status") != "pass":
+        raise InputError(f"{path}: the power check ended {check.get('status')}")
+    figures = check.get("figures", {})
+    try:
+        total = float(figures["power_mw"]["value"])
+        macros = float(figures["macro_power_mw"]["value"])
+    except (KeyError, TypeError, ValueError):
+        raise InputError(f"{path}: no power_mw or macro_power_mw figure")
+    if not 0 <= macros <= total or total <= 0:
+        raise InputError(f"{path}: power {total} mW with {macros} mW of macros cannot be split")
+    # The total item reads "61.97 mW on the run test=workload, mode func, corner TT".
+    total_text = next((item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"), "")
+    workload = re.sub(r"^[-0-9.]+ mW on ", "", total_text) or "workload not stated"
+    return total, macros, workload
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description="Flat static IR drop of pleat_sf for each slice placement.")
@@ -347,13 +380,15 @@ def main():
     parser.add_argument("--slice", required=True, help="dump of the placed slice grid")
     parser.add_argument("--bumps", required=True, help="bump map")
     parser.add_argument("--slice-master", default="sf_slice")
-    parser.add_argument("--sram-mw", type=float, required=True, help="power of one SRAM at one access a cycle")
-    parser.add_argument("--slice-logic-mw", type=float, required=True)
-    parser.add_argument("--top-logic-mw", type=float, required=True)
-    parser.add_argument("--logic-basis", required=True, help="where the logic power figures come from")
+    parser.add_argument("--slice-power", required=True, help="sign-off report with the slice's workload power")
+    parser.add_argument("--top-power", help="sign-off report with the top's workload power")
+    parser.add_argument("--top-logic-mw", type=float, help="estimate of the top's logic power, without --top-power")
+    parser.add_argument("--top-basis", default="from cell counts", help="where the top estimate comes from")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=0.63)
     parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--slice-share-pct", type=float, default=0.8, help="slice sign-off share at workload power")
+    parser.add_argument("--top-share-pct", type=float, default=1.6, help="top sign-off share at workload power")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -373,40 +408,80 @@ def main():
             raise InputError(f"expected 6 placed {args.slice_master}, found {len(slices)}")
         if not slice_layout["macros"]:
             raise InputError("the slice layout holds no SRAM")
+        sram_count = len(slice_layout["macros"])
+
+        # The slice's macro power is its SRAMs', shared evenly among them.
+        slice_total_mw, slice_sram_mw, slice_workload = read_power(args.slice_power, args.slice_master)
+        slice_logic_mw = slice_total_mw - slice_sram_mw
+        sram_mw = slice_sram_mw / sram_count
+
+        # At the top the macros are the slices, whose own power is counted
+        # from the slice report.
+        if args.top_power:
+            top_total_mw, top_macro_mw, top_workload = read_power(args.top_power, "pleat_sf")
+            top_logic_mw = top_total_mw - top_macro_mw
+            top_basis = f"measured by sign-off power, {top_workload}"
+        elif args.top_logic_mw is not None:
+            top_logic_mw = args.top_logic_mw
+            top_basis = f"estimated, {args.top_basis}"
+        else:
+            raise InputError("give --top-power or --top-logic-mw")
 
         amps = lambda milliwatts: args.scale * milliwatts / 1000.0 / args.supply
-        currents = {"sram": amps(args.sram_mw),
-                    "logic": {name: amps(args.slice_logic_mw) for name in slices}}
-        currents["logic"]["top"] = amps(args.top_logic_mw)
-        sram_count = len(slice_layout["macros"])
-        total_mw = 6 * (args.slice_logic_mw + sram_count * args.sram_mw) + args.top_logic_mw
+        currents = {"sram": amps(sram_mw),
+                    "logic": {name: amps(slice_logic_mw) for name in slices}}
+        currents["logic"]["top"] = amps(top_logic_mw)
+        total_mw = 6 * slice_total_mw + top_logic_mw
 
+        share_total = args.slice_share_pct + args.top_share_pct
+        if abs(share_total - args.limit_pct / args.scale) > 1e-6:
+            raise InputError(f"the level shares add up to {share_total:.2f}%, not the "
+                             f"{args.limit_pct / args.scale:.2f}% that the limit leaves at workload power")
         lines = [
-            f"pleat_sf flat static IR drop at {args.scale:.2f} times peak-workload power",
-            f"supply {args.supply:.3f} V, limit {args.limit_pct:.1f}% per rail, fuse bumps left out",
-            f"power at 1.00: {total_mw:.1f} mW ({sram_count} SRAMs a slice at {args.sram_mw} mW, "
-            f"slice logic {args.slice_logic_mw} mW, top logic {args.top_logic_mw} mW; logic from {args.logic_basis})",
+            f"pleat_sf flat static IR drop at {args.scale:.2f} times workload power",
+            f"supply {args.supply:.3f} V, limit {args.limit_pct:.1f}% per rail, keep-out (fuse) bumps left out",
+            f"budget at workload power: {share_total:.1f}% flat ({args.limit_pct:.1f}% at {args.scale:.2f} times), "
+            f"of which {args.slice_share_pct:.1f}% for the slice fed along its M6 pins (slice sign-off) "
+            f"and {args.top_share_pct:.1f}% from the bumps to the slice pins and top cells (top sign-off)",
+            f"slice power {slice_total_mw:.2f} mW: logic {slice_logic_mw:.2f} mW, {sram_count} SRAMs at {sram_mw:.3f} mW; "
+            f"measured by sign-off power, {slice_workload}",
+            f"top logic power {top_logic_mw:.2f} mW; {top_basis}",
+            f"power at 1.00: {total_mw:.1f} mW, at {args.scale:.2f}: {args.scale * total_mw:.1f} mW",
             "",
-            f"{'placement':<12} {'net':<4} {'cells mV':>9} {'cells %':>8} {'SRAM mV':>8} {'SRAM %':>7}  result",
         ]
-        failed = False
+
+        results = {}
+        solver_lines = []
         for net in ("VDD", "VSS"):
             network, injections, sources, groups = build(net, top, slice_layout, slices, bumps, pad_um, currents)
             drop, iterations = solve(network, injections, sources)
             sram_nodes = {node for key, node in network.pads.items() if key[0] == "M4"}
-            for owner in sorted(groups, key=lambda name: (name == "top", name)):
-                nodes = groups[owner]
+            for owner, nodes in groups.items():
                 cells = [drop[node] for node in nodes if node not in sram_nodes]
                 rams = [drop[node] for node in nodes if node in sram_nodes]
                 cell_mv = 1000.0 * max(cells) if cells else 0.0
                 ram_mv = 1000.0 * max(rams) if rams else 0.0
-                worst = max(cell_mv, ram_mv) / 10.0 / args.supply
-                verdict = "pass" if worst <= args.limit_pct else "FAIL"
-                failed |= verdict == "FAIL"
-                ram_text = f"{ram_mv:8.2f} {ram_mv / 10.0 / args.supply:7.2f}" if rams else f"{'-':>8} {'-':>7}"
-                lines.append(f"{owner:<12} {net:<4} {cell_mv:9.2f} {cell_mv / 10.0 / args.supply:8.2f} {ram_text}  {verdict}")
-            lines.append(f"{'':<12} {net:<4} {network.node_count} nodes, {len(network.edges)} edges, "
-                         f"{len(sources)} pad points, {iterations} iterations")
+                results[(owner, net)] = (max(cell_mv, ram_mv), "SRAM" if ram_mv > cell_mv else "cells")
+            solver_lines.append(f"{net}: {network.node_count} nodes, {len(network.edges)} edges, "
+                                f"{len(sources)} pad points, {iterations} iterations")
+
+        percent = lambda millivolts: millivolts / 10.0 / args.supply
+        lines.append(f"{'placement':<12} {'VDD mV':>7} {'VDD %':>6} {'at':<5}  {'VSS mV':>7} {'VSS %':>6} {'at':<5}  result")
+        failed = False
+        for owner in sorted({owner for owner, _ in results}, key=lambda name: (name == "top", name)):
+            row = f"{owner:<12}"
+            worst = 0.0
+            for net in ("VDD", "VSS"):
+                if (owner, net) not in results:
+                    raise InputError(f"{owner} has no load on {net}")
+                millivolts, where = results[(owner, net)]
+                worst = max(worst, percent(millivolts))
+                row += f" {millivolts:7.2f} {percent(millivolts):6.2f} {where:<5} "
+            verdict = "pass" if worst <= args.limit_pct else "FAIL"
+            failed |= verdict == "FAIL"
+            lines.append(f"{row} {verdict}")
+        lines.append("")
+        lines.extend(solver_lines)
     except InputError as error:
         print(f"ir_placement: {error}", file=sys.stderr)
         return 2

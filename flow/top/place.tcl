@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # ---------------------------------------------------------------- south row slice pins
 # A south row slice reaches the band only on M7 over the north row, where no
@@ -50,6 +51,34 @@ proc buffer_south_pins {block slices buffer_cell} {
         }
     }
     puts "buffer_south_pins: $inserted buffers in the band's first row"
+}
+
+# ---------------------------------------------------------------- port buffers
+# Every switching port must meet a buffer of its own. The port buffering
+# passes by inputs under case analysis (test_mode, scan_en) and by the
+# forwarded clock, so each port whose net has any other load or driver
+# than one buffer gets one here, next to its pin. The clock input is left
+# to the tree, whose root buffer stands at the pin.
+proc buffer_left_ports {block buffer_cell} {
+    set inserted 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [exact [$net getName]]] \
+            -location [list [um $x] [um $y]] -buffer_name port_buffer
+        incr inserted
+    }
+    puts "buffer_left_ports: $inserted more port buffers"
 }
 
 proc net_is_constant {net} {
@@ -108,6 +137,11 @@ switch $stage {
     global {
         fence_strip $block
         global_placement -timing_driven -density 0.65
+
+        # ------------------------------------------------------------ scan chains
+        # serpentine bands of ten rows, then slices 0 to 5
+        scan_stitch_top $block scan_in scan_out 2.7 {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5} \
+            [file join [file dirname $::env(SLICE_LEF)] scan_chains.tsv] $build_dir/scan_chains.tsv
         connect_supplies
         save_stage $build_dir 3_2_global
     }
@@ -117,6 +151,8 @@ switch $stage {
         # Setup repair sizes and buffers only. Pin swaps and rebuilt logic
         # would leave registers and cones that the equivalence check of the
         # placed netlist cannot pair with the RTL.
+        buffer_ports
+        buffer_left_ports $block BUFx4_ASAP7_75t_R
         buffer_south_pins $block {u_slice_0 u_slice_2 u_slice_4} BUFx12f_ASAP7_75t_R
         estimate_parasitics -placement
         repair_design -slew_margin 10 -cap_margin 10

@@ -36,6 +36,28 @@ proc check_congestion {report} {
     }
 }
 
+# ---------------------------------------------------------------- feeds across both slice rows
+# The reset and open level feeds from the band to the strip cross both
+# slice rows, about 350 um with no place for a buffer. Signal nets that
+# span more than 300 um in y take the clock trunk rule (M7 at three times
+# the width), as the clock runs do.
+set feed_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend ys $y
+    }
+    if {[llength $ys] > 1 && [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 300.0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr feed_count
+    }
+}
+puts "route: $feed_count signal feeds across both slice rows"
+
 file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_repaired.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 check_congestion $build_dir/route_congestion.rpt

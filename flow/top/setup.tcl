@@ -117,7 +117,10 @@ proc fence_strip {block} {
         if {![[$inst getMaster] isSequential]} {
             continue
         }
-        if {[string match {result_ports*} $name] || [string match {u_core_reset_sync.slices*.u_result.*} $name]} {
+        # The tree builder's copies of a clock gate carry the gate's name
+        # behind clone_N_, with its brackets and dots turned into _.
+        if {[string match {result_ports*} $name] || [string match {clone_*_result_ports_*} $name]
+            || [string match {u_core_reset_sync.slices*.u_result.*} $name]} {
             dict set strip_members $name 1
         }
     }

@@ -49,7 +49,7 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(call content_stamp,$(TOP_
 
 # ---------------------------------------------------------------- placement
 TOP_PLACE_STAMP = $(call content_stamp,$(TOP_BUILD)/stamps/place.md5, \
-        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_SDC) $(wildcard $(SLICE_LIB)))
+        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_SDC) $(wildcard $(SLICE_LIB)))
 
 $(TOP_BUILD)/3_1_tapscan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_PLACE_STAMP)
 	$(call top_run,$(TOP_FLOW)/place.tcl,3_1_tapscan,PLACE_STAGE=tapscan)
@@ -84,24 +84,54 @@ SLICE_LIB_FF := $(SLICE_LIB:_ss.lib=_ff.lib)
 
 TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF))
 
-.PHONY: cts-top route-top final-top
+SLICE_GDS ?= build/sf_slice/final.gds
 
-cts-top:   $(TOP_BUILD)/4_cts.odb
-route-top: $(TOP_BUILD)/5_2_route.odb
-final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+.PHONY: cts-top route-top eco-top eco-timing-top final-top
+
+cts-top:        $(TOP_BUILD)/4_cts.odb
+route-top:      $(TOP_BUILD)/5_2_route.odb
+eco-top:        $(TOP_BUILD)/5_3_eco.odb
+eco-timing-top: $(TOP_BUILD)/5_4_eco_timing.odb
+final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png \
+           $(TOP_BUILD)/final_ss.rpt $(TOP_BUILD)/final_ff.rpt
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_4_detail.odb $(call content_stamp,$(TOP_BUILD)/stamps/cts.md5, \
         $(TOP_BACK_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/top.mk tools/tools.mk)
-	$(call top_run,$(TOP_FLOW)/cts.tcl,4_cts,CTS_ARGS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_SINK_SLEW))")
+	$(call top_run,$(TOP_FLOW)/cts.tcl,4_cts,CTS_ARGS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_SINK_SLEW)) $(tree_gate_copies)")
 
 # 5_1_grouted.odb is left on the way, after the repair on the global routes.
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,$(TOP_BUILD)/stamps/route.md5, \
         $(TOP_BACK_VIEWS) $(TOP_FLOW)/route.tcl)
 	$(call top_run,$(TOP_FLOW)/route.tcl,5_route)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
+# The ECO stage works on the routed database and its SPEF.
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_BUILD)/stamps/eco.md5, \
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco.tcl)
+	$(call top_run,$(TOP_FLOW)/eco.tcl,5_3_eco)
+
+# The second ECO stage repairs setup, hold and slew on the extracted wires
+# of the first.
+$(TOP_BUILD)/5_4_eco_timing.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,$(TOP_BUILD)/stamps/eco_timing.md5, \
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_timing.tcl)
+	$(call top_run,$(TOP_FLOW)/eco_timing.tcl,5_4_eco_timing)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
         $(TOP_COMMON) $(TOP_FLOW)/finish.tcl)
 	$(call top_run,$(TOP_FLOW)/finish.tcl,6_finish)
+
+# The slice GDS is merged as the sf_slice cell. It and the abstract that
+# the DEF was read with count by their time, since the slice flow may
+# remake both in the same run.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) $(SLICE_LEF) \
+        $(call content_stamp,$(TOP_BUILD)/stamps/stream.md5,$(TOP_FLOW)/stream.py)
+	STREAM_DEF=$(TOP_BUILD)/final.def STREAM_GDS=$@.new SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) \
+	    $(call stream,$(TOP_FLOW)/stream.py,$(TOP_BUILD)/stream.log) || { tail -n 20 $(TOP_BUILD)/stream.log; exit 1; }
+	mv -f $@.new $@
+
+# One session for each corner, as sign-off times them, on the final SPEF.
+$(TOP_BUILD)/final_%.rpt: $(TOP_BUILD)/final.odb $(call content_stamp,$(TOP_BUILD)/stamps/final_report.md5, \
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/report.tcl)
+	$(call top_run,$(TOP_FLOW)/report.tcl,final_report_$*,REPORT_CORNER=$*)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb \
         $(call content_stamp,$(TOP_BUILD)/stamps/final_picture.md5,$(TOP_FLOW)/picture.tcl)
@@ -110,13 +140,29 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb \
 	@test -s $@ || { echo "top.mk: no picture written, see $(TOP_BUILD)/final_picture.log"; exit 1; }
 
 # ---------------------------------------------------------------- static IR for each slice placement
-# The logic figures are estimates until a power report of the storm workload
-# exists. They rest on 13,000 scan flops and 35,000 other cells a slice, and
-# on the top's cells with the crossbar wires.
-IR_SRAM_MW        ?= 2.5
-IR_SLICE_LOGIC_MW ?= 40
-IR_TOP_LOGIC_MW   ?= 30
-IR_LOGIC_BASIS    ?= an estimate from cell counts
+# The slice's logic and SRAM power come from the sign-off power of the
+# routed slice on the storm workload. The top's logic power comes from the
+# same once the top is routed. Until then it is an estimate from the top's
+# cells with the crossbar wires.
+IR_SLICE_POWER_DIR ?= build/signoff/sf_slice.power
+IR_TOP_POWER_DIR   ?= build/signoff/pleat_sf.power
+IR_TOP_LOGIC_MW    ?= 30
+IR_TOP_BASIS       ?= from cell counts until the top is routed
+IR_HEAVY_FACTOR    ?= 4
+
+$(IR_SLICE_POWER_DIR)/report.json: build/sf_slice/final.def signoff/sf_slice.toml signoff/sf_slice.limits.toml
+	$(SIGNOFF) run signoff/sf_slice.toml --only power -j $(JOBS) --out $(IR_SLICE_POWER_DIR)
+
+$(IR_TOP_POWER_DIR)/report.json: $(TOP_BUILD)/final.def signoff/pleat_sf.toml signoff/pleat_sf.limits.toml
+	$(SIGNOFF) run signoff/pleat_sf.toml --only power -j $(JOBS) --out $(IR_TOP_POWER_DIR)
+
+ifneq ($(wildcard $(TOP_BUILD)/final.def),)
+IR_TOP_POWER      ?= $(IR_TOP_POWER_DIR)/report.json
+IR_TOP_POWER_ARGS  = --top-power $(IR_TOP_POWER)
+else
+IR_TOP_POWER      ?=
+IR_TOP_POWER_ARGS  = --top-logic-mw $(IR_TOP_LOGIC_MW) --top-basis "$(IR_TOP_BASIS)"
+endif
 
 $(TOP_BUILD)/ir_top.dump: $(TOP_BUILD)/2_pdn.odb \
         $(call content_stamp,$(TOP_BUILD)/stamps/ir_dump.md5,$(TOP_FLOW)/ir_dump.tcl)
@@ -125,9 +171,87 @@ $(TOP_BUILD)/ir_top.dump: $(TOP_BUILD)/2_pdn.odb \
 $(TOP_BUILD)/ir_slice.dump: $(SLICE_GRID_DB) $(call content_stamp,$(TOP_BUILD)/stamps/ir_slice.md5,$(TOP_FLOW)/ir_dump.tcl)
 	$(call top_run,$(TOP_FLOW)/ir_dump.tcl,ir_slice_dump,IR_DB=$(SLICE_GRID_DB) IR_DUMP=$@)
 
-$(TOP_BUILD)/ir_placement.rpt: $(TOP_BUILD)/ir_top.dump $(TOP_BUILD)/ir_slice.dump \
-        $(call content_stamp,$(TOP_BUILD)/stamps/ir.md5,$(TOP_FLOW)/ir_placement.py $(BUMP_MAP))
-	python3 $(TOP_FLOW)/ir_placement.py --top $(TOP_BUILD)/ir_top.dump --slice $(TOP_BUILD)/ir_slice.dump \
-	    --bumps $(BUMP_MAP) --sram-mw $(IR_SRAM_MW) --slice-logic-mw $(IR_SLICE_LOGIC_MW) \
-	    --top-logic-mw $(IR_TOP_LOGIC_MW) --logic-basis "$(IR_LOGIC_BASIS)" --report $@.new
+IR_INPUTS = $(TOP_BUILD)/ir_top.dump $(TOP_BUILD)/ir_slice.dump $(IR_SLICE_POWER_DIR)/report.json $(IR_TOP_POWER) \
+    $(call content_stamp,$(TOP_BUILD)/stamps/ir.md5,$(TOP_FLOW)/ir_placement.py $(BUMP_MAP))
+
+# $(call ir_run,SLICE_POWER,REPORT)
+ir_run = python3 $(TOP_FLOW)/ir_placement.py --top $(TOP_BUILD)/ir_top.dump --slice $(TOP_BUILD)/ir_slice.dump \
+    --bumps $(BUMP_MAP) --slice-power $(1) $(IR_TOP_POWER_ARGS) --report $(2)
+
+$(TOP_BUILD)/ir_placement.rpt: $(IR_INPUTS)
+	$(call ir_run,$(IR_SLICE_POWER_DIR)/report.json,$@.new)
 	mv $@.new $@
+
+# The slice report with its power raised IR_HEAVY_FACTOR times must fail on
+# the drop itself (exit 1), not on its inputs.
+.PHONY: ir-top-bad
+
+ir-top-bad: $(IR_INPUTS)
+	@mkdir -p $(TOP_BUILD)/ir_bad
+	python3 tests/cases/make_heavy_power.py $(IR_SLICE_POWER_DIR)/report.json $(TOP_BUILD)/ir_bad/report.json $(IR_HEAVY_FACTOR)
+	$(call ir_run,$(TOP_BUILD)/ir_bad/report.json,$(TOP_BUILD)/ir_bad/ir_placement.rpt); status=$$?; \
+	    test $$status -eq 1 || { echo "ir-top-bad: exit $$status where the drop must fail with 1"; exit 1; }
+	@echo "ir-top-bad: $(IR_HEAVY_FACTOR) times the slice power fails as it must"
+
+# ---------------------------------------------------------------- flat timing across the levels
+# The routed slice netlist and SPEF stand in each of the six copies. The
+# top's final netlist and SPEF are used once both exist. Until then a top
+# stage is written out with its wires estimated, the placed one unless
+# FLAT_TOP_STAGE names another. Without a tree its clocks are taken as a
+# balanced tree at the top's sink slew bound.
+FLAT_BUILD         ?= build/flat_timing
+FLAT_TOP_STAGE     ?= 3_4_detail
+FLAT_SLICE_NETLIST ?= build/sf_slice/final.v
+FLAT_SLICE_SPEF    ?= build/sf_slice/final.spef
+FLAT_TIGHT_PERIOD  ?= 700
+
+ifneq ($(and $(wildcard $(TOP_BUILD)/final.v),$(wildcard $(TOP_BUILD)/final.spef)),)
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF    ?= $(TOP_BUILD)/final.spef
+FLAT_TOP_TREE    ?= 1
+else
+FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF    ?= $(FLAT_BUILD)/$(FLAT_TOP_STAGE).spef
+FLAT_TOP_TREE    ?= $(if $(filter 3_%,$(FLAT_TOP_STAGE)),0,1)
+endif
+
+FLAT_CASES   := ss_func ss_shift ff_func ff_shift
+FLAT_REPORTS := $(foreach case,$(FLAT_CASES),$(FLAT_BUILD)/$(case).rpt)
+
+.PHONY: flat-timing flat-timing-bad
+
+flat-timing: $(FLAT_REPORTS)
+	python3 scripts/check_slack.py 0 $^
+
+$(FLAT_BUILD)/$(FLAT_TOP_STAGE).v: $(TOP_BUILD)/$(FLAT_TOP_STAGE).odb \
+        $(call content_stamp,$(FLAT_BUILD)/stamps/export.md5,$(TOP_COMMON) $(TOP_FLOW)/flat_export.tcl)
+	@mkdir -p $(FLAT_BUILD)
+	$(top_env) FLAT_STAGE=$(FLAT_TOP_STAGE) FLAT_DIR=$(FLAT_BUILD) \
+	    $(call lay_out,$(TOP_FLOW)/flat_export.tcl,$(FLAT_BUILD)/export.log) || { tail -n 30 $(FLAT_BUILD)/export.log; exit 1; }
+
+$(FLAT_BUILD)/$(FLAT_TOP_STAGE).spef: $(FLAT_BUILD)/$(FLAT_TOP_STAGE).v ;
+
+# $(call flat_run,CORNER,MODE,SDC,REPORT,LOG)
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_SLICE_SDC=constraints/sf_slice.$(2).sdc \
+    FLAT_REPORT=$(4) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_TOP_TREE=$(FLAT_TOP_TREE) FLAT_SINK_SLEW=$(TOP_MAX_SINK_SLEW) \
+    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+    $(call lay_out,$(TOP_FLOW)/flat_timing.tcl,$(5)) || { tail -n 30 $(5); exit 1; }
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+    $(call content_stamp,$(FLAT_BUILD)/stamps/timing.md5,flow/common/views.tcl $(TOP_FLOW)/flat_timing.tcl \
+        constraints/pleat_sf.func.sdc constraints/pleat_sf.shift.sdc \
+        constraints/sf_slice.func.sdc constraints/sf_slice.shift.sdc)
+
+$(FLAT_BUILD)/%.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/pleat_sf.$(word 2,$(subst _, ,$*)).sdc,$@.new,$(FLAT_BUILD)/$*.log)
+	mv $@.new $@
+
+# A copy of the functional SDC with a shorter core clock must fail at SS.
+flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/bad
+	tclsh tests/cases/make_tight_sdc.tcl constraints/pleat_sf.func.sdc $(FLAT_BUILD)/bad/pleat_sf.func.sdc $(FLAT_TIGHT_PERIOD)
+	$(call flat_run,ss,func,$(FLAT_BUILD)/bad/pleat_sf.func.sdc,$(FLAT_BUILD)/bad/ss_func.rpt,$(FLAT_BUILD)/bad/ss_func.log)
+	! python3 scripts/check_slack.py 0 $(FLAT_BUILD)/bad/ss_func.rpt
+	@echo "flat-timing-bad: the $(FLAT_TIGHT_PERIOD) ps core clock fails as it must"

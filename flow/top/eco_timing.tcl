@@ -1,0 +1,289 @@
+# ============================================================================
+# eco_timing.tcl : pleat_sf setup, hold and slew ECO on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 5_3_eco {ss ff}
+set block [ord::get_db_block]
+
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use [dont_use_cells $top_name]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+proc read_eco_parasitics {} {
+    global corners eco_spef
+    foreach corner $corners {
+        read_spef -corner $corner $eco_spef
+    }
+}
+
+set corners {ss ff}
+set eco_spef $build_dir/5_3_eco.spef
+read_eco_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_eco_parasitics
+report_corner_slack $corners
+
+proc worst_slack_through {type corner args} {
+    set paths [find_timing_paths -path_delay $type -corner $corner -group_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Every net and cell as it stands, so that the nets whose pins change or
+# move lose their wires before detailed routing.
+proc net_pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+
+set net_pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set net_pins_before [$net getName] [net_pin_names $net]
+}
+set cell_places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# ============================================================================
+# South row slice clocks
+# ============================================================================
+
+# Each south row slice is clocked behind a chain of delay buffers that lines
+# it up with the port registers. Where its outputs miss setup and its inputs
+# and the hold from its outputs leave room, one buffer of the chain is taken
+# out, which moves the whole slice earlier by that buffer's delay.
+set early_slices {}
+foreach slice [lsort [lmap cell [get_cells {u_slice_?}] {get_full_name $cell}]] {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match ${slice}_clock_delay* [$inst getName]]} {
+            lappend chain [$inst getName]
+        }
+    }
+    set chain [lsort $chain]
+    if {[llength $chain] < 2} {
+        continue
+    }
+    set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
+    set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input && is_clock == 0"]
+    set output_setup [worst_slack_through max ss -through $outputs]
+    set input_setup  [worst_slack_through max ss -to $inputs]
+    set output_hold  [worst_slack_through min ff -through $outputs]
+    set buffer [lindex $chain 1]
+    set step_ss [expr {[clock_arrival [get_pins $buffer/Y] ss] - [clock_arrival [get_pins $buffer/A] ss]}]
+    set step_ff [expr {[clock_arrival [get_pins $buffer/Y] ff] - [clock_arrival [get_pins $buffer/A] ff]}]
+    puts [format "eco: %s outputs setup %.1f ps, inputs setup %.1f ps, outputs hold ff %.1f ps, step %.1f / %.1f ps" \
+        $slice $output_setup $input_setup $output_hold $step_ss $step_ff]
+    if {$output_setup < 0 && $input_setup - $step_ss > 40 && $output_hold - $step_ff > 0} {
+        remove_buffers [get_cells $buffer]
+        lappend early_slices $slice
+    }
+}
+puts "eco: slices clocked one delay buffer earlier: [expr {[llength $early_slices] ? $early_slices : {none}}]"
+report_corner_slack $corners
+
+# ============================================================================
+# Hold buffers on late paths
+# ============================================================================
+
+# The hold repairs of the earlier stages worked on estimated wires and left
+# chains of hold buffers on paths that now miss setup at SS while their
+# hold at FF has 22 ps and more to spare. Such a buffer, whose delay at FF
+# is 12 to 20 ps, is taken out, one at a time with the slack timed again.
+set setup_target 10.0
+set hold_spare   22.0
+set relieved 0
+set late_paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
+    -group_path_count 2000 -endpoint_path_count 1]
+set hold_buffers [dict create]
+foreach path $late_paths {
+    foreach point [get_property $path points] {
+        set cell [get_cells -of_objects [get_property $point pin]]
+        if {[string match hold* [get_full_name $cell]]} {
+            dict set hold_buffers [get_full_name $cell] 1
+        }
+    }
+}
+foreach name [dict keys $hold_buffers] {
+    if {[worst_slack_through min ff -through [get_pins $name/Y]] > $hold_spare} {
+        remove_buffers [get_cells $name]
+        incr relieved
+    }
+}
+puts "eco: $relieved of [dict size $hold_buffers] hold buffers on late paths taken out"
+report_corner_slack $corners
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+
+# The gates of the BI buffers and the dedup commit take their enable late
+# in the cycle, and the setup time of a DC gate falls from about 107 ps in
+# RVT to 60 to 72 ps in SLVT. A gate whose enable has less than 30 ps takes
+# the SLVT cell of the same size, which has the same footprint and pins,
+# and its registers then get their clock a few ps earlier. The margin is
+# wider than for the other ends because the sign-off extraction reads the
+# enables behind the slice runs (below) up to 27 ps later than this one.
+set gate_setup_target 30.0
+set gate_swaps 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name] || [string match *_SL $master_name]} {
+        continue
+    }
+    set enable [get_pins -quiet [exact [$inst getName]]/ENA]
+    if {[llength $enable] == 0 || [worst_slack_through max ss -to $enable] >= $gate_setup_target} {
+        continue
+    }
+    set faster [[ord::get_db] findMaster [regsub {_(R|L)$} $master_name _SL]]
+    if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        incr gate_swaps
+    }
+}
+puts "eco: $gate_swaps clock gates moved to SLVT"
+report_corner_slack $corners
+
+# ============================================================================
+# Long runs from the slices
+# ============================================================================
+
+# A slice output that crosses the other row on M7 drives up to 46 fF
+# against the 40 fF that it is sized for, and almost all of it is coupling
+# to the neighbouring tracks. The sign-off extraction lumps such a run into
+# one segment and reads up to 95 ps more slew and 14 ps more delay at its
+# load than this one, so the two longest reach 328 and 321 ps against the
+# limit of 320 ps at SS. Every run over 30 fF gets twice the M7 spacing and
+# is routed again, which takes the two longest from 46 fF to about 24 fF.
+# Note that other runs routed again beside them can grow, and the routed
+# result is not judged again here.
+set run_cap_limit 30.0
+create_ndr -name slice_run -spacing {M7 *2}
+set slice_runs {}
+foreach pin [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        continue
+    }
+    with_output_to_variable text [list report_net -corner ss $net]
+    if {[regexp {Total capacitance: [-0-9.]+-([-0-9.]+)} $text -> cap] && $cap > $run_cap_limit} {
+        lappend slice_runs [get_full_name $net]
+        puts [format "eco: slice run %s, %.1f fF" [get_full_name $net] $cap]
+    }
+}
+foreach name $slice_runs {
+    assign_ndr -ndr slice_run -net $name
+}
+puts "eco: [llength $slice_runs] slice runs over $run_cap_limit fF get the wide spacing"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin $setup_target
+repair_timing -hold -hold_margin 4
+report_corner_slack $corners
+
+# A few hold ends can stay short of the margin after the repair. Each gets
+# a delay cell ahead of its pin, as long as its setup at SS can pay for it.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_patches 0
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[worst_slack_through max ss -to $pin] < 30} {
+        puts "eco: no room for a hold cell at [get_full_name $pin]"
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name hold_patch -net_name hold_patch_net
+    incr hold_patches
+}
+puts "eco: $hold_patches single hold buffers added"
+report_corner_slack $corners
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+detailed_placement
+check_placement
+connect_supplies
+
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_names $net]
+        || $name in $slice_runs}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {![dict exists $cell_places_before $inst_name]
+                || [dict get $cell_places_before $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: wires taken off $rewired changed nets"
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion.rpt
+
+detailed_route \
+    -output_drc $build_dir/eco_timing_drc.rpt \
+    -droute_end_iter 16 \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+set drc_report [open $build_dir/eco_timing_drc.rpt]
+set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+puts "eco: $marker_count router violations"
+if {$marker_count > 0} {
+    save_stage $build_dir 5_4_eco_timing_failed
+    error "eco: $marker_count violations left by detailed routing"
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+save_stage $build_dir 5_4_eco_timing
+report_cell_count $block eco_timing
+set eco_spef $build_dir/5_4_eco_timing.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_spef
+read_eco_parasitics
+report_corner_slack $corners
+report_check_types -max_slew -max_capacitance -violators
