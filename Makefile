@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/sims.mk
 include model/model.mk
 
 # ============================================================================
@@ -49,19 +50,26 @@ include flow/common/equiv.mk
 lock:
 	$(SIGNOFF) lock
 
-# RTL and testbench at both levels; each run has its own folder, since a
-# run empties the one it writes.
+# RTL, testbench, coverage and mutants at both levels; each run has its
+# own folder, since a run empties the one it writes.
 bench:
-	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/sf_slice.bench
-	$(SIGNOFF) run signoff/pleat_sf.toml --only lock,design,bench -j $(JOBS) --out build/signoff/pleat_sf.bench
+	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/sf_slice.bench
+	$(SIGNOFF) run signoff/pleat_sf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/pleat_sf.bench
 
 early: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(CHECK_SLICE_DEF) -j $(JOBS) --out build/signoff/sf_slice.early
 	$(SIGNOFF) run signoff/pleat_sf.toml --early $(CHECK_TOP_DEF) -j $(JOBS) --out build/signoff/pleat_sf.early
 
-signoff:
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/pleat_sf.toml -j $(JOBS)
+# Every level from the checkout to GDS, the whole sign-off run of each, the
+# slice first since the top's run needs its verdict, then the project's own
+# checks. Each step runs even when one before it fails, so every miss
+# shows, and the target fails if any step did.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pleat_sf.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k checks sims sims-bad flat-timing flat-timing-bad ir-top ir-top-bad || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
@@ -69,14 +77,27 @@ signoff:
 
 .PHONY: all views checks ci
 
-views: place-slice abstract-slice place-top
+views: place-slice abstract-slice final-slice place-top final-top
 
-all: views
+all: views handoff
+
+# ---------------------------------------------------------------- hand-off views
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: views
+	mkdir -p $(HANDOFF)/sf_slice $(HANDOFF)/pleat_sf
+	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/sf_slice.lef $(SLICE_BUILD)/sf_slice_ss.lib \
+	    $(SLICE_BUILD)/sf_slice_tt.lib $(SLICE_BUILD)/sf_slice_ff.lib $(SLICE_BUILD)/final.v \
+	    $(SLICE_BUILD)/final.spef $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(HANDOFF)/sf_slice/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+	    constraints/pleat_sf.func.sdc constraints/pleat_sf.shift.sdc $(BUMP_MAP) $(HANDOFF)/pleat_sf/
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
-        check-slack-slice check-slack-bad
+        check-slack-slice check-slack-top check-slack-bad
 
-ci: bench views early checks equiv-slice equiv-top
+ci: bench views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad
 
 # ============================================================================
 # Pictures for the README
@@ -84,12 +105,17 @@ ci: bench views early checks equiv-slice equiv-top
 
 .PHONY: pictures
 
-pictures: runs/pleat_sf_placed.png runs/sf_slice_final.png
+pictures: runs/pleat_sf_placed.png runs/pleat_sf_final.png runs/sf_slice_final.png
 
 runs/pleat_sf_placed.png: $(TOP_BUILD)/3_4_detail.odb flow/top/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/3_4_detail.def \
 	    PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
+runs/pleat_sf_final.png: $(TOP_BUILD)/final.odb flow/top/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def \
+	    PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash flow/top/picture.tcl > $(TOP_BUILD)/readme_final_picture.log 2>&1
 
 runs/sf_slice_final.png: $(SLICE_BUILD)/final.odb flow/slice/picture.tcl
 	PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_WIDTH=480 \

@@ -125,19 +125,31 @@ proc check_layers {top_layer exact} {
 # Scan flops and chains
 # ============================================================================
 
-# Storage cells are told by master name, because no Liberty is read.
-proc check_scan_flops {exceptions} {
+# Storage cells are told by master name, because no Liberty is read. Cells
+# named by the lockup pattern must be low-transparent latches (DLL).
+proc check_scan_flops {exceptions {lockup_pattern ""}} {
     set scan 0
+    set lockups 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
             incr scan
+        } elseif {$lockup_pattern ne "" && [string match $lockup_pattern $name]} {
+            if {[string match DLL* $master]} {
+                incr lockups
+            } else {
+                miss "lockup $name is $master, not a DLL latch"
+            }
         } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && [lsearch -exact [lmap pattern $exceptions {string match $pattern $name}] 1] < 0} {
             miss "flop $name is $master, not a scan flop"
         }
     }
-    judge 1 "$scan scan flops" {}
+    if {$lockup_pattern ne ""} {
+        judge 1 "$scan scan flops, $lockups lockup latches" {}
+    } else {
+        judge 1 "$scan scan flops" {}
+    }
     return $scan
 }
 
@@ -384,8 +396,9 @@ proc check_top {} {
 
     check_layers M7 1
 
-    # The clock divider and the reset synchronizer stages stay plain flops.
-    check_scan_flops {u_clock_div.* u_core_reset_sync.* u_axi_reset_sync.*}
+    # The clock divider and the reset synchronizer stages stay plain flops,
+    # and the chains' lockup latches are latches.
+    check_scan_flops {u_clock_div.* u_core_reset_sync.* u_axi_reset_sync.*} scan_lockup_*
 }
 
 # ============================================================================

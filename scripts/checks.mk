@@ -11,7 +11,7 @@ CHECK_SLICE_DEF ?= build/sf_slice/placed.def
 CHECK_SLICE_LEF ?= build/sf_slice/sf_slice.lef
 CHECK_TOP_DEF   ?= build/pleat_sf/3_4_detail.def
 
-.PHONY: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad check-slack-slice check-slack-bad
+.PHONY: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad check-slack-slice check-slack-top check-slack-bad
 
 # $(call check_targets,LEVEL,FLOW_DIR,DEF,LOG)
 check_targets = mkdir -p $(CHECK_BUILD) && \
@@ -66,7 +66,13 @@ CHECK_SLACK_REPORTS ?= build/sf_slice/final_func.rpt build/sf_slice/final_func_f
                        build/sf_slice/final_shift.rpt build/sf_slice/final_shift_ff.rpt
 
 check-slack-slice: $(CHECK_SLACK_REPORTS)
-	python3 scripts/check_slack.py 0 $^
+	python3 scripts/check_slack.py 0 $^ --listed sf_slice:slack
+
+# The routed top in the functional mode at SS and FF.
+CHECK_TOP_SLACK_REPORTS ?= build/pleat_sf/final_ss.rpt build/pleat_sf/final_ff.rpt
+
+check-slack-top: $(CHECK_TOP_SLACK_REPORTS)
+	python3 scripts/check_slack.py 0 $^ --listed pleat_sf:slack
 
 # A margin of 100 ps must fail on the same reports.
 check-slack-bad: $(CHECK_SLACK_REPORTS)

@@ -40,6 +40,9 @@ switch $level {
         # host_req_valid[15] moved into the keep-out
         mutate {^(\s+- host_req_valid\[15\] \+ NET[^\n]*\n(?:\s+\+ (?:PORT|LAYER)[^\n]*\n)*\s+\+ PLACED \( )\d+ (\d+ \) \w+ ;)} \
             "\\1[expr {$die_x - 30000}] \\2"
+
+        # first lockup latch high-transparent
+        mutate {^(\s+- scan_lockup_0_0 )DLLx1_ASAP7_75t_R } {\1DHLx1_ASAP7_75t_R }
     }
     default {
         error "make_bad_def: level must be sf_slice or pleat_sf"
