@@ -281,7 +281,7 @@ Pleat-SF interface (sections 6, 10 and 4.2).
 ==================================
 
 The cases below were found in the RTL, the protocol models and the layout
-runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B8 are
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B9 are
 open and have no fix yet.
 
 .. list-table::
@@ -341,9 +341,10 @@ open and have no fix yet.
      - serious
      - The slice constraints give registered inputs a minimum input delay
        of 40 ps, which the top must keep, and registered outputs 200 ps
-       inside. Flat timing of the two levels, which shows the top's side,
-       has not been run.
-     - runs S2 to S5
+       inside. Flat timing of the two levels on the top's first final
+       views gives +11.5 ps of hold through the slice inputs at FF and
+       +52.6 ps at SS.
+     - runs S2 to S5, ``make flat-timing``
    * - B6
      - A read whose result has ``snooped`` set (an ownership or downgrade
        snoop) leaves on ``mc_`` before the BIRsp of the previous owner. The
@@ -366,8 +367,36 @@ open and have no fix yet.
      - The testbench measures 4.614 lookups a cycle in the copy-on-write
        storm against the goal of 5.0, and 0.67 in the one-way pattern.
      - serious
-     - Open. The cause has not been found.
+     - Open. Over the 857-cycle storm window the six slices look up in
+       76.7% of their cycles, wait on BISnp queue room or BI entries in
+       11.2%, are empty in 7.9% and drain in 4.2%, which is below the bound
+       of one in 13. More BISnp credits lower the figure (3.658 with 6), so
+       the credit link is not the limit. A walk of 64 lines takes 153 to 167
+       cycles, and the last commit of a slice comes 121 to 152 cycles after
+       its last walk ends. The likely cause, not yet proven, is the BIRsp
+       return, in which half the BIRsps of a slice retire through two-cycle
+       read-modify-writes of the ack rows.
      - test=workload
+   * - B9
+     - The park queue is one FIFO, and its head replays only once its slot
+       has committed. A read parked on a pending split therefore holds the
+       reads of a committed frame behind it, and that slot stays committed
+       until the head's own split commits (up to 221 cycles in
+       test=random). While any slot is committed the next split waits in
+       the split queue, so a second split of the committed frame is
+       allocated late, and reads of that frame sent in the meantime are
+       parked on the old slot and leave before the second split. The
+       order is still the one the interface allows, so no result is wrong,
+       but splits of a slice stall for the whole time.
+     - minor
+     - Open. A park queue kept in park order, whose replay register takes
+       the oldest read of a committed slot, passes all 12 runs on the
+       testbench of commit f8a1d04 and holds a committed slot for at
+       most 25 cycles. It changes the replay order between frames, so the
+       testbench's commit_hold phase and one model rule must follow it,
+       and it adds a 16-entry shift store to the intake, so it waits for a
+       timing run.
+     - test=random, test=commit_hold
 
 5. Checked without a fault
 ==========================

@@ -505,7 +505,7 @@ bits are given in Pleat-SF interface section 9.
 10.1 Die and band
 -----------------
 
-The die is 601.344 x 460.890 um (1.30:1), as placed in run T2. Its width is
+The die is 601.344 x 460.890 um (1.30:1), as routed in run T4. Its width is
 the first slice origin (5.184 um) and three slice column pitches of
 198.720 um, each 23 M7 strap pitches of 8.64 um and the first such multiple
 that leaves a channel of at least 4 um beside the slice. The top's band
@@ -604,8 +604,8 @@ for the rows above and below, and the width holds four SRAM columns (67 um),
 two compare channels and the middle. The floorplan repeats this sizing on
 the synthesized netlist, with each flop counted at the size of its scan flop
 and the height rounded up to a multiple of 2.16 um. The slice has more cells
-than the estimate (section 14), and its outline as built is 191.268 x
-168.480 um (run S5).
+than the estimate (section 14), and its outline as built is 191.160 x
+168.480 um (run S6).
 
 11. Clocking and slice ports
 ============================
@@ -768,8 +768,8 @@ latch is placed wherever a chain passes from one clock tree to another, at
 every slice entry and exit, and wherever it changes clock edge. No chain ends
 on a synchronizer's first stage. Clock gates use the ICG behind
 ``sf_clock_gate``, whose test enable is ``scan_en``, so every gate is open in
-shift. A chain holds about 12,000 flops, so one load takes about 120 us at
-100 MHz.
+shift. A chain holds 14,469 to 14,476 flops and up to 8 lockup latches
+(57 latches in all), so one load takes about 145 us at 100 MHz.
 
 14. Sizing
 ==========
@@ -782,9 +782,9 @@ netlist gave each figure.
 ================  =======  ==========================  ======
 level             planned  at synthesis                run
 ================  =======  ==========================  ======
-slice, 12 ways    48,000   58,313 (15,837 registers)   S5
-top               30,000   60,119                      T2
-block, 12 ways    318,000  409,997
+slice, 12 ways    48,000   57,733 (15,837 registers)   S6
+top               30,000   60,120                      T4
+block, 12 ways    318,000  406,518
 ================  =======  ==========================  ======
 
 Most of the slice's excess over the estimate is one inverter for each flop,
@@ -863,3 +863,21 @@ Neither model checks single ownership while a BI entry is outstanding, or
 that a read result with ``snooped`` set returns the data of the previous
 owner's write-back. When the memory channel may complete such a read is
 still open (Pleat-SF design review, section 4).
+
+16. RTL freeze
+==============
+
+The RTL is frozen at the commit that adds this section. The outline that
+64% slice utilization gives is listed below.
+
+==============  ====================  ==============
+level           outline (um)          area (um2)
+==============  ====================  ==============
+slice           191.160 x 168.480     32,207
+die             601.344 x 460.890     277,153
+==============  ====================  ==============
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The open findings that may call for one
+are B6, B8 and B9 of the Pleat-SF design review (section 4).
+

@@ -27,11 +27,18 @@ S4      sf_slice  routed        -12.7        -12.7       +8.9        0         0
 S5      sf_slice  routed        +3.2         0.0         +10.0       0         0      32,225 die   ``slice_input_hold.rst``
 T2      pleat_sf  placement     +12.5        0.0         -7.1        n/a       n/a    see record   ``top_first_place.rst``
 T3      pleat_sf  global route  -70.3        -900        -211.3      0         n/a    see record   ``top_first_route.rst``
+S6      sf_slice  routed        +3.2         0.0         +8.2        0         0      32,207 die   ``top_route.rst``
+T4      pleat_sf  routed, ECO   -57.2        -2,169      -11.4       0         0      15,723       ``top_route.rst``
+T5      pleat_sf  timing ECO    -0.55        -0.69       +5.0        0         0      15,744       ``top_eco.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
-rows for T1, and the die area for S5. Run S5 was also judged by the sign-off
-command's timing and layout groups (section 2).
+rows for T1, T4 and T5, and the die area for S5 and S6. Runs S5 and S6 were
+also judged by the sign-off command's timing and layout groups (section 2),
+and run S6 is the slice of run T4, with its outputs sized for 40 fF. The
+figures of S6 are the sign-off command's, and the DRC column of T4 and T5
+counts router violations. Hold for T4 and T5 is the worst of SS and FF.
+Run T5 is the layout of run T4 through a second ECO stage.
 
 2. Sign-off of run S5
 =====================
@@ -50,3 +57,112 @@ logic, decks, project) were not run on it. The summary lines are below.
    PASS  ir           2 of 2 items passed, 1162 s
    figures: die_area_um2=32225 core_area_um2=32225 cell_area_um2=11497 wire_length_um=5.8653e+05
             power_mw=61.972 period_ns=0.909 setup_slack_ns=0.003835 hold_slack_ns=0.007168
+
+3. Sign-off of run S6
+=====================
+
+The slice of run T4, with every output loaded with 40 fF, passed every
+check of the timing and layout groups of
+``signoff run signoff/sf_slice.toml --only timing,layout`` again, antenna
+aside. The summary lines are below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 713 s
+   PASS  clocks       10 of 10 items passed, 1597 s
+   PASS  routing      6 of 6 items passed, 683 s
+   PASS  electrical   13 of 13 items passed, 708 s
+   PASS  power        3 of 3 items passed, 1329 s
+   PASS  ir           2 of 2 items passed, 1582 s
+   figures: die_area_um2=32207 core_area_um2=32207 cell_area_um2=11386 wire_length_um=5.5819e+05
+            power_mw=62.09 period_ns=0.909 setup_slack_ns=0.003246 hold_slack_ns=0.008243
+
+4. Sign-off of run T4
+=====================
+
+``signoff run signoff/pleat_sf.toml --only timing,layout -j 4`` was run on
+the final layout of run T4. The checks that had reported after 70 minutes
+are below, with the worst slack that its own timing sessions found in each
+mode. The remaining checks (slack, clocks, electrical, sdc, constrained,
+exceptions, corners, parasitics and routing) had not reported then.
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 180 s
+   PASS  power        3 of 3 items passed, 2774 s
+   PASS  grid         7 of 7 items passed, 2956 s
+   PASS  macros       7 of 7 items passed, 3432 s
+   PASS  ir           2 of 2 items passed, 4078 s
+
+The slack of the sign-off timing sessions is given in the table below.
+The slack check will fail on the misses.
+
+=====================  ===========  ===========  =========
+mode and check         SS           FF           endpoints
+=====================  ===========  ===========  =========
+functional, setup      -56.1 ps     +141.0 ps    146 at SS
+functional, hold       +24.2 ps     -5.8 ps      12 at FF
+shift, setup           +3,263 ps    +4,013 ps    0
+shift, hold            +24.2 ps     -5.1 ps      10 at FF
+=====================  ===========  ===========  =========
+
+Its slew reports at SS also hold two inputs over the 320 ps limit
+(``rebuffer3426/A`` at 327.9 ps and ``south_out16018/A`` at 321.5 ps),
+which will fail the electrical check.
+
+5. Sign-off of run T5
+=====================
+
+``signoff run signoff/pleat_sf.toml --only slack,electrical -j 4`` was run
+on the final layout of run T5. Its functional session at SS found setup
+short by 6.3 ps on five endpoints and two slews over the 320 ps limit, so
+both checks will fail (``top_eco.rst``, section 5). The figures of its
+sessions after 35 minutes are given in the table below. The shift session
+at SS had not reported then, and the only hold miss in shift mode is the
+forwarded clock port ``axi_aclk``.
+
+=====================  ============  ===========  =========
+mode and check         SS            FF           endpoints
+=====================  ============  ===========  =========
+functional, setup      -6.3 ps       +123.0 ps    5 at SS
+functional, hold       +30.1 ps      +5.1 ps      0
+shift, setup           not reported  +348.7 ps    0
+shift, hold            not reported  -0.8 ps      1 at FF
+=====================  ============  ===========  =========
+
+
+6. Whole sign-off run of run T4
+===============================
+
+``signoff run signoff/pleat_sf.toml -j 8 --record`` was started on the
+final layout of run T4, before the timing ECO, from a clean clone of commit
+c3572df with the slice's whole run of run S6 beside it. The checks that
+had reported after 2 h 3 min are below. Macros, routing, ir, clocks, sdc,
+constrained, exceptions, levels, goals and record had not reported then,
+because the shift session at SS was still timing, so the run has no
+verdict here.
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, coverage, gatesim, mutants, crossings
+   PASS  placement, lvs, power, drc, grid, parasitics, corners
+   FAIL  structure    5 of 7 items passed, 89 s
+   FAIL  equiv        5 of 6 items passed, 396 s
+   FAIL  rtl          4 of 6 items passed, 1256 s
+   OPEN  electrical   11 of 13 items passed, 4247 s
+   OPEN  slack        37 of 42 items passed, 4249 s
+         fail output_setup/shift/SS: -0.29865 ns, scan_lockup_0_7/Q to scan_out[0];
+         8 of 1482 endpoints miss
+
+The structure check failed on the 57 lockup latches and on an unread scan
+input entry that the stitched chains no longer match. Both are mended in
+the configuration at commit f02f090, and the check passes there
+(``--only structure``). The equiv and rtl checks fail on the scan links
+into the slices' ``scan_in`` pins, which ``[[inserted]]`` cannot name
+because it takes only ports, and the rtl check also leaves 9 event counter
+registers undecided behind the tree builder's clock gate copies. The
+slack check found, beside the misses that run T5 mends, that the last
+lockup latch of each chain launches ``scan_out`` on the falling edge
+against the 4.0 ns shift output budget. Every one of these is listed in
+``signoff/pending``.

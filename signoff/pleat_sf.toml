@@ -100,9 +100,9 @@ names  = ["axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "a
 reason = "write data bits that no register field takes"
 
 [[allow]]
-what   = "unread_input"
-names  = ["scan_in*"]
-reason = "the scan chains are stitched in the layout, after synthesis"
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes to another clock tree"
 
 # ---------------------------------------------------------------- resets
 [[crossing]]

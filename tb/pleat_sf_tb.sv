@@ -28,6 +28,9 @@ module pleat_sf_tb;
 
   localparam int MAX_LATENCY = 11;
 
+  localparam int BIST_RACE_FIRST = 3;
+  localparam int BIST_RACE_LAST  = 4;
+
   // ---------------------------------------------------------------- clock
   real    period_ns;
   logic   clk;
@@ -127,6 +130,8 @@ module pleat_sf_tb;
   logic [31:0] birsp_queue [HOSTS][$];
   bit          birsp_presenting [HOSTS];
   bit          birsp_duplicate [HOSTS];
+  bit          birsp_wrong_generation [HOSTS];
+  int          wrong_generation_bit [HOSTS];
   logic [31:0] last_birsp [HOSTS];
 
   // agent settings
@@ -321,6 +326,11 @@ module pleat_sf_tb;
       endcase
       if (done) begin
         logic [31:0] response = {line[14:0], snoops[h][i].data[63:47]};
+        // a copy with one generation bit wrong goes first, and must be dropped as stale
+        if (birsp_wrong_generation[h]) begin
+          birsp_queue[h].push_back(response ^ (32'h100 << wrong_generation_bit[h]));
+          wrong_generation_bit[h] = (wrong_generation_bit[h] + 1) % 9;
+        end
         birsp_queue[h].push_back(response);
         if (birsp_duplicate[h]) begin
           birsp_queue[h].push_back(response);
@@ -715,6 +725,16 @@ module pleat_sf_tb;
     return 40'd6 * (40'(n) + 40'h0_1234_5678) + 40'(s);
   endfunction
 
+  // frames at both ends of the frame range, so that every line address bit is seen at 0 and 1
+  function automatic logic [39:0] frame_low(int s, int n);
+    return 40'd6 * 40'(n) + 40'(s);
+  endfunction
+
+  function automatic logic [39:0] frame_high(int s, int n);
+    logic [39:0] top = 40'hFF_FFFF_FFFF - 40'hFF_FFFF_FFFF % 40'd6;
+    return top - 40'd6 * 40'(n + 1) + 40'(s);
+  endfunction
+
   function automatic logic [45:0] line_in(logic [39:0] frame, int index);
     return {frame, 6'(index)};
   endfunction
@@ -729,21 +749,26 @@ module pleat_sf_tb;
   // ---------------------------------------------------------------- AXI4-Lite master
   longint axi_aw_cycle;
   longint axi_ar_cycle;
+  int     axi_aw_delay;
+  int     axi_w_delay;
+  int     axi_ready_delay;
 
   task automatic axi_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] resp, output bit done);
-    bit aw_done = 0;
-    bit w_done = 0;
-    int edges = 0;
+    bit         aw_done = 0;
+    bit         w_done = 0;
+    int         edges = 0;
+    int         held = 0;
+    logic [1:0] held_resp;
     done = 0;
     resp = 2'bxx;
     @(posedge axi_aclk);
-    axi_awvalid <= 1'b1;
+    axi_awvalid <= (axi_aw_delay == 0);
     axi_awaddr <= addr;
-    axi_wvalid <= 1'b1;
+    axi_wvalid <= (axi_w_delay == 0);
     axi_wdata <= data;
     axi_wstrb <= strobe;
-    axi_bready <= 1'b1;
+    axi_bready <= (axi_ready_delay == 0);
     while (1) begin
       @(posedge axi_aclk);
       edges++;
@@ -766,6 +791,19 @@ module pleat_sf_tb;
         done = 1;
         return;
       end
+
+      // late halves, and a response that must hold while bready is low
+      if (!aw_done && edges == axi_aw_delay) axi_awvalid <= 1'b1;
+      if (!w_done && edges == axi_w_delay) axi_wvalid <= 1'b1;
+      if (axi_bvalid && !axi_bready) begin
+        if (held == 0) held_resp = axi_bresp;
+        else if (axi_bresp !== held_resp) model.fail($sformatf("bresp of a write to %h changed while held", addr));
+        held++;
+        if (held >= axi_ready_delay) axi_bready <= 1'b1;
+      end else if (held != 0 && !axi_bvalid) begin
+        model.fail($sformatf("bvalid of a write to %h fell before bready", addr));
+        held = 0;
+      end
       if (edges > 400) begin
         model.fail($sformatf("AXI write to %h not answered", addr));
         axi_abort();
@@ -775,15 +813,17 @@ module pleat_sf_tb;
   endtask
 
   task automatic axi_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
-    bit ar_done = 0;
-    int edges = 0;
+    bit          ar_done = 0;
+    int          edges = 0;
+    int          held = 0;
+    logic [33:0] held_value;
     done = 0;
     data = 'x;
     resp = 2'bxx;
     @(posedge axi_aclk);
     axi_arvalid <= 1'b1;
     axi_araddr <= addr;
-    axi_rready <= 1'b1;
+    axi_rready <= (axi_ready_delay == 0);
     while (1) begin
       @(posedge axi_aclk);
       edges++;
@@ -802,6 +842,17 @@ module pleat_sf_tb;
         axi_rready <= 1'b0;
         done = 1;
         return;
+      end
+
+      // read data that must hold while rready is low
+      if (axi_rvalid && !axi_rready) begin
+        if (held == 0) held_value = {axi_rresp, axi_rdata};
+        else if ({axi_rresp, axi_rdata} !== held_value) model.fail($sformatf("read data of %h changed while held", addr));
+        held++;
+        if (held >= axi_ready_delay) axi_rready <= 1'b1;
+      end else if (held != 0 && !axi_rvalid) begin
+        model.fail($sformatf("rvalid of a read of %h fell before rready", addr));
+        held = 0;
       end
       if (edges > 400) begin
         model.fail($sformatf("AXI read of %h not answered", addr));
@@ -841,12 +892,16 @@ module pleat_sf_tb;
     if (data !== value) model.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
   endtask
 
+  function automatic logic [31:0] saturated(int count);
+    return (count > 65535) ? 32'd65535 : 32'(count);
+  endfunction
+
   task automatic expect_counters(string what);
-    reg_expect(ADDR_CORRECTED, 32'(model.corrected), {what, ", CORRECTED"});
-    reg_expect(ADDR_UNCORRECTABLE, 32'(model.uncorrectable), {what, ", UNCORRECTABLE"});
-    reg_expect(ADDR_STALE_BIRSPS, 32'(model.stale), {what, ", STALE_BIRSPS"});
-    reg_expect(ADDR_READ_OVERRUNS, 32'(model.overruns), {what, ", READ_OVERRUNS"});
-    reg_expect(ADDR_COMMITS, 32'(model.commits), {what, ", COMMITS"});
+    reg_expect(ADDR_CORRECTED, saturated(model.corrected), {what, ", CORRECTED"});
+    reg_expect(ADDR_UNCORRECTABLE, saturated(model.uncorrectable), {what, ", UNCORRECTABLE"});
+    reg_expect(ADDR_STALE_BIRSPS, saturated(model.stale), {what, ", STALE_BIRSPS"});
+    reg_expect(ADDR_READ_OVERRUNS, saturated(model.overruns), {what, ", READ_OVERRUNS"});
+    reg_expect(ADDR_COMMITS, saturated(model.commits), {what, ", COMMITS"});
   endtask
 
   task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, output logic [31:0] status);
@@ -944,6 +999,17 @@ module pleat_sf_tb;
     tag = enqueue(3, OP_RD_SHARED, line_in(frame, 0));
     wait_quiet(2000);
     reg_expect(ADDR_COMMITS, 32'd1, "COMMITS after one split");
+
+    // every host releases two lines of slice 0 at once and then reads at once, so that a
+    // release waits in its queue while the host input register takes the reads
+    for (int h = 0; h < HOSTS; h++)
+      for (int i = 0; i < 2; i++) tag = enqueue(h, OP_RD_SHARED, line_in(frame_in(0, 2), 2 * h + i));
+    wait_quiet(2000);
+    for (int h = 0; h < HOSTS; h++) begin
+      for (int i = 0; i < 2; i++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(frame_in(0, 2), 2 * h + i));
+      for (int i = 0; i < 4; i++) tag = enqueue(h, OP_RD_SHARED, line_in(frame_in(1 + i, 2), h));
+    end
+    wait_quiet(2000);
 
     // short random run
     random_traffic(0, 15, 2, 100);
@@ -1095,6 +1161,12 @@ module pleat_sf_tb;
     end
     wait_quiet(4000);
 
+    // every set of slice 1 filled with 14 lines, so that each evicts twice after evictions elsewhere
+    phase("every set of slice 1 past its ways");
+    for (int n = 0; n < 56; n++)
+      for (int i = 0; i < 64; i++) tag = enqueue((n * 64 + i) % HOSTS, OP_RD_SHARED, line_in(frame_in(1, 500 + n), i));
+    wait_quiet(20000);
+
     random_traffic(0, 15, 1, 60);
     gen_lines = 4;
     gen_percent = 60;
@@ -1131,6 +1203,44 @@ module pleat_sf_tb;
       if (commit_cycle.exists(frame)) model.fail($sformatf("frame %h committed while an eviction of its line waited", frame));
       snoop_ready_mode[1] = 0;
       wait_quiet(4000);
+    end
+
+    // Ownership snoops of six frames in every slice, at both ends of the frame range. Host 9
+    // answers soon and host 1 late, so that the last two frames split while their BI entries,
+    // above the lowest, are half answered.
+    for (int high = 0; high < 2; high++) begin
+      logic [39:0] held [SLICES][6];
+      phase(high ? "held ownership snoops, high frames" : "held ownership snoops, low frames");
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 6; k++) begin
+          held[s][k] = high ? frame_high(s, 3 * k) : frame_low(s, 5 + 3 * k);
+          tag = enqueue(9, OP_RD_SHARED, line_in(held[s][k], 5 + k));
+          if (k >= 4) tag = enqueue(1, OP_RD_SHARED, line_in(held[s][k], 5 + k));
+        end
+      wait_quiet(3000);
+      snoop_ready_mode[1] = 1;
+      snoop_ready_percent = 30;
+      snoop_delay_min[1] = 900;
+      snoop_delay_max[1] = 900;
+      snoop_delay_min[9] = 60;
+      snoop_delay_max[9] = 60;
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 4; k++) tag = enqueue(2 + k, OP_RD_OWN, line_in(held[s][k], 5 + k));
+      wait_cycles(30);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 4; k < 6; k++) tag = enqueue(2 + k, OP_RD_OWN, line_in(held[s][k], 5 + k));
+      wait_cycles(250);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 6; k++) queue_split(held[s][k], 2 + k);
+      wait_cycles(300);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 4; k < 6; k++)
+          if (commit_cycle.exists(held[s][k]))
+            model.fail($sformatf("frame %h committed while an ownership snoop of its line waited", held[s][k]));
+      snoop_ready_mode[1] = 0;
+      snoop_ready_percent = 50;
+      set_snoop_delay(1, 6);
+      wait_quiet(6000);
     end
     latency_probes(900);
   endtask
@@ -1228,8 +1338,9 @@ module pleat_sf_tb;
     frame = frame_in(2, 92);
     other = frame + 40'd1536;
     tag = enqueue(7, OP_RD_SHARED, line_in(frame, 4));
+    for (int row = 1; row < 4; row++) tag = enqueue(7 + row, OP_RD_SHARED, line_in(frame, 16 * row + 8));
     wait_quiet(2000);
-    birsp_duplicate[7] = 1;
+    for (int row = 0; row < 4; row++) birsp_duplicate[7 + row] = 1;
     queue_split(frame, 0);
     wait_quiet(4000);
     tag = enqueue(7, OP_RD_SHARED, line_in(other, 4));
@@ -1263,17 +1374,46 @@ module pleat_sf_tb;
     queue_split(frame, 0);
     wait_quiet(4000);
     expect_counters("after the split was sent again");
+
+    // every split slot of every slice taken twice, each walk BISnp answered first with a wrong generation
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("all split slots taken, round %0d", round));
+      for (int k = 0; k < SPLIT_SLOTS; k++)
+        for (int s = 0; s < SLICES; s++) tag = enqueue(1 + k % 15, OP_RD_SHARED, line_in(frame_in(s, 600 + 20 * round + k), k));
+      wait_quiet(4000);
+      for (int h = 0; h < HOSTS; h++) birsp_wrong_generation[h] = 1;
+      commit_mode = 2;
+      for (int k = 0; k < SPLIT_SLOTS; k++)
+        for (int s = 0; s < SLICES; s++) queue_split(frame_in(s, 600 + 20 * round + k), 0);
+      while (split_presenting || split_queue.size() != 0) wait_cycles(1);
+      wait_cycles(1200);
+      commit_mode = 0;
+      wait_quiet(8000);
+      for (int h = 0; h < HOSTS; h++) birsp_wrong_generation[h] = 0;
+    end
+    expect_counters("after every split slot was taken twice");
     latency_probes(900);
   endtask
 
   // ---------------------------------------------------------------- BIST
   task automatic test_bist();
     logic [31:0] status;
+    longint      bist_start;
     logic [15:0] tag;
     logic [39:0] frame = frame_in(3, 110);
 
     reg_write(ADDR_CONTROL, 32'h1);
+    bist_start = cycle;
     wait_status(32'h0000_0FC0, 32'h0000_0FC0, 8, status);
+
+    // the slices march in parallel, 10 port cycles for each of the 256 rows
+    while (status[17:12] != 6'h3F && cycle - bist_start < 12000) begin
+      if (status[17:12] != 0) model.fail($sformatf("slices ended BIST apart: STATUS %h", status));
+      wait_cycles(32);
+      reg_read(ADDR_STATUS, status);
+    end
+    if (cycle - bist_start < 10 * SETS)
+      model.fail($sformatf("BIST ended %0d cycles after its start, less than the march of %0d rows", cycle - bist_start, SETS));
     wait_status(32'h0003_FFFF, 32'h0003_F03F, 400, status);
     if (status[23:18] != 0) model.fail($sformatf("BIST start refused after the reset: STATUS %h", status));
     reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after BIST");
@@ -1302,6 +1442,41 @@ module pleat_sf_tb;
     wait_quiet(8000);
     reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after a refused start");
     expect_counters("after a refused start");
+
+    // A first read close to the start, before or after it. Every slice either marches or refuses,
+    // and the entry that the read made is still there for the next owner.
+    for (int race = 0; race < 2 * (BIST_RACE_LAST - BIST_RACE_FIRST + 1); race++) begin
+      bit          split = race % 2;
+      int          offset = BIST_RACE_FIRST + race / 2;
+      logic [39:0] frame = frame_in(0, 190 + race);
+      logic [45:0] line = line_in(frame, 1);
+      logic [1:0]  resp;
+      bit          done;
+      string       what = split ? "split" : "read";
+      phase($sformatf("BIST start with a %s %0d cycles after its address", what, offset));
+      core_reset(16);
+      wait_ready();
+      axi_aw_cycle = 0;
+      fork
+        axi_write(ADDR_CONTROL, 32'h1, 4'hF, resp, done);
+        begin
+          while (axi_aw_cycle == 0) @(negedge clk);
+          while (cycle < axi_aw_cycle + offset) @(negedge clk);
+          if (split) queue_split(frame, 0);
+          else tag = enqueue(0, OP_RD_SHARED, line);
+        end
+      join
+      if (!done || resp != RESP_OKAY) model.fail($sformatf("CONTROL write with a racing read ended %0d %b", done, resp));
+      wait_status(32'h0000_0FFF, 32'h0000_003F, 400, status);
+      phase($sformatf("STATUS %h", status));
+      if ((status[17:12] ^ status[23:18]) != 6'h3F)
+        model.fail($sformatf("a slice neither marched nor refused the start: STATUS %h", status));
+      wait_quiet(2000);
+      if (!split) begin
+        tag = enqueue(1, OP_RD_OWN, line);
+        wait_quiet(2000);
+      end
+    end
     latency_probes(900);
   endtask
 
@@ -1337,8 +1512,13 @@ module pleat_sf_tb;
     phase("core reset in mid-traffic");
     random_traffic(0, 15, 2, 130);
     gen_percent = 40;
-    wait_cycles(400);
+    wait_cycles(340);
+
+    // BISnps wait in every slice when the reset falls
+    for (int h = 0; h < 8; h++) snoop_ready_mode[h] = 2;
+    wait_cycles(60);
     core_reset(16);
+    for (int h = 0; h < 8; h++) snoop_ready_mode[h] = 0;
     tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(0, 131), 1));
     tag = enqueue(1, OP_RD_OWN, line_in(frame_in(0, 131), 1));
     wait_ready();
@@ -1494,9 +1674,33 @@ module pleat_sf_tb;
     wait_quiet(1000);
     tag = enqueue(5, OP_RD_OWN, line);
     wait_quiet(3000);
+
+    // the walk meets the poisoned entry, so the commit carries uncorr
+    queue_split(frame_in(3, 150), 0);
+    wait_quiet(4000);
     tag = enqueue(5, OP_CLEAN_EVICT, line);
     wait_quiet(1000);
     expect_counters("after a double-bit error");
+
+    // double-bit error in the victim way, met by two lookups of its set in back-to-back cycles
+    begin
+      logic [45:0] fill [13];
+      for (int k = 0; k < 13; k++) fill[k] = line_in(frame_in(1, 400 + 4 * k), 9);
+      tag = enqueue(0, OP_RD_SHARED, fill[0]);
+      wait_quiet(1000);
+      for (int k = 1; k < 12; k++) tag = enqueue(k, OP_RD_SHARED, fill[k]);
+      wait_quiet(2000);
+      reg_write(ADDR_CONTROL, 32'h0000_2100);
+      wait_cycles(20);
+      model.armed[1] = 2;
+      tag = enqueue(12, OP_RD_SHARED, fill[0]);
+      wait_quiet(1000);
+      wait_cycles(100);
+      tag = enqueue(13, OP_RD_SHARED, fill[0]);
+      tag = enqueue(14, OP_RD_SHARED, fill[12]);
+      wait_quiet(4000);
+      expect_counters("after a double-bit error in the victim way");
+    end
     reg_write(ADDR_UNCORRECTABLE, 32'h0);
     model.uncorrectable = 0;
 
@@ -1510,6 +1714,12 @@ module pleat_sf_tb;
     birsp_queue[9].push_back({15'h0, 17'h1_FFF1});
     wait_quiet(1000);
     expect_counters("after stale BIRsps");
+
+    // STALE_BIRSPS saturates, here on BIRsps that name slice 6 or 7
+    for (int h = 0; h < HOSTS; h++)
+      for (int n = 0; n < 4100; n++) birsp_queue[h].push_back({15'(n), 9'h0, 4'h0, 1'b0, 3'(6 + n % 2)});
+    wait_quiet(12000);
+    expect_counters("after STALE_BIRSPS saturated");
     reg_write(ADDR_STALE_BIRSPS, 32'h0);
     model.stale = 0;
 
@@ -1553,6 +1763,23 @@ module pleat_sf_tb;
       if (resp != RESP_SLVERR) model.fail($sformatf("write of unmapped %h gave %b", unmapped[i], resp));
     end
     expect_counters("after unmapped accesses");
+
+    // responses held by the master, and write data before or after its address
+    axi_ready_delay = 3;
+    reg_expect(ADDR_ID, ID_VALUE, "ID read with rready held");
+    axi_read(8'h30, value, resp, done);
+    if (resp != RESP_SLVERR || value != 0) model.fail($sformatf("held read of unmapped 30 gave %h %b", value, resp));
+    axi_w_delay = 2;
+    axi_write(ADDR_CONTROL, 32'h0000_0400, 4'hF, resp, done);
+    if (!done || resp != RESP_OKAY) model.fail($sformatf("CONTROL write with late data ended %0d %b", done, resp));
+    axi_w_delay = 0;
+    axi_aw_delay = 2;
+    axi_write(8'h80, 32'h0, 4'hF, resp, done);
+    if (!done || resp != RESP_SLVERR) model.fail($sformatf("write of unmapped 80 with a late address ended %0d %b", done, resp));
+    axi_aw_delay = 0;
+    axi_ready_delay = 0;
+    reg_expect(ADDR_STATUS, 32'h0000_003F, "STATUS after held accesses");
+    expect_counters("after held accesses");
     latency_probes(900);
   endtask
 
@@ -1612,6 +1839,80 @@ module pleat_sf_tb;
       end
       wait_quiet(4000);
       set_snoop_delay(1, 6);
+    end
+
+    // a frame split again just after its commit, while its parked reads wait behind another split's
+    begin
+      logic [39:0] slow = frame_in(0, 172);
+      logic [39:0] again = frame_in(0, 176);
+      logic [15:0] early_tag [3];
+      logic [15:0] late_tag;
+      longint      resplit_sent;
+
+      phase("split again after a commit, parked behind another split");
+      tag = enqueue(10, OP_RD_SHARED, line_in(slow, 5));
+      tag = enqueue(11, OP_RD_SHARED, line_in(slow, 5));
+      wait_quiet(2000);
+      snoop_delay_min[10] = 300;
+      snoop_delay_max[10] = 300;
+      queue_split(slow, 11);
+      wait_cycles(12);
+      tag = enqueue(4, OP_RD_SHARED, line_in(slow, 20));
+      queue_split(again, 0);
+      for (int n = 0; n < 3; n++) queue_split(frame_in(0, 177 + n), 0);
+      wait_cycles(12);
+      early_tag[0] = enqueue(5, OP_RD_SHARED, line_in(again, 5));
+
+      // the first commit of the frame leaves its parked read behind the slow split's
+      while (frame_pending.exists(again)) wait_cycles(1);
+      if (commit_cycle.exists(slow)) model.fail("the slow split committed before the split behind it");
+      queue_split(again, 0);
+      resplit_sent = cycle;
+      while (split_presenting || split_queue.size() != 0) wait_cycles(1);
+      if (cycle - resplit_sent > 18) model.fail($sformatf("second split of frame %h took %0d cycles to send", again, cycle - resplit_sent));
+      for (int n = 0; n < 2; n++) queue_split(frame_in(0, 181 + n), 0);
+      wait_cycles(4);
+      early_tag[1] = enqueue(6, OP_RD_SHARED, line_in(again, 5));
+      early_tag[2] = enqueue(7, OP_RD_OWN, line_in(again, 6));
+      wait_cycles(20);
+      tag = enqueue(10, OP_CLEAN_EVICT, line_in(slow, 5));
+
+      // The reads reached the slice before the second split could take a slot, so they may
+      // leave at the slow split's commit. A read sent once they have left waits for it.
+      while (frame_pending.exists(slow)) wait_cycles(1);
+      commit_mode = 2;
+      for (int i = 0; i < 3; i++) wait_result(5 + i, early_tag[i], 600);
+      wait_cycles(24);
+      late_tag = enqueue(8, OP_RD_SHARED, line_in(again, 7));
+      while (!dedup_commit_valid) wait_cycles(1);
+      wait_cycles(25);
+      commit_mode = 0;
+      while (frame_pending.exists(again)) begin
+        if (!sent_ops.exists(8 * 65536 + int'(late_tag)) && host_queue[8].size() == 0 && !presenting[8])
+          model.fail("a read sent after the second split was allocated left before its commit");
+        wait_cycles(1);
+      end
+      wait_quiet(4000);
+      set_snoop_delay(1, 6);
+    end
+
+    // replays that each send a BISnp wait while the owner takes none
+    begin
+      logic [39:0] owned = frame_in(0, 168);
+
+      phase("replays held by BISnp room");
+      for (int i = 0; i < 16; i++) tag = enqueue(12, OP_RD_SHARED, line_in(owned, i));
+      wait_quiet(2000);
+      commit_mode = 2;
+      queue_split(owned, 12);
+      wait_cycles(12);
+      for (int h = 0; h < HOSTS; h++) if (h != 12) tag = enqueue(h, OP_RD_OWN, line_in(owned, h));
+      while (!dedup_commit_valid) wait_cycles(1);
+      snoop_ready_mode[12] = 2;
+      commit_mode = 0;
+      wait_cycles(150);
+      snoop_ready_mode[12] = 0;
+      wait_quiet(4000);
     end
 
     // commit ready toggling with traffic
@@ -1713,6 +2014,8 @@ module pleat_sf_tb;
       read_limit[h] = HOST_READ_DEPTH;
       birsp_presenting[h] = 0;
       birsp_duplicate[h] = 0;
+      birsp_wrong_generation[h] = 0;
+      wrong_generation_bit[h] = h % 9;
       last_birsp[h] = '0;
       snoop_ready_mode[h] = 0;
       snoop_delay_min[h] = 1;
@@ -1749,13 +2052,16 @@ module pleat_sf_tb;
     results_total = 0;
     axi_aw_cycle = 0;
     axi_ar_cycle = 0;
+    axi_aw_delay = 0;
+    axi_w_delay = 0;
+    axi_ready_delay = 0;
     watchdog_cycles = 60000;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    if (test_name == "workload" || test_name == "resets") watchdog_cycles = 120000;
+    if (test_name == "workload" || test_name == "resets" || test_name == "bist") watchdog_cycles = 120000;
 
     // both resets fall after time zero, so that they act on a random start state as an edge
     #0.1;

@@ -120,6 +120,12 @@ package sf_ref_model_pkg;
     // walk lookups for the storm figure
     longint      walk_lines;
 
+    // split slot generations, from the first BISnp of each allocation
+    split_c      slot_owner [SLICES][SPLIT_SLOTS];
+    logic [8:0]  slot_generation [SLICES][SPLIT_SLOTS];
+    int          slot_commits [SLICES][SPLIT_SLOTS];
+    int          slice_commits [SLICES];
+
     // one set under evaluation
     entry_t      work [WAYS];
     int          work_pointer;
@@ -161,6 +167,8 @@ package sf_ref_model_pkg;
     function void reset();
       for (int s = 0; s < SLICES; s++) begin
         armed[s] = 0;
+        slice_commits[s] = 0;
+        for (int slot = 0; slot < SPLIT_SLOTS; slot++) slot_owner[s][slot] = null;
         for (int set = 0; set < SETS; set++) begin
           pointer[s][set] = set % WAYS;
           for (int w = 0; w < WAYS; w++) dir[s][set][w] = '0;
@@ -539,6 +547,7 @@ package sf_ref_model_pkg;
       sp.uncorr_seen = data[63];
       commit_time_of[frame] = now;
       commits++;
+      slice_commits[sp.slice]++;
       walk_lines += 64;
 
       // every BIRsp of a line of the frame must come before the commit
@@ -576,6 +585,7 @@ package sf_ref_model_pkg;
         else begin
           if (rx.key.opcode != BISNP_INV) fail($sformatf("split BISnp %s is not BISnpInv", key_text(rx.key)));
           if (sp.first_walk == 0) sp.first_walk = now;
+          if (!sp.have_slot) check_generation(sp, int'(rx.bitag[7:4]), rx.bitag[16:8]);
           if (sp.have_slot && sp.slot_generation != rx.bitag[16:4])
             fail($sformatf("split BISnp %s carries slot %h, earlier ones %h", key_text(rx.key), rx.bitag[16:4], sp.slot_generation));
           sp.have_slot = 1;
@@ -591,6 +601,28 @@ package sf_ref_model_pkg;
           break;
         end
       end
+    endfunction
+
+    // A slot advances its generation by one at each allocation and starts at 0 after the core
+    // reset. Allocations that send no BISnp are unseen, but every one of them follows a commit
+    // of the slice, so the step since the slot was last seen is at most the commits since then.
+    function void check_generation(split_c sp, int slot, logic [8:0] generation);
+      int s = sp.slice;
+      int step;
+      int limit;
+      if (slot_owner[s][slot] == null) begin
+        step = int'(generation);
+        limit = slice_commits[s] + 1;
+      end else begin
+        step = int'(9'(generation - slot_generation[s][slot]));
+        limit = slice_commits[s] - slot_commits[s][slot];
+      end
+      if (step < 1 || step > limit)
+        fail($sformatf("split of frame %h in slot %0d of slice %0d has generation %0d, %0d on from the slot's last, at most %0d allowed",
+                       sp.frame, slot, s, generation, step, limit));
+      slot_owner[s][slot] = sp;
+      slot_generation[s][slot] = generation;
+      slot_commits[s][slot] = slice_commits[s];
     endfunction
 
     function void on_birsp(int host, logic [31:0] data);
@@ -738,14 +770,52 @@ package sf_ref_model_pkg;
           end
           if (decided.size() != 0) chosen = decided[0];
         end else if (!all_snoops) begin
-          // the walk and this lookup left the same set either way, only the BISnps differ
+          // The walk and this lookup leave the same set either way, and only the BISnps differ.
+          // Only the walk of the lookup's own frame is settled here. Walks of other frames touch
+          // other lines of the set and may still come after later lookups, so they stay to come.
+          int         own_only [$];
+          int         own_mask = 0;
+          bit         settled = 1;
+          entry_t     part_final [16][WAYS];
+          int         part_pointer [16];
+          snoop_key_t part_snoops [16][$];
+          foreach (pending[p]) if (pending[p].frame == r.line[45:6]) own_mask |= 1 << p;
+          foreach (fits[i]) if ((fits[i] & ~own_mask) == 0) own_only.push_back(fits[i]);
+          foreach (own_only[i]) begin
+            int c = own_only[i];
+            for (int w = 0; w < WAYS; w++) work[w] = cand_work[c][w];
+            work_pointer = cand_pointer[c];
+            work_snoops = cand_snoops[c];
+            foreach (pending[p]) if (own_mask[p] && !c[p]) walk_step(pending[p], set % 64);
+            for (int w = 0; w < WAYS; w++) part_final[c][w] = work[w];
+            part_pointer[c] = work_pointer;
+            part_snoops[c] = work_snoops;
+          end
+          foreach (own_only[i]) begin
+            if (part_pointer[own_only[i]] != part_pointer[own_only[0]]) settled = 0;
+            for (int w = 0; w < WAYS; w++) if (part_final[own_only[i]][w] != part_final[own_only[0]][w]) settled = 0;
+          end
+          if (own_only.size() == 0 || !settled) begin
+            own_only = fits;
+            own_mask = (1 << pending.size()) - 1;
+          end else begin
+            foreach (own_only[i]) begin
+              int c = own_only[i];
+              for (int w = 0; w < WAYS; w++) cand_final[c][w] = part_final[c][w];
+              cand_final_pointer[c] = part_pointer[c];
+              cand_all_snoops[c] = part_snoops[c];
+            end
+          end
+          chosen = own_only[0];
           for (int w = 0; w < WAYS; w++) dir[s][set][w] = cand_final[chosen][w];
           pointer[s][set] = cand_final_pointer[chosen];
           foreach (pending[p]) begin
-            pending[p].walked[set % 64] = 1;
-            if (cand_walk_uncorr[chosen]) pending[p].uncorr_walk = 1;
+            if (own_mask[p]) begin
+              pending[p].walked[set % 64] = 1;
+              if (cand_walk_uncorr[chosen]) pending[p].uncorr_walk = 1;
+            end
           end
-          expect_group(fits);
+          expect_group(own_only);
           apply_counts(s, chosen, data);
           return;
         end
