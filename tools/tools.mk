@@ -15,7 +15,10 @@ KLAYOUT  ?= klayout
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-export THREADS PLATFORM_DIR
+# router-specific steps that the layout scripts call by name
+LAYOUT_HOOKS ?= $(abspath tools/layout_hooks.tcl)
+
+export THREADS PLATFORM_DIR LAYOUT_HOOKS
 
 # ---------------------------------------------------------------- synthesis
 # $(call synthesize,LEVEL,OUT_DIR,SDC,RTL_FILES)
