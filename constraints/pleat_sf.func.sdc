@@ -95,8 +95,8 @@ set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 
-# A chain leaves each slice through a lockup latch, which passes its data
-# on the falling edge, into the next slice's scan_in or out at scan_out.
+# A chain passes from each slice to the next through a lockup latch, which
+# passes its data on the falling edge into the next slice's scan_in.
 # With scan_en held at 0 the slice's first scan flop selects D, but the
 # slice's timing model cannot see that case, so these links would be timed
 # as half-cycle paths that never carry data in this mode. Their setup is

@@ -765,11 +765,12 @@ reset synchronizer stages           they need an asynchronous assert, which no
 Chain i starts at ``scan_in[i]``, runs through the top's segment i and then
 chain i of slices 0 to 5 in order, and ends at ``scan_out[i]``. A lockup
 latch is placed wherever a chain passes from one clock tree to another, at
-every slice entry and exit, and wherever it changes clock edge. No chain ends
+every slice entry and between slices, and wherever it changes clock edge.
+The last slice drives ``scan_out`` without a latch. No chain ends
 on a synchronizer's first stage. Clock gates use the ICG behind
 ``sf_clock_gate``, whose test enable is ``scan_en``, so every gate is open in
-shift. A chain holds 14,469 to 14,476 flops and up to 8 lockup latches
-(57 latches in all), so one load takes about 145 us at 100 MHz.
+shift. A chain holds 14,469 to 14,476 flops and up to 7 lockup latches
+(49 latches in all), so one load takes about 145 us at 100 MHz.
 
 14. Sizing
 ==========

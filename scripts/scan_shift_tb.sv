@@ -98,7 +98,7 @@ module scan_shift_tb;
     make_pattern(cycles);
 
     // Each cycle drives scan_in in the low phase and samples scan_out just
-    // before the rising edge, after the last lockup latch has followed.
+    // before the rising edge, once the last flop's output has settled.
     clk = 1'b0;
     scan_en = 1'b1;
     scan_in = '0;

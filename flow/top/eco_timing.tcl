@@ -4,6 +4,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Steps that only the installed router offers stand in LAYOUT_HOOKS. Without
+# that file the routed repair below is left out, and the log says so.
+proc hook_routed_repair {platform_dir} {
+    puts "eco: no routed repair, LAYOUT_HOOKS not given"
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 open_stage 5_3_eco {ss ff}
 set block [ord::get_db_block]
 
@@ -64,6 +73,56 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ============================================================================
+# Scan chain ends
+# ============================================================================
+
+# Stitching puts a lockup latch after the last slice of each chain, and
+# that latch launches scan_out from the falling edge, half a cycle later
+# than the port's shift budget allows (sign-off read -298.7 ps at SS). The
+# port leads to the tester, not to another tree, so the latch is taken out
+# and the slice pin drives the port's buffers directly.
+set chain_end_latches 0
+foreach port [get_ports {scan_out[*]}] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set driver NULL
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || ![string match scan_lockup_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set latch [$driver getInst]
+    set latch_net [[$latch findITerm Q] getNet]
+    set slice_net [[$latch findITerm D] getNet]
+    foreach iterm [$latch_net getITerms] {
+        if {[$iterm getInst] ne $latch} {
+            $iterm disconnect
+            $iterm connect $slice_net
+        }
+    }
+    foreach bterm [$latch_net getBTerms] {
+        $bterm disconnect
+        $bterm connect $slice_net
+    }
+    odb::dbInst_destroy $latch
+    odb::dbNet_destroy $latch_net
+    incr chain_end_latches
+}
+if {$chain_end_latches != [llength [get_ports {scan_out[*]}]]} {
+    error "eco: $chain_end_latches chain end latches found for [llength [get_ports {scan_out[*]}]] scan_out ports"
+}
+puts "eco: $chain_end_latches chain end latches taken out"
+
+# ============================================================================
 # South row slice clocks
 # ============================================================================
 
@@ -109,27 +168,34 @@ report_corner_slack $corners
 # chains of hold buffers on paths that now miss setup at SS while their
 # hold at FF has 22 ps and more to spare. Such a buffer, whose delay at FF
 # is 12 to 20 ps, is taken out, one at a time with the slack timed again.
+# The pass runs again after the setup repair, on the paths that it left
+# short.
 set setup_target 10.0
 set hold_spare   22.0
-set relieved 0
-set late_paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
-    -group_path_count 2000 -endpoint_path_count 1]
-set hold_buffers [dict create]
-foreach path $late_paths {
-    foreach point [get_property $path points] {
-        set cell [get_cells -of_objects [get_property $point pin]]
-        if {[string match hold* [get_full_name $cell]]} {
-            dict set hold_buffers [get_full_name $cell] 1
+
+proc relieve_hold_buffers {setup_target hold_spare} {
+    set late_paths [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
+        -group_path_count 2000 -endpoint_path_count 1]
+    set hold_buffers [dict create]
+    foreach path $late_paths {
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {[string match hold* [get_full_name $cell]]} {
+                dict set hold_buffers [get_full_name $cell] 1
+            }
         }
     }
-}
-foreach name [dict keys $hold_buffers] {
-    if {[worst_slack_through min ff -through [get_pins $name/Y]] > $hold_spare} {
-        remove_buffers [get_cells $name]
-        incr relieved
+    set relieved 0
+    foreach name [dict keys $hold_buffers] {
+        if {[worst_slack_through min ff -through [get_pins $name/Y]] > $hold_spare} {
+            remove_buffers [get_cells $name]
+            incr relieved
+        }
     }
+    puts "eco: $relieved of [dict size $hold_buffers] hold buffers on late paths taken out"
 }
-puts "eco: $relieved of [dict size $hold_buffers] hold buffers on late paths taken out"
+
+relieve_hold_buffers $setup_target $hold_spare
 report_corner_slack $corners
 
 # ============================================================================
@@ -195,12 +261,38 @@ foreach name $slice_runs {
 }
 puts "eco: [llength $slice_runs] slice runs over $run_cap_limit fF get the wide spacing"
 
+# The same lumped extraction reads the delay of a long run up to 17 ps
+# later than this one, about 1.8 times its delay here. The repair below
+# therefore sees every slice output run over 20 fF with its late wire
+# delay scaled by 1.8, so that it leaves the paths behind those runs the
+# room that sign-off takes from them. The scaling is lifted before the
+# stage reports.
+set run_derate_cap 20.0
+set run_derate     1.8
+set derated_runs {}
+foreach pin [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        continue
+    }
+    with_output_to_variable text [list report_net -corner ss $net]
+    if {[regexp {Total capacitance: [-0-9.]+-([-0-9.]+)} $text -> cap] && $cap > $run_derate_cap} {
+        lappend derated_runs $net
+    }
+}
+foreach net $derated_runs {
+    set_timing_derate -late -net_delay $run_derate $net
+}
+puts "eco: [llength $derated_runs] slice runs over $run_derate_cap fF timed with late wire delay x $run_derate"
+report_corner_slack $corners
+
 # ============================================================================
 # Repair
 # ============================================================================
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
+relieve_hold_buffers $setup_target $hold_spare
 repair_timing -hold -hold_margin 4
 report_corner_slack $corners
 
@@ -224,8 +316,38 @@ puts "eco: $hold_patches single hold buffers added"
 report_corner_slack $corners
 
 # ============================================================================
+# Forwarded AXI clock
+# ============================================================================
+
+# In shift mode the test mux passes clk to axi_aclk, which is then timed as
+# data against the mean register arrival. The sign-off session at FF read
+# its hold 0.8 ps short, and this stage times only the functional mode, so
+# one buffer ahead of the port's driver adds about 10 ps there. The
+# functional mode times the AXI ports against clk_axi, not this pin.
+set aclk_cell BUFx2_ASAP7_75t_R
+set aclk_driver ""
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports axi_aclk]]] {
+    if {[get_property $pin direction] eq "output"} {
+        set aclk_driver [get_cells -of_objects $pin]
+    }
+}
+if {$aclk_driver eq ""} {
+    error "eco: no driver of axi_aclk"
+}
+set aclk_inst [$block findInst [get_full_name $aclk_driver]]
+lassign [$aclk_inst getLocation] x y
+insert_buffer -buffer_cell $aclk_cell -load_pins [get_pins [get_full_name $aclk_driver]/A] \
+    -location [list [um $x] [um $y]] -buffer_name aclk_delay -net_name aclk_delay_net
+puts "eco: axi_aclk driver [get_full_name $aclk_driver] delayed by one $aclk_cell"
+
+# ============================================================================
 # Placement and routing
 # ============================================================================
+
+# back to the SDC's derates
+unset_timing_derate
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement
@@ -274,6 +396,61 @@ if {$marker_count > 0} {
     save_stage $build_dir 5_4_eco_timing_failed
     error "eco: $marker_count violations left by detailed routing"
 }
+
+# ---------------------------------------------------------------- second spacing round
+# Runs routed again beside the spaced ones can grow past the limit. Those
+# get the wide spacing too and are routed once more.
+set round_spef $build_dir/5_4_eco_round.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $round_spef
+foreach corner $corners {
+    read_spef -corner $corner $round_spef
+}
+set grown_runs {}
+foreach pin [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || [get_full_name $net] in $slice_runs} {
+        continue
+    }
+    with_output_to_variable text [list report_net -corner ss $net]
+    if {[regexp {Total capacitance: [-0-9.]+-([-0-9.]+)} $text -> cap] && $cap > $run_cap_limit} {
+        lappend grown_runs [get_full_name $net]
+        puts [format "eco: grown slice run %s, %.1f fF" [get_full_name $net] $cap]
+    }
+}
+puts "eco: [llength $grown_runs] slice runs grew past $run_cap_limit fF"
+if {[llength $grown_runs] > 0} {
+    global_route -start_incremental
+    foreach name $grown_runs {
+        assign_ndr -ndr slice_run -net $name
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion_2.rpt
+    detailed_route \
+        -output_drc $build_dir/eco_timing_drc.rpt \
+        -droute_end_iter 16 \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -verbose 1
+    set drc_report [open $build_dir/eco_timing_drc.rpt]
+    set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
+    close $drc_report
+    puts "eco: $marker_count router violations after the second round"
+    if {$marker_count > 0} {
+        save_stage $build_dir 5_4_eco_timing_failed
+        error "eco: $marker_count violations left by detailed routing"
+    }
+}
+
+# ---------------------------------------------------------------- routed repair
+# A last repair on extracted wires, which routes each round of changes and
+# takes back a round that loses.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+hook_routed_repair $platform_dir
 
 # ============================================================================
 # Results

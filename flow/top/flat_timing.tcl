@@ -95,6 +95,17 @@ proc read_constraints {} {
     if {$sram_derates == 0} {
         error "flat_timing: $::env(FLAT_SLICE_SDC) holds no SRAM derate"
     }
+
+    # The top SDC ends its functional scan links at the slices' scan_in
+    # pins, which are block pins there and hierarchical pins here, so no
+    # path ends at them. The same links are cut through those pins instead.
+    if {$::env(FLAT_MODE) eq "func"} {
+        set scan_links [get_pins -quiet {u_slice_?/scan_in[*]}]
+        if {[llength $scan_links] == 0} {
+            error "flat_timing: no slice scan_in pins to cut the functional scan links at"
+        }
+        set_false_path -setup -through $scan_links
+    }
     set_propagated_clock [all_clocks]
 }
 

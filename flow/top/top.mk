@@ -112,7 +112,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_
 # The second ECO stage repairs setup, hold and slew on the extracted wires
 # of the first.
 $(TOP_BUILD)/5_4_eco_timing.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,$(TOP_BUILD)/stamps/eco_timing.md5, \
-        $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_timing.tcl)
+        $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_timing.tcl $(LAYOUT_HOOKS))
 	$(call top_run,$(TOP_FLOW)/eco_timing.tcl,5_4_eco_timing)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
