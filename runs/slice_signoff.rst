@@ -10,20 +10,21 @@ Run S6: whole sign-off run of sf_slice
 =========
 
 ``signoff run signoff/sf_slice.toml -j 6 --record`` was run on the slice of
-run S6 (the layout of commit c3572df, GDS md5 5d198aa1), from a clean
-clone of that commit, and gave SIGNOFF PASS in 42 minutes. Every check
-passed or had nothing to judge. The summary lines are below.
+run S6 (GDS md5 5d198aa1) from a clean clone of commit f9ab603, which
+builds that layout, and gave SIGNOFF PASS in 36 minutes. Every check passed
+or had nothing to judge. The summary lines are below.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 593 s
-   PASS  bench        15 of 15 items passed, 1395 s
-   PASS  coverage     3 of 3 items passed, 1467 s
-   PASS  gatesim      24 of 24 items passed, 2151 s
-   PASS  drc          3 of 3 items passed, 2227 s
-   PASS  lvs          7 of 7 items passed, 373 s
-   PASS  mutants      2 of 2 items passed, 2457 s
-   PASS  ir           2 of 2 items passed, 2494 s
+   PASS  slack        36 of 36 items passed, 450 s
+   PASS  rtl          7 of 7 items passed, 666 s
+   PASS  bench        15 of 15 items passed, 960 s
+   PASS  macros       11 of 11 items passed, 1338 s
+   PASS  routing      6 of 6 items passed, 1687 s
+   PASS  gatesim      24 of 24 items passed, 1915 s
+   PASS  drc          3 of 3 items passed, 2000 s
+   PASS  ir           2 of 2 items passed, 2105 s
+   PASS  mutants      2 of 2 items passed, 2167 s
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sf_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
    levels, goals, faults, record
@@ -47,7 +48,7 @@ utilization               66.8%             66.8%
 ========
 
 The DRC deck ran on 68 of the die's 340 windows, which the command draws by
-its seed, and 53,496 markers in 12 rules that stock blocks also break were
+its seed, and 52,837 markers in 11 rules that stock blocks also break were
 not judged. The kit has no LVS deck, so LVS traced the GDS's metal and vias
 to the cells' pins and extracted no device. The SRAMs are black boxes with
 only their LEF pins in both decks, and every SRAM path and SRAM power
@@ -55,7 +56,3 @@ figure rests on their typical-only views, so those figures are estimates.
 
 Five mutants survived the mutant check, which passes at 85% and 70%. They
 are listed with their reasons in the testbench's known misses.
-
-A run on the same layout 40 minutes earlier, in the working tree, failed
-its coverage check because the testbench was being edited under it. It is
-not counted here.

@@ -4,6 +4,10 @@
 include = "signoff/pleat_sf.limits.toml"
 design  = "designs/pleat_sf.json"
 
+# The shift timing session at SS ran over half an hour in the top's last
+# whole run, so every time-out is tripled.
+patience = 3
+
 # clk_axi is clk_core divided by 2 in one register, so the two are timed
 # together on their common edges.
 related_clocks = [["clk_core", "clk_axi"]]
