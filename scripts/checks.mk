@@ -47,7 +47,7 @@ check-targets-bad: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
 
 # ---------------------------------------------------------------- threshold-voltage share
 CHECK_SLICE_NETLIST ?= build/sf_slice/final.v
-CHECK_TOP_NETLIST   ?= build/pleat_sf/synth.v
+CHECK_TOP_NETLIST   ?= build/pleat_sf/final.v
 
 check-vt-slice: $(CHECK_SLICE_NETLIST)
 	python3 scripts/vt_share.py $<
