@@ -136,8 +136,8 @@ shift, hold            not reported  -0.8 ps      1 at FF
 ===============================
 
 ``signoff run signoff/pleat_sf.toml -j 8 --record`` was started on the
-final layout of run T4, before the timing ECO, from a clean clone of commit
-c3572df with the slice's whole run of run S6 beside it. The checks that
+final layout of run T4, before the timing ECO, from a clean clone with the
+slice's whole run of run S6 beside it. The checks that
 had reported after 2 h 3 min are below. Macros, routing, ir, clocks, sdc,
 constrained, exceptions, levels, goals and record had not reported then,
 because the shift session at SS was still timing, so the run has no
@@ -157,7 +157,7 @@ verdict here.
 
 The structure check failed on the 57 lockup latches and on an unread scan
 input entry that the stitched chains no longer match. Both are mended in
-the configuration at commit f02f090, and the check passes there
+the configuration of commit f9ab603, and the check passes there
 (``--only structure``). The equiv and rtl checks fail on the scan links
 into the slices' ``scan_in`` pins, which ``[[inserted]]`` cannot name
 because it takes only ports, and the rtl check also leaves 9 event counter
