@@ -30,6 +30,7 @@ T3      pleat_sf  global route  -70.3        -900        -211.3      0         n
 S6      sf_slice  routed        +3.2         0.0         +8.2        0         0      32,207 die   ``top_route.rst``
 T4      pleat_sf  routed, ECO   -57.2        -2,169      -11.4       0         0      15,723       ``top_route.rst``
 T5      pleat_sf  timing ECO    -0.55        -0.69       +5.0        0         0      15,744       ``top_eco.rst``
+T6      pleat_sf  timing ECO    0.00         0.00        +4.9        0         0      see record   ``top_eco2.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -38,7 +39,9 @@ also judged by the sign-off command's timing and layout groups (section 2),
 and run S6 is the slice of run T4, with its outputs sized for 40 fF. The
 figures of S6 are the sign-off command's, and the DRC column of T4 and T5
 counts router violations. Hold for T4 and T5 is the worst of SS and FF.
-Run T5 is the layout of run T4 through a second ECO stage.
+Run T5 is the layout of run T4 through a second ECO stage, and run T6 the
+same layout through the longer ECO stage of commit 35ab4a3, whose whole
+sign-off run is summarized in ``top_eco2.rst``.
 
 2. Sign-off of run S5
 =====================

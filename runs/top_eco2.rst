@@ -113,3 +113,29 @@ later at SS than in the top's own view, where the slices are blocks
 paths through the slice pins pass in every case (slice inputs +100.3 ps
 setup and +24.8 ps hold, slice outputs 0.0 ps setup through the borrowing
 latches and +6.0 ps hold). Flat timing stays a listed miss.
+
+4. Whole sign-off run
+=====================
+
+``signoff run signoff/pleat_sf.toml -j 8 --record`` was started on run T6
+from a clean clone, with the slice's passing whole run beside it. The
+checks that had reported after 1 h 34 min are below. Routing, clocks, sdc,
+constrained, exceptions, levels, goals and record had not reported then,
+so the run has no verdict here.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, coverage, crossings, gatesim
+   PASS  mutants, placement, grid, macros, power, parasitics, corners, lvs
+   PASS  ir, drc
+   OPEN  equiv        5 of 6 items passed (macros: scan links, tool row)
+   OPEN  rtl          4 of 6 items passed (macros, 9 undecided registers)
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst south_out16360/A 0.3309 ns
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.006304 ns, u_slice_4/bisnp_valid to
+         u_bi_crossbar.buffers[4].u_buffer.entries[2].u_gate.u_icg/ENA;
+         4 of 23292 endpoints miss, by 0.02065 ns in all
+
+The shift-mode output setup at ``scan_out`` and the shift hold at
+``axi_aclk`` now pass. Every remaining miss is listed in ``signoff/pending``.
