@@ -52,9 +52,10 @@ detailed_placement
 # The strip and the south row slice clock pins are reached only over a
 # slice row, about 180 um of M7 with no place for a cell. Each clock net
 # that spans more than the limit gets the strongest buffer as its driver,
-# a buffer at the far end that takes all far loads, and M7 at three times
-# the width and twice the spacing, which cuts the run's resistance to a
-# third.
+# a buffer at the far end that takes all far loads, and twice the M7
+# spacing. The rule also asks for three times the width, which is not in
+# the layer's width table (0.032, then 0.160 um and up), so the router
+# lays the runs at the least width.
 create_ndr -name clock_trunk -width {M7 *3} -spacing {M7 *2}
 
 set run_limit 120.0

@@ -4,15 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Steps that only the installed router offers stand in LAYOUT_HOOKS. Without
-# that file the routed repair below is left out, and the log says so.
-proc hook_routed_repair {platform_dir} {
-    puts "eco: no routed repair, LAYOUT_HOOKS not given"
-}
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-}
-
 open_stage 5_3_eco {ss ff}
 set block [ord::get_db_block]
 
@@ -28,8 +19,10 @@ proc read_eco_parasitics {} {
     }
 }
 
+# The routed stage is timed on the extraction of its DEF, as sign-off
+# reads it (extract_def.tcl).
 set corners {ss ff}
-set eco_spef $build_dir/5_3_eco.spef
+set eco_spef $build_dir/5_3_eco_def.spef
 read_eco_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -128,8 +121,11 @@ puts "eco: $chain_end_latches chain end latches taken out"
 
 # Each south row slice is clocked behind a chain of delay buffers that lines
 # it up with the port registers. Where its outputs miss setup and its inputs
-# and the hold from its outputs leave room, one buffer of the chain is taken
-# out, which moves the whole slice earlier by that buffer's delay.
+# leave room, the chain loses one buffer at a time, which moves the whole
+# slice earlier by that buffer's delay. The hold from its outputs at FF may
+# fall up to 8 ps short, since those are short paths into the band that the
+# hold repair below pads.
+set slice_hold_repairable 8.0
 set early_slices {}
 foreach slice [lsort [lmap cell [get_cells {u_slice_?}] {get_full_name $cell}]] {
     set chain {}
@@ -139,25 +135,24 @@ foreach slice [lsort [lmap cell [get_cells {u_slice_?}] {get_full_name $cell}]] 
         }
     }
     set chain [lsort $chain]
-    if {[llength $chain] < 2} {
-        continue
-    }
     set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
     set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input && is_clock == 0"]
-    set output_setup [worst_slack_through max ss -through $outputs]
-    set input_setup  [worst_slack_through max ss -to $inputs]
-    set output_hold  [worst_slack_through min ff -through $outputs]
-    set buffer [lindex $chain 1]
-    set step_ss [expr {[clock_arrival [get_pins $buffer/Y] ss] - [clock_arrival [get_pins $buffer/A] ss]}]
-    set step_ff [expr {[clock_arrival [get_pins $buffer/Y] ff] - [clock_arrival [get_pins $buffer/A] ff]}]
-    puts [format "eco: %s outputs setup %.1f ps, inputs setup %.1f ps, outputs hold ff %.1f ps, step %.1f / %.1f ps" \
-        $slice $output_setup $input_setup $output_hold $step_ss $step_ff]
-    if {$output_setup < 0 && $input_setup - $step_ss > 40 && $output_hold - $step_ff > 0} {
+    foreach buffer [lrange $chain 1 end] {
+        set output_setup [worst_slack_through max ss -through $outputs]
+        set input_setup  [worst_slack_through max ss -to $inputs]
+        set output_hold  [worst_slack_through min ff -through $outputs]
+        set step_ss [expr {[clock_arrival [get_pins $buffer/Y] ss] - [clock_arrival [get_pins $buffer/A] ss]}]
+        set step_ff [expr {[clock_arrival [get_pins $buffer/Y] ff] - [clock_arrival [get_pins $buffer/A] ff]}]
+        puts [format "eco: %s outputs setup %.1f ps, inputs setup %.1f ps, outputs hold ff %.1f ps, step %.1f / %.1f ps" \
+            $slice $output_setup $input_setup $output_hold $step_ss $step_ff]
+        if {$output_setup >= 0 || $input_setup - $step_ss <= 40 || $output_hold - $step_ff <= -$slice_hold_repairable} {
+            break
+        }
         remove_buffers [get_cells $buffer]
         lappend early_slices $slice
     }
 }
-puts "eco: slices clocked one delay buffer earlier: [expr {[llength $early_slices] ? $early_slices : {none}}]"
+puts "eco: delay buffers taken out ahead of [expr {[llength $early_slices] ? $early_slices : {no slice}}]"
 report_corner_slack $corners
 
 # ============================================================================
@@ -207,8 +202,9 @@ report_corner_slack $corners
 # RVT to 60 to 72 ps in SLVT. A gate whose enable has less than 30 ps takes
 # the SLVT cell of the same size, which has the same footprint and pins,
 # and its registers then get their clock a few ps earlier. The margin is
-# wider than for the other ends because the sign-off extraction reads the
-# enables behind the slice runs (below) up to 27 ps later than this one.
+# wider than for the other ends because these enables lie behind the slice
+# runs, whose delay moves by several ps each time a neighbour is routed
+# again (below).
 set gate_setup_target 30.0
 set gate_swaps 0
 foreach inst [$block getInsts] {
@@ -233,17 +229,14 @@ report_corner_slack $corners
 # Long runs from the slices
 # ============================================================================
 
-# A slice output that crosses the other row on M7 drives up to 46 fF
-# against the 40 fF that it is sized for, and almost all of it is coupling
-# to the neighbouring tracks. The sign-off extraction lumps such a run into
-# one segment and reads up to 95 ps more slew and 14 ps more delay at its
-# load than this one, so the two longest reach 328 and 321 ps against the
-# limit of 320 ps at SS. Every run over 30 fF gets twice the M7 spacing and
-# is routed again, which takes the two longest from 46 fF to about 24 fF.
-# Note that other runs routed again beside them can grow, and the routed
-# result is not judged again here.
+# The route stage gives every slice output run across the other row twice
+# the M7 spacing. A run whose neighbours still bring it over 30 fF here is
+# routed again, and so are the runs beside it that grow past the limit
+# after that (second round below).
 set run_cap_limit 30.0
-create_ndr -name slice_run -spacing {M7 *2}
+if {[$block findNonDefaultRule slice_run] eq "NULL"} {
+    create_ndr -name slice_run -spacing {M7 *2}
+}
 set slice_runs {}
 foreach pin [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
@@ -260,31 +253,6 @@ foreach name $slice_runs {
     assign_ndr -ndr slice_run -net $name
 }
 puts "eco: [llength $slice_runs] slice runs over $run_cap_limit fF get the wide spacing"
-
-# The same lumped extraction reads the delay of a long run up to 17 ps
-# later than this one, about 1.8 times its delay here. The repair below
-# therefore sees every slice output run over 20 fF with its late wire
-# delay scaled by 1.8, so that it leaves the paths behind those runs the
-# room that sign-off takes from them. The scaling is lifted before the
-# stage reports.
-set run_derate_cap 20.0
-set run_derate     1.8
-set derated_runs {}
-foreach pin [get_pins -of_objects [get_cells {u_slice_?}] -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} {
-        continue
-    }
-    with_output_to_variable text [list report_net -corner ss $net]
-    if {[regexp {Total capacitance: [-0-9.]+-([-0-9.]+)} $text -> cap] && $cap > $run_derate_cap} {
-        lappend derated_runs $net
-    }
-}
-foreach net $derated_runs {
-    set_timing_derate -late -net_delay $run_derate $net
-}
-puts "eco: [llength $derated_runs] slice runs over $run_derate_cap fF timed with late wire delay x $run_derate"
-report_corner_slack $corners
 
 # ============================================================================
 # Repair
@@ -343,11 +311,6 @@ puts "eco: axi_aclk driver [get_full_name $aclk_driver] delayed by one $aclk_cel
 # ============================================================================
 # Placement and routing
 # ============================================================================
-
-# back to the SDC's derates
-unset_timing_derate
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement
@@ -445,22 +408,9 @@ if {[llength $grown_runs] > 0} {
     }
 }
 
-# ---------------------------------------------------------------- routed repair
-# A last repair on extracted wires, which routes each round of changes and
-# takes back a round that loses.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-hook_routed_repair $platform_dir
-
 # ============================================================================
 # Results
 # ============================================================================
 
 save_stage $build_dir 5_4_eco_timing
 report_cell_count $block eco_timing
-set eco_spef $build_dir/5_4_eco_timing.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_spef
-read_eco_parasitics
-report_corner_slack $corners
-report_check_types -max_slew -max_capacitance -violators

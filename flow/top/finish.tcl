@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_4_eco_timing.odb
+read_db $build_dir/5_5_eco_close.odb
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -30,8 +30,3 @@ check_rows_full $block
 
 save_stage $build_dir final
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/final.v
-
-# The database goes out ahead of extraction, which drops the router's
-# patches. Reports and sign-off read this SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef

@@ -37,10 +37,11 @@ proc check_congestion {report} {
 }
 
 # ---------------------------------------------------------------- feeds across both slice rows
-# The reset and open level feeds from the band to the strip cross both
-# slice rows, about 350 um with no place for a buffer. Signal nets that
-# span more than 300 um in y take the clock trunk rule (M7 at three times
-# the width), as the clock runs do.
+# The reset, open level and scan feeds from the band to the strip cross
+# both slice rows, about 360 um with no place for a buffer. Signal nets
+# that span more than 300 um in y take the clock trunk rule, as the clock
+# runs do. Its M7 width is not in the layer's width table, so the router
+# lays these runs at the least width, and only the double spacing holds.
 set feed_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
@@ -57,6 +58,38 @@ foreach net [$block getNets] {
     }
 }
 puts "route: $feed_count signal feeds across both slice rows"
+
+# ---------------------------------------------------------------- slice output runs across the other row
+# A slice output that crosses the other row is one M7 run of about 178 um
+# (2.1 kOhm) driven by the slice's own port buffer. Sign-off extracts each
+# straight run as one resistor with its coupling at the far end, and at
+# minimum spacing two neighbouring runs put 40 fF of coupling there: the
+# slew at the band buffer reached 331 ps against the limit of 320 ps. Every
+# such run gets twice the M7 spacing before the first global route, so
+# that no later reroute can pack neighbours against it.
+create_ndr -name slice_run -spacing {M7 *2}
+set slice_run_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            lappend ys $y
+        }
+        if {[um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 100.0} {
+            assign_ndr -ndr slice_run -net [$net getName]
+            incr slice_run_count
+        }
+    }
+}
+puts "route: $slice_run_count slice output runs across the other row at twice the M7 spacing"
 
 file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_repaired.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose

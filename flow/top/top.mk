@@ -86,12 +86,13 @@ TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF
 
 SLICE_GDS ?= build/sf_slice/final.gds
 
-.PHONY: cts-top route-top eco-top eco-timing-top final-top
+.PHONY: cts-top route-top eco-top eco-timing-top eco-close-top final-top
 
 cts-top:        $(TOP_BUILD)/4_cts.odb
 route-top:      $(TOP_BUILD)/5_2_route.odb
 eco-top:        $(TOP_BUILD)/5_3_eco.odb
 eco-timing-top: $(TOP_BUILD)/5_4_eco_timing.odb
+eco-close-top:  $(TOP_BUILD)/5_5_eco_close.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png \
            $(TOP_BUILD)/final_ss.rpt $(TOP_BUILD)/final_ff.rpt
 
@@ -109,15 +110,34 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_
         $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco.tcl)
 	$(call top_run,$(TOP_FLOW)/eco.tcl,5_3_eco)
 
+# Each routed stage is also extracted from its DEF by OpenROAD, as sign-off
+# extracts the final DEF. The router's own extraction splits long runs and
+# read up to 90 ps less slew behind them.
+EXTRACT_STAMP = $(call content_stamp,$(TOP_BUILD)/stamps/extract_def.md5,$(TOP_COMMON) $(TOP_FLOW)/extract_def.tcl)
+
+$(TOP_BUILD)/%_def.spef: $(TOP_BUILD)/%.odb $(EXTRACT_STAMP)
+	$(top_env) EXTRACT_DEF=$(TOP_BUILD)/$*.def EXTRACT_SPEF=$@.new \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit $(TOP_FLOW)/extract_def.tcl > $(TOP_BUILD)/extract_$*.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/extract_$*.log; exit 1; }
+	mv -f $@.new $@
+
 # The second ECO stage repairs setup, hold and slew on the extracted wires
-# of the first.
-$(TOP_BUILD)/5_4_eco_timing.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,$(TOP_BUILD)/stamps/eco_timing.md5, \
-        $(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_timing.tcl $(LAYOUT_HOOKS))
+# of the first, and the third on those of the second.
+$(TOP_BUILD)/5_4_eco_timing.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco_def.spef \
+        $(call content_stamp,$(TOP_BUILD)/stamps/eco_timing.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_timing.tcl)
 	$(call top_run,$(TOP_FLOW)/eco_timing.tcl,5_4_eco_timing)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
+$(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(TOP_BUILD)/5_4_eco_timing_def.spef \
+        $(call content_stamp,$(TOP_BUILD)/stamps/eco_close.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_close.tcl $(LAYOUT_HOOKS))
+	$(call top_run,$(TOP_FLOW)/eco_close.tcl,5_5_eco_close)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_5_eco_close.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
         $(TOP_COMMON) $(TOP_FLOW)/finish.tcl)
 	$(call top_run,$(TOP_FLOW)/finish.tcl,6_finish)
+
+# The hand-off SPEF is the extraction of the final DEF.
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final_def.spef
+	cp -f $< $@
 
 # The slice GDS is merged as the sf_slice cell. It and the abstract that
 # the DEF was read with count by their time, since the slice flow may
@@ -129,7 +149,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) $(SLICE_LEF) \
 	mv -f $@.new $@
 
 # One session for each corner, as sign-off times them, on the final SPEF.
-$(TOP_BUILD)/final_%.rpt: $(TOP_BUILD)/final.odb $(call content_stamp,$(TOP_BUILD)/stamps/final_report.md5, \
+$(TOP_BUILD)/final_%.rpt: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(call content_stamp,$(TOP_BUILD)/stamps/final_report.md5, \
         $(TOP_BACK_VIEWS) $(TOP_FLOW)/report.tcl)
 	$(call top_run,$(TOP_FLOW)/report.tcl,final_report_$*,REPORT_CORNER=$*)
 
