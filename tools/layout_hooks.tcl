@@ -2,12 +2,11 @@
 # layout_hooks.tcl : steps that only the installed router offers
 # ============================================================================
 
-# ---------------------------------------------------------------- routed repair
-# Repairs setup, hold and limits on extracted wires, routes the changes and
-# takes back any round that loses. It aims 12 ps over setup, since the
-# sign-off extraction read up to 6 ps less than the router's at run T5.
-proc hook_routed_repair {platform_dir} {
-    repair_routed_timing -setup_margin 12 -hold_margin 4 \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 16}
+# ---------------------------------------------------------------- repair effort
+# The last repair works on the sign-off extraction with room to spare in
+# the band (about 290% of the cell area free), so a ps of slack is priced
+# above the stock 1.2% of area for each 1% of period, and high effort runs
+# more rounds. Near a miss the repair may also move the clock tree a little.
+proc hook_repair_effort {} {
+    set_opt_config -area_per_period 20 -effort high
 }
