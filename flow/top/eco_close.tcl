@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Settings that only the installed router offers stand in LAYOUT_HOOKS.
 proc hook_repair_effort {} {
@@ -110,6 +111,11 @@ hook_repair_effort
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 8
 repair_timing -hold -hold_margin 4
+
+# The placement repair took the buffer off host_birsp_valid[13], which
+# sign-off's port buffer check failed on run T9. Every port that the
+# repairs left without one gets it back here.
+buffer_left_ports $block BUFx4_ASAP7_75t_R
 report_corner_slack $corners
 
 # ============================================================================

@@ -49,7 +49,8 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(call content_stamp,$(TOP_
 
 # ---------------------------------------------------------------- placement
 TOP_PLACE_STAMP = $(call content_stamp,$(TOP_BUILD)/stamps/place.md5, \
-        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_SDC) $(wildcard $(SLICE_LIB)))
+        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_SDC) \
+        $(wildcard $(SLICE_LIB)))
 
 $(TOP_BUILD)/3_1_tapscan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_PLACE_STAMP)
 	$(call top_run,$(TOP_FLOW)/place.tcl,3_1_tapscan,PLACE_STAGE=tapscan)
@@ -128,7 +129,8 @@ $(TOP_BUILD)/5_4_eco_timing.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco_d
 	$(call top_run,$(TOP_FLOW)/eco_timing.tcl,5_4_eco_timing)
 
 $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(TOP_BUILD)/5_4_eco_timing_def.spef \
-        $(call content_stamp,$(TOP_BUILD)/stamps/eco_close.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_close.tcl $(LAYOUT_HOOKS))
+        $(call content_stamp,$(TOP_BUILD)/stamps/eco_close.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_close.tcl $(TOP_FLOW)/port_buffers.tcl \
+        $(LAYOUT_HOOKS))
 	$(call top_run,$(TOP_FLOW)/eco_close.tcl,5_5_eco_close)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_5_eco_close.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
