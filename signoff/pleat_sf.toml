@@ -116,11 +116,14 @@ modes  = ["func"]
 reason = "each domain's reset passes its own two-stage synchronizer"
 
 # ---------------------------------------------------------------- scan
+# The stitching drives each slice's scan_in pins, which the RTL ties low.
+# They are held at 0 like scan_en: with scan_en at 0 a slice reads no
+# scan_in pin, which the slice's own equiv and rtl checks prove.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, through the slices' scan_in pins"
 
 # ---------------------------------------------------------------- power
 [power]
