@@ -31,6 +31,10 @@ S6      sf_slice  routed        +3.2         0.0         +8.2        0         0
 T4      pleat_sf  routed, ECO   -57.2        -2,169      -11.4       0         0      15,723       ``top_route.rst``
 T5      pleat_sf  timing ECO    -0.55        -0.69       +5.0        0         0      15,744       ``top_eco.rst``
 T6      pleat_sf  timing ECO    0.00         0.00        +4.9        0         0      see record   ``top_eco2.rst``
+T7      pleat_sf  last repair   -4.45        -5.9        +6.1        0         0      see record   ``top_eco3.rst``
+T8      pleat_sf  last repair   -17.88       -178.0      +4.9        0         0      see record   ``top_eco3.rst``
+T9      pleat_sf  last repair   0.00         0.00        +4.4        0         0      see record   ``top_eco3.rst``
+T10     pleat_sf  last repair   0.00         0.00        +4.4        0         0      see record   ``top_eco3.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -41,7 +45,10 @@ figures of S6 are the sign-off command's, and the DRC column of T4 and T5
 counts router violations. Hold for T4 and T5 is the worst of SS and FF.
 Run T5 is the layout of run T4 through a second ECO stage, and run T6 the
 same layout through the longer ECO stage of commit 35ab4a3, whose whole
-sign-off run is summarized in ``top_eco2.rst``.
+sign-off run is summarized in ``top_eco2.rst``. From run T7 on the router's
+figures rest on the extraction of each routed DEF, as sign-off's do. Run
+T8 was dropped, run T9 is the top of commit 526da68, and run T10 that of
+commit 95f0a46, which adds one port buffer to run T9.
 
 2. Sign-off of run S5
 =====================

@@ -29,6 +29,13 @@ or had nothing to judge. The summary lines are below.
    SIGNOFF PASS sf_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
    levels, goals, faults, record
 
+The same command was run again from a checkout of commit bf2b673, whose
+slice flow is that of f9ab603, in the checkout where the top's whole run
+of run T9 followed, since that run needs the slice's own run to pass on
+the same GDS. It rebuilt the
+same GDS (md5 5d198aa1) and gave SIGNOFF PASS again in 31 minutes, with
+the same slack and power figures (+3.2 ps, +8.2 ps, 62.09 mW).
+
 The main figures are listed in the table below, with those of the same
 layout's run of the timing and layout groups alone.
 
