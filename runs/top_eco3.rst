@@ -150,6 +150,7 @@ passed. The lines of the checks that reported are below.
            pleat_sf:slack: remove the row
    PASS  corners      11 of 11 items passed, 3671 s
    PASS  drc          3 of 3 items passed, 7074 s
+   PASS  ir           2 of 2 items passed, 9774 s
 
 The slack check passed every item but the stale row of run T6. Its worst
 ends are given in the table below.
@@ -172,11 +173,12 @@ on 9 counter bits undecided behind them). Held at 0, as ``scan_en`` is
 with ``--only`` and its own ``--out``. The two rows that had listed them as
 a fault of the command were wrong and were removed.
 
-At the time of writing, 2 h 35 min into the run, lvs, ir, routing, clocks,
-sdc, constrained, exceptions, levels, goals and record had not reported,
-while the SDC audit session of the functional mode at SS ran on, so this
-run has no verdict here. The goals check will fail on the storm goal,
-which ``signoff/pending`` lists.
+At the time of writing, 3 h 53 min into the run, lvs, routing, clocks,
+sdc, constrained, exceptions, levels, goals and record had not reported.
+The SDC audit session of the functional mode at SS had run for about 2 h
+and that of shift mode at SS for over 1 h, one thread each, so this run
+has no verdict here. The goals check will fail on the storm goal, which
+``signoff/pending`` lists.
 
 4.2 Run T10
 -----------
