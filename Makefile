@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
+include flow/top/flat_budgets.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include model/model.mk

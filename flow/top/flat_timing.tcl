@@ -116,6 +116,63 @@ if {$tree_built} {
 }
 read_constraints
 
+# ---------------------------------------------------------------- port budgets of the top alone
+# Read flat, the mean clock arrival takes in the slices' registers, and the
+# port budgets would count from a register inside a slice. The port delays
+# are therefore replaced by those that a session of the top alone resolves
+# at this corner and mode, which count from one of the top's own registers.
+proc port_delay_lines {} {
+    set file [file join [file dirname $::report] port_delays_[pid].sdc]
+    write_sdc -no_timestamp -digits 6 $file
+    set stream [open $file]
+    set lines [lmap line [split [read $stream] \n] {
+        expr {[regexp {^set_(input|output)_delay } $line] ? $line : [continue]}
+    }]
+    close $stream
+    file delete $file
+    return $lines
+}
+
+set port_budgets ""
+if {[info exists ::env(FLAT_BUDGET_DIR)] && $::env(FLAT_BUDGET_DIR) ne ""} {
+    set port_budgets [file join $::env(FLAT_BUDGET_DIR) port_budgets_${corner}_${mode}.sdc]
+    if {![file exists $port_budgets]} {
+        error "flat_timing: no port budgets of the top alone at $port_budgets"
+    }
+    set stream [open $port_budgets]
+    set budget_lines [lmap line [split [read $stream] \n] {
+        expr {[string trim $line] eq "" ? [continue] : $line}
+    }]
+    close $stream
+    if {[llength $budget_lines] == 0} {
+        error "flat_timing: $port_budgets holds no port delay"
+    }
+
+    foreach clock [all_clocks] {
+        foreach edge {{} -clock_fall} {
+            unset_input_delay  -clock $clock {*}$edge [all_inputs]
+            unset_output_delay -clock $clock {*}$edge [all_outputs]
+        }
+    }
+    set left [port_delay_lines]
+    if {[llength $left]} {
+        error "flat_timing: [llength $left] port delays of the SDC were not removed, first [lindex $left 0]"
+    }
+
+    foreach line $budget_lines {
+        uplevel #0 $line
+    }
+    set applied [port_delay_lines]
+    if {[llength $applied] != [llength $budget_lines]} {
+        error "flat_timing: [llength $applied] port delays in the session against [llength $budget_lines] in $port_budgets"
+    }
+    foreach line $applied {
+        if {[regexp {\-reference_pin \[get_pins \{u_slice_} $line]} {
+            error "flat_timing: a port budget counts from a slice register: $line"
+        }
+    }
+}
+
 # ---------------------------------------------------------------- stand-in for a top without a tree
 # Before the top has its tree, clk and the gated clocks are single nets of
 # up to 2,600 sinks, and propagated through them every register reads tens
@@ -225,6 +282,11 @@ puts $stream "top SPEF      $::env(FLAT_TOP_SPEF)"
 puts $stream "slice netlist $::env(FLAT_SLICE_NETLIST)"
 puts $stream "slice SPEF    $::env(FLAT_SLICE_SPEF) on [join [lmap slice $slices {get_full_name $slice}] {, }]"
 puts $stream "constraints   $::env(FLAT_SDC), $sram_derates SRAM derates from $::env(FLAT_SLICE_SDC)"
+if {$port_budgets ne ""} {
+    puts $stream "port budgets  [llength $budget_lines] port delays from $port_budgets, resolved on the top alone"
+} else {
+    puts $stream "port budgets  as the SDC resolves them on the flat design"
+}
 puts $stream "parasitics    $unannotated drivers unannotated, each an unread input, an unloaded output or a tie cell,\
     $partial partially annotated"
 if {$tree_built} {
