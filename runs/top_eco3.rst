@@ -200,8 +200,10 @@ run of run T9, whose layout differs from it by one buffer and its wires.
 
 The project's own shift mode report on run T9 reads hold at ``axi_aclk``
 at -29.1 ps (SS) and -21.2 ps (FF), and on run T6 the same report read
--25.4 ps, where the sign-off run of T6 read +27.1 ps. The port budget there
-counts from the register nearest the mean clock arrival, and the project's
-report takes a register 53 ps later than sign-off's session does, so this
-figure is left to the sign-off run. Every other shift end had +31.4 ps (SS)
+-25.4 ps, where the sign-off run of T6 read +27.1 ps. The layout's timer
+checks this end against the late arrival at the reference register less the
+reconvergence pessimism, and sign-off's timer against the register's early
+arrival. On run T10 that accounts for the whole difference of 53.6 ps
+(``flow/top/README.rst``, section 13). The figure stays listed under flat timing in
+``signoff/pending``. Every other shift end had +31.4 ps (SS)
 and +4.4 ps (FF) and more.
