@@ -98,7 +98,8 @@ handoff: views
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
         check-slack-slice check-slack-top check-slack-bad
 
-ci: bench views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad
+ci: bench views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
+    equiv-top-routed equiv-top-routed-bad
 
 # ============================================================================
 # Pictures for the README
