@@ -71,6 +71,8 @@ equiv-top-stitched-bad: $(EQUIV_STITCHED_TOP) $(EQUIV_TOP_RTL) $(PROVE_FILES)
 EQUIV_ROUTED_TOP ?= $(TOP_BUILD)/final.v
 EQUIV_FOLDED_TOP := $(EQUIV_BUILD)/pleat_sf_folded/final_folded.v
 
+$(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
 # Only the sequential views hold clock gate cells.
 EQUIV_FOLD_ARGS = $(addprefix --liberty ,$(filter %_SEQ_RVT_SS_nldm_220123.lib %_SEQ_LVT_SS_nldm_220123.lib \
                       %_SEQ_SLVT_SS_nldm_220123.lib,$(EQUIV_LIBERTY)))
