@@ -16,6 +16,7 @@ include flow/top/flat_budgets.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include model/model.mk
+include tb/proofs/proofs.mk
 
 # ============================================================================
 # Top synthesis
@@ -98,7 +99,7 @@ handoff: views
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
         check-slack-slice check-slack-top check-slack-bad
 
-ci: bench views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
+ci: bench proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
     equiv-top-routed equiv-top-routed-bad
 
 # ============================================================================
