@@ -370,12 +370,23 @@ open and have no fix yet.
      - Open. Over the 857-cycle storm window the six slices look up in
        76.7% of their cycles, wait on BISnp queue room or BI entries in
        11.2%, are empty in 7.9% and drain in 4.2%, which is below the bound
-       of one in 13. More BISnp credits lower the figure (3.658 with 6), so
-       the credit link is not the limit. A walk of 64 lines takes 153 to 167
-       cycles, and the last commit of a slice comes 121 to 152 cycles after
-       its last walk ends. The likely cause, not yet proven, is the BIRsp
-       return, in which half the BIRsps of a slice retire through two-cycle
-       read-modify-writes of the ack rows.
+       of one in 13. Probes bound into the slices and ports show two
+       causes. The BISnp credit loop takes 7 cycles, so 4 credits carry at
+       most 0.57 BISnp a cycle, and 72% of the wait cycles are for queue
+       room with the credits in flight. The host port's BIRsp register has
+       a registered ready and passes one BIRsp in two cycles, so split
+       answers take 47.7 cycles on average to retire, 535 of them arrive
+       after the next walk has started and take two-cycle read-modify-writes,
+       and the last commit comes 121 to 152 cycles after the last walk. In
+       63% of the empty cycles the reads for that slice wait behind host
+       queue heads for other slices, and in the rest the one host with work
+       for it was granted in the cycle before. More credits alone (3.658 with 6) load the BIRsp
+       return further and lower the figure. A trial change, not in the RTL,
+       with a second BIRsp register in the host port, a credit spent in the
+       cycle after it arrives and a hold between walks while more than 8
+       answers are owed, gave 4.999 in the same run and 5.010 on average
+       over 24 seeds, so it needs more before the goal is met, besides
+       layout and sign-off.
      - test=workload
    * - B9
      - The park queue is one FIFO, and its head replays only once its slot
