@@ -192,8 +192,67 @@ T10, with the stale rows removed, gave the lines below.
    PASS  slack        42 of 42 items passed, 2479 s
    figures: period_ns=0.909 setup_slack_ns=0 hold_slack_ns=0.004371
 
-Run T10 has had no whole run of its own. Its other checks rest on the whole
-run of run T9, whose layout differs from it by one buffer and its wires.
+Its whole run follows in section 4.3.
+
+4.3 Whole run of run T10
+------------------------
+
+``signoff run signoff/pleat_sf.toml -j 8 --record`` was run on run T10 from
+a checkout of commit 5ab54af, with the build of the flow copied in (GDS md5
+8cd38583, the same as a clean rebuild gives). The slice's own whole run had
+passed on the same slice GDS. The lines of the checks that reported are
+below.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  bench        15 of 15 items passed, 231 s
+   PASS  coverage     3 of 3 items passed, 235 s
+   PASS  equiv        6 of 6 items passed, 255 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 710 s
+   PASS  crossings    3 of 3 items passed, 719 s
+   PASS  rtl          7 of 7 items passed, 916 s
+   PASS  gatesim      24 of 24 items passed, 1036 s
+   PASS  mutants      2 of 2 items passed, 1605 s
+   PASS  lvs          7 of 7 items passed, 3732 s
+   PASS  drc          3 of 3 items passed, 4206 s
+   PASS  power        3 of 3 items passed, 4686 s
+   PASS  electrical   13 of 13 items passed, 5554 s
+   PASS  parasitics   3 of 3 items passed, 5554 s
+   PASS  slack        42 of 42 items passed, 5558 s
+   PASS  corners      11 of 11 items passed, 5558 s
+   PASS  grid         7 of 7 items passed, 5735 s
+   PASS  ir           2 of 2 items passed, 6130 s
+
+The worst ends of the slack check are given in the table below. They are
+the same as in run T9 to 0.1 ps.
+
+=============  ======================  ======================
+mode, corner   setup                   hold
+=============  ======================  ======================
+func, SS       0.0 ps (lockup latch)   +31.4 ps
+func, FF       +124.5 ps               +4.4 ps
+shift, SS      +248.4 ps               +24.8 ps
+shift, FF      +494.0 ps               +4.4 ps
+=============  ======================  ======================
+
+The lvs check traced the GDS's metal and vias to the cells' pins, since
+the kit has no LVS deck, and did not look inside the slices. The drc check
+ran its deck on 574 of the die's 2,867 windows, and 679,007 markers in 16
+rules that stock blocks break too were not judged.
+
+At landing, 4 h 50 min into the run, macros, routing, clocks, sdc,
+constrained, exceptions, levels, goals and record had not reported. The
+SDC audit session of shift mode at SS had ended after about 1.5 h, and
+that of the functional mode at SS was still running on one thread, so this
+run has no verdict here. The goals check will fail on the storm goal,
+which ``signoff/pending`` lists.
 
 5. Not checked
 ==============
