@@ -229,6 +229,15 @@ below.
    PASS  corners      11 of 11 items passed, 5558 s
    PASS  grid         7 of 7 items passed, 5735 s
    PASS  ir           2 of 2 items passed, 6130 s
+   PASS  exceptions   3 of 3 items passed, 17223 s
+   PASS  clocks       13 of 13 items passed, 17224 s
+   PASS  constrained  19 of 19 items passed, 17224 s
+   PASS  sdc          20 of 20 items passed, 17228 s
+   PASS  macros       7 of 7 items passed, 17233 s
+   PASS  routing      6 of 6 items passed, 17740 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
 
 The worst ends of the slack check are given in the table below. They are
 the same as in run T9 to 0.1 ps.
@@ -247,12 +256,23 @@ the kit has no LVS deck, and did not look inside the slices. The drc check
 ran its deck on 574 of the die's 2,867 windows, and 679,007 markers in 16
 rules that stock blocks break too were not judged.
 
-At landing, 4 h 50 min into the run, macros, routing, clocks, sdc,
-constrained, exceptions, levels, goals and record had not reported. The
-SDC audit session of shift mode at SS had ended after about 1.5 h, and
-that of the functional mode at SS was still running on one thread, so this
-run has no verdict here. The goals check will fail on the storm goal,
-which ``signoff/pending`` lists.
+The exceptions check noted that the false paths inside one clock at lines
+105, 115 and 129 of the functional SDC rest on the project's own proof or
+assertion. The SDC names them beside each one: the equivalence proof of the
+stitched top with ``scan_en`` at 0 for the scan links, and the slice's
+assertion ``ready_low_after_release`` for the paths from the slice reset
+synchronizers.
+
+The run ended after 4 h 56 min with the verdict below. The goals check
+is open on the storm goal, which ``signoff/pending`` lists, and every other
+check passed. The figures went to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_storm_lookups_per_cycle: 4.614 (at least 5)
+   SIGNOFF OPEN pleat_sf (not signed off): 28 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, faults, record
 
 5. Not checked
 ==============
