@@ -59,3 +59,8 @@ min    = 5.9
 [[goal]]
 figure = "bench_storm_lookups_per_cycle"
 min    = 5.0
+
+# Outline at RTL freeze: 601.344 x 460.890 um
+[[goal]]
+figure = "die_area_um2"
+max    = 277154

@@ -21,3 +21,8 @@ name           = ["clk_scan"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 191.160 x 168.480 um
+[[goal]]
+figure = "die_area_um2"
+max    = 32207
