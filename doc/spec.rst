@@ -601,11 +601,11 @@ total                                                   17,907 um2
 At 64% the estimate gives a core of 27,980 um2, about 181 um wide and
 155 um tall. The height holds a column of three way SRAMs (126 um) with room
 for the rows above and below, and the width holds four SRAM columns (67 um),
-two compare channels and the middle. The floorplan repeats this sizing on
-the synthesized netlist, with each flop counted at the size of its scan flop
-and the height rounded up to a multiple of 2.16 um. The slice has more cells
-than the estimate (section 14), and its outline as built is 191.160 x
-168.480 um (run S6).
+two compare channels and the middle. The same sizing on the synthesized
+netlist, with each flop counted at the size of its scan flop and the height
+rounded up to a multiple of 2.16 um, gave the outline of 191.160 x
+168.480 um (run S6), since the slice has more cells than the estimate
+(section 14). That outline is frozen with the RTL (section 16).
 
 11. Clocking and slice ports
 ============================
@@ -868,8 +868,10 @@ still open (Pleat-SF design review, section 4).
 16. RTL freeze
 ==============
 
-The RTL is frozen at the commit that adds this section. The outline that
-64% slice utilization gives is listed below.
+The RTL is frozen at the commit that adds this section, and with it the
+outlines below. Both floorplans take them as fixed numbers, and the slice
+floorplan reports the utilization that the netlist gives inside its
+outline, which the layout check holds at 64% within 3 points.
 
 ==============  ====================  ==============
 level           outline (um)          area (um2)

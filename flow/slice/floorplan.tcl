@@ -19,10 +19,13 @@ set block [ord::get_db_block]
 
 set site_name   asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_R
-set utilization 0.64
-set aspect      0.86
 set tap_pitch   25.0
 set halo        2.0
+
+# The outline was frozen with the RTL. The top's slice columns, channels
+# and bump map are built on it, so it no longer follows the netlist.
+set core_width  191.160
+set core_height 168.480
 
 # Each DFFHQN counts at the size of the SDFH that replaces it before
 # placement.
@@ -48,27 +51,19 @@ set site_width [um [$site getWidth]]
 set tap_area   [expr {[um [[$db findMaster $tap_master] getWidth]] * $row_height}]
 
 # tap estimate, two end caps and one tap per tap_pitch in every row
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_height [expr {sqrt($core_area * $aspect)}]
-    set core_width  [expr {$core_area / $core_height}]
-    set taps [expr {($core_height / $row_height) * (2 + ceil($core_width / $tap_pitch))}]
-    set core_area [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization}]
-}
+set taps [expr {floor($core_height / $row_height) * (2 + ceil($core_width / $tap_pitch))}]
+set utilization [expr {($cell_area + $sram_area + $taps * $tap_area) / ($core_width * $core_height)}]
 
 set way_master [$db findMaster fakeram_256x64]
 set way_width  [um [$way_master getWidth]]
 set way_height [um [$way_master getHeight]]
 
 # The height steps by 2.16 um, which keeps the rows and the SRAMs' M4 pins
-# on their tracks, and holds at least a column of three SRAMs with halos.
-set y_step       2.16
-set least_height [expr {3 * ($way_height + 2 * $halo + 4.0)}]
-set core_height  [snap_up [expr {max(sqrt($core_area * $aspect), $least_height)}] $y_step]
-set core_width   [snap_up [expr {$core_area / $core_height}] $site_width]
+# on their tracks.
+set y_step 2.16
 
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, taps about %.0f um2, core %.3f x %.3f um" \
-    $cell_area $sram_area [expr {$taps * $tap_area}] $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, taps about %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $sram_area [expr {$taps * $tap_area}] $core_width $core_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $core_width $core_height] \

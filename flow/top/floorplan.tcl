@@ -126,6 +126,16 @@ set die_height    [expr {$band_y0 + $band_height + $core_margin}]
 set die_width     [expr {round(1000.0 * $die_width) / 1000.0}]
 set die_height    [expr {round(1000.0 * $die_height) / 1000.0}]
 
+# The die was frozen with the RTL and the bump map is drawn for it, so a
+# plan that no longer fits the frozen outline stops here.
+set frozen_width  601.344
+set frozen_height 460.890
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+    error "the plan needs a die of $die_width x $die_height um, the frozen outline is $frozen_width x $frozen_height um"
+}
+set die_width     $frozen_width
+set die_height    $frozen_height
+
 set channels [dict create \
     column [expr {$column_pitch - $slice_width}] \
     row    [expr {$row_y1 - $row_y0 - $slice_height}] \
