@@ -15,6 +15,7 @@ include flow/top/top.mk
 include flow/top/flat_budgets.mk
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/size.mk
 include model/model.mk
 include tb/proofs/proofs.mk
 
@@ -97,7 +98,7 @@ handoff: views
 	    constraints/pleat_sf.func.sdc constraints/pleat_sf.shift.sdc $(BUMP_MAP) $(HANDOFF)/pleat_sf/
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
-        check-slack-slice check-slack-top check-slack-bad
+        check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad
 
 ci: bench proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
     equiv-top-routed equiv-top-routed-bad
