@@ -420,7 +420,7 @@ def figure(value):
     return f"{round(value):,}"
 
 
-def unit_table_text(level, rows):
+def unit_table_text(rows):
     body = [[unit, figure(row["cells"]), figure(row["registers"]), figure(row["clock gates"]),
              figure(row["QN inverters"]), figure(row["area"])] for unit, row in rows.items()]
     total = collections.Counter()
@@ -428,13 +428,11 @@ def unit_table_text(level, rows):
         total.update(row)
     body.append(["total", figure(total["cells"]), figure(total["registers"]), figure(total["clock gates"]),
                  figure(total["QN inverters"]), figure(total["area"])])
-    return table([f"{level} unit", "cells", "registers", "clock gates", "QN inverters", "area (um2)"], body)
+    return table(["unit", "cells", "registers", "clock gates", "QN inverters", "area (um2)"], body)
 
 
 def layout_table_text(levels):
-    labels = []
-    for _, rows, _, _ in levels:
-        labels += [label for label, row in rows.items() if row["cells"] and label not in labels]
+    labels = [label for label in levels[0][1] if any(rows[label]["cells"] for _, rows, _, _ in levels)]
     header = ["source"]
     for level, _, _, _ in levels:
         header += [f"{level} cells", "area (um2)"]
@@ -465,7 +463,7 @@ def main():
         output = []
         for netlist_path, def_path in arguments.design:
             netlist = read_netlist(netlist_path)
-            output.append(unit_table_text(netlist.module, unit_rows(netlist, macros)))
+            output.append(unit_table_text(unit_rows(netlist, macros)))
             levels.append((netlist.module,) + layout_rows(netlist, read_components(def_path), macros))
         output.append(layout_table_text(levels))
     except ParseError as error:
