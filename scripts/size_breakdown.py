@@ -43,7 +43,7 @@ LAYOUT_GROUPS = [
     ("clock gate copies", r"clone_\d+_\w+"),
     ("clock gate enable buffers", r"clkgate_enable\d+"),
     ("port buffers", r"input\d+|output\d+|port_buffer\d+"),
-    ("slice pin buffers in the band", r"south_in\d+|south_out\d+"),
+    ("south row slice pin buffers", r"south_in\d+|south_out\d+"),
     ("scan lockup latches", r"scan_lockup_\d+_\d+"),
 ]
 TAPS = re.compile(r"TAP_\w+|PHY_EDGE_ROW_\w+")
