@@ -281,8 +281,8 @@ Pleat-SF interface (sections 6, 10 and 4.2).
 ==================================
 
 The cases below were found in the RTL, the protocol models and the layout
-runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B9 are
-open and have no fix yet.
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6, B8 and B9
+are open and have no fix yet.
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +359,18 @@ open and have no fix yet.
        top wire, on the M7 run between a slice row and the band or the south
        strip. The top's placement has 394 pins over the 320 ps slew limit.
      - serious
-     - Open. A slice run with a larger output load placed the input hold
-       buffers so that setup missed by 7.5 ps on five input registers, so
-       the load stays at 4 fF until the input paths are reworked.
-     - run T2
+     - The slice outputs are sized for 40 fF, about 190 um of M7 and a
+       buffer. At the top every switching north edge pin of a south row
+       slice has a buffer in the band's first row, every switching port
+       meets a buffer beside its pin, and the slice output runs across the
+       other row take twice the M7 spacing. The last repair gives a wider
+       rule to any run whose slew is within 20 ps of the limit. The whole
+       sign-off run of T10 read no pin over 320 ps in either mode at any
+       corner, with the worst at 252.5 ps (``scan_lockup_7_0/D``, SS), a
+       worst load of 9.9 fF (FF) against the 23.04 fF limit and no port
+       without a buffer.
+     - runs T2, S6 and T10, sign-off electrical check of T10 (13 of 13
+       items)
    * - B8
      - The testbench measures 4.614 lookups a cycle in the copy-on-write
        storm against the goal of 5.0, and 0.67 in the one-way pattern.
