@@ -161,7 +161,7 @@ def parse_statement(path, netlist, statement):
     try:
         if words[0] == "module":
             if netlist.module is not None:
-                raise ParseError(f"{path}:{line}: a second module {words[1]}, one a file is read")
+                raise ParseError(f"{path}:{line}: a second module ({words[1]}) where one is expected")
             netlist.module = words[1]
         elif words[0] in ("input", "output", "inout", "wire"):
             parse_declaration(netlist, words[1:-1])
