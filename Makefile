@@ -15,6 +15,7 @@ include flow/top/top.mk
 include flow/top/flat_budgets.mk
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/integration.mk
 include model/model.mk
 include tb/proofs/proofs.mk
 
