@@ -78,6 +78,7 @@ integration-bad: integration-generate
 	@$(call must_fail,python3 scripts/report_tables.py --ir $(INTEGRATION_IR) \
 	    --chains $(INTEGRATION_BAD)/scan_chains.tsv --signoff $(INTEGRATION_SIGNOFF) $(INTEGRATION_BAD_RUNS) \
 	    --tables $(INTEGRATION_BAD)/x.rst,not 0 to 7,$(INTEGRATION_BAD)/chains.log)
-	sed '0,/^u_slice_0  /s/^u_slice_0  \(.*\)pass$$/u_slice_0  \1fail/' $(INTEGRATION_DOC) > $(INTEGRATION_BAD)/integration.rst
+	sed 's/6\.91 mV, 1\.10%/1.91 mV, 0.30%/' $(INTEGRATION_DOC) > $(INTEGRATION_BAD)/integration.rst
+	! cmp -s $(INTEGRATION_DOC) $(INTEGRATION_BAD)/integration.rst
 	@$(call must_fail,python3 scripts/doc_tables.py --check $(INTEGRATION_BAD)/integration.rst $(INTEGRATION_TABLES),block ir-placements differs,$(INTEGRATION_BAD)/stale.log)
 	@echo "integration-bad: every bad input fails with its message"
