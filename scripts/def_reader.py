@@ -21,7 +21,7 @@ TRACKS = re.compile(rf"^TRACKS ([XY]) {NUMBER} DO (\d+) STEP (\d+) LAYER (\S+) ;
 HEADER = re.compile(r"^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|ROW|GCELLGRID|TECHNOLOGY|PROPERTYDEFINITIONS) ")
 
 COMPONENT = re.compile(rf"^\s+- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (FIXED|PLACED|COVER) {POINT} (\S+) ;$")
-UNPLACED = re.compile(r"^\s+- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ UNPLACED ;$")
+UNPLACED = re.compile(r"^\s+- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ UNPLACED)? ;$")
 
 PIN_HEAD = re.compile(r"^\s+- (\S+) \+ NET (\S+)( \+ SPECIAL)? \+ DIRECTION (INPUT|OUTPUT|INOUT) \+ USE (SIGNAL|POWER|GROUND|CLOCK)$")
 PIN_PORT = re.compile(r"^\s+\+ PORT$")

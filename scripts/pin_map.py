@@ -43,6 +43,8 @@ def split_bit(name):
 
 def unit_of(pin, widths, units):
     base, index = split_bit(pin["name"])
+    if widths[base] % units:
+        raise def_reader.DefError(f"{base} is {widths[base]} bits wide, not a multiple of {units}")
     return index // (widths[base] // units)
 
 
@@ -149,11 +151,11 @@ def main():
 
     # ---------------------------------------------------------------- west, by port
     west_rows = []
-    ports = defaultdict(list)
+    west_ports = defaultdict(list)
     for pin in by_edge.get("west", []):
-        ports[split_bit(pin["name"])[0]].append(pin["y"])
-    for base in sorted(ports, key=lambda name: -max(ports[name])):
-        spots = sorted(ports[base])
+        west_ports[split_bit(pin["name"])[0]].append(pin["y"])
+    for base in sorted(west_ports, key=lambda name: -max(west_ports[name])):
+        spots = sorted(west_ports[base])
         west_rows.append([f"``{base}``", str(len(spots)), f"{um(spots[-1], units):.3f}", f"{um(spots[0], units):.3f}"])
 
     if errors:
