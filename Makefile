@@ -16,6 +16,7 @@ include flow/top/flat_budgets.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include scripts/size.mk
+include scripts/integration.mk
 include model/model.mk
 include tb/proofs/proofs.mk
 

@@ -221,7 +221,7 @@ The fields of the host request, BISnp, BIRsp, split request, remap commit
 and lookup result are given in Pleat-SF interface section 3, and the BI tag
 fields in its section 3.2. The slice-side forms of these messages, which drop
 the slice index from the BI tag and add the host number or host vector, are
-given in Pleat-SF integration notes section 1. Bit positions are defined once,
+given in Pleat-SF integration notes section 9. Bit positions are defined once,
 in ``sf_pkg``.
 
 5. Directory
