@@ -170,7 +170,7 @@ bits      field       meaning
 39:0      frame       frame number of the split
 59:40     split tag   from the split request
 62:60     slice       slice that walked the frame
-63        uncorr      an uncorrectable directory entry was met in the walk
+63        uncorr      the walk looked up a poisoned set (section 5.4)
 ========  ==========  =================================================
 
 3.6 Lookup result
@@ -187,8 +187,7 @@ bits      field       meaning
 23:8      tag         tag of the request
 25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own)
 26        snooped     this lookup sent a BISnp to other hosts
-27        uncorr      the entry had an uncorrectable error, or had one
-                      before and still carries that mark
+27        uncorr      the set holds a poisoned entry (section 5.4)
 35:28     set         directory set
 39:36     way         way of the entry used, 0 when no entry was used
 44:40     count       number of hosts in the entry after the update
@@ -257,15 +256,12 @@ bit      state         meaning
 =======  ============  =================================================
 0        valid         the entry tracks a line
 1        exclusive     its one sharer may hold the line modified
-2        poisoned      the entry was rebuilt after an uncorrectable error
+2        poisoned      the entry replaces one with a double-bit error
 =======  ============  =================================================
 
 A single-bit error in an entry is corrected and counted, and the corrected
-entry is written back. A double-bit error is counted. The lowest way of the
-set with a double-bit error is taken as valid, poisoned, with every host a
-sharer and the tag of the request (a miss on any other line), but only when
-no other way holds the request's line. Every other way of the set with a
-double-bit error is freed. The set is written back in that form.
+entry is written back. An entry with a double-bit error becomes a poisoned
+entry (section 5.4).
 
 5.2 Allocation and replacement
 ------------------------------
@@ -274,7 +270,8 @@ A read that misses allocates an entry. The way chosen is the first invalid
 way searched upwards from way ``set mod 12``, wrapping at 12. If every way
 is valid, the victim is the way given by the set's replacement pointer,
 which starts at ``set mod 12`` after reset and moves one way up, wrapping,
-on each eviction in its set. Every sharer of the victim receives
+on each eviction in its set. A poisoned set allocates no entry (section
+5.4). Every sharer of the victim receives
 ``BISnpInv``. The eviction is tracked in a BI entry until all of them have
 answered. The result of the read has ``evicted`` set.
 
@@ -299,8 +296,48 @@ opcode             E absent                     E present                    met
 
 A lookup that sends a BISnp to other hosts (ownership or downgrade) tracks
 it in a BI entry, and its result has ``snooped`` set. Removing h from an
-entry also clears exclusive. A poisoned entry keeps its mark until it is
-freed or replaced.
+entry also clears exclusive. Section 5.4 replaces this table in a set that
+holds a poisoned entry.
+
+5.4 Poisoned sets
+-----------------
+
+An entry with a double-bit error no longer names its line or its sharers. It
+is counted in ``UNCORRECTABLE`` when a lookup first meets it, and it is kept
+in its way as a poisoned entry until the core reset. A poisoned entry stands
+for every line of its set, with every host as a possible sharer. It matches
+no request, is never changed or freed and is never chosen as a victim. A set
+that holds one is a poisoned set, from the lookup that meets the error on.
+
+A lookup of a poisoned set has the outcome below, where E is the entry of
+the request's line in another way of the set, if there is one, and h the
+requesting host.
+
+=================  ==================================================  =======
+lookup             outcome                                             meta
+=================  ==================================================  =======
+walk               ``BISnpInv`` to every host but the writer; E keeps
+                   only the writer or is freed
+``RD_SHARED``      ``BISnpData`` to every host but h; E adds h and     S
+                   clears exclusive; a miss allocates no entry
+``RD_OWN``         ``BISnpInv`` to every host but h; E becomes {h},    A
+                   exclusive; a miss allocates no entry
+``WR_BACK``,       as in section 5.3, and the poisoned entry keeps     I
+``CLEAN_EVICT``    every host
+``BICONFLICT``     as in section 5.3                                   I
+=================  ==================================================  =======
+
+A read is tracked in a BI entry for the hosts it snoops, and its result has
+``snooped`` set. A poisoned set never evicts, because it allocates no entry.
+A read that misses there reports way 0 and count 0. Every result of a lookup
+of a poisoned set has ``uncorr`` set, and so has the commit of a split whose
+walk looked one up. The rules are the same when every way of the set is
+poisoned. Each further double-bit error in the set is counted once and adds
+a poisoned entry.
+
+Until the core reset, every read and every walked line of a poisoned set
+sends a BISnp to 15 hosts, so the system should reset the core soon after
+``UNCORRECTABLE`` becomes nonzero.
 
 6. Splits
 =========
@@ -403,7 +440,7 @@ offset   name                type  content
 0x10     ``BIST_FAIL1``      RO    fail map bits 63:32
 0x14     ``BIST_FAIL2``      RO    bits 13:0 fail map bits 77:64
 0x18     ``CORRECTED``       RC    single-bit directory errors corrected
-0x1C     ``UNCORRECTABLE``   RC    double-bit directory errors
+0x1C     ``UNCORRECTABLE``   RC    double-bit directory errors, each counted once
 0x20     ``STALE_BIRSPS``    RC    BIRsp dropped
 0x24     ``READ_OVERRUNS``   RC    reads discarded at a full read queue
 0x28     ``COMMITS``         RC    remap commits transferred

@@ -252,16 +252,24 @@ that column, or in check bit j for a syndrome of weight one. A nonzero
 syndrome of even weight is a double-bit error. The all-zero word is a valid
 codeword, so the invalid entry written by the initialization pass is zero.
 
-A corrected entry is counted in ``CORRECTED`` and written back. A
-double-bit error is counted in ``UNCORRECTABLE``. The lowest way of the set
-with a double-bit error is rebuilt as the request's line, valid and poisoned,
-with every host a sharer, but only when no other way of the set holds that
-line. Every other way of the set with a double-bit error is freed. Only one
-way may become the line, because two entries of one line would be unsafe. A
-later update or release changes only the way that it hits, and the other
-entry would keep sharers that no BISnp reaches. Error injection through
-``CONTROL`` flips data bit 0 (single) or data bits 0 and 1 (double) of the
-next way write in the selected slice.
+A corrected entry is counted in ``CORRECTED`` and written back. An entry with
+a double-bit error has lost its line and its sharers. It is counted in
+``UNCORRECTABLE`` and written back as the poisoned entry, which is valid and
+poisoned, with a zero tag and every host a sharer. The poisoned entry stands
+for every line of its set until the core reset, with the outcomes of Pleat-SF
+interface section 5.4. Stage 6 leaves poisoned ways out of the tag compare.
+Stage 7 sends the BISnps of a poisoned set to every host but the requester
+(or the writer, for a walk) and allocates no entry in it, so a poisoned way
+is never written again. Later lookups read the poisoned entry with a clean
+code and do not count it. The lookup one cycle behind the first reads the
+same error, and stage 7 takes the first one's write-back of that way as a
+repair already made, so it is not counted twice either.
+
+An earlier rule rebuilt the lowest such way as the request's line and freed
+the others. The line that the way had tracked was then unknown to the walk,
+and a split could commit while a host still held it (Pleat-SF design review,
+S4). Error injection through ``CONTROL`` flips data bit 0 (single) or data
+bits 0 and 1 (double) of the next way write in the selected slice.
 
 5.2 Set and tag
 ---------------
@@ -282,7 +290,8 @@ A read that misses takes the first invalid way, searched upwards from way
 way of the set's replacement pointer, which starts at ``set mod WAYS`` after
 reset and moves up one way, wrapping, at each eviction in its set. The
 pointers (256 of 4 bits) live in flops, since they change on every
-eviction and the set bypass reads them in the same cycle. Starting every
+eviction and the set bypass reads them in the same cycle. A poisoned set
+(section 5.1) allocates no entry, so a poisoned entry is never a victim. Starting every
 set at a different way spreads the lines of one frame over all ways, which
 keeps the write buffers near their even-spread rate (section 6.2).
 
@@ -879,6 +888,17 @@ die             601.344 x 460.890     277,153
 ==============  ====================  ==============
 
 A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The open findings that may call for one
-are B6, B8 and B9 of the Pleat-SF design review (section 4).
+failing test, named in its commit. The changes made since the freeze are
+listed below.
+
+=========================================  ===========================================
+change                                     reason
+=========================================  ===========================================
+an entry with a double-bit error is kept   review case S4, lost directory entry after
+as a poisoned entry of its whole set       a double-bit error (Pleat-SF design review,
+(section 5.1)                              section 2)
+=========================================  ===========================================
+
+The open findings that may call for one are B6, B8 and B9 of the Pleat-SF
+design review (section 4).
 
