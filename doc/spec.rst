@@ -818,7 +818,7 @@ within the 300 s limit of a run, as listed below.
 model              states      run time
 =================  ==========  ============
 ``sf_messages.m``  4,470,004   153 to 202 s
-``sf_pipeline.m``  3,136,554   128 s
+``sf_pipeline.m``  4,346,806   212 s
 =================  ==========  ============
 
 Each model is kept at the smallest size at which requests collide. What each
@@ -839,9 +839,10 @@ model              covers                                 leaves out
                    2 sets of 2 ways, with the CAM check,  ``BICONFLICT``, backpressure on
                    the write-buffer search, the stage 7   ``mc_``, the BIRsp queue and the
                    bypass, write buffers with merging     drain bound, because its buffers
-                   and drain, replacement pointers, the   never fill at two sets
-                   park queue, walk injection and BI
-                   entries
+                   and drain, replacement pointers, the   never fill at two sets, errors
+                   park queue, walk injection, BI         other than one double-bit error
+                   entries and one double-bit error       in the way of a frame line, and
+                   with its poisoned set                  the downgrades of a poisoned set
 =================  =====================================  =====================================
 
 The models pass only with the rules below, which the design follows where
@@ -864,6 +865,8 @@ section 7.2                     the commit point is the transfer on
 section 7.2                     releases are never parked
 section 7.2                     parked reads leave in park order, and a read of a
                                 frame with reads still parked parks behind them
+Pleat-SF interface section 5.4  a walk of a poisoned set sends ``BISnpInv`` to
+                                every host but the writer, whatever line it walks
 ==============================  ==================================================
 
 Removing any of these rules but the intake reservation and the two host

@@ -22,6 +22,7 @@ variants=(
   "commit_ignores_bi_entry|sf_messages|/  \& (forall i : BIIndex do !biEntries\[i\].busy endforall)$/d"
   "releases_parked|sf_messages|s/    releaseQueue\[h\].count > 0 \& resultCount < RESULT_DEPTH/    releaseQueue[h].count > 0 \& resultCount < RESULT_DEPTH \& !split.active/;s/HOST_REQUESTS : 4;/HOST_REQUESTS : 3;/"
   "replay_at_offer|sf_messages|s/  parkCount > 0 \& !split.active/  parkCount > 0 \& (!split.active | split.offered)/"
+  "walk_misses_poisoned|sf_pipeline|s/^  poisoned := Poisoned(lookup.data);/  poisoned := false;/"
 )
 
 status=0

@@ -31,10 +31,12 @@ type
   TagKind   : enum { KIND_BI_ENTRY, KIND_SPLIT };
   HostSet   : array [Host] of boolean;
 
+  -- a poisoned entry has lost its line and stands for every line of its set
   Entry : record
-    valid   : boolean;
-    line    : Line;
-    sharers : HostSet;
+    valid    : boolean;
+    poisoned : boolean;
+    line     : Line;
+    sharers  : HostSet;
   end;
 
   SetData : array [Way] of Entry;
@@ -116,6 +118,7 @@ var
   snoopCount   : array [Host] of 0..SNOOP_DEPTH;
   snoops       : array [Host] of array [0..SNOOP_DEPTH-1] of Snoop;
   budget       : 0..HOST_REQUESTS;
+  errorDone    : boolean;
 
 -- ---------------------------------------------------------------- address map
 function SetOf(line : Line) : SetIndex;
@@ -134,6 +137,11 @@ end;
 function AnyOf(targets : HostSet) : boolean;
 begin
   return exists h : Host do targets[h] endexists;
+end;
+
+function Poisoned(data : SetData) : boolean;
+begin
+  return exists w : Way do data[w].valid & data[w].poisoned endexists;
 end;
 
 -- ---------------------------------------------------------------- occupancy
@@ -238,11 +246,13 @@ var set : SetIndex;
 var hit : boolean;
 var way : Way;
 var free : boolean;
+var poisoned : boolean;
 begin
   set := SetOf(lookup.line);
+  poisoned := Poisoned(lookup.data);
   hit := false;
   for w : Way do
-    if !hit & lookup.data[w].valid & lookup.data[w].line = lookup.line then
+    if !hit & lookup.data[w].valid & !lookup.data[w].poisoned & lookup.data[w].line = lookup.line then
       hit := true;
       way := w;
     endif;
@@ -255,15 +265,27 @@ begin
   undefine evicted.line;
   clear evicted.sharers;
 
+  -- A walk of a poisoned set snoops every host but the writer, since any of them may hold the
+  -- line that the poisoned entry lost.
   if lookup.walk then
+    if poisoned then
+      for g : Host do
+        if g != writer then
+          PushSnoop(g, lookup.line, KIND_SPLIT, 0);
+          acks[lookup.line][g] := true;
+        endif;
+      endfor;
+    endif;
     if hit then
       update.valid := true;
       update.way := way;
       update.entry := lookup.data[way];
       for g : Host do
         if g != writer & update.entry.sharers[g] then
-          PushSnoop(g, lookup.line, KIND_SPLIT, 0);
-          acks[lookup.line][g] := true;
+          if !poisoned then
+            PushSnoop(g, lookup.line, KIND_SPLIT, 0);
+            acks[lookup.line][g] := true;
+          endif;
           update.entry.sharers[g] := false;
         endif;
       endfor;
@@ -273,7 +295,7 @@ begin
         undefine update.entry.line;
       endif;
     endif;
-  elsif lookup.op = RD_SHARED then
+  elsif lookup.op = RD_SHARED & (hit | !poisoned) then
     update.valid := true;
     if hit then
       update.way := way;
@@ -297,7 +319,7 @@ begin
       update.entry.line := lookup.line;
     endif;
     update.entry.sharers[lookup.host] := true;
-  else
+  elsif lookup.op = CLEAN_EVICT then
     if hit & lookup.data[way].sharers[lookup.host] then
       update.valid := true;
       update.way := way;
@@ -504,6 +526,7 @@ begin
   for s : SetIndex do
     for w : Way do
       ram[s][w].valid := false;
+      ram[s][w].poisoned := false;
       undefine ram[s][w].line;
       clear ram[s][w].sharers;
     endfor;
@@ -545,6 +568,7 @@ begin
     undefine snoops[h];
   endfor;
   budget := HOST_REQUESTS;
+  errorDone := false;
 end;
 
 -- ---------------------------------------------------------------- clock
@@ -655,6 +679,24 @@ ruleset h : Host do
   end;
 endruleset;
 
+-- One double-bit error in a run, in the way that holds line 0 of the frame, taken while the
+-- pipeline is empty to keep the model within its time. The first read of the word turns it into
+-- the poisoned entry.
+ruleset w : Way do
+  rule "double-bit error in the way of line 0"
+    !errorDone & ram[0][w].valid & !ram[0][w].poisoned & ram[0][w].line = 0
+    & !stage5.valid & !stage6.valid & !stage7.valid & buffers[w].count = 0
+  ==>
+  begin
+    errorDone := true;
+    ram[0][w].poisoned := true;
+    ram[0][w].line := 0;
+    for g : Host do
+      ram[0][w].sharers[g] := true;
+    endfor;
+  end;
+endruleset;
+
 ruleset w : Host do
   rule "dedup engine requests split"
     !splitActive & !splitDone
@@ -710,7 +752,7 @@ begin
       endif;
     endfor;
     if current.valid then
-      if current.line = l & current.sharers[h] then
+      if current.poisoned | (current.line = l & current.sharers[h]) then
         found := true;
       endif;
     endif;
@@ -731,7 +773,8 @@ invariant "directory covers every caching host"
 
 invariant "one entry per line"
   forall s : SetIndex do forall l : Line do
-    !(ram[s][0].valid & ram[s][1].valid & ram[s][0].line = l & ram[s][1].line = l
+    !(ram[s][0].valid & ram[s][1].valid & !ram[s][0].poisoned & !ram[s][1].poisoned
+      & ram[s][0].line = l & ram[s][1].line = l
       & buffers[0].count = 0 & buffers[1].count = 0)
   endforall endforall;
 
@@ -751,3 +794,6 @@ cover "eviction outstanding during a split"
 
 cover "read parked"
   parkCount > 0;
+
+cover "walk meets a poisoned set"
+  stage7.valid & stage7.walk & Poisoned(stage7.data);
