@@ -239,22 +239,51 @@ package sf_ref_model_pkg;
       end
     endfunction
 
-    function void walk_step(split_c sp, int index);
-      logic [45:0] line = {sp.frame, 6'(index)};
-      logic [37:0] tag = dir_tag_of(line);
-      logic [15:0] writer_bit = 16'h1 << sp.writer;
+    // ---------------------------------------------------------------- errors and poisoned entries
+    // an entry with a double-bit error stays as a poisoned entry of the whole set
+    function void check_errors();
       for (int w = 0; w < WAYS; w++) begin
-        if (work[w].valid && work[w].tag == tag) begin
-          logic [15:0] others = work[w].sharers & ~writer_bit;
-          if (work[w].poisoned) work_walk_uncorr = 1;
-          add_work_snoops(others, line, BISNP_INV, sp.slice, KIND_SPLIT);
-          if (others != 0) begin
-            work[w].sharers = work[w].sharers & writer_bit;
-            work[w].exclusive = 0;
-            if (work[w].sharers == 0) work[w] = '0;
-          end
+        if (work[w].fault == 2'd1) begin
+          work_corrected++;
+          work[w].fault = 0;
+        end else if (work[w].fault == 2'd2) begin
+          work_uncorrectable++;
+          work[w] = '0;
+          work[w].valid = 1;
+          work[w].poisoned = 1;
+          work[w].sharers = 16'hFFFF;
         end
       end
+    endfunction
+
+    function bit set_poisoned();
+      for (int w = 0; w < WAYS; w++) if (work[w].valid && work[w].poisoned) return 1;
+      return 0;
+    endfunction
+
+    function int find_way(logic [37:0] tag);
+      for (int w = 0; w < WAYS; w++) if (work[w].valid && !work[w].poisoned && work[w].tag == tag) return w;
+      return -1;
+    endfunction
+
+    function void walk_step(split_c sp, int index);
+      logic [45:0] line = {sp.frame, 6'(index)};
+      logic [15:0] writer_bit = 16'h1 << sp.writer;
+      logic [15:0] others;
+      int          w;
+      check_errors();
+      w = find_way(dir_tag_of(line));
+      others = set_poisoned() ? ~writer_bit : 16'h0;
+      if (set_poisoned()) work_walk_uncorr = 1;
+      if (w >= 0) begin
+        others |= work[w].sharers & ~writer_bit;
+        if ((work[w].sharers & ~writer_bit) != 0) begin
+          work[w].sharers = work[w].sharers & writer_bit;
+          work[w].exclusive = 0;
+          if (work[w].sharers == 0) work[w] = '0;
+        end
+      end
+      add_work_snoops(others, line, BISNP_INV, sp.slice, KIND_SPLIT);
     endfunction
 
     function int allocate(logic [7:0] set, logic [37:0] tag, int host, bit exclusive,
@@ -290,45 +319,36 @@ package sf_ref_model_pkg;
       bit          hit;
       bit          snooped = 0;
       bit          evicted = 0;
-      bit          uncorr = 0;
+      bit          uncorr;
       logic [1:0]  meta = META_I;
       entry_t      previous;
       logic [47:0] result;
 
-      // error check over the set
-      for (int w = 0; w < WAYS; w++) begin
-        if (work[w].fault == 2'd1) begin
-          work_corrected++;
-          work[w].fault = 0;
-        end else if (work[w].fault == 2'd2) begin
-          work_uncorrectable++;
-          work[w] = '0;
-          work[w].valid = 1;
-          work[w].poisoned = 1;
-          work[w].tag = tag;
-          work[w].sharers = 16'hFFFF;
-        end
-      end
-
-      for (int w = WAYS - 1; w >= 0; w--) if (work[w].valid && work[w].tag == tag) hit_way = w;
+      // a read of a poisoned set snoops every other host and allocates no entry
+      check_errors();
+      uncorr = set_poisoned();
+      hit_way = find_way(tag);
       hit = hit_way >= 0;
       if (hit) previous = work[hit_way];
       else previous = '0;
+      if (uncorr && is_read(r.opcode)) begin
+        add_work_snoops(~host_bit, r.line, (r.opcode == OP_RD_SHARED) ? BISNP_DATA : BISNP_INV, s, KIND_BI_ENTRY);
+        snooped = 1;
+      end
 
       case (r.opcode)
         OP_RD_SHARED: begin
           meta = META_S;
           if (hit) begin
             way = hit_way;
-            uncorr = work[way].poisoned;
-            if (work[way].exclusive && work[way].sharers != host_bit) begin
+            if (!uncorr && work[way].exclusive && work[way].sharers != host_bit) begin
               add_work_snoops(work[way].sharers & ~host_bit, r.line, BISNP_DATA, s, KIND_BI_ENTRY);
               snooped = 1;
             end
             work[way].sharers |= host_bit;
             work[way].exclusive = 0;
             count = popcount16(work[way].sharers);
-          end else begin
+          end else if (!uncorr) begin
             way = allocate(set, tag, r.host, 0, s, evicted);
             count = 1;
           end
@@ -338,16 +358,15 @@ package sf_ref_model_pkg;
           if (hit) begin
             logic [15:0] others;
             way = hit_way;
-            uncorr = work[way].poisoned;
             others = work[way].sharers & ~host_bit;
-            if (others != 0) begin
+            if (!uncorr && others != 0) begin
               add_work_snoops(others, r.line, BISNP_INV, s, KIND_BI_ENTRY);
               snooped = 1;
             end
             work[way].sharers = host_bit;
             work[way].exclusive = 1;
             count = 1;
-          end else begin
+          end else if (!uncorr) begin
             way = allocate(set, tag, r.host, 1, s, evicted);
             count = 1;
           end
@@ -355,7 +374,6 @@ package sf_ref_model_pkg;
         OP_WR_BACK, OP_CLEAN_EVICT: begin
           if (hit) begin
             way = hit_way;
-            uncorr = work[way].poisoned;
             // a release from a host that is no longer a sharer leaves the owner exclusive
             if ((work[way].sharers & host_bit) != 0) begin
               work[way].sharers &= ~host_bit;
@@ -368,13 +386,12 @@ package sf_ref_model_pkg;
         default: begin
           if (hit) begin
             way = hit_way;
-            uncorr = work[way].poisoned;
             count = popcount16(work[way].sharers);
           end
         end
       endcase
 
-      if (evicted || !hit && is_read(r.opcode) || hit && work[way] != previous) work_written = way;
+      if (evicted || !hit && is_read(r.opcode) && !uncorr || hit && work[way] != previous) work_written = way;
       else work_written = -1;
 
       result = '0;
@@ -493,6 +510,8 @@ package sf_ref_model_pkg;
           load(s, set);
           walk_step(sp, index);
           if (work_walk_uncorr) sp.uncorr_walk = 1;
+          corrected += work_corrected;
+          uncorrectable += work_uncorrectable;
           for (int w = 0; w < WAYS; w++) dir[s][set][w] = work[w];
           expect_snoops(work_snoops, sp.commit_time);
           sp.walked[index] = 1;
