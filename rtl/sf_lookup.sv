@@ -68,7 +68,8 @@ module sf_lookup
   output logic                     event_uncorrectable
 );
 
-  localparam int VALID_BIT = ENT_STATE_LSB + ST_VALID;
+  localparam int VALID_BIT    = ENT_STATE_LSB + ST_VALID;
+  localparam int POISONED_BIT = ENT_STATE_LSB + ST_POISONED;
 
   // ==========================================================================
   // stage 4: SRAM address and drain
@@ -173,19 +174,17 @@ module sf_lookup
   logic [WAYS-1:0][ENTRY_BITS-1:0] corrected_entry;
   logic [WAYS-1:0]                 read_single;
   logic [WAYS-1:0]                 read_double;
-  logic [ENTRY_BITS-1:0]           rebuilt_entry;
+  logic [ENTRY_BITS-1:0]           poisoned_entry;
   logic [SET_BITS-1:0]             s5_set;
   logic [WAY_BITS-1:0]             start_way;
   logic [WAYS-1:0]                 start_mask;
 
-  // an entry with a double error becomes the request's own line, poisoned,
-  // with every host a sharer
+  // an entry with a double error is replaced by the poisoned entry
   always_comb begin
-    rebuilt_entry                                 = '0;
-    rebuilt_entry[DIR_TAG_BITS-1:0]               = dir_tag_of(s5_line);
-    rebuilt_entry[ENT_STATE_LSB + ST_VALID]       = 1'b1;
-    rebuilt_entry[ENT_STATE_LSB + ST_POISONED]    = 1'b1;
-    rebuilt_entry[ENT_SHARERS_LSB +: HOSTS]       = '1;
+    poisoned_entry                              = '0;
+    poisoned_entry[ENT_STATE_LSB + ST_VALID]    = 1'b1;
+    poisoned_entry[ENT_STATE_LSB + ST_POISONED] = 1'b1;
+    poisoned_entry[ENT_SHARERS_LSB +: HOSTS]    = '1;
   end
 
   for (genvar index = 0; index < WAYS; index++) begin : g_decode
@@ -200,7 +199,7 @@ module sf_lookup
       .double_error (double_error)
     );
 
-    assign corrected_entry[index] = double_error ? rebuilt_entry : decoded;
+    assign corrected_entry[index] = double_error ? poisoned_entry : decoded;
     assign read_single[index]     = s5_valid && single_error;
     assign read_double[index]     = s5_valid && double_error;
   end
@@ -263,6 +262,7 @@ module sf_lookup
   logic [WAYS-1:0][ENTRY_BITS-1:0] compare_entry;
   logic [WAYS-1:0]                 compare_hit;
   logic [WAYS-1:0]                 compare_valid;
+  logic [WAYS-1:0]                 compare_poisoned;
   logic [WAY_BITS-1:0]             pointer_read;
   logic [SET_BITS-1:0]             s7_set;
   logic [DIR_TAG_BITS-1:0]         s7_dir_tag;
@@ -274,8 +274,9 @@ module sf_lookup
   always_comb begin
     for (int index = 0; index < WAYS; index++) begin
       compare_entry[index] = buffer_hit[index] ? buffer_entry[index] : s6_entries[index];
-      compare_valid[index] = compare_entry[index][VALID_BIT];
-      compare_hit[index]   = compare_valid[index] && (compare_entry[index][DIR_TAG_BITS-1:0] == s6_dir_tag);
+      compare_valid[index]    = compare_entry[index][VALID_BIT];
+      compare_poisoned[index] = compare_entry[index][POISONED_BIT];
+      compare_hit[index]      = compare_valid[index] && (compare_entry[index][DIR_TAG_BITS-1:0] == s6_dir_tag);
     end
   end
 
@@ -301,20 +302,12 @@ module sf_lookup
   end
 
   // ---------------------------------------------------------------- double errors
-  // A rebuilt entry carries the request's tag, so it must not stand beside
-  // the line's own entry. Only the lowest rebuilt way becomes the line, and
-  // only when no other way holds it. The other rebuilt ways are freed.
-  logic [WAYS-1:0] rebuilt_ways;
-  logic [WAYS-1:0] first_rebuilt;
+  // a poisoned way matches no line, and one found here is written back
+  logic [WAYS-1:0] double_ways;
   logic [WAYS-1:0] line_hits;
-  logic [WAYS-1:0] kept_hits;
-  logic [WAYS-1:0] kept_rebuilt;
 
-  assign rebuilt_ways  = s6_double & ~buffer_hit;
-  assign first_rebuilt = WAYS'(first_one(16'(rebuilt_ways)));
-  assign line_hits     = compare_hit & ~rebuilt_ways;
-  assign kept_rebuilt  = (|line_hits) ? '0 : first_rebuilt;
-  assign kept_hits     = line_hits | kept_rebuilt;
+  assign double_ways = s6_double & ~buffer_hit;
+  assign line_hits   = compare_hit & ~compare_poisoned;
 
   // ---------------------------------------------------------------- stage 7 registers
   logic                            s7_walk;
@@ -333,8 +326,7 @@ module sf_lookup
   logic [WAYS-1:0]                 s7_single;
   logic [WAYS-1:0]                 s7_double;
   logic [WAYS-1:0]                 s7_start_mask;
-  logic [WAYS-1:0]                 s7_rebuilt;
-  logic [WAYS-1:0]                 s7_freed;
+  logic [WAYS-1:0]                 s7_poisoned;
   logic [WAY_BITS-1:0]             s7_pointer;
   logic                            s7_same_set;
   logic                            s7_same_line;
@@ -344,16 +336,12 @@ module sf_lookup
       s7_valid     <= 1'b0;
       s7_single    <= '0;
       s7_double    <= '0;
-      s7_rebuilt   <= '0;
-      s7_freed     <= '0;
       s7_same_set  <= 1'b0;
       s7_same_line <= 1'b0;
     end else begin
       s7_valid     <= s6_valid;
       s7_single    <= s6_single & ~buffer_hit;
-      s7_double    <= rebuilt_ways;
-      s7_rebuilt   <= kept_rebuilt;
-      s7_freed     <= rebuilt_ways & ~kept_rebuilt;
+      s7_double    <= double_ways;
       s7_same_set  <= s6_valid && s7_valid && (s6_set == s7_set);
       s7_same_line <= s6_valid && s7_valid && (s6_set == s7_set) && (s6_dir_tag == s7_dir_tag);
     end
@@ -369,10 +357,11 @@ module sf_lookup
     s7_host_mask   <= s6_host_mask;
     s7_writer_mask <= s6_writer_mask;
     s7_entries    <= compare_entry;
-    s7_hits       <= kept_hits;
+    s7_hits       <= line_hits;
     s7_changes    <= compare_change;
     s7_empties    <= compare_empty;
-    s7_occupied   <= compare_valid & ~(rebuilt_ways & ~kept_rebuilt);
+    s7_occupied   <= compare_valid;
+    s7_poisoned   <= compare_poisoned;
     s7_start_mask <= s6_start_mask;
     s7_pointer    <= pointer_read;
   end
@@ -384,8 +373,6 @@ module sf_lookup
   logic [WAYS-1:0]         update_ways;
   logic [ENTRY_BITS-1:0]   new_entry;
   logic [WAYS-1:0]         repair_ways;
-  logic [WAYS-1:0]         written_rebuilt;
-  logic [WAYS-1:0]         written_freed;
   logic                    pointer_write;
   logic [WAY_BITS-1:0]     pointer_next;
   logic                    decided_hit;
@@ -406,8 +393,6 @@ module sf_lookup
   logic [WAYS-1:0]         s8_update;
   logic [ENTRY_BITS-1:0]   s8_entry;
   logic [WAYS-1:0]         s8_repairs;
-  logic [WAYS-1:0]         s8_rebuilt;
-  logic [WAYS-1:0]         s8_freed;
   logic [WAY_BITS-1:0]     s8_pointer;
   logic [LINE_BITS-1:0]    s8_line;
   logic                    s8_valid;
@@ -430,8 +415,7 @@ module sf_lookup
     .repairs          (s7_single | s7_double),
     .single_errors    (s7_single),
     .double_errors    (s7_double),
-    .rebuilt          (s7_rebuilt),
-    .freed            (s7_freed),
+    .poisoned_ways    (s7_poisoned),
     .pointer          (s7_pointer),
     .start_mask       (s7_start_mask),
     .same_set         (s7_same_set),
@@ -439,15 +423,10 @@ module sf_lookup
     .previous_update  (s8_update),
     .previous_entry   (s8_entry),
     .previous_repairs (s8_repairs),
-    .previous_rebuilt (s8_rebuilt),
-    .previous_freed   (s8_freed),
     .previous_pointer (s8_pointer),
-    .previous_tag     (dir_tag_of(s8_line)),
     .update_ways      (update_ways),
     .new_entry        (new_entry),
     .repair_ways      (repair_ways),
-    .rebuilt_ways     (written_rebuilt),
-    .freed_ways       (written_freed),
     .pointer_write    (pointer_write),
     .pointer_next     (pointer_next),
     .hit              (decided_hit),
@@ -477,7 +456,7 @@ module sf_lookup
       .search_entry (buffer_entry[index]),
       .write        (update_ways[index] || repair_ways[index]),
       .write_set    (s7_set),
-      .write_entry  (update_ways[index] ? new_entry : s7_freed[index] ? '0 : s7_entries[index]),
+      .write_entry  (update_ways[index] ? new_entry : s7_entries[index]),
       .drain        (drain),
       .drain_valid  (drain_valid[index]),
       .drain_set    (drain_set[index]),
@@ -512,8 +491,6 @@ module sf_lookup
       s8_valid            <= 1'b0;
       s8_update           <= '0;
       s8_repairs          <= '0;
-      s8_rebuilt          <= '0;
-      s8_freed            <= '0;
       result_valid        <= 1'b0;
       snoop_valid         <= 1'b0;
       walk_valid          <= 1'b0;
@@ -523,8 +500,6 @@ module sf_lookup
       s8_valid            <= s7_valid;
       s8_update           <= update_ways;
       s8_repairs          <= repair_ways;
-      s8_rebuilt          <= written_rebuilt;
-      s8_freed            <= written_freed;
       result_valid        <= s7_valid && !s7_walk;
       snoop_valid         <= decided_snoop;
       walk_valid          <= s7_valid && s7_walk;

@@ -21,8 +21,7 @@ module sf_update
   input  logic [WAYS-1:0]                 repairs,
   input  logic [WAYS-1:0]                 single_errors,
   input  logic [WAYS-1:0]                 double_errors,
-  input  logic [WAYS-1:0]                 rebuilt,
-  input  logic [WAYS-1:0]                 freed,
+  input  logic [WAYS-1:0]                 poisoned_ways,
   input  logic [WAY_BITS-1:0]             pointer,
   input  logic [WAYS-1:0]                 start_mask,
   input  logic                            same_set,
@@ -32,17 +31,12 @@ module sf_update
   input  logic [WAYS-1:0]                 previous_update,
   input  logic [ENTRY_BITS-1:0]           previous_entry,
   input  logic [WAYS-1:0]                 previous_repairs,
-  input  logic [WAYS-1:0]                 previous_rebuilt,
-  input  logic [WAYS-1:0]                 previous_freed,
   input  logic [WAY_BITS-1:0]             previous_pointer,
-  input  logic [DIR_TAG_BITS-1:0]         previous_tag,
 
   // ---------------------------------------------------------------- directory writes
   output logic [WAYS-1:0]                 update_ways,
   output logic [ENTRY_BITS-1:0]           new_entry,
   output logic [WAYS-1:0]                 repair_ways,
-  output logic [WAYS-1:0]                 rebuilt_ways,
-  output logic [WAYS-1:0]                 freed_ways,
   output logic                            pointer_write,
   output logic [WAY_BITS-1:0]             pointer_next,
 
@@ -77,10 +71,9 @@ module sf_update
   assign release_line = !walk && ((opcode == OP_WR_BACK) || (opcode == OP_CLEAN_EVICT));
 
   // ---------------------------------------------------------------- previous-cycle set bypass
-  // The previous lookup wrote its own line into its update way and into the
-  // way it rebuilt from a double error, and it freed the other ways with a
-  // double error. Those ways hit here only on the same line. Its
-  // single-error repairs hold the data read here already.
+  // The previous lookup wrote its own line into its update way, which hits
+  // here only on the same line. Its repairs, the poisoned entries included,
+  // hold the data read here already.
   logic [WAYS-1:0] own_line;
   logic [WAYS-1:0] touched;
   logic [WAYS-1:0] written_before;
@@ -88,18 +81,23 @@ module sf_update
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_repair;
 
-  always_comb begin
-    for (int index = 0; index < WAYS; index++) begin
-      own_line[index]  = previous_update[index] ? previous_entry[VALID_BIT] : previous_rebuilt[index];
-      touched[index]   = same_set && (previous_update[index] || previous_rebuilt[index] || previous_freed[index]);
-      way_valid[index] = touched[index] ? own_line[index] : occupied[index];
-    end
-  end
-
+  assign own_line       = {WAYS{previous_entry[VALID_BIT]}};
+  assign touched        = same_set ? previous_update : '0;
+  assign way_valid      = (occupied & ~touched) | (touched & own_line);
   assign written_before = same_set ? (previous_update | previous_repairs) : '0;
   assign way_hit        = (hits & ~touched) | (touched & own_line & {WAYS{same_line}});
   assign way_repair     = repairs & ~written_before;
   assign hit            = |way_hit;
+
+  // ---------------------------------------------------------------- poisoned set
+  // A poisoned entry has lost its line, so every host may hold any line of
+  // the set. The previous lookup's update of a way stands over it, as over
+  // any entry read here.
+  logic             set_poisoned;
+  logic [HOSTS-1:0] poison_hosts;
+
+  assign set_poisoned = |(poisoned_ways & ~touched);
+  assign poison_hosts = !set_poisoned ? '0 : walk ? ~writer_mask : (read_shared || read_own) ? ~host_mask : '0;
 
   // ---------------------------------------------------------------- change of the hit entry
   // Stage 6 judged every way already, so the write enables do not wait for
@@ -158,7 +156,7 @@ module sf_update
   end
 
   assign victim     = (same_set && |(victim_onehot & previous_update)) ? previous_entry : victim_stored;
-  assign victim_tag = (same_set && |(victim_onehot & previous_rebuilt)) ? previous_tag : victim[DIR_TAG_BITS-1:0];
+  assign victim_tag = victim[DIR_TAG_BITS-1:0];
 
   // ---------------------------------------------------------------- first invalid way from set mod WAYS
   logic [WAYS-1:0] invalid;
@@ -175,14 +173,13 @@ module sf_update
   logic            allocate;
   logic [WAYS-1:0] allocate_onehot;
 
-  assign allocate        = (read_shared || read_own) && !hit;
+  assign allocate        = (read_shared || read_own) && !hit && !set_poisoned;
   assign allocate_onehot = any_invalid ? first_invalid : victim_onehot;
   assign evicted         = valid && allocate && !any_invalid;
 
   // ---------------------------------------------------------------- updated entry
   logic [HOSTS-1:0] base_sharers;
   logic             base_exclusive;
-  logic             base_poisoned;
   logic [HOSTS-1:0] updated_sharers;
   logic             updated_exclusive;
   logic [HOSTS-1:0] hit_snoop;
@@ -190,7 +187,6 @@ module sf_update
 
   assign base_sharers   = base[ENT_SHARERS_LSB +: HOSTS];
   assign base_exclusive = base[EXCLUSIVE_BIT];
-  assign base_poisoned  = base[POISONED_BIT];
 
   always_comb begin
     updated_sharers   = base_sharers;
@@ -227,7 +223,7 @@ module sf_update
       new_entry                           = base;
       new_entry[VALID_BIT]                = !empty;
       new_entry[EXCLUSIVE_BIT]            = updated_exclusive && !empty;
-      new_entry[POISONED_BIT]             = base_poisoned && !empty;
+      new_entry[POISONED_BIT]             = 1'b0;
       new_entry[ENT_SHARERS_LSB +: HOSTS] = updated_sharers;
     end
   end
@@ -238,21 +234,23 @@ module sf_update
   assign update_write = valid && (allocate || (hit && change));
   assign update_ways  = !update_write ? '0 : hit ? way_hit : allocate_onehot;
   assign repair_ways  = valid ? (way_repair & ~update_ways) : '0;
-  assign rebuilt_ways = repair_ways & rebuilt;
-  assign freed_ways   = repair_ways & freed;
 
   assign pointer_write = evicted;
   assign pointer_next  = !evicted ? pointer_now : (pointer_now == WAY_BITS'(WAYS - 1)) ? '0 : pointer_now + 1'b1;
 
   // ---------------------------------------------------------------- outcome
+  logic [HOSTS-1:0] lookup_snoop;
+
+  assign lookup_snoop = (hit ? hit_snoop : '0) | poison_hosts;
+
   assign way          = hit ? index_of(16'(way_hit)) : allocate ? index_of(16'(allocate_onehot)) : '0;
   assign meta         = read_shared ? META_S : read_own ? META_A : META_I;
-  assign snooped      = hit && !walk && (|hit_snoop);
-  assign poisoned     = hit && base_poisoned;
+  assign snooped      = !walk && (|lookup_snoop);
+  assign poisoned     = set_poisoned;
   assign sharers      = update_write ? new_entry[ENT_SHARERS_LSB +: HOSTS] : hit ? base_sharers : '0;
 
   assign snoop_victim = evicted;
-  assign snoop_hosts  = evicted ? victim[ENT_SHARERS_LSB +: HOSTS] : hit ? hit_snoop : '0;
+  assign snoop_hosts  = evicted ? victim[ENT_SHARERS_LSB +: HOSTS] : lookup_snoop;
   assign snoop_opcode = evicted ? BISNP_INV : hit_snoop_opcode;
   assign snoop_valid  = valid && (|snoop_hosts);
 
