@@ -133,6 +133,7 @@ module pleat_sf_tb;
   bit          birsp_wrong_generation [HOSTS];
   int          wrong_generation_bit [HOSTS];
   logic [31:0] last_birsp [HOSTS];
+  longint      split_snoop_cycle [HOSTS][logic [45:0]];
 
   // agent settings
   int          snoop_ready_mode [HOSTS];
@@ -456,6 +457,7 @@ module pleat_sf_tb;
         logic [63:0] data = host_bisnp_data[64*h +: 64];
         last_progress = cycle;
         model.on_bisnp(h, data);
+        if (data[50]) split_snoop_cycle[h][data[46:1]] = cycle;
         sn.data = data;
         sn.due = cycle + snoop_delay_min[h] + (snoop_delay_max[h] > snoop_delay_min[h] ?
                  $urandom % (snoop_delay_max[h] - snoop_delay_min[h] + 1) : 0);
@@ -1780,6 +1782,71 @@ module pleat_sf_tb;
     axi_ready_delay = 0;
     reg_expect(ADDR_STATUS, 32'h0000_003F, "STATUS after held accesses");
     expect_counters("after held accesses");
+    double_error_cases();
+    latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- double-bit errors
+  // also the last phases of test_regs, since the bench takes at most 12 runs
+  task automatic double_error_cases();
+    logic [15:0] tag;
+    logic [39:0] frame = frame_in(2, 210);
+    logic [45:0] line_a = line_in(frame, 17);
+    logic [45:0] line_b = line_in(frame + 40'(24), 17);
+    logic [45:0] fill [13];
+
+    // host 3 holds line A in a way with a double-bit error, and a read of line B meets it
+    phase("double-bit error in the way of a held line, then a split of its frame");
+    reg_write(ADDR_CONTROL, 32'h0000_2200);
+    wait_cycles(20);
+    model.armed[2] = 2;
+    tag = enqueue(3, OP_RD_SHARED, line_a);
+    wait_quiet(1000);
+    wait_cycles(100);
+    tag = enqueue(7, OP_RD_SHARED, line_b);
+    wait_quiet(2000);
+    queue_split(frame, 0);
+    wait_quiet(4000);
+    if (!commit_cycle.exists(frame)) model.fail($sformatf("frame %h never committed", frame));
+    else if (!split_snoop_cycle[3].exists(line_a) || split_snoop_cycle[3][line_a] >= commit_cycle[frame])
+      model.fail($sformatf("host 3 got no split BISnp for line %h before the commit of frame %h", line_a, frame));
+    expect_counters("after a double-bit error in a held line's way");
+
+    // a release, an ownership read and a read of the line that lost its entry, in the poisoned set
+    tag = enqueue(7, OP_RD_SHARED, line_in(frame + 40'(48), 17));
+    tag = enqueue(5, OP_RD_SHARED, line_a);
+    wait_quiet(2000);
+    tag = enqueue(9, OP_RD_OWN, line_a);
+    wait_quiet(2000);
+    tag = enqueue(9, OP_WR_BACK, line_a);
+    tag = enqueue(4, OP_BICONFLICT, line_b);
+    wait_quiet(2000);
+
+    // every way of a set poisoned, one error at a time on a write of a held line
+    phase("every way of a set poisoned");
+    for (int k = 0; k < 13; k++) fill[k] = line_in(frame_in(4, 300 + 4 * k), 33);
+    for (int k = 0; k < 12; k++) tag = enqueue(k, OP_RD_SHARED, fill[k]);
+    wait_quiet(3000);
+    for (int k = 0; k < 12; k++) begin
+      reg_write(ADDR_CONTROL, 32'h0000_2400);
+      wait_cycles(20);
+      model.armed[4] = 2;
+      tag = enqueue((k + 1) % HOSTS, OP_RD_SHARED, fill[k]);
+      wait_quiet(2000);
+      wait_cycles(40);
+      tag = enqueue(15, OP_CLEAN_EVICT, fill[12]);
+      wait_quiet(2000);
+    end
+    expect_counters("after every way of a set was poisoned");
+    tag = enqueue(14, OP_RD_OWN, fill[12]);
+    wait_quiet(2000);
+    queue_split(frame_in(4, 300), 1);
+    wait_quiet(4000);
+    expect_counters("after a split of a fully poisoned set");
+  endtask
+
+  task automatic test_double_error();
+    double_error_cases();
     latency_probes(900);
   endtask
 
@@ -2095,6 +2162,7 @@ module pleat_sf_tb;
       "resets":      test_resets();
       "regs":        test_regs();
       "commit_hold": test_commit_hold();
+      "double_error": test_double_error();
       "random":      test_random();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
