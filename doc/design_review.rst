@@ -152,7 +152,7 @@ review are listed in the table below.
 2. Findings of the second review
 ================================
 
-The second review added the three cases below.
+The second review added the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,18 @@ The second review added the three cases below.
      - serious
      - Releases are never parked and are looked up at once.
      - test=conflict, sf_messages.m
+   * - S4
+     - Host 3 holds line A, and A's way takes a double-bit error. A lookup
+       of line B in the same set rebuilds that way as B, valid and
+       poisoned, so A is tracked nowhere. A later split of A's frame walks
+       A, misses, and commits while host 3 still holds A. Any cached line
+       can become untracked in this way.
+     - serious
+     - The entry is kept until the core reset as a poisoned entry that
+       stands for every line of its set and every host. Walks and reads of
+       the set snoop every host but the writer or requester, and the set
+       allocates no entry, so the poisoned way is never a victim.
+     - sf_pipeline.m (variant walk_misses_poisoned), test=regs
 
 3. Further findings
 ===================
