@@ -92,11 +92,12 @@ module sf_update
   // ---------------------------------------------------------------- poisoned set
   // A poisoned entry has lost its line, so every host may hold any line of
   // the set. The previous lookup's update of a way stands over it, as over
-  // any entry read here.
+  // any entry read here. same_set selects late so that allocation is not
+  // held behind the bypass.
   logic             set_poisoned;
   logic [HOSTS-1:0] poison_hosts;
 
-  assign set_poisoned = |(poisoned_ways & ~touched);
+  assign set_poisoned = same_set ? |(poisoned_ways & ~previous_update) : |poisoned_ways;
   assign poison_hosts = !set_poisoned ? '0 : walk ? ~writer_mask : (read_shared || read_own) ? ~host_mask : '0;
 
   // ---------------------------------------------------------------- change of the hit entry
