@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
 include flow/top/flat_budgets.mk
+include flow/common/handoff.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include model/model.mk
@@ -82,19 +83,6 @@ signoff: views
 views: place-slice abstract-slice final-slice place-top final-top
 
 all: views handoff
-
-# ---------------------------------------------------------------- hand-off views
-HANDOFF := build/handoff
-
-.PHONY: handoff
-
-handoff: views
-	mkdir -p $(HANDOFF)/sf_slice $(HANDOFF)/pleat_sf
-	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/sf_slice.lef $(SLICE_BUILD)/sf_slice_ss.lib \
-	    $(SLICE_BUILD)/sf_slice_tt.lib $(SLICE_BUILD)/sf_slice_ff.lib $(SLICE_BUILD)/final.v \
-	    $(SLICE_BUILD)/final.spef $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(HANDOFF)/sf_slice/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
-	    constraints/pleat_sf.func.sdc constraints/pleat_sf.shift.sdc $(BUMP_MAP) $(HANDOFF)/pleat_sf/
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
         check-slack-slice check-slack-top check-slack-bad
