@@ -146,3 +146,32 @@ $(HANDOFF_TOP)/pleat_sf.%.sdc: constraints/pleat_sf.%.sdc $(TOP_BUILD)/final.v $
 $(HANDOFF_TOP)/pleat_sf_bumps.txt: $(BUMP_MAP) $(TOP_BUILD)/final.def $(CHECK_STAMP) | $(HANDOFF_TOP)
 	$(CHECK_VIEW) bumps $< --def $(TOP_BUILD)/final.def
 	cp -f $< $@
+
+# ============================================================================
+# Checks on bad views
+# ============================================================================
+
+# Each check must fail on a copy with known faults and report every line of
+# the expected list. The top's LEF and the slice's other views serve as the
+# sources.
+HANDOFF_BAD := $(HANDOFF)/bad
+
+handoff-bad: $(TOP_BUILD)/pleat_sf.lef $(TOP_BUILD)/final.def $(SLICE_LIBS) $(SLICE_BUILD)/final.spef \
+        $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(BUMP_MAP) $(SLICE_SDC_FUNC)
+	python3 tests/cases/make_bad_views.py --out $(HANDOFF_BAD) --lef $(TOP_BUILD)/pleat_sf.lef --libs $(SLICE_LIBS) \
+	    --spef $(SLICE_BUILD)/final.spef --netlist $(SLICE_BUILD)/final.v --gds $(SLICE_BUILD)/final.gds \
+	    --bumps $(BUMP_MAP) --sdc $(SLICE_SDC_FUNC)
+	! $(CHECK_VIEW) lef $(HANDOFF_BAD)/pleat_sf.lef --top pleat_sf --def $(TOP_BUILD)/final.def --layers $(TOP_LAYERS) \
+	    --power-layers M8 M9 --supply-layer M9 --bumps $(BUMP_MAP) > $(HANDOFF_BAD)/checks.log
+	! $(CHECK_VIEW) liberty $(addprefix $(HANDOFF_BAD)/sf_slice_,ss.lib tt.lib ff.lib) --netlist $(SLICE_BUILD)/final.v \
+	    --top sf_slice --clock clk --held scan_en >> $(HANDOFF_BAD)/checks.log
+	! $(CHECK_VIEW) spef $(HANDOFF_BAD)/sf_slice.spef --netlist $(SLICE_BUILD)/final.v --top sf_slice >> $(HANDOFF_BAD)/checks.log
+	! $(CHECK_VIEW) netlist $(HANDOFF_BAD)/sf_slice.v --top sf_slice --def $(SLICE_BUILD)/final.def \
+	    --gds $(SLICE_BUILD)/final.gds >> $(HANDOFF_BAD)/checks.log
+	! $(CHECK_VIEW) gds $(HANDOFF_BAD)/sf_slice.gds --top sf_slice --def $(SLICE_BUILD)/final.def --empty '$(SRAM_CELLS)' \
+	    --overhang 0.05 >> $(HANDOFF_BAD)/checks.log
+	! $(CHECK_VIEW) bumps $(HANDOFF_BAD)/pleat_sf_bumps.txt --def $(TOP_BUILD)/final.def >> $(HANDOFF_BAD)/checks.log
+	! ($(call check_sdc,sf_slice,$(SLICE_BUILD)/final.v,,$(HANDOFF_BAD)/sf_slice.func.sdc,$(HANDOFF_BAD)/check_sdc.log)) \
+	    >> $(HANDOFF_BAD)/checks.log
+	@$(call expect_lines,tests/cases/handoff_bad.expected,$(HANDOFF_BAD)/checks.log)
+	@echo "handoff-bad: every check fails on its bad view with the expected misses"
