@@ -88,7 +88,7 @@ checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice c
         check-slack-slice check-slack-top check-slack-bad
 
 ci: bench proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
-    equiv-top-routed equiv-top-routed-bad
+    equiv-top-routed equiv-top-routed-bad handoff handoff-bad
 
 # ============================================================================
 # Pictures for the README
