@@ -153,12 +153,7 @@ puts "eco_close: wires taken off $rewired changed nets"
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_close_congestion.rpt
 
-detailed_route \
-    -output_drc $build_dir/eco_close_drc.rpt \
-    -droute_end_iter 16 \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -verbose 1
+route_detail $build_dir/eco_close_drc.rpt
 
 set drc_report [open $build_dir/eco_close_drc.rpt]
 set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]

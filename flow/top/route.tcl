@@ -144,12 +144,7 @@ check_antennas -report_file $build_dir/route_antennas.rpt
 # Where the router cannot reach a pin it stalls for good (near 6,000
 # markers at the slice edges with an abstract that covers its own pins),
 # so the iterations are bounded and the marker check below ends the stage.
-detailed_route \
-    -output_drc $build_dir/route_drc.rpt \
-    -droute_end_iter 16 \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -verbose 1
+route_detail $build_dir/route_drc.rpt
 
 check_antennas -report_file $build_dir/route_antennas.rpt
 

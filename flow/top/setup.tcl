@@ -395,3 +395,26 @@ proc report_corner_slack {corners} {
             [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
     }
 }
+
+# Detailed routing, called again on its own wires while markers are left and
+# their count keeps falling, because one call stops when its iterations are
+# spent even where a further call would close the route.
+proc route_detail {drc_report} {
+    set previous -1
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route \
+            -output_drc $drc_report \
+            -droute_end_iter 16 \
+            -bottom_routing_layer M2 \
+            -top_routing_layer M7 \
+            -verbose 1
+        set report [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+        puts "route: $markers router violations after call $call"
+        if {$markers == 0 || ($previous >= 0 && $markers >= $previous)} {
+            break
+        }
+        set previous $markers
+    }
+}
