@@ -9,7 +9,7 @@ set_units -time ps -capacitance fF
 # ============================================================================
 
 # In test mode the mux in the divider wrapper passes clk to the AXI domain,
-# so this one clock shifts every chain.
+# so this one clock shifts every chain and clocks every capture.
 create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
@@ -18,10 +18,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # Mode
 # ============================================================================
 
-# The test clock mux selects clk in this mode, every scan flop loads SI
-# and every clock gate is open.
+# The test clock mux selects clk in this mode. scan_en is left free, so that
+# both the shift cycles (scan flops load SI, clock gates open) and the
+# capture cycle (scan flops load D, clock gates follow their enables) are
+# timed on the test clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
 # Boundary cells and derates
@@ -40,7 +41,7 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 # Each side of a port gets 4 ns of the 10 ns shift cycle. The functional
 # ports hold still while the chains shift, but their registers are still
-# clocked, so they get the same budget.
+# clocked and capture, so they get the same budget.
 
 source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival clk_scan]

@@ -16,8 +16,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # Mode
 # ============================================================================
 
-# Every scan flop loads SI and every clock gate is open in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that both the shift cycles (scan flops load SI,
+# clock gates open) and the capture cycle (scan flops load D, clock gates
+# follow their enables) are timed on the test clock. The slice has no test
+# mode pin.
 
 # ============================================================================
 # Boundary cells and derates
