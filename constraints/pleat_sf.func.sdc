@@ -24,8 +24,9 @@ create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 27 [get_clocks clk_axi]
 set_clock_uncertainty -hold 8 [get_clocks clk_axi]
 
-# axi_aclk forwards clk_axi to the AXI master, which clocks its side of the
-# port on it, so it is a clock of its own at the pin.
+# The AXI master sees clk_axi at axi_aclk in this mode, and clocks its side
+# of the port on it, so it is a clock of its own at the pin. In the shift
+# mode the pin carries clk_scan.
 create_generated_clock -name axi_aclk -source [get_pins *u_divide_buf/Y] -divide_by 1 [get_ports axi_aclk]
 set_clock_uncertainty -setup 27 [get_clocks axi_aclk]
 set_clock_uncertainty -hold 8 [get_clocks axi_aclk]

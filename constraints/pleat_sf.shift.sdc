@@ -15,6 +15,19 @@ set_clock_uncertainty -setup 27 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # ============================================================================
+# Clock axi_aclk
+# ============================================================================
+
+# The AXI master sees clk_scan at axi_aclk in this mode, passed by the test
+# clock mux, and clk_axi in the functional mode. The pin carries the clock
+# itself, so it is a forwarded clock here too. Timed as data against the
+# mean register arrival, its hold would only compare the mux's bypass with
+# the core tree.
+create_generated_clock -name axi_aclk -source [get_ports clk] -master_clock clk_scan -divide_by 1 [get_ports axi_aclk]
+set_clock_uncertainty -setup 27 [get_clocks axi_aclk]
+set_clock_uncertainty -hold 8 [get_clocks axi_aclk]
+
+# ============================================================================
 # Mode
 # ============================================================================
 
@@ -47,7 +60,7 @@ source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival clk_scan]
 
 set timed_inputs  [get_ports -filter "direction == input" {scan_en scan_in* host_* mc_* dedup_* axi_*}]
-set timed_outputs [get_ports -filter "direction == output" {scan_out* host_* mc_* dedup_* axi_aclk axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
+set timed_outputs [get_ports -filter "direction == output" {scan_out* host_* mc_* dedup_* axi_*ready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}]
 set_input_delay  {*}$scan_edge -max 4000 $timed_inputs
 set_input_delay  {*}$scan_edge -min 0    $timed_inputs
 set_output_delay {*}$scan_edge -max 4000 $timed_outputs

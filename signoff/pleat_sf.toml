@@ -34,6 +34,13 @@ modes          = ["func"]
 period_ns      = 1.818
 uncertainty_ns = [0.008, 0.027]
 
+# clk_scan forwarded on the axi_aclk pin by the test clock mux
+[[timing.clock]]
+name           = ["axi_aclk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
 # ---------------------------------------------------------------- ports
 # Shift mode gives every port 4 ns of the 10 ns shift cycle on each side.
 [[timing.port]]

@@ -262,6 +262,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
 relieve_hold_buffers $setup_target $hold_spare
 repair_timing -hold -hold_margin 4
+repair_test_hold 4
 report_corner_slack $corners
 
 # A few hold ends can stay short of the margin after the repair. Each gets
@@ -282,31 +283,6 @@ foreach path [find_timing_paths -path_delay min -corner ff -slack_max 0 -group_p
 }
 puts "eco: $hold_patches single hold buffers added"
 report_corner_slack $corners
-
-# ============================================================================
-# Forwarded AXI clock
-# ============================================================================
-
-# In shift mode the test mux passes clk to axi_aclk, which is then timed as
-# data against the mean register arrival. The sign-off session at FF read
-# its hold 0.8 ps short, and this stage times only the functional mode, so
-# one buffer ahead of the port's driver adds about 10 ps there. The
-# functional mode times the AXI ports against clk_axi, not this pin.
-set aclk_cell BUFx2_ASAP7_75t_R
-set aclk_driver ""
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports axi_aclk]]] {
-    if {[get_property $pin direction] eq "output"} {
-        set aclk_driver [get_cells -of_objects $pin]
-    }
-}
-if {$aclk_driver eq ""} {
-    error "eco: no driver of axi_aclk"
-}
-set aclk_inst [$block findInst [get_full_name $aclk_driver]]
-lassign [$aclk_inst getLocation] x y
-insert_buffer -buffer_cell $aclk_cell -load_pins [get_pins [get_full_name $aclk_driver]/A] \
-    -location [list [um $x] [um $y]] -buffer_name aclk_delay -net_name aclk_delay_net
-puts "eco: axi_aclk driver [get_full_name $aclk_driver] delayed by one $aclk_cell"
 
 # ============================================================================
 # Placement and routing
