@@ -152,7 +152,7 @@ review are listed in the table below.
 2. Findings of the second review
 ================================
 
-The second review added the three cases below.
+The second review added the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,22 @@ The second review added the three cases below.
      - serious
      - Releases are never parked and are looked up at once.
      - test=conflict, sf_messages.m
+   * - S5
+     - The shift mode held ``scan_en`` at 1 and the functional mode at 0,
+       and the layout was repaired in the functional mode alone, so the
+       scan enable was never timed. The capture data paths were timed in
+       shift only through the scan flop's unconditioned default arcs on
+       D. In test mode the clock mux feeds the AXI tree from the core
+       tree and skips the divider, which moves the AXI registers by 119 ps
+       against their functional place. On run T10 the scan enable into
+       ``u_axi_regs.bresp_q[0]``, which the port buffer drives directly,
+       misses hold by 52.4 ps at SS and 45.0 ps at FF.
+     - serious
+     - The shift mode holds only ``test_mode``, at the top and in the
+       slice, so that shift and capture are both timed at SS and FF.
+       Every hold repair of the layout is followed by one with
+       ``test_mode`` at 1 and ``scan_en`` free.
+     - slack of the shift mode, ``make flat-timing``
 
 3. Further findings
 ===================

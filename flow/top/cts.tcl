@@ -182,6 +182,18 @@ detailed_placement
 estimate_parasitics -placement
 report_port_clocks $block {ss ff}
 
+# ---------------------------------------------------------------- test clock path
+# In test mode the clock mux takes clk from a net of the core tree and skips
+# the divider register and its buffer, and the tree builder balances only
+# the functional path. Where the AXI registers then sit against the core
+# port registers is reported (+12.5 ps at SS in run T10).
+set axi_clock_pins [all_registers -clock clk_axi -clock_pins]
+set_case_analysis 1 [get_ports test_mode]
+set axi_arrivals [lmap pin $axi_clock_pins {clock_arrival $pin ss}]
+set axi_mean [expr {[tcl::mathop::+ {*}$axi_arrivals] / [llength $axi_arrivals]}]
+puts [format "cts: AXI registers %+.1f ps from the port registers in test mode" [expr {$axi_mean - [port_clock_mean ss]}]]
+set_case_analysis 0 [get_ports test_mode]
+
 # ============================================================================
 # Repair at both corners
 # ============================================================================
@@ -191,6 +203,7 @@ report_port_clocks $block {ss ff}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 8
+repair_test_hold 8
 detailed_placement
 check_placement
 
