@@ -108,9 +108,12 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # The SI pins of the top's own scan flops load nothing while scan_en is 0
 # either, and the chain link into the south strip crosses the slices in
-# more than a cycle. The equivalence proof of the stitched top with scan_en
-# held at 0 (equiv-top-stitched) shows that no chain link acts here. Before
-# the scan swap there are no SI pins.
+# more than a cycle. Case analysis on scan_en turns off only the scan
+# flop's SI arcs that are conditioned on SE. Its unconditioned default arcs
+# keep every SI pin timed (20,766 in run T10, six of them short of setup by
+# up to 300 ps at SS without this line). The equivalence proof of the
+# stitched top with scan_en held at 0 (equiv-top-stitched) shows that no
+# chain link acts here. Before the scan swap there are no SI pins.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs] > 0} {
     set_false_path -setup -to $scan_inputs
