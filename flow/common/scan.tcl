@@ -216,13 +216,33 @@ proc scan_drop_driver {net} {
 }
 
 # ---------------------------------------------------------------- enable tree
-# Every mode holds the scan enable by case analysis, so repair passes over
-# its net and leaves the SE pins behind it at whatever slew they get. This
-# lifts the case for one repair of slew and load. The parasitics must be
+# The functional SDC, which the layout reads, holds the scan enable by case
+# analysis, so repair passes over its net and leaves the SE pins behind it
+# at whatever slew they get. This lifts the case for one repair of slew and
+# load. The parasitics must be
 # estimated again once the case is gone, or the repair still sees a
 # constant net. The caller reads its SDC again afterwards.
 proc scan_enable_repair {port margin estimate} {
     unset_case_analysis [get_ports $port]
     estimate_parasitics $estimate
     repair_design -slew_margin $margin -cap_margin $margin
+}
+
+# ---------------------------------------------------------------- enable hold
+# The functional SDC holds scan_en (and at the top test_mode) at 0, so the
+# scan enable and the test clock path get no hold repair of their own. Each
+# hold repair is therefore followed by one with the enable free and the
+# ports in held at 1, which times the scan enable and the capture paths as the
+# shift mode does. Setup is not repaired in that state, since the scan
+# enable then counts against the functional period.
+proc repair_test_hold {margin enable_port {held {}}} {
+    foreach port $held {
+        set_case_analysis 1 [get_ports $port]
+    }
+    unset_case_analysis [get_ports $enable_port]
+    repair_timing -hold -hold_margin $margin
+    foreach port $held {
+        set_case_analysis 0 [get_ports $port]
+    }
+    set_case_analysis 0 [get_ports $enable_port]
 }

@@ -142,6 +142,7 @@ report_clock_latency
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
+repair_test_hold 8 scan_en
 detailed_placement
 check_placement
 

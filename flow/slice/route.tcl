@@ -61,6 +61,7 @@ read_constraints
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
+repair_test_hold 8 scan_en
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt

@@ -203,7 +203,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 8
-repair_test_hold 8
+repair_test_hold 8 scan_en test_mode
 detailed_placement
 check_placement
 

@@ -111,7 +111,7 @@ hook_repair_effort
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 8
 repair_timing -hold -hold_margin 4
-repair_test_hold 4
+repair_test_hold 4 scan_en test_mode
 
 # The placement repair took the buffer off host_birsp_valid[13], which
 # sign-off's port buffer check failed on run T9. Every port that the

@@ -262,7 +262,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
 relieve_hold_buffers $setup_target $hold_spare
 repair_timing -hold -hold_margin 4
-repair_test_hold 4
+repair_test_hold 4 scan_en test_mode
 report_corner_slack $corners
 
 # A few hold ends can stay short of the margin after the repair. Each gets

@@ -118,7 +118,7 @@ read_constraints
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 8
-repair_test_hold 8
+repair_test_hold 8 scan_en test_mode
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt

@@ -388,20 +388,6 @@ proc report_cell_count {block stage} {
     puts "$stage: $cells cells, $clock_cells of them clock buffers"
 }
 
-# The functional SDC holds test_mode and scan_en at 0, so the test clock
-# path and scan_en get no hold repair of their own. Each hold repair is
-# therefore followed by one with both freed, which times the capture paths
-# and the scan enable on clk as the shift mode does. Setup in that state is
-# not judged, since the AXI ports then count from a clock that reaches no
-# register.
-proc repair_test_hold {margin} {
-    set_case_analysis 1 [get_ports test_mode]
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $margin
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 proc report_corner_slack {corners} {
     foreach corner $corners {
         puts [format "slack %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
