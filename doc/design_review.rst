@@ -199,12 +199,13 @@ The second review added the cases below.
        tree and skips the divider, which moves the AXI registers by 119 ps
        against their functional place. On run T10 the scan enable into
        ``u_axi_regs.bresp_q[0]``, which the port buffer drives directly,
-       misses hold by 52.4 ps at SS and 45.0 ps at FF.
+       misses hold by 52.4 ps at SS and 45.0 ps at FF, and five SE pins of
+       the slice miss by up to 31.7 ps at SS.
      - serious
      - The shift mode holds only ``test_mode``, at the top and in the
        slice, so that shift and capture are both timed at SS and FF.
-       Every hold repair of the layout is followed by one with
-       ``test_mode`` at 1 and ``scan_en`` free.
+       Every hold repair of the layout, at both levels, is followed by
+       one with ``scan_en`` free and, at the top, ``test_mode`` at 1.
      - slack of the shift mode, ``make flat-timing``
 
 3. Further findings
