@@ -105,7 +105,8 @@ T10. Its six timing sessions took 6 to 7 min each, one at a time, and its
 functional audit started at 04:53. Its stack, sampled with gdb from 05:02
 on, was inside ``PathGroups::makeGroupPathEnds`` and
 ``VisitPathEnds::visitPathEnds`` in every sample, that is, visiting every
-endpoint for one path search, and the audit wrote 63 port rows a minute.
+endpoint for one path search, and the audit wrote about 60 port rows a
+minute.
 The audit searches from each input port on its own, before and after the
 exceptions are applied, and each such search costs a visit of all the
 endpoints. The figures are given in the table below, each from a session
@@ -151,11 +152,13 @@ and the run time is not cut.
 4. Not run or still open
 ========================
 
-- The before run of the four checks was stopped in its functional audit,
-  which at 63 port rows a minute for 3,208 rows in each of its two passes
-  would have ended near 06:45, with the
-  shift audit after it. No after run was made, since nothing that cuts the
-  time was changed.
+- The before run of the four checks was stopped at 05:04 in its
+  functional audit. At the rate of its first ten minutes (about 60 port
+  rows a minute, for 3,208 rows in each of two passes) that audit would
+  have run to about 06:45, and the shift audit after it. No after run was
+  made, since nothing that cuts the time was changed. The proposed cut is
+  a fill with fewer, wider cells, which needs a new finish stage, GDS, drc
+  and lvs.
 - The shift capture misses wait for a layout built with the test mode
   hold repair. The repair was tried on the tree stage alone.
 - Only the slack check was run with the new SDCs. The clocks, sdc,
