@@ -106,8 +106,7 @@ functional audit started at 04:53. Its stack, sampled with gdb from 05:02
 on, was inside ``PathGroups::makeGroupPathEnds`` and
 ``VisitPathEnds::visitPathEnds`` in every sample, that is, visiting every
 endpoint for one path search, and the audit wrote about 60 port rows a
-minute.
-The audit searches from each input port on its own, before and after the
+minute. The audit searches from each input port on its own, before and after the
 exceptions are applied, and each such search costs a visit of all the
 endpoints. The figures are given in the table below, each from a session
 of the router's timer on the sign-off database and SPEF of run T10 at SS,
@@ -141,7 +140,9 @@ The command submits the sessions side by side, and -j gives them cores,
 but it starts a session on a database only once the memory that it
 expects for the database's size is free. With the 475 MB database that it
 exports from run T10, it ran one session at a time on this 47 GB machine,
-at -j 8 in the whole run and at -j 2 here. Of the database's 1,702,787
+at -j 8 in the whole run and at -j 2 here, while the slice's run at -j 2
+on its 147 MB database ran two sessions together. Of the top database's
+1,702,787
 instances, 1,597,643 are filler cells. Without them the database is
 180 MB, which would let the two audits start together. The kit's plain
 fillers are one and two sites wide, and the decap cells, which are wider,
