@@ -63,7 +63,9 @@ Every link between the top and a slice that carries messages uses credits,
 so that both ends are registered. The sender keeps a counter for each
 credit type, set to the receiver's buffer depth by the core reset, lowers it
 by one for each message sent, raises it by one for each credit pulse, and
-sends only while it is above zero. The depths are the following.
+sends only while it is above zero. The slice's BISnp sender may also spend a
+credit pulse in the cycle after it arrives at its input register, before the
+pulse reaches the counter. The depths are the following.
 
 =====================  ==========  ======  ===========================================
 link                   sender      depth   credit returned when

@@ -233,11 +233,13 @@ does not hold.
 4.2 Other ports
 ---------------
 
-``host_birsp_ready`` is high when the host's BIRsp register is free and the
-block is initialized. Each slice has its own BIRsp queue at the top, and a
-host's BIRsp for a slice whose queue is full delays that host's later
-BIRsps only for a bounded time, because every slice retires at least one
-BIRsp every two cycles. ``dedup_split_ready`` is high when the split register is free
+``host_birsp_ready`` is high when at least one of the host's two BIRsp input
+registers is free at the start of the cycle and the block is initialized.
+The top takes one BIRsp a cycle from each host while the slice named in it
+has room. Each slice has its own BIRsp queue at the top, and a host's BIRsp
+for a slice whose queue is full delays that host's later BIRsps only for a
+bounded time, because every slice retires at least one BIRsp every two
+cycles. ``dedup_split_ready`` is high when the split register is free
 and the block is initialized. A BISnp or result waits in the block as long
 as ready is low.
 

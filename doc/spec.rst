@@ -399,6 +399,14 @@ one ``fakeram7_64x256`` (16 slots x 4 rows), each row holding 16 lines x 16
 hosts. The count of outstanding acknowledgments of each slot is kept in
 flops for the commit.
 
+The next walk starts only once the split walked before it has at most 8
+answers outstanding, or at most 63 cycles after that walk ended. The rows of
+the split being walked are held in flops, so its BIRsps retire one a cycle,
+while a BIRsp for an earlier split costs a read-modify-write of two cycles
+(section 7.3). Without the hold, late answers of each split queue behind
+these read-modify-writes and keep the BI entries and the next walks waiting.
+The bound of 63 cycles keeps a slow host from stopping the walks.
+
 The commit is offered once the walk has ended, the count is zero and no BI
 entry of a line of the frame is outstanding. A host that held a line
 modified sends its BIRsp only after the memory channel has completed the
@@ -448,10 +456,12 @@ any other split            one every 2 cycles  its acknowledgment row, read and
                                                written
 =========================  ==================  =================================
 
-The sustained rate of a mix is measured by the testbench. A BIRsp for a slice
-whose queue at the top is full holds the host's BIRsp register, and so delays
-that host's BIRsp to other slices as well. The delay is bounded, because
-every slice retires at least one BIRsp every two cycles.
+The sustained rate of a mix is measured by the testbench. Each host port
+has two BIRsp input registers, written in turn, so it takes one BIRsp a cycle
+with a registered ready. A BIRsp for a slice whose queue at the top is full
+holds the host's BIRsp registers, and so delays that host's BIRsp to other
+slices as well. The delay is bounded, because every slice retires at least
+one BIRsp every two cycles.
 
 8. Host flow control
 ====================

@@ -235,36 +235,59 @@ module psf_host_port
     bisnp_skid <= bisnp_take_data;
   end
 
-  // ---------------------------------------------------------------- BIRsp input register
-  logic birsp_ready_q;
-  logic birsp_transfer;
-  logic birsp_valid_next;
-  logic birsp_clk;
+  // ---------------------------------------------------------------- BIRsp input registers
+  logic                                birsp_ready_q;
+  logic                                birsp_transfer;
+  logic                                birsp_full;
+  logic                                birsp_full_next;
+  logic                                birsp_write_index;
+  logic                                birsp_read_index;
+  logic [1:0]                          birsp_clk;
+  logic [1:0][BIRSP_BITS-1:0]          birsp_entry;
 
+  // Two entries written in turn take one BIRsp a cycle with ready from a
+  // register. The pins drive the entries' inputs alone, and the read mux
+  // sits on the crossbar side. Ready is low only while both entries are
+  // full, so a transfer always finds one free, and the transfer then needs
+  // one gate to reach each register.
   assign host_birsp_ready = birsp_ready_q && port_enable;
   assign birsp_transfer   = host_birsp_valid && birsp_ready_q && port_open;
-  assign birsp_valid_next = birsp_transfer || (birsp_valid && !birsp_pop);
+  assign birsp_full_next  = !birsp_pop && (birsp_full || (birsp_transfer && birsp_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      birsp_valid   <= 1'b0;
-      birsp_ready_q <= 1'b0;
+      birsp_valid       <= 1'b0;
+      birsp_full        <= 1'b0;
+      birsp_ready_q     <= 1'b0;
+      birsp_write_index <= 1'b0;
+      birsp_read_index  <= 1'b0;
     end else begin
-      birsp_valid   <= birsp_valid_next;
-      birsp_ready_q <= !birsp_valid_next;
+      birsp_valid       <= birsp_transfer || birsp_full || (birsp_valid && !birsp_pop);
+      birsp_full        <= birsp_full_next;
+      birsp_ready_q     <= !birsp_full_next;
+      birsp_write_index <= birsp_write_index ^ birsp_transfer;
+      birsp_read_index  <= birsp_read_index ^ birsp_pop;
     end
   end
 
-  sf_clock_gate u_birsp_gate (
-    .clk         (clk),
-    .enable      (birsp_transfer || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (birsp_clk)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : birsp_entries
+    logic [BIRSP_BITS-1:0] word;
 
-  always_ff @(posedge birsp_clk) begin
-    birsp_data <= host_birsp_data;
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((birsp_transfer && (birsp_write_index == 1'(entry))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (birsp_clk[entry])
+    );
+
+    always_ff @(posedge birsp_clk[entry]) begin
+      word <= host_birsp_data;
+    end
+
+    assign birsp_entry[entry] = word;
   end
+
+  assign birsp_data = birsp_entry[birsp_read_index];
 
   // ---------------------------------------------------------------- first transfer
   always_ff @(posedge clk) begin

@@ -154,7 +154,10 @@ module sf_bi_queue
   assign entry_tag     = {entry_generation[allocate_index] + 1'b1, allocate_index, KIND_BI_ENTRY};
   assign snoop_message = {snoop_hosts, snoop_walk ? walk_tag : entry_tag, snoop_line, snoop_opcode};
 
-  assign send   = (credits != '0) && (!queue_empty || snoop_valid);
+  // A credit pulse may be spent in the cycle after it arrives, before it
+  // reaches the count. That takes one cycle off the credit loop, in which
+  // four credits otherwise carry at most four BISnps in seven cycles.
+  assign send   = ((credits != '0) || credit_input) && (!queue_empty || snoop_valid);
   assign bypass = send && queue_empty;
 
   sf_gated_fifo #(

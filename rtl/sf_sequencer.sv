@@ -207,6 +207,8 @@ module sf_sequencer
   logic [$clog2(SPLIT_SLOTS+1)-1:0] order_count;
   logic                    walk_end;
   logic [4:0]              walk_count;
+  logic [5:0]              hold_count;
+  logic                    walk_held;
 
   sf_fifo #(
     .WIDTH (SLOT_BITS),
@@ -225,7 +227,8 @@ module sf_sequencer
 
   // The open rows of the previous walk go back to the SRAM only if they
   // still hold outstanding bits. Rows of a free slot are zero in the SRAM.
-  assign start_possible  = run && !walk_active && !writeback_active && !order_empty && !rmw_read && !rmw_busy;
+  assign start_possible  = run && !walk_active && !writeback_active && !order_empty && !rmw_read && !rmw_busy &&
+                           !walk_held;
   assign writeback_start = start_possible && rows_valid && (outstanding[walk_slot] != '0);
   assign walk_start      = start_possible && !writeback_start;
 
@@ -270,6 +273,24 @@ module sf_sequencer
           writeback_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- hold between walks
+  // The next walk waits until the split just walked has at most 8 answers
+  // outstanding, so that few of its late BIRsps cost a read-modify-write of
+  // two cycles. A slow host holds the next walk for at most 63 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      walk_held  <= 1'b0;
+    end else begin
+      if (walk_active) begin
+        hold_count <= '0;
+      end else if (walk_held && !(&hold_count)) begin
+        hold_count <= hold_count + 1'b1;
+      end
+      walk_held <= rows_valid && (outstanding[walk_slot] > COUNT_BITS'(8)) && !(&hold_count);
     end
   end
 
