@@ -77,7 +77,7 @@ park reservation       top         16      the read passes the CAM check unparke
 split                  top         4       the split takes a slot
 BIRsp                  top         8       the slice has counted or dropped it
 lookup result          slice       4       the result leaves the top's buffer
-BISnp                  slice       4       every addressed host has taken the BISnp
+BISnp                  slice       6       every addressed host has taken the BISnp
 =====================  ==========  ======  ===========================================
 
 A read costs a read credit and a park reservation, and a release a release

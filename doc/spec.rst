@@ -463,6 +463,34 @@ holds the host's BIRsp registers, and so delays that host's BIRsp to other
 slices as well. The delay is bounded, because every slice retires at least
 one BIRsp every two cycles.
 
+7.4 BISnp credits
+-----------------
+
+A slice sends a BISnp only with a credit for the top's BISnp buffer of that
+slice. The round trip of a credit takes 6 cycles, through the registers
+listed below. The slice may spend a credit in the cycle after it reaches the
+credit input register, so the count itself adds no cycle.
+
+=====  ============================================================
+cycle  register
+=====  ============================================================
+1      slice BISnp output register
+2      buffer entry, pending hosts
+3      buffer offer register, taken by the hosts
+4      registered takes, entry retired
+5      buffer credit register
+6      slice credit input register, credit spent
+=====  ============================================================
+
+A slice looks up one line a cycle, and every read, replay or walk lookup may
+send a BISnp. Their answers retire at one a cycle for the split being walked
+and for BI entries (section 7.3), and each host port takes one BIRsp a
+cycle, so the link is sized for one BISnp a cycle. That needs one credit for
+each cycle of the round trip, and ``BISNP_CREDITS`` is 6, which is also the
+depth of each slice's BISnp buffer at the top. With 4 credits and a loop of
+7 cycles the link carried at most 4 BISnps in 7 cycles, and the BISnp queue
+then held the intake.
+
 8. Host flow control
 ====================
 

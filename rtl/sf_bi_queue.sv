@@ -155,8 +155,8 @@ module sf_bi_queue
   assign snoop_message = {snoop_hosts, snoop_walk ? walk_tag : entry_tag, snoop_line, snoop_opcode};
 
   // A credit pulse may be spent in the cycle after it arrives, before it
-  // reaches the count. That takes one cycle off the credit loop, in which
-  // four credits otherwise carry at most four BISnps in seven cycles.
+  // reaches the count. That takes the credit loop to 6 cycles, which the 6
+  // credits cover at one BISnp a cycle.
   assign send   = ((credits != '0) || credit_input) && (!queue_empty || snoop_valid);
   assign bypass = send && queue_empty;
 

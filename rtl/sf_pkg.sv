@@ -37,7 +37,7 @@ package sf_pkg;
   localparam int SPLIT_QUEUE_DEPTH  = 4;
   localparam int BIRSP_QUEUE_DEPTH  = 8;
   localparam int RESULT_CREDITS     = 4;
-  localparam int BISNP_CREDITS      = 4;
+  localparam int BISNP_CREDITS      = 6;
   localparam int WRITE_BUFFER_DEPTH = 6;
 
   // ---------------------------------------------------------------- host request, 80 bits
