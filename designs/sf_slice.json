@@ -50,6 +50,7 @@
       "rtl/psf_frame_slice.sv",
       "rtl/psf_host_port.sv",
       "rtl/psf_queue.sv",
+      "rtl/psf_read_queue.sv",
       "rtl/psf_request_crossbar.sv",
       "rtl/psf_request_lane.sv",
       "rtl/psf_request_queue.sv",

@@ -215,8 +215,12 @@ discarded and counted in ``READ_OVERRUNS``. Releases are never held behind
 reads. A read that waits, at the top or parked in a slice, never stops a
 release of the same host.
 
-Within one host, requests of one class reach their slice in the order they
-were sent. A release may overtake a read of the same host.
+Within one host, releases reach their slices in the order they were sent,
+and so do the reads for one slice. A read may overtake an older read of the
+same host for another slice, because the read queue offers each slice the
+oldest read that it holds for that slice. Reads for different slices never
+share a line, set or frame, so their order has no effect on any result. A
+release may overtake a read of the same host.
 
 A host has at most one request of a line outstanding, ``BICONFLICT``
 aside. It sends a read, ``WR_BACK`` or ``CLEAN_EVICT`` of a line only after

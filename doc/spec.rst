@@ -68,7 +68,8 @@ The top holds the units below.
 unit                   content
 =====================  ===========================================================
 host ports             16 groups of request, BISnp and BIRsp registers under
-                       their pins, with each host's read and release queues
+                       their pins, with each host's read queue (an oldest read
+                       for each slice) and release queue
 request crossbar       slice selection and six 16-to-1 round-robin arbiters with
                        their request muxes, credit counters for each slice
 BI crossbar            a 6-to-1 arbiter per host, multicast BISnp entries retired
@@ -501,10 +502,17 @@ the host, which keeps at most 6 reads outstanding, and the read queue never
 overflows. A read costs the top a read credit and a park reservation of its
 slice, and a release costs a release credit only (section 6.3).
 
-The request crossbar grants a host at most once every two cycles in each
-class, because it pops the host queues from registers. A single host that
-streams one class therefore runs at half rate. The top returns a result
-credit to a slice when the result enters the ``mc_`` output register.
+The read queue offers each slice the oldest read that it holds for that
+slice, so a read that waits for a busy slice never holds a read of the same
+host for an idle one. Each entry keeps the slice selected from its frame
+when it is written, and the offer of each slice is registered. Reads of one
+host for one slice keep their order (Pleat-SF interface section 4.1).
+
+The request crossbar grants a host's reads for one slice, and its releases,
+at most once every two cycles, because it pops the host queues from
+registers. A single host that streams releases, or reads for one slice,
+therefore runs at half rate. The top returns a result credit to a slice when
+the result enters the ``mc_`` output register.
 
 Reads and releases are kept apart from the host port to the lookup, because
 a shared path can deadlock the slice in two ways. When every BI entry waits

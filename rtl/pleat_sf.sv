@@ -134,10 +134,9 @@ module pleat_sf
   end
 
   // ---------------------------------------------------------------- host ports
-  logic [HOSTS-1:0]                    read_valid;
-  logic [HOSTS-1:0][SLICES-1:0]        read_slice;
-  logic [HOSTS-1:0][REQ_USED_BITS-1:0] read_data;
-  logic [HOSTS-1:0]                    read_pop;
+  logic [HOSTS-1:0][SLICES-1:0]        read_valid;
+  logic [HOSTS-1:0][SLICES-1:0][REQ_USED_BITS-1:0] read_data;
+  logic [HOSTS-1:0][SLICES-1:0]        read_pop;
   logic [HOSTS-1:0]                    release_valid;
   logic [HOSTS-1:0][SLICES-1:0]        release_slice;
   logic [HOSTS-1:0][REQ_USED_BITS-1:0] release_data;
@@ -164,7 +163,6 @@ module pleat_sf
       .host_req_ready   (host_req_ready[host]),
       .host_req_data    (host_req_data[REQ_BITS*host +: REQ_USED_BITS]),
       .read_valid       (read_valid[host]),
-      .read_slice       (read_slice[host]),
       .read_data        (read_data[host]),
       .read_pop         (read_pop[host]),
       .release_valid    (release_valid[host]),
@@ -193,7 +191,6 @@ module pleat_sf
     .rst_n                    (rst_core_sync_n),
     .scan_en                  (scan_en),
     .read_valid               (read_valid),
-    .read_slice               (read_slice),
     .read_data                (read_data),
     .read_pop                 (read_pop),
     .release_valid            (release_valid),

@@ -15,10 +15,9 @@ module psf_host_port
   output logic                      host_req_ready,
   input  logic [REQ_USED_BITS-1:0]  host_req_data,
 
-  output logic                      read_valid,
-  output logic [SLICES-1:0]         read_slice,
-  output logic [REQ_USED_BITS-1:0]  read_data,
-  input  logic                      read_pop,
+  output logic [SLICES-1:0]         read_valid,
+  output logic [SLICES-1:0][REQ_USED_BITS-1:0] read_data,
+  input  logic [SLICES-1:0]         read_pop,
   output logic                      release_valid,
   output logic [SLICES-1:0]         release_slice,
   output logic [REQ_USED_BITS-1:0]  release_data,
@@ -126,20 +125,20 @@ module psf_host_port
   logic [RELEASE_COUNT:0]   release_count_next;
   logic                     release_arriving;
 
-  psf_request_queue #(
-    .WIDTH (QUEUE_BITS),
+  psf_read_queue #(
+    .WIDTH (REQ_USED_BITS),
     .DEPTH (HOST_READ_DEPTH)
   ) u_read_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (read_push),
-    .push_data  ({request_slice, request_q}),
+    .push_slice (request_slice),
+    .push_data  (request_q),
     .pop        (read_pop),
     .head_valid (read_valid),
-    .head_data  ({read_slice, read_data}),
-    .full       (read_full),
-    .count      ()
+    .head_data  (read_data),
+    .full       (read_full)
   );
 
   psf_request_queue #(

@@ -9,10 +9,9 @@ module psf_request_crossbar
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  input  logic [HOSTS-1:0]                    read_valid,
-  input  logic [HOSTS-1:0][SLICES-1:0]        read_slice,
-  input  logic [HOSTS-1:0][REQ_USED_BITS-1:0] read_data,
-  output logic [HOSTS-1:0]                    read_pop,
+  input  logic [HOSTS-1:0][SLICES-1:0]        read_valid,
+  input  logic [HOSTS-1:0][SLICES-1:0][REQ_USED_BITS-1:0] read_data,
+  output logic [HOSTS-1:0][SLICES-1:0]        read_pop,
   input  logic [HOSTS-1:0]                    release_valid,
   input  logic [HOSTS-1:0][SLICES-1:0]        release_slice,
   input  logic [HOSTS-1:0][REQ_USED_BITS-1:0] release_data,
@@ -25,7 +24,7 @@ module psf_request_crossbar
   input  logic [SLICES-1:0]                   slice_req_read_credit
 );
 
-  logic [HOSTS-1:0]             read_masked;
+  logic [HOSTS-1:0][SLICES-1:0] read_masked;
   logic [HOSTS-1:0]             release_masked;
   logic [SLICES-1:0][HOSTS-1:0] read_request;
   logic [SLICES-1:0][HOSTS-1:0] release_request;
@@ -33,16 +32,20 @@ module psf_request_crossbar
   logic [SLICES-1:0][HOSTS-1:0] release_grant;
   logic [HOSTS-1:0]             last_release;
 
+  logic [SLICES-1:0][HOSTS-1:0][REQ_USED_BITS-1:0] read_lane_data;
+
   // ---------------------------------------------------------------- requests by slice
   // The pops are registered, so a head that was granted is still shown for
   // one cycle while its queue pops. That head is kept out of arbitration,
-  // which takes the host queues out of the arbiter's cycle. The masks are
-  // copies of the pop registers that stay beside the lanes, while the pops
-  // themselves run out to the host ports.
+  // which takes the host queues out of the arbiter's cycle. A host offers a
+  // read to each slice, and only the read that was granted is masked. The
+  // masks are copies of the pop registers that stay beside the lanes, while
+  // the pops themselves run out to the host ports.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int host = 0; host < HOSTS; host++) begin
-        read_request[slice][host]    = read_valid[host] && !read_masked[host] && read_slice[host][slice];
+        read_request[slice][host]    = read_valid[host][slice] && !read_masked[host][slice];
+        read_lane_data[slice][host]  = read_data[host][slice];
         release_request[slice][host] = release_valid[host] && !release_masked[host] && release_slice[host][slice];
       end
     end
@@ -57,7 +60,7 @@ module psf_request_crossbar
       .read_request       (read_request[slice]),
       .release_request    (release_request[slice]),
       .release_turn       (~last_release),
-      .read_data          (read_data),
+      .read_data          (read_lane_data[slice]),
       .release_data       (release_data),
       .read_grant         (read_grant[slice]),
       .release_grant      (release_grant[slice]),
@@ -70,15 +73,20 @@ module psf_request_crossbar
   end
 
   // ---------------------------------------------------------------- pops
-  logic [HOSTS-1:0] read_granted;
-  logic [HOSTS-1:0] release_granted;
+  logic [HOSTS-1:0][SLICES-1:0] read_granted;
+  logic [HOSTS-1:0]             read_granted_turn;
+  logic [HOSTS-1:0]             release_granted;
 
   always_comb begin
-    read_granted    = '0;
     release_granted = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      read_granted    = read_granted | read_grant[slice];
       release_granted = release_granted | release_grant[slice];
+      for (int host = 0; host < HOSTS; host++) begin
+        read_granted[host][slice] = read_grant[slice][host];
+      end
+    end
+    for (int host = 0; host < HOSTS; host++) begin
+      read_granted_turn[host] = |(read_granted[host] & release_slice[host]);
     end
   end
 
@@ -97,13 +105,15 @@ module psf_request_crossbar
   end
 
   // Reads and releases of one host take turns when both wait for one slice,
-  // so that neither class can hold the other for more than one grant.
+  // so that neither class can hold the other for more than one grant. Only
+  // a read for the slice of the release head counts, because reads for
+  // other slices never meet that release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_release <= '0;
     end else begin
       for (int host = 0; host < HOSTS; host++) begin
-        if (read_granted[host]) begin
+        if (read_granted_turn[host]) begin
           last_release[host] <= 1'b0;
         end else if (release_granted[host]) begin
           last_release[host] <= 1'b1;

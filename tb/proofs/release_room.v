@@ -8,7 +8,7 @@ module release_room (
   input         slices_ready,
   input         host_req_valid,
   input  [65:0] host_req_data,
-  input         read_pop,
+  input  [5:0]  read_pop,
   input         release_pop,
   input         bisnp_take,
   input  [63:0] bisnp_take_data,
@@ -19,7 +19,7 @@ module release_room (
 );
 
   wire host_req_ready;
-  wire read_valid;
+  wire [5:0] read_valid;
   wire release_valid;
   wire bisnp_room;
   wire birsp_valid;
@@ -34,7 +34,6 @@ module release_room (
     .host_req_ready   (host_req_ready),
     .host_req_data    (host_req_data),
     .read_valid       (read_valid),
-    .read_slice       (),
     .read_data        (),
     .read_pop         (read_pop),
     .release_valid    (release_valid),
@@ -89,7 +88,7 @@ module release_room (
     if (steps < 4) assume (!rst_n);
 
     // crossbar pops only what is offered
-    assume (!read_pop || read_valid);
+    assume ((read_pop & ~read_valid) == 6'd0);
     assume (!release_pop || release_valid);
     assume (!birsp_pop || birsp_valid);
     assume (!bisnp_take || bisnp_room);
