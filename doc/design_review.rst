@@ -281,8 +281,8 @@ Pleat-SF interface (sections 6, 10 and 4.2).
 ==================================
 
 The cases below were found in the RTL, the protocol models and the layout
-runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B9 are
-open and have no fix yet.
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B8 is fixed,
+and B6, B7 and B9 are open.
 
 .. list-table::
    :header-rows: 1
@@ -364,30 +364,29 @@ open and have no fix yet.
        the load stays at 4 fF until the input paths are reworked.
      - run T2
    * - B8
-     - The testbench measures 4.614 lookups a cycle in the copy-on-write
-       storm against the goal of 5.0, and 0.67 in the one-way pattern.
+     - The testbench measured 4.614 lookups a cycle in the copy-on-write
+       storm against the goal of 5.0. Over the storm window the slices
+       looked up in 76.7% of their cycles, waited on BISnp queue room or BI
+       entries in 11.2%, were empty in 7.9% and drained in 4.2%. The BISnp
+       credit loop took 7 cycles, so 4 credits carried at most 0.57 BISnp a
+       cycle. The host port's single BIRsp register passed one BIRsp in two
+       cycles, so split answers came late, took two-cycle read-modify-writes
+       of their row and kept BI entries and walks waiting. In 63% of the
+       empty cycles the reads for a slice waited behind host queue heads
+       for other slices.
      - serious
-     - Open. Over the 857-cycle storm window the six slices look up in
-       76.7% of their cycles, wait on BISnp queue room or BI entries in
-       11.2%, are empty in 7.9% and drain in 4.2%, which is below the bound
-       of one in 13. Probes bound into the slices and ports show two
-       causes. The BISnp credit loop takes 7 cycles, so 4 credits carry at
-       most 0.57 BISnp a cycle, and 72% of the wait cycles are for queue
-       room with the credits in flight. The host port's BIRsp register has
-       a registered ready and passes one BIRsp in two cycles, so split
-       answers take 47.7 cycles on average to retire, 535 of them arrive
-       after the next walk has started and take two-cycle read-modify-writes,
-       and the last commit comes 121 to 152 cycles after the last walk. In
-       63% of the empty cycles the reads for that slice wait behind host
-       queue heads for other slices, and in the rest the one host with work
-       for it was granted in the cycle before. More credits alone (3.658 with 6) load the BIRsp
-       return further and lower the figure. A trial change, not in the RTL,
-       with a second BIRsp register in the host port, a credit spent in the
-       cycle after it arrives and a hold between walks while more than 8
-       answers are owed, gave 4.999 in the same run and 5.010 on average
-       over 24 seeds, so it needs more before the goal is met, besides
-       layout and sign-off.
-     - test=workload
+     - Fixed. Each host port has two BIRsp input registers and takes one
+       BIRsp a cycle. A BISnp credit may be spent in the cycle after it
+       arrives, which shortens the loop to 6 cycles, and 6 credits cover it
+       (specification section 7.4). The next walk waits while the split
+       walked before it owes more than 8 answers, for at most 63 cycles.
+       The host read queue offers each slice its oldest read. The storm
+       figure is 5.197 at the testbench's seed and 5.085 to 5.247 (mean
+       5.176) over seeds 1 to 24. At the testbench's seed the slices now look
+       up in 86.7% of their cycles, wait in 0.1%, are empty in 2.4% and
+       drain in 10.8%.
+     - test=workload (storm figure), the 24-seed sweep of the storm
+       throughput run record
    * - B9
      - The park queue is one FIFO, and its head replays only once its slot
        has committed. A read parked on a pending split therefore holds the
@@ -400,14 +399,18 @@ open and have no fix yet.
        order is still the one the interface allows, so no result is wrong,
        but splits of a slice stall for the whole time.
      - minor
-     - Open. A park queue kept in park order, whose replay register takes
-       the oldest read of a committed slot, passes all 12 runs on the
-       testbench of commit f8a1d04 and holds a committed slot for at
-       most 25 cycles. It changes the replay order between frames, so the
+     - Open. The storm does not meet the case. At seeds 1 to 3 no read is
+       parked in the storm window, and no slice has a committed slot while
+       a split waits, so the hold costs the storm no cycle. A
+       park queue kept in park order, whose replay register takes the
+       oldest read of a committed slot, passes all 12 runs on the
+       testbench of commit f8a1d04 and holds a committed slot for at most
+       25 cycles. It changes the replay order between frames, so the
        testbench's commit_hold phase and one model rule must follow it,
-       and it adds a 16-entry shift store to the intake, so it waits for a
-       timing run.
-     - test=random, test=commit_hold
+       and it adds a 16-entry shift store to the slice intake, whose
+       outline is frozen.
+     - test=random, test=commit_hold; the storm throughput run record for
+       the storm
 
 5. Checked without a fault
 ==========================

@@ -823,16 +823,20 @@ shift. A chain holds 14,469 to 14,476 flops and up to 7 lockup latches
 
 ``WAYS`` sets the size. It is 12 and accepted from 6 to 16, and the
 floorplan, the register map and the fail map are given for 12. The planned
-cell counts and those at synthesis are listed below, with the run whose
-netlist gave each figure.
+cell counts and those at synthesis are listed below, with the run or RTL
+whose netlist gave each figure.
 
-================  =======  ==========================  ======
+================  =======  ==========================  ==============
 level             planned  at synthesis                run
-================  =======  ==========================  ======
+================  =======  ==========================  ==============
 slice, 12 ways    48,000   57,733 (15,837 registers)   S6
-top               30,000   60,120                      T4
-block, 12 ways    318,000  406,518
-================  =======  ==========================  ======
+top               30,000   85,798 (23,633 registers)   RTL of a103c94
+block, 12 ways    318,000  432,196
+================  =======  ==========================  ==============
+
+The top had 60,120 cells in run T4. The read queue of section 8 adds about
+22,000, most of them in the six read muxes of each host port, and the larger
+BISnp buffers of section 7.4 add about 2,400.
 
 Most of the slice's excess over the estimate is one inverter for each flop,
 because the kit's flops have only an inverted output (QN). The slice also has
@@ -926,5 +930,15 @@ die             601.344 x 460.890     277,153
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The open findings that may call for one
-are B6, B8 and B9 of the Pleat-SF design review (section 4).
+are B6 and B9 of the Pleat-SF design review (section 4). The changes made
+after the freeze are listed below.
+
+=======  =================================================================
+finding  change
+=======  =================================================================
+B8       storm goal of 5.0 lookups a cycle: two BIRsp input registers in
+         each host port, 6 BISnp credits spent on arrival (section 7.4),
+         the hold between walks (section 7.2) and a read queue that offers
+         each slice its oldest read (section 8)
+=======  =================================================================
 
