@@ -66,7 +66,8 @@ and 6 credits         5.139   4.920   5.043   5.139
 and read queue        5.197   5.085   5.176   5.247
 ====================  ======  ======  ======  ======
 
-The shares of slice cycles in the storm window at seed 1 are listed below.
+The shares of slice cycles in the storm window at seed 1 are listed below,
+with the free BI entries of a slice, out of 16, over the same cycles.
 
 =========================  ===========  ===========
 item                       bf3eb89      a103c94
@@ -76,6 +77,9 @@ lookup                     76.7%        86.7%
 wait on BI resources       11.2%        0.1%
 empty                      7.9%         2.4%
 drain                      4.2%         10.8%
+free BI entries, mean      9.0          11.8
+free BI entries, minimum   0            2
+at most 8 BI entries free  44.8%        6.9%
 lookups_per_cycle          5.984        5.984
 max_latency_cycles         11           11
 oneway_lookups_per_cycle   0.670        0.670
@@ -129,7 +133,9 @@ a103c94 passed lock and design and failed bench with 14 of 15 items.
 ``test=random,seed=1`` failed at cycle 7,094 with "no allowed set of BISnps
 arrived for an undecided walk order", the known failure of
 ``test=random``, which passes on the base at that seed. The storm figure
-there was 5.197 and the latency 11 cycles.
+there was 5.197 and the latency 11 cycles. The same run on c540bb9, and
+the slice's own configuration (``signoff/sf_slice.toml``, same groups) on
+a103c94, gave the same result.
 
 .. code-block:: text
 
@@ -154,10 +160,17 @@ was not committed (testbench known misses, section 1). Both protocol models pass
 unchanged (4,470,004 and 3,136,554 states, 225 s and 146 s with 2 threads),
 and the host port's release-room proof passes while its bad input fails.
 
+``signoff run signoff/pleat_sf.toml --only coverage -j 2`` on c540bb9
+ended in an error, because its coverage build of ``test=random,seed=2``
+failed at cycle 7,085 with the same walk-order message, so no coverage
+figure was produced.
+
 6. Not run
 ==========
 
-Layout, flat timing, the netlist simulation, equivalence, coverage, mutants
-and the rest of sign-off were not run on the fixed RTL. The slice was not
-synthesized as a whole. The bench group cannot pass until the failure of
-``test=random`` is resolved.
+Layout, flat timing, the netlist simulation, equivalence, mutants and the
+rest of sign-off were not run on the fixed RTL, and coverage gave no
+figure. The slice was not synthesized as a whole. The bench and coverage
+groups cannot pass until the failure of ``test=random`` is resolved, and
+the commit check that misses a BI entry allocated in its own cycle (seed
+40) is open.
