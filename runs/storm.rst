@@ -135,7 +135,7 @@ arrived for an undecided walk order", the known failure of
 ``test=random``, which passes on the base at that seed. The storm figure
 there was 5.197 and the latency 11 cycles. The same run on c540bb9, and
 the slice's own configuration (``signoff/sf_slice.toml``, same groups) on
-a103c94, gave the same result.
+c1aa561, with the same RTL, gave the same result.
 
 .. code-block:: text
 
