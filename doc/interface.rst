@@ -214,8 +214,12 @@ discarded and counted in ``READ_OVERRUNS``. Releases are never held behind
 reads. A read that waits, at the top or parked in a slice, never stops a
 release of the same host.
 
-Within one host, requests of one class reach their slice in the order they
-were sent. A release may overtake a read of the same host.
+Within one host, releases reach their slices in the order they were sent,
+and so do the reads for one slice. A read may overtake an older read of the
+same host for another slice, because the read queue offers each slice the
+oldest read that it holds for that slice. Reads for different slices never
+share a line, set or frame, so their order has no effect on any result. A
+release may overtake a read of the same host.
 
 A host has at most one request of a line outstanding, ``BICONFLICT``
 aside. It sends a read, ``WR_BACK`` or ``CLEAN_EVICT`` of a line only after
@@ -232,11 +236,13 @@ does not hold.
 4.2 Other ports
 ---------------
 
-``host_birsp_ready`` is high when the host's BIRsp register is free and the
-block is initialized. Each slice has its own BIRsp queue at the top, and a
-host's BIRsp for a slice whose queue is full delays that host's later
-BIRsps only for a bounded time, because every slice retires at least one
-BIRsp every two cycles. ``dedup_split_ready`` is high when the split register is free
+``host_birsp_ready`` is high when at least one of the host's two BIRsp input
+registers is free at the start of the cycle and the block is initialized.
+The top takes one BIRsp a cycle from each host while the slice named in it
+has room. Each slice has its own BIRsp queue at the top, and a host's BIRsp
+for a slice whose queue is full delays that host's later BIRsps only for a
+bounded time, because every slice retires at least one BIRsp every two
+cycles. ``dedup_split_ready`` is high when the split register is free
 and the block is initialized. A BISnp or result waits in the block as long
 as ready is low.
 

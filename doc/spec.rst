@@ -68,7 +68,8 @@ The top holds the units below.
 unit                   content
 =====================  ===========================================================
 host ports             16 groups of request, BISnp and BIRsp registers under
-                       their pins, with each host's read and release queues
+                       their pins, with each host's read queue (an oldest read
+                       for each slice) and release queue
 request crossbar       slice selection and six 16-to-1 round-robin arbiters with
                        their request muxes, credit counters for each slice
 BI crossbar            a 6-to-1 arbiter per host, multicast BISnp entries retired
@@ -408,6 +409,14 @@ one ``fakeram7_64x256`` (16 slots x 4 rows), each row holding 16 lines x 16
 hosts. The count of outstanding acknowledgments of each slot is kept in
 flops for the commit.
 
+The next walk starts only once the split walked before it has at most 8
+answers outstanding, or at most 63 cycles after that walk ended. The rows of
+the split being walked are held in flops, so its BIRsps retire one a cycle,
+while a BIRsp for an earlier split costs a read-modify-write of two cycles
+(section 7.3). Without the hold, late answers of each split queue behind
+these read-modify-writes and keep the BI entries and the next walks waiting.
+The bound of 63 cycles keeps a slow host from stopping the walks.
+
 The commit is offered once the walk has ended, the count is zero and no BI
 entry of a line of the frame is outstanding. A host that held a line
 modified sends its BIRsp only after the memory channel has completed the
@@ -457,10 +466,40 @@ any other split            one every 2 cycles  its acknowledgment row, read and
                                                written
 =========================  ==================  =================================
 
-The sustained rate of a mix is measured by the testbench. A BIRsp for a slice
-whose queue at the top is full holds the host's BIRsp register, and so delays
-that host's BIRsp to other slices as well. The delay is bounded, because
-every slice retires at least one BIRsp every two cycles.
+The sustained rate of a mix is measured by the testbench. Each host port
+has two BIRsp input registers, written in turn, so it takes one BIRsp a cycle
+with a registered ready. A BIRsp for a slice whose queue at the top is full
+holds the host's BIRsp registers, and so delays that host's BIRsp to other
+slices as well. The delay is bounded, because every slice retires at least
+one BIRsp every two cycles.
+
+7.4 BISnp credits
+-----------------
+
+A slice sends a BISnp only with a credit for the top's BISnp buffer of that
+slice. The round trip of a credit takes 6 cycles, through the registers
+listed below. The slice may spend a credit in the cycle after it reaches the
+credit input register, so the count itself adds no cycle.
+
+=====  ============================================================
+cycle  register
+=====  ============================================================
+1      slice BISnp output register
+2      buffer entry, pending hosts
+3      buffer offer register, taken by the hosts
+4      registered takes, entry retired
+5      buffer credit register
+6      slice credit input register, credit spent
+=====  ============================================================
+
+A slice looks up one line a cycle, and every read, replay or walk lookup may
+send a BISnp. Their answers retire at one a cycle for the split being walked
+and for BI entries (section 7.3), and each host port takes one BIRsp a
+cycle, so the link is sized for one BISnp a cycle. That needs one credit for
+each cycle of the round trip, and ``BISNP_CREDITS`` is 6, which is also the
+depth of each slice's BISnp buffer at the top. With 4 credits and a loop of
+7 cycles the link carried at most 4 BISnps in 7 cycles, and the BISnp queue
+then held the intake.
 
 8. Host flow control
 ====================
@@ -472,10 +511,17 @@ the host, which keeps at most 6 reads outstanding, and the read queue never
 overflows. A read costs the top a read credit and a park reservation of its
 slice, and a release costs a release credit only (section 6.3).
 
-The request crossbar grants a host at most once every two cycles in each
-class, because it pops the host queues from registers. A single host that
-streams one class therefore runs at half rate. The top returns a result
-credit to a slice when the result enters the ``mc_`` output register.
+The read queue offers each slice the oldest read that it holds for that
+slice, so a read that waits for a busy slice never holds a read of the same
+host for an idle one. Each entry keeps the slice selected from its frame
+when it is written, and the offer of each slice is registered. Reads of one
+host for one slice keep their order (Pleat-SF interface section 4.1).
+
+The request crossbar grants a host's reads for one slice, and its releases,
+at most once every two cycles, because it pops the host queues from
+registers. A single host that streams releases, or reads for one slice,
+therefore runs at half rate. The top returns a result credit to a slice when
+the result enters the ``mc_`` output register.
 
 Reads and releases are kept apart from the host port to the lookup, because
 a shared path can deadlock the slice in two ways. When every BI entry waits
@@ -798,6 +844,12 @@ top               30,000    60,114 (20,829 registers)   99,738    T10
 block, 12 ways    318,000   406,512                     506,328
 ================  ========  ==========================  ========  ======
 
+The RTL changes after the freeze (section 16) add cells to the top. The read
+queue of section 8 adds about 22,000, most of them in the six read muxes of
+each host port, and the larger BISnp buffers of section 7.4 about 2,400, so
+that synthesis of the RTL of commit a103c94 gave 85,798 cells (23,633
+registers) for the top. The tables below are those of run T10.
+
 The locked planned sizes (96,000 cells a slice and 60,000 at the top) are
 set at twice the estimates, and the sign-off size check derives its ceiling
 from them (90,000 cells at the top). They are limits, not expected counts.
@@ -1013,8 +1065,14 @@ change                                     reason
 an entry with a double-bit error is kept   review case S4, lost directory entry after
 as a poisoned entry of its whole set       a double-bit error (Pleat-SF design review,
 (section 5.1)                              section 2)
+two BIRsp input registers in each host     review finding B8, the storm goal of 5.0
+port, 6 BISnp credits spent on arrival     lookups a cycle (Pleat-SF design review,
+(section 7.4), the hold between walks      section 4)
+(section 7.2) and a read queue that
+offers each slice its oldest read
+(section 8)
 =========================================  ===========================================
 
-The open findings that may call for one are B6, B8 and B9 of the Pleat-SF
+The open findings that may call for one are B6 and B9 of the Pleat-SF
 design review (section 4).
 
