@@ -366,8 +366,12 @@ parked reads are still replaying      that the reads of one host keep their orde
 read of a frame whose split is        parked; the CAM check covers a split allocated in
 allocated in the same cycle           the cycle of the check
 release of a pending frame            looked up at once
-eviction of a line of a pending       the commit waits for that BI entry
-frame
+eviction of a line of a pending       the commit waits for that BI entry. The order
+frame                                 against the walk of that line is free. If the walk
+                                      comes first, the sharers other than the writer
+                                      receive the split's BISnpInv and the writer the
+                                      eviction's. Otherwise every sharer receives the
+                                      eviction's, and the walk finds no entry.
 split and a lookup result of the      results leave in lookup order; parked reads leave
 same frame                            after the commit
 several slices' commits               offered in round-robin order of the slices

@@ -1242,6 +1242,36 @@ module pleat_sf_tb;
       set_snoop_delay(1, 6);
       wait_quiet(6000);
     end
+
+    // A read of another frame evicts a line that the walk has already passed. Hosts 1 and 2
+    // answer the walk late, so that the eviction comes before the commit.
+    phase("eviction of a line that the walk has passed");
+    begin
+      logic [39:0] frame = frame_in(2, 2000);
+      logic [45:0] line = line_in(frame, 40);
+      int          waited = 0;
+      tag = enqueue(1, OP_RD_SHARED, line);
+      wait_quiet(2000);
+      tag = enqueue(2, OP_RD_SHARED, line);
+      tag = enqueue(3, OP_RD_SHARED, line);
+      for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), 40));
+      wait_quiet(3000);
+      for (int h = 1; h <= 2; h++) begin
+        snoop_delay_min[h] = 400;
+        snoop_delay_max[h] = 400;
+      end
+      queue_split(frame, 3);
+      while (!(snoop_on_line(1, line) && snoop_on_line(2, line)) && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 1000) model.fail($sformatf("the walk of frame %h sent no BISnp of line %h", frame, line));
+      tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), 40));
+      wait_result(6, tag, 200);
+      if (commit_cycle.exists(frame)) model.fail($sformatf("frame %h committed before the walk's BIRsps", frame));
+      set_snoop_delay(1, 6);
+      wait_quiet(6000);
+    end
     latency_probes(900);
   endtask
 

@@ -773,14 +773,21 @@ package sf_ref_model_pkg;
           // The walk and this lookup leave the same set either way, and only the BISnps differ.
           // Only the walk of the lookup's own frame is settled here. Walks of other frames touch
           // other lines of the set and may still come after later lookups, so they stay to come.
-          int         own_only [$];
-          int         own_mask = 0;
-          bit         settled = 1;
-          entry_t     part_final [16][WAYS];
-          int         part_pointer [16];
-          snoop_key_t part_snoops [16][$];
+          // A walk of the victim's frame is the exception. The victim is gone in either order, so
+          // both orders stay allowed, and the walk stays to come and later finds no entry.
+          int          own_only [$];
+          int          own_mask = 0;
+          int          victim_mask = 0;
+          logic [45:0] victim;
+          bit          settled = 1;
+          entry_t      part_final [16][WAYS];
+          int          part_pointer [16];
+          snoop_key_t  part_snoops [16][$];
           foreach (pending[p]) if (pending[p].frame == r.line[45:6]) own_mask |= 1 << p;
-          foreach (fits[i]) if ((fits[i] & ~own_mask) == 0) own_only.push_back(fits[i]);
+          victim = line_of(base[int'(data[39:36])].tag, 8'(set));
+          if (data[47])
+            foreach (pending[p]) if (pending[p].frame == victim[45:6]) victim_mask |= 1 << p;
+          foreach (fits[i]) if ((fits[i] & ~(own_mask | victim_mask)) == 0) own_only.push_back(fits[i]);
           foreach (own_only[i]) begin
             int c = own_only[i];
             for (int w = 0; w < WAYS; w++) work[w] = cand_work[c][w];
