@@ -84,8 +84,8 @@
       "+test=resets",
       "+test=regs",
       "+test=commit_hold",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +seeds=3",
+      "+test=random +seed=4 +seeds=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1963,7 +1963,35 @@ module pleat_sf_tb;
   endtask
 
   // ---------------------------------------------------------------- random
+  // With +seeds=N the run goes on with the next N-1 seeds. Each starts from both resets with
+  // its own seed, and nothing draws a random number between the seed and the first traffic,
+  // so each seed sends what a run of its own sends.
   task automatic test_random();
+    int first = 1;
+    int count = 1;
+    void'($value$plusargs("seed=%d", first));
+    void'($value$plusargs("seeds=%d", count));
+    for (int k = 0; k < count; k++) begin
+      if (k != 0) begin
+        model.final_check();
+        void'($urandom(first + k));
+        rst_core_n = 1'b0;
+        rst_axi_n = 1'b0;
+        flush_core();
+        wait_cycles(2);
+        start_up();
+        last_progress = cycle;
+        watchdog_cycles = cycle + 60000;
+      end
+      phase($sformatf("random seed %0d", first + k));
+      random_seed();
+      traffic_off();
+      wait_quiet(20000);
+      phase($sformatf("random seed %0d done", first + k));
+    end
+  endtask
+
+  task automatic random_seed();
     random_traffic(0, 15, 14, 180);
     split_frames.delete();
     for (int s = 0; s < SLICES; s++)

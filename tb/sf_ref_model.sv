@@ -175,6 +175,7 @@ package sf_ref_model_pkg;
         end
       end
       splits.delete();
+      commit_time_of.delete();
       outstanding.delete();
       expected.delete();
       group_choices.delete();
