@@ -1945,6 +1945,47 @@ module pleat_sf_tb;
       wait_quiet(4000);
     end
 
+    // A read sent before one split's commit is looked up after it, just behind the walk of a
+    // second split that frees a way of the full set. The result shows the second walk first,
+    // and the BISnps of the committed split show that its walk came first too.
+    begin
+      logic [39:0] second = frame_in(4, 3000);
+      logic [39:0] first = second + 40'(24 * 20);
+      logic [45:0] freed = line_in(second, 17);
+      logic [15:0] read_tag;
+      int          waited = 0;
+
+      phase("read after a commit, behind a walk that frees a way");
+      tag = enqueue(2, OP_RD_SHARED, freed);
+      wait_quiet(2000);
+      for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(second + 40'(24 * k), 17));
+      wait_quiet(3000);
+      snoop_delay_min[2] = 400;
+      snoop_delay_max[2] = 400;
+
+      // results of slice 4 held, so that reads and releases wait while the walks go on
+      mc_mode[4] = 2;
+      for (int h = 12; h < 16; h++)
+        for (int i = 0; i < 6; i++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(frame_in(4, 3100 + h), i));
+      wait_cycles(40);
+      queue_split(first, 0);
+      queue_split(second, 5);
+      wait_cycles(4);
+      read_tag = enqueue(11, OP_RD_SHARED, line_in(first, 17));
+      while (!(commit_cycle.exists(first) && snoop_on_line(2, freed)) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) model.fail($sformatf("no commit of frame %h, or no walk BISnp of line %h", first, freed));
+      if (!model.outstanding.exists(11 * 65536 + int'(read_tag)) ||
+          model.outstanding[11 * 65536 + int'(read_tag)].sent >= commit_cycle[first])
+        model.fail($sformatf("the read of frame %h was not outstanding across its commit", first));
+      mc_mode[4] = 0;
+      wait_result(11, read_tag, 400);
+      set_snoop_delay(1, 6);
+      wait_quiet(6000);
+    end
+
     // commit ready toggling with traffic
     random_traffic(0, 15, 2, 170);
     split_frames.delete();

@@ -759,13 +759,16 @@ package sf_ref_model_pkg;
         end
         if (!all_final) begin
           // Where the result does not decide the order, a committed split's BISnps do, because
-          // every one of them has arrived by then. Other walks are taken as still to come.
+          // every one of them has arrived by then. Other walks are taken as still to come,
+          // unless every fitting order has that walk first.
           int decided [$];
+          int first = fits[0];
+          foreach (fits[i]) first &= fits[i];
           foreach (fits[i]) begin
             bit agrees = 1;
             foreach (pending[p]) begin
               if (pending[p].committed && !walk_snoops_seen(fits[i], pending[p])) agrees = 0;
-              if (!pending[p].committed && fits[i][p]) agrees = 0;
+              if (!pending[p].committed && fits[i][p] && !first[p]) agrees = 0;
             end
             if (agrees) decided.push_back(fits[i]);
           end
