@@ -1244,6 +1244,36 @@ module pleat_sf_tb;
       set_snoop_delay(1, 6);
       wait_quiet(6000);
     end
+
+    // A read of another frame evicts a line that the walk has already passed. Hosts 1 and 2
+    // answer the walk late, so that the eviction comes before the commit.
+    phase("eviction of a line that the walk has passed");
+    begin
+      logic [39:0] frame = frame_in(2, 2000);
+      logic [45:0] line = line_in(frame, 40);
+      int          waited = 0;
+      tag = enqueue(1, OP_RD_SHARED, line);
+      wait_quiet(2000);
+      tag = enqueue(2, OP_RD_SHARED, line);
+      tag = enqueue(3, OP_RD_SHARED, line);
+      for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), 40));
+      wait_quiet(3000);
+      for (int h = 1; h <= 2; h++) begin
+        snoop_delay_min[h] = 400;
+        snoop_delay_max[h] = 400;
+      end
+      queue_split(frame, 3);
+      while (!(snoop_on_line(1, line) && snoop_on_line(2, line)) && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 1000) model.fail($sformatf("the walk of frame %h sent no BISnp of line %h", frame, line));
+      tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), 40));
+      wait_result(6, tag, 200);
+      if (commit_cycle.exists(frame)) model.fail($sformatf("frame %h committed before the walk's BIRsps", frame));
+      set_snoop_delay(1, 6);
+      wait_quiet(6000);
+    end
     latency_probes(900);
   endtask
 
@@ -1982,6 +2012,47 @@ module pleat_sf_tb;
       wait_quiet(4000);
     end
 
+    // A read sent before one split's commit is looked up after it, just behind the walk of a
+    // second split that frees a way of the full set. The result shows the second walk first,
+    // and the BISnps of the committed split show that its walk came first too.
+    begin
+      logic [39:0] second = frame_in(4, 3000);
+      logic [39:0] first = second + 40'(24 * 20);
+      logic [45:0] freed = line_in(second, 17);
+      logic [15:0] read_tag;
+      int          waited = 0;
+
+      phase("read after a commit, behind a walk that frees a way");
+      tag = enqueue(2, OP_RD_SHARED, freed);
+      wait_quiet(2000);
+      for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(second + 40'(24 * k), 17));
+      wait_quiet(3000);
+      snoop_delay_min[2] = 400;
+      snoop_delay_max[2] = 400;
+
+      // results of slice 4 held, so that reads and releases wait while the walks go on
+      mc_mode[4] = 2;
+      for (int h = 12; h < 16; h++)
+        for (int i = 0; i < 6; i++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(frame_in(4, 3100 + h), i));
+      wait_cycles(40);
+      queue_split(first, 0);
+      queue_split(second, 5);
+      wait_cycles(4);
+      read_tag = enqueue(11, OP_RD_SHARED, line_in(first, 17));
+      while (!(commit_cycle.exists(first) && snoop_on_line(2, freed)) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) model.fail($sformatf("no commit of frame %h, or no walk BISnp of line %h", first, freed));
+      if (!model.outstanding.exists(11 * 65536 + int'(read_tag)) ||
+          model.outstanding[11 * 65536 + int'(read_tag)].sent >= commit_cycle[first])
+        model.fail($sformatf("the read of frame %h was not outstanding across its commit", first));
+      mc_mode[4] = 0;
+      wait_result(11, read_tag, 400);
+      set_snoop_delay(1, 6);
+      wait_quiet(6000);
+    end
+
     // commit ready toggling with traffic
     random_traffic(0, 15, 2, 170);
     split_frames.delete();
@@ -2000,7 +2071,35 @@ module pleat_sf_tb;
   endtask
 
   // ---------------------------------------------------------------- random
+  // With +seeds=N the run goes on with the next N-1 seeds. Each starts from both resets with
+  // its own seed, and nothing draws a random number between the seed and the first traffic,
+  // so each seed sends what a run of its own sends.
   task automatic test_random();
+    int first = 1;
+    int count = 1;
+    void'($value$plusargs("seed=%d", first));
+    void'($value$plusargs("seeds=%d", count));
+    for (int k = 0; k < count; k++) begin
+      if (k != 0) begin
+        model.final_check();
+        void'($urandom(first + k));
+        rst_core_n = 1'b0;
+        rst_axi_n = 1'b0;
+        flush_core();
+        wait_cycles(2);
+        start_up();
+        last_progress = cycle;
+        watchdog_cycles = cycle + 60000;
+      end
+      phase($sformatf("random seed %0d", first + k));
+      random_seed();
+      traffic_off();
+      wait_quiet(20000);
+      phase($sformatf("random seed %0d done", first + k));
+    end
+  endtask
+
+  task automatic random_seed();
     random_traffic(0, 15, 14, 180);
     split_frames.delete();
     for (int s = 0; s < SLICES; s++)
