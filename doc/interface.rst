@@ -219,18 +219,44 @@ Within one host, requests of one class reach their slice in the order they
 were sent. A release may overtake a read of the same host.
 
 A host has at most one request of a line outstanding, ``BICONFLICT``
-aside. It sends a read, ``WR_BACK`` or ``CLEAN_EVICT`` of a line only after
-the memory channel has completed its earlier request of that line, so the
-order between its two classes never matters for one line.
+aside, and at most one ``BICONFLICT`` of a line. It sends a read,
+``WR_BACK`` or ``CLEAN_EVICT`` of a line only after the memory channel has
+completed its earlier request of that line, so the order between its two
+classes never matters for one line.
 
 When a BISnp arrives for a line that the host has a read of outstanding,
 the host sends ``BICONFLICT`` for that line and waits for its
 acknowledgment. If the read's result came before the acknowledgment, the
 host answers the BISnp as for a line it holds. Otherwise the read is
 ordered after the BISnp, and the host answers at once as for a line it
-does not hold.
+does not hold. A BISnp of the line that arrives while the acknowledgment
+is awaited is handled after it, in the same way.
 
-4.2 Other ports
+4.2 Lookup results
+------------------
+
+A read result can wait in its slice for BIRsp, and other results of the
+slice pass it, so results leave ``mc_`` in lookup order except as listed
+below.
+
+==========================================  ======================================================
+result                                      leaves ``mc_``
+==========================================  ======================================================
+read of a line with a BI entry that is      after every BIRsp that such an entry was owed at the
+owed answers at its lookup, its own         lookup, the previous owner's included. An entry also
+ownership or downgrade snoop included       owed an answer of the reading host is not waited for
+BIConflict acknowledgment of a host and     after that read result
+line with such a read result waiting
+any other result                            in lookup order among the results not listed here
+==========================================  ======================================================
+
+A snooped owner writes a modified line back before it answers (section
+3.3), so a read result never reaches the memory channel before the last
+write-back of its line. The memory channel must complete the results of
+one line in the order in which they transfer on ``mc_``, and may complete
+a read as soon as its result has transferred.
+
+4.3 Other ports
 ---------------
 
 ``host_birsp_ready`` is high when the host's BIRsp register is free and the
@@ -357,9 +383,16 @@ read and release of one host, one     free: the release may be looked up first
 line
 ``BICONFLICT`` and earlier requests   its acknowledgment leaves on ``mc_`` after every
 of the same host and line             result of that host and line that was looked up
-                                      before it. A read that waits at the top or is
-                                      parked is ordered after the BISnp that caused the
-                                      ``BICONFLICT``.
+                                      before it, a read result that waits for BIRsp
+                                      included. A read that waits at the top, in the
+                                      slice or parked is ordered after the BISnp that
+                                      caused the ``BICONFLICT``.
+read of a line with a BI entry owed   leaves ``mc_`` after those BIRsp (section 4.2);
+answers                               other results, releases of the line included, pass
+                                      it
+read of a line with a BI entry owed   waits in the slice, not looked up, until that
+an answer of the reading host, or     answer has been counted or that lookup has passed
+with a lookup of the line just ahead  stage 8
 read of a pending frame               parked until the commit has transferred
 read of a frame whose earlier         parked behind them, even after the commit, so
 parked reads are still replaying      that the reads of one host keep their order
@@ -375,8 +408,8 @@ several slices' BISnps to one host    round-robin order of the slices; one slice
                                       to one host keep their order
 one BISnp to several hosts            each host takes it on its own; the others do not
                                       wait for a slow host
-BIRsp for a BI entry or slot that     dropped and counted (generation mismatch)
-was reused, or a duplicate
+BIRsp for a BI entry or slot that     dropped and counted (generation mismatch); it
+was reused, or a duplicate            releases no waiting read result
 BIST start after a transfer           refused, shown in ``STATUS``
 ====================================  ==================================================
 
@@ -439,7 +472,8 @@ A core reset alone leaves the AXI registers as they were but stops
 ``clk_axi``, so no AXI transfer takes place during it. An AXI reset alone
 leaves the core domain running: lookups, splits and counters go on.
 
-A core reset ends every split and empties the directory. It is valid only
+A core reset ends every split, empties the directory and drops every read
+result and acknowledgment that waits for BIRsp. It is valid only
 when the host link layers are reset with the core domain, so that no host
 holds a line of device memory afterwards and no BISnp sent before the reset
 is answered after it. The dedup engine must resend a split that had not
@@ -469,4 +503,5 @@ which its outcome is loaded into an output register. With ready high on
 every port, the outcome then transfers one edge later. Without contention, a
 request reaches the ``mc_`` output register after 9 cycles, and a BISnp that
 it causes reaches the ``host_bisnp_`` output register after 11 cycles. The
-bound is 11 cycles for both.
+bound is 11 cycles for both. A read result that waits for BIRsp (section
+4.2) is outside the bound.

@@ -201,7 +201,8 @@ edge   level  register loaded and the logic before it
 
 A request therefore reaches the ``mc_`` output register after 9 cycles and a
 BISnp that it causes reaches the ``host_bisnp_`` output register after 11.
-The limit of 11 cycles applies to both. The testbench measures it in every
+The limit of 11 cycles applies to both, except to a read result that waits
+for BIRsp (section 7.4). The testbench measures it in every
 run, in the terms of Pleat-SF interface section 12.
 
 Stages 2 and 5 have the least margin at SS. The stage 5 figure is an
@@ -361,13 +362,16 @@ park reservation         16       every read, so that a read that must park
                                   always finds a park queue entry
 result queue             6        every host lookup and replay
 BISnp queue              6        every read, replay and walk lookup
-BI entries               16       every read and replay
+BI entries               16       every read and replay, kept while its result
+                                  waits for BIRsp (section 7.4)
 write-buffer room        6 a way  every lookup (section 6.2)
 =======================  =======  ===============================================
 
 A read waits at the head of the read intake queue while a BI entry, a BISnp
 queue entry, a result queue entry or the write-buffer room that it may need
-is not free. Such a read is not parked. A release waits only for its result
+is not free. It also waits while a BI entry of its line is owed an answer
+of its own host, or a lookup of the same line is in stages 5 to 8 (section
+7.4). Such a read is not parked. A release waits only for its result
 queue entry and write-buffer room, in its own queue, so a release never
 waits behind a read. Replays of parked reads go first, and walk lookups,
 reads and releases then take turns.
@@ -452,6 +456,61 @@ The sustained rate of a mix is measured by the testbench. A BIRsp for a slice
 whose queue at the top is full holds the host's BIRsp register, and so delays
 that host's BIRsp to other slices as well. The delay is bounded, because
 every slice retires at least one BIRsp every two cycles.
+
+7.4 Held read results
+---------------------
+
+A snooped owner writes a modified line back before it sends its BIRsp, so a
+read result may reach the memory channel only after the BIRsp of every
+earlier snoop of its line (Pleat-SF interface section 4.2). At stage 8 the
+slice compares the line of each read with the lines of the BI entries that
+are still owed answers. A read result is held when its own lookup made an
+ownership or downgrade snoop, or when such an entry of its line exists. It
+is stored in a BI entry together with a wait vector of those entries, and
+it leaves once every entry in the vector has all its answers. A read that
+snoops holds its result in its own entry, a read that evicts holds it in
+the eviction's entry, and any other read takes the entry that the intake
+reserved for it, with no host outstanding. A held result is loaded into
+the output register ahead of the result queue, because the write-backs
+that other held results wait for may be in that queue.
+
+A BIConflict acknowledgment of a host and line is stored in the entry of a
+held read of that host and line and leaves after that read. The held read
+must therefore never wait for its own host, whose answer would wait for the
+acknowledgment. A read waits at the intake while a BI entry of its line is
+owed an answer of its host or a lookup of the same line is in stages 5 to
+8. Only an eviction of the line by a lookup of another line in those stages
+can still owe that host's answer at stage 8, and the held read does not
+wait for that entry, because a host with a read outstanding holds no
+modified copy of the line. A host keeps at most one ``BICONFLICT`` of a line
+outstanding (Pleat-SF interface section 4.1), so one acknowledgment
+register for each entry is enough.
+
+Each BI entry gains the registers below, 114 bits for each of the 16
+entries and 1,824 in a slice.
+
+======================  ======  ============================================
+register                bits    content
+======================  ======  ============================================
+held result             48      the read result that waits
+acknowledgment          48      the BIConflict acknowledgment behind it
+wait vector             16      the entries that the held result waits for
+held, acknowledged      2       which of the two are waiting
+======================  ======  ============================================
+
+The lines are compared in three banks of 16 comparators of 46 bits: the
+stage 8 line and the two intake candidates (the head read and the head
+replay), each candidate also against the four lines in stages 5 to 8. No
+queue depth or credit changes. Every read already reserves a BI entry at
+the intake, so at most 16 results and 16 acknowledgments are held, and a
+held result never takes a result queue entry. An entry stays allocated
+until its held result and acknowledgment have left, and a read of a line
+that is owed answers takes an entry that it would not have taken before.
+The storm figure of the testbench includes this cost (section 16).
+
+A stale or duplicate BIRsp is dropped (section 7.3) and clears no
+outstanding bit, so it releases no held result. A core reset clears every
+BI entry with its held result and acknowledgment.
 
 8. Host flow control
 ====================
@@ -808,7 +867,7 @@ within the 300 s limit of a run, as listed below.
 =================  ==========  ============
 model              states      run time
 =================  ==========  ============
-``sf_messages.m``  4,470,004   153 to 202 s
+``sf_messages.m``  1,319,612   66 s
 ``sf_pipeline.m``  3,136,554   128 s
 =================  ==========  ============
 
@@ -824,8 +883,10 @@ model              covers                                 leaves out
                    read and release queues, parking and   reserved opcodes, read overruns, ECC
                    replay, the walk, ownership,           errors, core reset, BIST, more than
                    downgrade and eviction snoops in 2 BI  one read outstanding per host and a
-                   entries, BIRsp counting and            clean exclusive owner
-                   ``BICONFLICT``
+                   entries, BIRsp counting,               clean exclusive owner
+                   ``BICONFLICT``, held read results and
+                   whether memory holds the newest data
+                   of a line when a read completes
 ``sf_pipeline.m``  the lookup pipeline cycle by cycle on  ``RD_OWN``, ``WR_BACK`` and
                    2 sets of 2 ways, with the CAM check,  ``BICONFLICT``, backpressure on
                    the write-buffer search, the stage 7   ``mc_``, the BIRsp queue and the
@@ -855,15 +916,23 @@ section 7.2                     the commit point is the transfer on
 section 7.2                     releases are never parked
 section 7.2                     parked reads leave in park order, and a read of a
                                 frame with reads still parked parks behind them
+Pleat-SF interface section 4.2  the memory channel completes the results of one
+                                line in ``mc_`` order
+section 7.4                     a read result waits for the BI entries of its line
+                                that are owed answers at its lookup
+section 7.4                     a BIConflict acknowledgment waits behind a held
+                                read of its host and line
+section 7.4                     a read waits at the intake while a BI entry of its
+                                line is owed its own host's answer
 ==============================  ==================================================
 
-Removing any of these rules but the intake reservation and the two host
-rules makes a variant of a model fail, as Pleat-SF protocol models section 6
-lists.
-Neither model checks single ownership while a BI entry is outstanding, or
-that a read result with ``snooped`` set returns the data of the previous
-owner's write-back. When the memory channel may complete such a read is
-still open (Pleat-SF design review, section 4).
+Removing any of these rules but the intake reservation, the two host rules
+and the memory channel's order makes a variant of a model fail, as Pleat-SF
+protocol models section 6 lists. Neither model checks single ownership
+while a BI entry is outstanding. The message model checks the data order
+of reads but not the race in which an eviction by a lookup of another line
+in stages 5 to 8 meets a read of the evicted line, since its lookups are
+atomic.
 
 16. RTL freeze
 ==============
