@@ -22,6 +22,9 @@ variants=(
   "commit_ignores_bi_entry|sf_messages|/  \& (forall i : BIIndex do !biEntries\[i\].busy endforall)$/d"
   "releases_parked|sf_messages|s/    releaseQueue\[h\].count > 0 \& resultCount < RESULT_DEPTH/    releaseQueue[h].count > 0 \& resultCount < RESULT_DEPTH \& !split.active/;s/HOST_REQUESTS : 4;/HOST_REQUESTS : 3;/"
   "replay_at_offer|sf_messages|s/  parkCount > 0 \& !split.active/  parkCount > 0 \& (!split.active | split.offered)/"
+  "result_not_held|sf_messages|s/  if exists i : BIIndex do wait\[i\] endexists then/  if false then/"
+  "ack_not_deferred|sf_messages|s/        if biEntries\[i\].result.host = h \& biEntries\[i\].result.line = line then/        if false then/"
+  "read_owed_own_host|sf_messages|s/ *\& !OwedBy(h, readQueue\[h\].entry\[0\].line))/)/"
 )
 
 status=0

@@ -29,6 +29,7 @@ type
   TagKind    : enum { KIND_BI_ENTRY, KIND_SPLIT };
 
   HostSet    : array [Host] of boolean;
+  BIWait     : array [BIIndex] of boolean;
 
   Request : record
     line : Line;
@@ -46,7 +47,8 @@ type
     op   : Opcode;
   end;
 
-  -- ahead counts older results of the same host and line still in the queue
+  -- ahead counts older results of the same line still in the queue, since the memory channel
+  -- completes the results of one line in the order they leave on mc_
   Result : record
     host  : Host;
     line  : Line;
@@ -62,12 +64,13 @@ type
     index : BIIndex;
   end;
 
-  -- behind counts releases of the same host sent before the BIRsp and not yet looked up
+  -- behind counts releases of the same host sent before the BIRsp and not yet completed by the
+  -- memory channel
   Response : record
     line   : Line;
     kind   : TagKind;
     index  : BIIndex;
-    behind : 0..RELEASE_DEPTH;
+    behind : 0..RELEASE_DEPTH+RESULT_DEPTH;
   end;
 
   Entry : record
@@ -76,10 +79,17 @@ type
     sharers   : HostSet;
   end;
 
+  -- A held read result waits for the BI entries of its line that were owed answers at its
+  -- lookup (its own included), and a BIConflict acknowledgment may wait behind it.
   BIEntry : record
     busy    : boolean;
     line    : Line;
     waiting : HostSet;
+    held    : boolean;
+    result  : Result;
+    after   : BIWait;
+    acked   : boolean;
+    ack     : Result;
   end;
 
   SplitSlot : record
@@ -115,6 +125,9 @@ var
   parked       : array [0..PARK_DEPTH-1] of ParkEntry;
   resultCount  : 0..RESULT_DEPTH;
   results      : array [0..RESULT_DEPTH-1] of Result;
+
+  -- memory holds the newest data of the line, none of it left in a modified copy
+  fresh        : array [Line] of boolean;
 
   -- run bounds that keep the state space within minutes
   hostBudget   : 0..HOST_REQUESTS;
@@ -181,7 +194,7 @@ begin
   older := 0;
   for i : 0..RESULT_DEPTH-1 do
     if i < resultCount then
-      if results[i].host = h & results[i].line = line then
+      if results[i].line = line then
         older := older + 1;
       endif;
     endif;
@@ -198,7 +211,7 @@ procedure RemoveResult(position : 0..RESULT_DEPTH-1);
 begin
   for i : 0..RESULT_DEPTH-1 do
     if i > position & i < resultCount then
-      if results[i].host = results[position].host & results[i].line = results[position].line then
+      if results[i].line = results[position].line then
         results[i].ahead := results[i].ahead - 1;
       endif;
     endif;
@@ -262,6 +275,32 @@ begin
   return exists h : Host do targets[h] endexists;
 end;
 
+-- a BI entry of the line still waits for an answer of the host
+function OwedBy(h : Host; line : Line) : boolean;
+begin
+  return exists i : BIIndex do biEntries[i].busy & biEntries[i].line = line & biEntries[i].waiting[h] endexists;
+end;
+
+-- BI entries of the line that still wait for answers
+function Owing(line : Line) : boolean;
+begin
+  return exists i : BIIndex do biEntries[i].busy & biEntries[i].line = line & AnyOf(biEntries[i].waiting) endexists;
+end;
+
+function ReleasesOwed(h : Host) : 0..RELEASE_DEPTH+RESULT_DEPTH;
+var count : 0..RELEASE_DEPTH+RESULT_DEPTH;
+begin
+  count := releaseQueue[h].count;
+  for i : 0..RESULT_DEPTH-1 do
+    if i < resultCount then
+      if results[i].host = h & results[i].op != RD_SHARED & results[i].op != RD_OWN then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
 function ReadNeedsSnoop(h : Host; line : Line; op : Opcode) : boolean;
 begin
   if !directory[line].valid then
@@ -281,6 +320,9 @@ begin
   if ReadNeedsSnoop(h, line, op) then
     return FreeBIEntry() & SnoopRoom(Others(line, h));
   endif;
+  if Owing(line) then
+    return FreeBIEntry();
+  endif;
   return true;
 end;
 
@@ -293,10 +335,14 @@ end;
 
 function GrantInFlight(h : Host; line : Line) : boolean;
 begin
-  return exists i : 0..RESULT_DEPTH-1 do
-    i < resultCount & results[i].host = h & results[i].line = line & results[i].meta != META_I
-  endexists;
+  return (exists i : 0..RESULT_DEPTH-1 do
+            i < resultCount & results[i].host = h & results[i].line = line & results[i].meta != META_I
+          endexists)
+       | (exists i : BIIndex do
+            biEntries[i].busy & biEntries[i].held & biEntries[i].result.host = h & biEntries[i].result.line = line
+          endexists);
 end;
+
 
 function WriteBackInFlight(h : Host; line : Line) : boolean;
 begin
@@ -326,8 +372,7 @@ begin
 end;
 
 -- ---------------------------------------------------------------- directory update
-procedure TrackSnoop(line : Line; targets : HostSet; op : SnoopOp);
-var chosen : BIIndex;
+procedure TakeEntry(line : Line; targets : HostSet; var chosen : BIIndex);
 var found : boolean;
 begin
   found := false;
@@ -341,6 +386,19 @@ begin
   biEntries[chosen].busy := true;
   biEntries[chosen].line := line;
   biEntries[chosen].waiting := targets;
+end;
+
+procedure Retire(i : BIIndex);
+begin
+  if !AnyOf(biEntries[i].waiting) & !biEntries[i].held & !biEntries[i].acked then
+    biEntries[i].busy := false;
+    undefine biEntries[i].line;
+  endif;
+end;
+
+procedure TrackSnoop(line : Line; targets : HostSet; op : SnoopOp; var chosen : BIIndex);
+begin
+  TakeEntry(line, targets, chosen);
   for g : Host do
     if targets[g] then
       PushSnoop(g, line, op, KIND_BI_ENTRY, chosen);
@@ -348,19 +406,54 @@ begin
   endfor;
 end;
 
+-- A read result waits for every BI entry of its line that is owed answers at its lookup, its
+-- own included, because a snooped owner writes back before it answers.
+procedure Complete(h : Host; line : Line; op : Opcode; meta : Meta; wait : BIWait; own : boolean; slot : BIIndex);
+var chosen : BIIndex;
+var none : HostSet;
+begin
+  if exists i : BIIndex do wait[i] endexists then
+    if own then
+      chosen := slot;
+    else
+      clear none;
+      TakeEntry(line, none, chosen);
+    endif;
+    biEntries[chosen].held := true;
+    biEntries[chosen].result.host := h;
+    biEntries[chosen].result.line := line;
+    biEntries[chosen].result.op := op;
+    biEntries[chosen].result.meta := meta;
+    biEntries[chosen].result.ahead := 0;
+    biEntries[chosen].after := wait;
+  else
+    PushResult(h, line, op, meta);
+  endif;
+end;
+
 procedure LookUpRead(h : Host; line : Line; op : Opcode);
 var targets : HostSet;
+var wait : BIWait;
+var own : boolean;
+var slot : BIIndex;
 begin
+  for i : BIIndex do
+    wait[i] := biEntries[i].busy & biEntries[i].line = line & AnyOf(biEntries[i].waiting);
+  endfor;
+  own := false;
+  slot := 0;
   if op = RD_OWN then
     targets := Others(line, h);
     if AnyOf(targets) then
-      TrackSnoop(line, targets, BISNP_INV);
+      TrackSnoop(line, targets, BISNP_INV, slot);
+      wait[slot] := true;
+      own := true;
     endif;
     clear directory[line].sharers;
     directory[line].valid := true;
     directory[line].exclusive := true;
     directory[line].sharers[h] := true;
-    PushResult(h, line, op, META_A);
+    Complete(h, line, op, META_A, wait, own, slot);
   else
     if directory[line].valid then
       clear targets;
@@ -370,7 +463,9 @@ begin
         endif;
       endfor;
       if AnyOf(targets) then
-        TrackSnoop(line, targets, BISNP_DATA);
+        TrackSnoop(line, targets, BISNP_DATA, slot);
+        wait[slot] := true;
+        own := true;
       endif;
     else
       clear directory[line].sharers;
@@ -378,11 +473,14 @@ begin
     directory[line].valid := true;
     directory[line].exclusive := false;
     directory[line].sharers[h] := true;
-    PushResult(h, line, op, META_S);
+    Complete(h, line, op, META_S, wait, own, slot);
   endif;
 end;
 
+-- A BIConflict acknowledgment follows a held read of its host and line. That read never waits
+-- for the same host, so the snoop in conflict is newer than the read.
 procedure LookUpRelease(h : Host; line : Line; op : Opcode);
+var deferred : boolean;
 begin
   if op != BICONFLICT & directory[line].valid & directory[line].sharers[h] then
     directory[line].sharers[h] := false;
@@ -391,14 +489,25 @@ begin
       directory[line].valid := false;
     endif;
   endif;
-  PushResult(h, line, op, META_I);
-  for i : 0..BIRSP_DEPTH-1 do
-    if i < responseCount[h] then
-      if responses[h][i].behind > 0 then
-        responses[h][i].behind := responses[h][i].behind - 1;
+  deferred := false;
+  if op = BICONFLICT then
+    for i : BIIndex do
+      if biEntries[i].busy & biEntries[i].held then
+        if biEntries[i].result.host = h & biEntries[i].result.line = line then
+          biEntries[i].acked := true;
+          biEntries[i].ack.host := h;
+          biEntries[i].ack.line := line;
+          biEntries[i].ack.op := op;
+          biEntries[i].ack.meta := META_I;
+          biEntries[i].ack.ahead := 0;
+          deferred := true;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
+  if !deferred then
+    PushResult(h, line, op, META_I);
+  endif;
 end;
 
 -- ---------------------------------------------------------------- host answers
@@ -422,7 +531,7 @@ begin
   if snoops[h][0].kind = KIND_BI_ENTRY then
     responses[h][responseCount[h]].index := snoops[h][0].index;
   endif;
-  responses[h][responseCount[h]].behind := releaseQueue[h].count;
+  responses[h][responseCount[h]].behind := ReleasesOwed(h);
   responseCount[h] := responseCount[h] + 1;
 
   cache[h].acked := false;
@@ -461,6 +570,14 @@ begin
     biEntries[i].busy := false;
     undefine biEntries[i].line;
     clear biEntries[i].waiting;
+    biEntries[i].held := false;
+    undefine biEntries[i].result;
+    clear biEntries[i].after;
+    biEntries[i].acked := false;
+    undefine biEntries[i].ack;
+  endfor;
+  for l : Line do
+    fresh[l] := true;
   endfor;
   split.active := false;
   split.offered := false;
@@ -551,9 +668,13 @@ ruleset position : 0..RESULT_DEPTH-1 do
       if !cache[r.host].reading[r.line] then
         error "read result for a read that was not sent";
       endif;
+      if !fresh[r.line] then
+        error "read completed before the last write-back of its line";
+      endif;
       cache[r.host].reading[r.line] := false;
       if r.meta = META_A then
         cache[r.host].state[r.line] := MODIFIED;
+        fresh[r.line] := false;
       else
         cache[r.host].state[r.line] := SHARED;
       endif;
@@ -572,7 +693,20 @@ ruleset position : 0..RESULT_DEPTH-1 do
         error "release result for a release that was not sent";
       endif;
       cache[r.host].releases[r.line] := cache[r.host].releases[r.line] - 1;
+      if r.op = WR_BACK then
+        fresh[r.line] := true;
+      endif;
     endswitch;
+
+    if r.op != RD_SHARED & r.op != RD_OWN then
+      for i : 0..BIRSP_DEPTH-1 do
+        if i < responseCount[r.host] then
+          if responses[r.host][i].behind > 0 then
+            responses[r.host][i].behind := responses[r.host][i].behind - 1;
+          endif;
+        endif;
+      endfor;
+    endif;
 
     RemoveResult(position);
   end;
@@ -583,11 +717,14 @@ endruleset;
 ruleset h : Host do
 
   -- A read waits at the top while a release of its line from the same host is queued, because
-  -- a read looked up first would have its new copy removed by the older release.
+  -- a read looked up first would have its new copy removed by the older release. It also waits
+  -- while a BI entry of its line is owed its host's answer, so that a held read never waits for
+  -- its own host.
   rule "slice looks up read"
     readQueue[h].count > 0
     & !ReleasePending(h, readQueue[h].entry[0].line)
-    & (split.active | CanLookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op))
+    & (split.active | CanLookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op)
+                    & !OwedBy(h, readQueue[h].entry[0].line))
   ==>
   begin
     if split.active then
@@ -624,8 +761,10 @@ ruleset h : Host do
       endif;
       biEntries[r.index].waiting[h] := false;
       if !AnyOf(biEntries[r.index].waiting) then
-        biEntries[r.index].busy := false;
-        undefine biEntries[r.index].line;
+        for i : BIIndex do
+          biEntries[i].after[r.index] := false;
+        endfor;
+        Retire(r.index);
       endif;
     else
       if !split.active | !split.acks[r.line][h] then
@@ -641,20 +780,47 @@ endruleset;
 rule "slice replays parked read"
   parkCount > 0 & !split.active
   & CanLookUpRead(parked[0].host, parked[0].line, parked[0].op)
+  & !OwedBy(parked[0].host, parked[0].line)
 ==>
 begin
   LookUpRead(parked[0].host, parked[0].line, parked[0].op);
   PopPark();
 end;
 
+-- A held result leaves once the entries it waits for have every answer, and a deferred
+-- acknowledgment leaves after it.
+ruleset i : BIIndex do
+  rule "slice sends held result"
+    biEntries[i].busy & biEntries[i].held & resultCount < RESULT_DEPTH
+    & !(exists j : BIIndex do biEntries[i].after[j] endexists)
+  ==>
+  begin
+    PushResult(biEntries[i].result.host, biEntries[i].result.line, biEntries[i].result.op, biEntries[i].result.meta);
+    biEntries[i].held := false;
+    undefine biEntries[i].result;
+    Retire(i);
+  end;
+
+  rule "slice sends deferred acknowledgment"
+    biEntries[i].busy & biEntries[i].acked & !biEntries[i].held & resultCount < RESULT_DEPTH
+  ==>
+  begin
+    PushResult(biEntries[i].ack.host, biEntries[i].ack.line, biEntries[i].ack.op, biEntries[i].ack.meta);
+    biEntries[i].acked := false;
+    undefine biEntries[i].ack;
+    Retire(i);
+  end;
+endruleset;
+
 -- Stands for a read of another frame that takes the way of this line.
 ruleset l : Line do
   rule "slice evicts line"
     evictBudget > 0 & directory[l].valid & FreeBIEntry() & SnoopRoom(directory[l].sharers)
   ==>
+  var slot : BIIndex;
   begin
     evictBudget := evictBudget - 1;
-    TrackSnoop(l, directory[l].sharers, BISNP_INV);
+    TrackSnoop(l, directory[l].sharers, BISNP_INV, slot);
     directory[l].valid := false;
     directory[l].exclusive := false;
     clear directory[l].sharers;
@@ -771,3 +937,9 @@ cover "commit offered with a read parked"
 
 cover "read waits behind a release of its line"
   exists h : Host do readQueue[h].count > 0 & ReleasePending(h, readQueue[h].entry[0].line) endexists;
+
+cover "read result held for an answer"
+  exists i : BIIndex do biEntries[i].busy & biEntries[i].held endexists;
+
+cover "BIConflict acknowledgment deferred behind a held read"
+  exists i : BIIndex do biEntries[i].busy & biEntries[i].acked endexists;
