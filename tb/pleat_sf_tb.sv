@@ -88,6 +88,21 @@ module pleat_sf_tb;
 
   pleat_sf dut (.*);
 
+  // Held read results and the acknowledgments behind them leave mc_ out of
+  // lookup order, so the model takes the order from each slice's stage 8
+  // result and checks every mc_ result against it.
+  wire [5:0]  lookup_seen = {dut.u_slice_5.u_result_out.lookup_valid, dut.u_slice_4.u_result_out.lookup_valid,
+                             dut.u_slice_3.u_result_out.lookup_valid, dut.u_slice_2.u_result_out.lookup_valid,
+                             dut.u_slice_1.u_result_out.lookup_valid, dut.u_slice_0.u_result_out.lookup_valid};
+  wire [47:0] lookup_data [6];
+
+  assign lookup_data[0] = dut.u_slice_0.u_result_out.message;
+  assign lookup_data[1] = dut.u_slice_1.u_result_out.message;
+  assign lookup_data[2] = dut.u_slice_2.u_result_out.message;
+  assign lookup_data[3] = dut.u_slice_3.u_result_out.message;
+  assign lookup_data[4] = dut.u_slice_4.u_result_out.message;
+  assign lookup_data[5] = dut.u_slice_5.u_result_out.message;
+
   // ---------------------------------------------------------------- bench state
   typedef struct {
     logic [3:0]  opcode;
@@ -177,6 +192,10 @@ module pleat_sf_tb;
   int          max_latency;
   int          latency_count;
 
+  // answers and results for the snoop_hold checks
+  longint      birsp_cycle [HOSTS];
+  longint      result_cycle [int];
+
   // progress
   longint      last_progress;
   longint      watchdog_cycles;
@@ -242,6 +261,11 @@ module pleat_sf_tb;
     return 0;
   endfunction
 
+  function automatic bit conflict_on_line(int h, logic [45:0] line);
+    foreach (snoops[h][i]) if (snoops[h][i].state == SNOOP_CONFLICT && snoops[h][i].data[46:1] == line) return 1;
+    return 0;
+  endfunction
+
   function automatic bit queued_read(int h, logic [45:0] line);
     foreach (host_queue[h][i]) if (host_queue[h][i].line == line) return 1;
     if (presenting[h] && presented[h].line == line) return 1;
@@ -292,7 +316,8 @@ module pleat_sf_tb;
       bit          done = 0;
       case (snoops[h][i].state)
         SNOOP_WAIT: begin
-          if (cycle >= snoops[h][i].due) begin
+          // one BICONFLICT of a line at a time, a later snoop of the line waits for its acknowledgment
+          if (cycle >= snoops[h][i].due && !conflict_on_line(h, line)) begin
             if (inflight(h, line) > 0) begin
               logic [15:0] tag;
               enqueue_urgent(h, OP_BICONFLICT, line, tag);
@@ -348,6 +373,7 @@ module pleat_sf_tb;
     int       key = h * 65536 + int'(data[23:8]);
     host_op_t op;
     if (!sent_ops.exists(key)) return;
+    result_cycle[key] = cycle;
     op = sent_ops[key];
     sent_ops.delete(key);
     if (op.opcode == OP_RD_SHARED || op.opcode == OP_RD_OWN) begin
@@ -421,6 +447,11 @@ module pleat_sf_tb;
       end
     end
 
+    // lookups at stage 8
+    for (int s = 0; s < SLICES; s++) begin
+      if (lookup_seen[s]) model.on_lookup(s, lookup_data[s]);
+    end
+
     // lookup results
     for (int s = 0; s < SLICES; s++) begin
       logic [47:0] data = mc_data[48*s +: 48];
@@ -472,6 +503,7 @@ module pleat_sf_tb;
         last_progress = cycle;
         model.on_birsp(h, host_birsp_data[32*h +: 32]);
         last_birsp[h] = host_birsp_data[32*h +: 32];
+        birsp_cycle[h] = cycle;
         birsp_presenting[h] = 0;
         if (probe_on) probe_on = 0;
       end
@@ -1784,6 +1816,95 @@ module pleat_sf_tb;
   endtask
 
   // ---------------------------------------------------------------- commits held
+  task automatic test_snoop_hold();
+    logic [15:0] tag;
+    logic [15:0] own_tag;
+    logic [39:0] frame;
+    logic [45:0] line;
+    longint      start;
+
+    // B6: host 1 owns the line modified and answers the BISnpData of host 2's read late
+    frame = frame_in(4, 80);
+    line = line_in(frame, 3);
+    dirty_percent = 100;
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_result(2, tag, 2000);
+    answered_first(1, start, 2, tag, "a snooped read of a modified line");
+    wait_quiet(4000);
+
+    // the owner's line is evicted, and a read of it misses while the eviction waits for its answer
+    frame = frame_in(4, 84);
+    line = line_in(frame, 7);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    for (int k = 1; k < WAYS; k++) tag = enqueue(3 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), 7));
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    tag = enqueue(8, OP_RD_SHARED, line_in(frame + 40'(24 * WAYS), 7));
+    wait_result(8, tag, 2000);
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_result(2, tag, 2000);
+    answered_first(1, start, 2, tag, "a read of an evicted modified line");
+    wait_quiet(4000);
+
+    // the new owner's read is held while a third host's read snoops it, so its BICONFLICT
+    // acknowledgment waits behind that read
+    frame = frame_in(4, 88);
+    line = line_in(frame, 11);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    own_tag = enqueue(2, OP_RD_OWN, line);
+    wait_cycles(30);
+    tag = enqueue(3, OP_RD_SHARED, line);
+    wait_result(3, tag, 3000);
+    answered_first(1, start, 2, own_tag, "an ownership read of a modified line");
+    answered_first(2, start, 3, tag, "a read that snoops a host with its read held");
+    wait_quiet(4000);
+
+    // a sharer sends its own ownership read while the snoop of another host's ownership read
+    // still waits for its answer, so that read waits in the slice until the answer is counted
+    frame = frame_in(4, 92);
+    line = line_in(frame, 13);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_SHARED, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 200;
+    snoop_delay_max[1] = 200;
+    start = cycle;
+    own_tag = enqueue(0, OP_RD_OWN, line);
+    wait_cycles(20);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_result(1, tag, 3000);
+    answered_first(1, start, 0, own_tag, "an ownership read of a shared line");
+    answered_first(0, start, 1, tag, "an ownership read sent while its own host's answer was owed");
+    wait_quiet(4000);
+
+    set_snoop_delay(1, 4);
+    dirty_percent = 50;
+    latency_probes(900);
+  endtask
+
+  // the owner's BIRsp was taken after the read was sent and before the read's result
+  function automatic void answered_first(int owner, longint start, int h, logic [15:0] tag, string what);
+    int key = h * 65536 + int'(tag);
+    if (!result_cycle.exists(key)) model.fail($sformatf("%s of host %0d got no result", what, h));
+    else if (birsp_cycle[owner] <= start || birsp_cycle[owner] >= result_cycle[key])
+      model.fail($sformatf("%s of host %0d left on mc_ at cycle %0d, before the BIRsp of host %0d (last at cycle %0d)",
+                           what, h, result_cycle[key], owner, birsp_cycle[owner]));
+  endfunction
+
   task automatic test_commit_hold();
     logic [15:0] tag;
     logic [39:0] frame = frame_in(0, 160);
@@ -2017,6 +2138,7 @@ module pleat_sf_tb;
       birsp_wrong_generation[h] = 0;
       wrong_generation_bit[h] = h % 9;
       last_birsp[h] = '0;
+      birsp_cycle[h] = 0;
       snoop_ready_mode[h] = 0;
       snoop_delay_min[h] = 1;
       snoop_delay_max[h] = 6;
@@ -2095,6 +2217,7 @@ module pleat_sf_tb;
       "resets":      test_resets();
       "regs":        test_regs();
       "commit_hold": test_commit_hold();
+      "snoop_hold":  test_snoop_hold();
       "random":      test_random();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase

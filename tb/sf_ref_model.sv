@@ -23,6 +23,9 @@ package sf_ref_model_pkg;
     logic [45:0] line;
     longint      sent;
     longint      order;
+    bit          looked;
+    longint      lookup;
+    logic [47:0] result;
   } request_t;
 
   typedef struct packed {
@@ -39,6 +42,7 @@ package sf_ref_model_pkg;
     int         choice;
     longint     deadline;
     bit         matched;
+    longint     lookup;
   } expected_t;
 
   typedef struct {
@@ -48,6 +52,7 @@ package sf_ref_model_pkg;
     longint      answered;
     bit          matched;
     bit          stale;
+    longint      lookup;
   } received_t;
 
   class split_c;
@@ -107,6 +112,7 @@ package sf_ref_model_pkg;
     longint      commit_time_of [logic [39:0]];
     int          group_count;
     longint      order_count;
+    longint      lookup_count;
     longint      now;
     int          errors;
 
@@ -154,6 +160,7 @@ package sf_ref_model_pkg;
       now = 0;
       group_count = 0;
       order_count = 0;
+      lookup_count = 0;
       walk_lines = 0;
       reset();
     endfunction
@@ -200,6 +207,9 @@ package sf_ref_model_pkg;
       r.line = line;
       r.sent = now;
       r.order = order_count++;
+      r.looked = 0;
+      r.lookup = 0;
+      r.result = '0;
       outstanding[key] = r;
     endfunction
 
@@ -211,7 +221,8 @@ package sf_ref_model_pkg;
 
     function int outstanding_in_slice(int s, longint cutoff);
       int count = 0;
-      foreach (outstanding[k]) if (slice_of(outstanding[k].line) == s && outstanding[k].sent <= cutoff) count++;
+      foreach (outstanding[k])
+        if (slice_of(outstanding[k].line) == s && outstanding[k].sent <= cutoff && !outstanding[k].looked) count++;
       return count;
     endfunction
 
@@ -398,6 +409,7 @@ package sf_ref_model_pkg;
       foreach (received[j]) begin
         if (!received[j].matched && !received[j].stale && received[j].key == expected[index].key) begin
           received[j].matched = 1;
+          received[j].lookup = expected[index].lookup;
           expected[index].matched = 1;
           check_deadline(index, j);
           return 1;
@@ -422,6 +434,7 @@ package sf_ref_model_pkg;
         e.choice = 0;
         e.deadline = (list[i].kind == KIND_SPLIT) ? deadline : 0;
         e.matched = 0;
+        e.lookup = lookup_count;
         expected.push_back(e);
         void'(try_match_received(expected.size() - 1));
       end
@@ -438,6 +451,7 @@ package sf_ref_model_pkg;
           e.choice = c;
           e.deadline = 0;
           e.matched = 0;
+          e.lookup = lookup_count;
           expected.push_back(e);
         end
       end
@@ -575,6 +589,7 @@ package sf_ref_model_pkg;
       rx.answered = 0;
       rx.matched = 0;
       rx.stale = 0;
+      rx.lookup = 0;
       if (int'(rx.key.slice) != slice_of(rx.key.line))
         fail($sformatf("BISnp to host %0d for line %h carries slice %0d", host, rx.key.line, rx.key.slice));
       if (rx.key.kind == KIND_SPLIT) begin
@@ -597,6 +612,7 @@ package sf_ref_model_pkg;
         if (!expected[i].matched && expected[i].group < 0 && expected[i].key == rx.key) begin
           expected[i].matched = 1;
           received[received.size() - 1].matched = 1;
+          received[received.size() - 1].lookup = expected[i].lookup;
           check_deadline(i, received.size() - 1);
           break;
         end
@@ -637,7 +653,60 @@ package sf_ref_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------- lookup results
+    // A result leaves on mc_ after every result of its host and line looked up before it. A read
+    // result leaves only once every BI-entry snoop of its line made at or before its lookup has
+    // been answered, because a snooped owner writes back before it answers.
     function void on_result(int s, logic [47:0] data);
+      int       key = int'(data[7:4]) * 65536 + int'(data[23:8]);
+      request_t r;
+      if (!outstanding.exists(key)) begin
+        fail($sformatf("slice %0d result for no request: %s", s, result_text(data)));
+        return;
+      end
+      r = outstanding[key];
+      if (!r.looked) begin
+        fail($sformatf("slice %0d result left before its lookup: %s", s, result_text(data)));
+        outstanding.delete(key);
+        return;
+      end
+      if (data != r.result)
+        fail($sformatf("slice %0d result differs from its lookup\n      seen     %s\n      lookup   %s",
+                       s, result_text(data), result_text(r.result)));
+      foreach (outstanding[k]) begin
+        if (outstanding[k].host == r.host && outstanding[k].line == r.line && outstanding[k].looked &&
+            outstanding[k].lookup < r.lookup)
+          fail($sformatf("result of host %0d tag %h (op %0d) overtook tag %h (op %0d) of the same line, looked up before it",
+                         r.host, r.tag, r.opcode, outstanding[k].tag, outstanding[k].opcode));
+      end
+      // An entry that also snooped the reading host is not waited for, since that host holds no
+      // modified copy while its read is outstanding.
+      if (is_read(r.opcode)) begin
+        bit own_host [longint];
+        foreach (expected[i])
+          if (expected[i].key.kind == KIND_BI_ENTRY && expected[i].key.line == r.line && expected[i].key.host == 4'(r.host))
+            own_host[expected[i].lookup] = 1;
+        foreach (received[j])
+          if (received[j].matched && received[j].key.kind == KIND_BI_ENTRY && received[j].key.line == r.line &&
+              received[j].key.host == 4'(r.host))
+            own_host[received[j].lookup] = 1;
+        foreach (expected[i]) begin
+          if (!expected[i].matched && expected[i].group < 0 && expected[i].key.kind == KIND_BI_ENTRY &&
+              expected[i].key.line == r.line && expected[i].lookup <= r.lookup && !own_host.exists(expected[i].lookup))
+            fail($sformatf("read of host %0d tag %h line %h left before the BISnp %s was sent",
+                           r.host, r.tag, r.line, key_text(expected[i].key)));
+        end
+        foreach (received[j]) begin
+          if (!received[j].stale && received[j].matched && received[j].key.kind == KIND_BI_ENTRY &&
+              received[j].key.line == r.line && received[j].lookup <= r.lookup && !own_host.exists(received[j].lookup) &&
+              (received[j].answered == 0 || received[j].answered >= now))
+            fail($sformatf("read of host %0d tag %h line %h left before the BIRsp for %s",
+                           r.host, r.tag, r.line, key_text(received[j].key)));
+        end
+      end
+      outstanding.delete(key);
+    endfunction
+
+    function void on_lookup(int s, logic [47:0] data);
       int          key = int'(data[7:4]) * 65536 + int'(data[23:8]);
       request_t    r;
       bit          parked = data[45];
@@ -654,19 +723,23 @@ package sf_ref_model_pkg;
       int          base_pointer;
 
       if (!outstanding.exists(key)) begin
-        fail($sformatf("slice %0d result for no request: %s", s, result_text(data)));
+        fail($sformatf("slice %0d lookup for no request: %s", s, result_text(data)));
         return;
       end
       r = outstanding[key];
-      if (slice_of(r.line) != s) fail($sformatf("result of line %h left on slice %0d", r.line, s));
+      if (r.looked) fail($sformatf("slice %0d looked up host %0d tag %h twice", s, r.host, r.tag));
+      if (slice_of(r.line) != s) fail($sformatf("lookup of line %h in slice %0d", r.line, s));
 
       foreach (outstanding[k]) begin
-        if (outstanding[k].host == r.host && outstanding[k].line == r.line &&
+        if (outstanding[k].host == r.host && outstanding[k].line == r.line && !outstanding[k].looked &&
             is_read(outstanding[k].opcode) == is_read(r.opcode) && outstanding[k].order < r.order)
-          fail($sformatf("result of host %0d tag %h overtook tag %h of the same line and class",
+          fail($sformatf("lookup of host %0d tag %h overtook tag %h of the same line and class",
                          r.host, r.tag, outstanding[k].tag));
       end
-      outstanding.delete(key);
+      lookup_count++;
+      outstanding[key].looked = 1;
+      outstanding[key].lookup = lookup_count;
+      outstanding[key].result = data;
 
       // parking
       own_split = find_split(r.line[45:6]);
