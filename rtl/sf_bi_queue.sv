@@ -18,6 +18,26 @@ module sf_bi_queue
   input  logic [HOSTS-1:0]         snoop_hosts,
   input  logic [BITAG_BITS-SLICE_BITS-1:0] walk_tag,
 
+  // ---------------------------------------------------------------- stage 8 result and held results
+  input  logic                     result_valid,
+  input  logic [3:0]               result_opcode,
+  input  logic [HOST_BITS-1:0]     result_host,
+  input  logic [LINE_BITS-1:0]     result_line,
+  input  logic                     result_snooped,
+  input  logic [RESULT_BITS-1:0]   result_message,
+  output logic                     result_hold,
+  output logic                     release_valid,
+  output logic [RESULT_BITS-1:0]   release_message,
+  input  logic                     release_taken,
+
+  // ---------------------------------------------------------------- reads owed their own host's answer
+  input  logic [LINE_BITS-1:0]     read_line,
+  input  logic [HOST_BITS-1:0]     read_host,
+  output logic                     read_owed,
+  input  logic [LINE_BITS-1:0]     replay_line,
+  input  logic [HOST_BITS-1:0]     replay_host,
+  output logic                     replay_owed,
+
   // ---------------------------------------------------------------- BISnp to the top
   output logic                     bisnp_valid,
   output logic [SBISNP_BITS-1:0]   bisnp_data,
@@ -55,10 +75,31 @@ module sf_bi_queue
   logic                                  allocate;
   logic [HOSTS-1:0]                      response_mask;
   logic                                  response_counted;
-  logic                                  response_retires;
   logic [BI_ENTRIES-1:0]                 valid_next;
+  logic                                  snoop_take;
+  logic [BI_ENTRIES-1:0]                 entry_owing;
+  logic [BI_ENTRIES-1:0]                 owing_kept;
+  logic [BI_ENTRIES-1:0]                 line_owing;
+  logic [BI_ENTRIES-1:0]                 host_owing;
+  logic [BI_ENTRIES-1:0]                 read_owing;
+  logic [BI_ENTRIES-1:0]                 replay_owing;
+  logic [BI_ENTRIES-1:0]                 result_after;
+  logic                                  result_read;
+  logic                                  hold_read;
+  logic [BI_ENTRIES-1:0]                 entry_held;
+  logic [BI_ENTRIES-1:0]                 entry_acked;
+  logic [BI_ENTRIES-1:0][BI_ENTRIES-1:0] entry_after;
+  logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] held_message;
+  logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] ack_message;
+  logic [BI_ENTRIES-1:0]                 conflict_match;
+  logic                                  defer;
+  logic [BI_ENTRIES-1:0]                 release_ready;
+  logic [BI_ENTRIES-1:0]                 release_onehot;
 
-  assign allocate          = snoop_valid && !snoop_walk;
+  // A read that needs no snoop still takes its reserved entry when its
+  // result must be held.
+  assign snoop_take        = snoop_valid && !snoop_walk;
+  assign allocate          = snoop_take || hold_read;
   assign entry_free_vector = ~entry_valid;
   assign allocate_onehot   = BI_ENTRIES'(first_one(16'(entry_free_vector)));
   assign allocate_index    = index_of(16'(allocate_onehot));
@@ -71,22 +112,77 @@ module sf_bi_queue
                             (entry_line[birsp_index][BIRSP_LINE_BITS-1:0] == birsp_line) &&
                             (|(entry_hosts[birsp_index] & response_mask));
   assign birsp_stale      = birsp_valid && !response_counted;
-  assign response_retires = response_counted && ((entry_hosts[birsp_index] & ~response_mask) == '0);
+
+  // ---------------------------------------------------------------- held results
+  // A read result waits for every entry of its line that is owed answers at
+  // its lookup, its own snoop included, because a snooped owner writes back
+  // before it answers. A BIConflict acknowledgment waits behind a held read
+  // of its host and line. The intake keeps a read back while an entry of its
+  // line is owed its own host's answer, so the snoop in conflict is newer
+  // than the held read. An eviction of the line made while the read was in
+  // the pipeline can still owe that host's answer, and the read does not
+  // wait for it, because a host with a read outstanding holds no modified
+  // copy of the line.
+  assign result_read  = result_valid && (result_opcode == OP_RD_SHARED || result_opcode == OP_RD_OWN);
+  assign result_after = (line_owing & owing_kept & ~host_owing) | (result_snooped ? allocate_onehot : '0);
+  assign hold_read    = result_read && (|result_after);
+  assign defer        = result_valid && (result_opcode == OP_BICONFLICT) && (|conflict_match);
+  assign result_hold  = hold_read || defer;
+
+  assign read_owed      = |read_owing;
+  assign replay_owed    = |replay_owing;
+  assign release_onehot = BI_ENTRIES'(first_one(16'(release_ready)));
+  assign release_valid  = |release_ready;
+
+  always_comb begin
+    release_message = '0;
+    for (int entry = 0; entry < BI_ENTRIES; entry++) begin
+      if (release_onehot[entry]) begin
+        release_message = release_message | (entry_held[entry] ? held_message[entry] : ack_message[entry]);
+      end
+    end
+  end
 
   for (genvar entry = 0; entry < BI_ENTRIES; entry++) begin : g_entry
-    logic             entry_clk;
-    logic [HOSTS-1:0] hosts_value;
-    logic [LINE_BITS-1:0] line_value;
-    logic             take;
-    logic             answer;
-    logic [HOSTS-1:0] hosts_next;
+    logic                   entry_clk;
+    logic                   ack_clk;
+    logic [HOSTS-1:0]       hosts_value;
+    logic [LINE_BITS-1:0]   line_value;
+    logic [RESULT_BITS-1:0] held_value;
+    logic [RESULT_BITS-1:0] ack_value;
+    logic                   take;
+    logic                   answer;
+    logic                   store_ack;
+    logic                   sent;
+    logic                   held_next;
+    logic                   acked_next;
+    logic [HOSTS-1:0]       hosts_answered;
+    logic [HOSTS-1:0]       hosts_next;
 
-    assign take       = allocate && allocate_onehot[entry];
-    assign answer     = response_counted && (birsp_index == SLOT_BITS'(entry));
-    assign hosts_next = take ? snoop_hosts : (entry_hosts[entry] & ~response_mask);
+    assign take           = allocate && allocate_onehot[entry];
+    assign answer         = response_counted && (birsp_index == SLOT_BITS'(entry));
+    assign store_ack      = defer && conflict_match[entry];
+    assign sent           = release_taken && release_onehot[entry];
+    assign hosts_answered = entry_hosts[entry] & ~response_mask;
+    assign hosts_next     = take ? (snoop_take ? snoop_hosts : '0) : hosts_answered;
 
-    // the entry retires with its last outstanding host
-    assign valid_next[entry] = take || (entry_valid[entry] && !(answer && hosts_next == '0));
+    assign entry_owing[entry]  = entry_valid[entry] && (entry_hosts[entry] != '0);
+    assign owing_kept[entry]   = !(answer && hosts_answered == '0);
+    assign line_owing[entry]   = entry_owing[entry] && (entry_line[entry] == result_line);
+    assign host_owing[entry]   = entry_owing[entry] && entry_hosts[entry][result_host];
+    assign read_owing[entry]   = entry_owing[entry] && entry_hosts[entry][read_host] && (entry_line[entry] == read_line);
+    assign replay_owing[entry] = entry_owing[entry] && entry_hosts[entry][replay_host] && (entry_line[entry] == replay_line);
+
+    assign conflict_match[entry] = entry_held[entry] &&
+                                   (held_value[RES_HOST_LSB +: HOST_BITS] == result_host) &&
+                                   (|(entry_after[entry] & line_owing));
+
+    assign release_ready[entry] = entry_held[entry] ? (entry_after[entry] == '0) : entry_acked[entry];
+
+    // the entry retires with its last outstanding host and its last held result
+    assign held_next         = take ? hold_read : (entry_held[entry] && !sent);
+    assign acked_next        = store_ack || (entry_acked[entry] && !(sent && !entry_held[entry]));
+    assign valid_next[entry] = take || (entry_valid[entry] && (owing_kept[entry] && entry_owing[entry] || held_next || acked_next));
 
     sf_clock_gate u_gate (
       .clk         (clk),
@@ -98,19 +194,41 @@ module sf_bi_queue
     always_ff @(posedge entry_clk) begin
       hosts_value <= hosts_next;
       if (take) begin
-        line_value <= snoop_line;
+        line_value <= snoop_take ? snoop_line : result_line;
+        held_value <= result_message;
       end
     end
 
-    assign entry_hosts[entry] = hosts_value;
-    assign entry_line[entry]  = line_value;
+    sf_clock_gate u_ack_gate (
+      .clk         (clk),
+      .enable      (store_ack),
+      .test_enable (scan_en),
+      .gated_clk   (ack_clk)
+    );
+
+    always_ff @(posedge ack_clk) begin
+      ack_value <= result_message;
+    end
+
+    assign entry_hosts[entry]  = hosts_value;
+    assign entry_line[entry]   = line_value;
+    assign held_message[entry] = held_value;
+    assign ack_message[entry]  = ack_value;
+
+    always_ff @(posedge clk) begin
+      entry_after[entry] <= take ? result_after : (entry_after[entry] & owing_kept);
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[entry]      <= 1'b0;
+        entry_held[entry]       <= 1'b0;
+        entry_acked[entry]      <= 1'b0;
         entry_generation[entry] <= '0;
       end else begin
         entry_valid[entry] <= valid_next[entry];
+        entry_held[entry]  <= held_next;
+        entry_acked[entry] <= acked_next;
         if (take) begin
           entry_generation[entry] <= entry_generation[entry] + 1'b1;
         end
@@ -122,7 +240,7 @@ module sf_bi_queue
     if (!rst_n) begin
       entry_free <= 5'(BI_ENTRIES);
     end else begin
-      entry_free <= entry_free - 5'(allocate) + 5'(response_retires);
+      entry_free <= count_ones(16'(~valid_next));
     end
   end
 

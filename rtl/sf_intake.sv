@@ -43,6 +43,16 @@ module sf_intake
   input  logic [3:0]               snoop_free,
   input  logic [3:0]               result_free,
 
+  // ---------------------------------------------------------------- reads owed their own host's answer
+  input  logic [3:0][LINE_BITS-1:0] stage_lines,
+  input  logic [3:0]               stage_owns,
+  output logic [LINE_BITS-1:0]     read_line,
+  output logic [HOST_BITS-1:0]     read_host,
+  input  logic                     read_owed,
+  output logic [LINE_BITS-1:0]     replay_line,
+  output logic [HOST_BITS-1:0]     replay_host,
+  input  logic                     replay_owed,
+
   // ---------------------------------------------------------------- stage 4 issue
   output logic                     read,
   output logic                     issue,
@@ -213,6 +223,30 @@ module sf_intake
   assign snoop_short  = snoop_free  <= 4'(before_output);
   assign result_short = result_free <= 4'(before_output);
 
+  // ---------------------------------------------------------------- reads owed their own host's answer
+  // A read waits while a BI entry of its line is owed an answer of its own
+  // host, so that a held read result never waits for the host that may send
+  // a BIConflict behind it. An RD_OWN of the same line in stages 5 to 8 may
+  // be about to make such an entry, so the read waits for it as well. An
+  // RD_SHARED snoops only an exclusive owner, which never reads its own line.
+  logic [3:0] read_line_busy;
+  logic [3:0] replay_line_busy;
+  logic       read_wait;
+  logic       replay_wait;
+
+  assign read_line   = read_request[REQ_LINE_LSB +: LINE_BITS];
+  assign read_host   = read_request[SREQ_HOST_LSB +: HOST_BITS];
+  assign replay_line = replay_request[REQ_LINE_LSB +: LINE_BITS];
+  assign replay_host = replay_request[SREQ_HOST_LSB +: HOST_BITS];
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_line
+    assign read_line_busy[stage]   = stage_owns[stage] && (stage_lines[stage] == read_line);
+    assign replay_line_busy[stage] = stage_owns[stage] && (stage_lines[stage] == replay_line);
+  end
+
+  assign read_wait   = !frame_pending && (read_owed || (|read_line_busy));
+  assign replay_wait = replay_owed || (|replay_line_busy);
+
   // ---------------------------------------------------------------- arbitration
   // Park replays go first, which drains a committed frame quickly. Walk
   // lookups, reads and releases take turns after them.
@@ -222,9 +256,9 @@ module sf_intake
   logic [5:0] rotated;
   logic [2:0] grant;
 
-  assign replay_room = replay_ready && !buffer_short && !entry_short && !snoop_short && !result_short;
+  assign replay_room = replay_ready && !replay_wait && !buffer_short && !entry_short && !snoop_short && !result_short;
   assign room[0]     = walk_valid && !buffer_short && !snoop_short;
-  assign room[1]     = read_valid && !buffer_short && !entry_short && !snoop_short && !result_short;
+  assign room[1]     = read_valid && !read_wait && !buffer_short && !entry_short && !snoop_short && !result_short;
   assign room[2]     = release_valid && !buffer_short && !result_short;
 
   // the first requester at or after the one whose turn it is

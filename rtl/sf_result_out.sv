@@ -24,6 +24,13 @@ module sf_result_out
   input  logic                    lookup_parked,
   input  logic                    lookup_hit,
   input  logic                    lookup_evicted,
+  input  logic                    lookup_hold,
+  output logic [RESULT_BITS-1:0]  lookup_message,
+
+  // ---------------------------------------------------------------- held results from the BI entries
+  input  logic                    release_valid,
+  input  logic [RESULT_BITS-1:0]  release_message,
+  output logic                    release_taken,
 
   // ---------------------------------------------------------------- result port
   output logic                    result_valid,
@@ -53,18 +60,25 @@ module sf_result_out
     message[RES_EVICTED]                   = lookup_evicted;
   end
 
+  assign lookup_message = message;
+
   // ---------------------------------------------------------------- queue, bypassed when empty
+  // A released held result goes ahead of the queue, since results behind it
+  // may be the write-backs that other held results wait for.
   logic [RESULT_BITS-1:0]           queue_head;
   logic                             queue_empty;
   logic                             queue_full;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
   logic                             credit_input;
   logic [CREDIT_BITS-1:0]           credits;
+  logic                             queued;
   logic                             send;
   logic                             bypass;
 
-  assign send   = (credits != '0) && (!queue_empty || lookup_valid);
-  assign bypass = send && queue_empty;
+  assign queued        = lookup_valid && !lookup_hold;
+  assign send          = (credits != '0) && (release_valid || !queue_empty || queued);
+  assign release_taken = send && release_valid;
+  assign bypass        = send && !release_valid && queue_empty;
 
   sf_gated_fifo #(
     .WIDTH (RESULT_BITS),
@@ -73,9 +87,9 @@ module sf_result_out
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (lookup_valid && !bypass),
+    .push      (queued && !bypass),
     .push_data (message),
-    .pop       (send && !queue_empty),
+    .pop       (send && !release_valid && !queue_empty),
     .head      (queue_head),
     .empty     (queue_empty),
     .full      (queue_full),
@@ -93,13 +107,13 @@ module sf_result_out
       credit_input <= result_credit;
       credits      <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_input);
       result_valid <= send;
-      result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(lookup_valid && !bypass) + 4'(send && !queue_empty);
+      result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(queued && !bypass) + 4'(send && !release_valid && !queue_empty);
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      result_data <= queue_empty ? message : queue_head;
+      result_data <= release_valid ? release_message : (queue_empty ? message : queue_head);
     end
   end
 

@@ -161,6 +161,20 @@ module sf_slice
   logic                    lookup_parked;
   logic                    lookup_hit;
   logic                    lookup_evicted;
+  logic [LINE_BITS-1:0]    lookup_line;
+  logic                    lookup_hold;
+  logic [RESULT_BITS-1:0]  lookup_message;
+  logic                    release_valid;
+  logic [RESULT_BITS-1:0]  release_message;
+  logic                    release_taken;
+  logic [3:0][LINE_BITS-1:0] stage_lines;
+  logic [3:0]              stage_owns;
+  logic [LINE_BITS-1:0]    read_line;
+  logic [HOST_BITS-1:0]    read_host;
+  logic                    read_owed;
+  logic [LINE_BITS-1:0]    replay_line;
+  logic [HOST_BITS-1:0]    replay_host;
+  logic                    replay_owed;
   logic                    snoop_valid;
   logic                    snoop_walk;
   logic                    snoop_opcode;
@@ -245,6 +259,14 @@ module sf_slice
     .entry_free         (entry_free),
     .snoop_free         (snoop_free),
     .result_free        (result_free),
+    .stage_lines        (stage_lines),
+    .stage_owns         (stage_owns),
+    .read_line          (read_line),
+    .read_host          (read_host),
+    .read_owed          (read_owed),
+    .replay_line        (replay_line),
+    .replay_host        (replay_host),
+    .replay_owed        (replay_owed),
     .read               (read),
     .issue              (issue),
     .issue_walk         (issue_walk),
@@ -295,6 +317,9 @@ module sf_slice
     .result_parked       (lookup_parked),
     .result_hit          (lookup_hit),
     .result_evicted      (lookup_evicted),
+    .result_line         (lookup_line),
+    .stage_lines         (stage_lines),
+    .stage_owns          (stage_owns),
     .snoop_valid         (snoop_valid),
     .snoop_walk          (snoop_walk),
     .snoop_opcode        (snoop_opcode),
@@ -324,6 +349,11 @@ module sf_slice
     .lookup_parked   (lookup_parked),
     .lookup_hit      (lookup_hit),
     .lookup_evicted  (lookup_evicted),
+    .lookup_hold     (lookup_hold),
+    .lookup_message  (lookup_message),
+    .release_valid   (release_valid),
+    .release_message (release_message),
+    .release_taken   (release_taken),
     .result_valid    (result_valid_reg),
     .result_data     (result_data),
     .result_credit   (result_credit),
@@ -340,6 +370,22 @@ module sf_slice
     .snoop_line       (snoop_line),
     .snoop_hosts      (snoop_hosts),
     .walk_tag         (walk_tag),
+    .result_valid     (lookup_result),
+    .result_opcode    (lookup_opcode),
+    .result_host      (lookup_host),
+    .result_line      (lookup_line),
+    .result_snooped   (lookup_snooped),
+    .result_message   (lookup_message),
+    .result_hold      (lookup_hold),
+    .release_valid    (release_valid),
+    .release_message  (release_message),
+    .release_taken    (release_taken),
+    .read_line        (read_line),
+    .read_host        (read_host),
+    .read_owed        (read_owed),
+    .replay_line      (replay_line),
+    .replay_host      (replay_host),
+    .replay_owed      (replay_owed),
     .bisnp_valid      (bisnp_valid_reg),
     .bisnp_data       (bisnp_data),
     .bisnp_credit     (bisnp_credit),
