@@ -26,6 +26,9 @@ module sf_bi_queue
   input  logic                     result_snooped,
   input  logic [RESULT_BITS-1:0]   result_message,
   output logic                     result_hold,
+  output logic [SLOT_BITS-1:0]     hold_slot,
+  input  logic                     notice_sent,
+  input  logic [SLOT_BITS-1:0]     notice_slot,
   output logic                     release_valid,
   output logic [RESULT_BITS-1:0]   release_message,
   input  logic                     release_taken,
@@ -128,6 +131,7 @@ module sf_bi_queue
   assign hold_read    = result_read && (|result_after);
   assign defer        = result_valid && (result_opcode == OP_BICONFLICT) && (|conflict_match);
   assign result_hold  = hold_read || defer;
+  assign hold_slot    = defer ? index_of(16'(conflict_match)) : allocate_index;
 
   assign read_owed      = |read_owing;
   assign replay_owed    = |replay_owing;
@@ -156,6 +160,8 @@ module sf_bi_queue
     logic                   sent;
     logic                   held_next;
     logic                   acked_next;
+    logic                   notice_here;
+    logic [1:0]             notices;
     logic [HOSTS-1:0]       hosts_answered;
     logic [HOSTS-1:0]       hosts_next;
 
@@ -177,7 +183,13 @@ module sf_bi_queue
                                    (held_value[RES_HOST_LSB +: HOST_BITS] == result_host) &&
                                    (|(entry_after[entry] & line_owing));
 
-    assign release_ready[entry] = entry_held[entry] ? (entry_after[entry] == '0) : entry_acked[entry];
+    // A waiting result leaves only after its notice, which may still be in
+    // the result queue when the snoops it waits for are answered. The read's
+    // notice always leaves before the acknowledgment's, so one notice left
+    // with an acknowledgment waiting is the acknowledgment's.
+    assign notice_here          = notice_sent && (notice_slot == SLOT_BITS'(entry));
+    assign release_ready[entry] = entry_held[entry] ? (entry_after[entry] == '0 && notices <= 2'(entry_acked[entry]))
+                                                    : (entry_acked[entry] && notices == '0);
 
     // the entry retires with its last outstanding host and its last held result
     assign held_next         = take ? hold_read : (entry_held[entry] && !sent);
@@ -217,6 +229,14 @@ module sf_bi_queue
 
     always_ff @(posedge clk) begin
       entry_after[entry] <= take ? result_after : (entry_after[entry] & owing_kept);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        notices <= '0;
+      end else begin
+        notices <= (take ? 2'(hold_read) : notices) + 2'(store_ack) - 2'(notice_here);
+      end
     end
 
     always_ff @(posedge clk) begin

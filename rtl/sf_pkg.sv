@@ -108,6 +108,7 @@ package sf_pkg;
   localparam logic [1:0] META_I = 2'd0;
   localparam logic [1:0] META_S = 2'd1;
   localparam logic [1:0] META_A = 2'd2;
+  localparam logic [1:0] META_HELD = 2'd3;
 
   // ---------------------------------------------------------------- directory entry, 57 data bits
   localparam int ENT_TAG_LSB     = 0;

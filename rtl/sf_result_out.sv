@@ -25,12 +25,15 @@ module sf_result_out
   input  logic                    lookup_hit,
   input  logic                    lookup_evicted,
   input  logic                    lookup_hold,
+  input  logic [SLOT_BITS-1:0]    lookup_slot,
   output logic [RESULT_BITS-1:0]  lookup_message,
 
   // ---------------------------------------------------------------- held results from the BI entries
   input  logic                    release_valid,
   input  logic [RESULT_BITS-1:0]  release_message,
   output logic                    release_taken,
+  output logic                    notice_sent,
+  output logic [SLOT_BITS-1:0]    notice_slot,
 
   // ---------------------------------------------------------------- result port
   output logic                    result_valid,
@@ -60,37 +63,51 @@ module sf_result_out
     message[RES_EVICTED]                   = lookup_evicted;
   end
 
+  // A held result leaves at once as a notice, so mc_ keeps the lookup order,
+  // and again from its BI entry once its snoops are answered.
+  logic [RESULT_BITS-1:0] notice;
+
+  always_comb begin
+    notice                    = message;
+    notice[RES_META_LSB +: 2] = META_HELD;
+  end
+
   assign lookup_message = message;
 
   // ---------------------------------------------------------------- queue, bypassed when empty
   // A released held result goes ahead of the queue, since results behind it
   // may be the write-backs that other held results wait for.
   logic [RESULT_BITS-1:0]           queue_head;
+  logic [SLOT_BITS-1:0]             head_slot;
+  logic [RESULT_BITS-1:0]           queue_out;
   logic                             queue_empty;
   logic                             queue_full;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
   logic                             credit_input;
   logic [CREDIT_BITS-1:0]           credits;
-  logic                             queued;
+  logic [RESULT_BITS-1:0]           queued_message;
   logic                             send;
   logic                             bypass;
 
-  assign queued        = lookup_valid && !lookup_hold;
-  assign send          = (credits != '0) && (release_valid || !queue_empty || queued);
-  assign release_taken = send && release_valid;
-  assign bypass        = send && !release_valid && queue_empty;
+  assign queued_message = lookup_hold ? notice : message;
+  assign send           = (credits != '0) && (release_valid || !queue_empty || lookup_valid);
+  assign release_taken  = send && release_valid;
+  assign bypass         = send && !release_valid && queue_empty;
+  assign queue_out      = queue_empty ? queued_message : queue_head;
+  assign notice_sent    = send && !release_valid && (queue_out[RES_META_LSB +: 2] == META_HELD);
+  assign notice_slot    = queue_empty ? lookup_slot : head_slot;
 
   sf_gated_fifo #(
-    .WIDTH (RESULT_BITS),
+    .WIDTH (RESULT_BITS + SLOT_BITS),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (queued && !bypass),
-    .push_data (message),
+    .push      (lookup_valid && !bypass),
+    .push_data ({lookup_slot, queued_message}),
     .pop       (send && !release_valid && !queue_empty),
-    .head      (queue_head),
+    .head      ({head_slot, queue_head}),
     .empty     (queue_empty),
     .full      (queue_full),
     .count     (queue_count)
@@ -107,13 +124,13 @@ module sf_result_out
       credit_input <= result_credit;
       credits      <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_input);
       result_valid <= send;
-      result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(queued && !bypass) + 4'(send && !release_valid && !queue_empty);
+      result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(lookup_valid && !bypass) + 4'(send && !release_valid && !queue_empty);
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      result_data <= release_valid ? release_message : (queue_empty ? message : queue_head);
+      result_data <= release_valid ? release_message : queue_out;
     end
   end
 

@@ -167,6 +167,9 @@ module sf_slice
   logic                    release_valid;
   logic [RESULT_BITS-1:0]  release_message;
   logic                    release_taken;
+  logic [SLOT_BITS-1:0]    hold_slot;
+  logic                    notice_sent;
+  logic [SLOT_BITS-1:0]    notice_slot;
   logic [3:0][LINE_BITS-1:0] stage_lines;
   logic [3:0]              stage_owns;
   logic [LINE_BITS-1:0]    read_line;
@@ -350,10 +353,13 @@ module sf_slice
     .lookup_hit      (lookup_hit),
     .lookup_evicted  (lookup_evicted),
     .lookup_hold     (lookup_hold),
+    .lookup_slot     (hold_slot),
     .lookup_message  (lookup_message),
     .release_valid   (release_valid),
     .release_message (release_message),
     .release_taken   (release_taken),
+    .notice_sent     (notice_sent),
+    .notice_slot     (notice_slot),
     .result_valid    (result_valid_reg),
     .result_data     (result_data),
     .result_credit   (result_credit),
@@ -377,6 +383,9 @@ module sf_slice
     .result_snooped   (lookup_snooped),
     .result_message   (lookup_message),
     .result_hold      (lookup_hold),
+    .hold_slot        (hold_slot),
+    .notice_sent      (notice_sent),
+    .notice_slot      (notice_slot),
     .release_valid    (release_valid),
     .release_message  (release_message),
     .release_taken    (release_taken),
