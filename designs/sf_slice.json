@@ -78,7 +78,6 @@
       "+test=resets",
       "+test=regs",
       "+test=commit_hold",
-      "+test=snoop_hold",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

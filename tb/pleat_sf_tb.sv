@@ -88,21 +88,6 @@ module pleat_sf_tb;
 
   pleat_sf dut (.*);
 
-  // Held read results and the acknowledgments behind them leave mc_ out of
-  // lookup order, so the model takes the order from each slice's stage 8
-  // result and checks every mc_ result against it.
-  wire [5:0]  lookup_seen = {dut.u_slice_5.u_result_out.lookup_valid, dut.u_slice_4.u_result_out.lookup_valid,
-                             dut.u_slice_3.u_result_out.lookup_valid, dut.u_slice_2.u_result_out.lookup_valid,
-                             dut.u_slice_1.u_result_out.lookup_valid, dut.u_slice_0.u_result_out.lookup_valid};
-  wire [47:0] lookup_data [6];
-
-  assign lookup_data[0] = dut.u_slice_0.u_result_out.message;
-  assign lookup_data[1] = dut.u_slice_1.u_result_out.message;
-  assign lookup_data[2] = dut.u_slice_2.u_result_out.message;
-  assign lookup_data[3] = dut.u_slice_3.u_result_out.message;
-  assign lookup_data[4] = dut.u_slice_4.u_result_out.message;
-  assign lookup_data[5] = dut.u_slice_5.u_result_out.message;
-
   // ---------------------------------------------------------------- bench state
   typedef struct {
     logic [3:0]  opcode;
@@ -372,7 +357,7 @@ module pleat_sf_tb;
     int       h = int'(data[7:4]);
     int       key = h * 65536 + int'(data[23:8]);
     host_op_t op;
-    if (!sent_ops.exists(key)) return;
+    if (!sent_ops.exists(key) || data[25:24] == META_NOTICE) return;
     result_cycle[key] = cycle;
     op = sent_ops[key];
     sent_ops.delete(key);
@@ -447,11 +432,6 @@ module pleat_sf_tb;
       end
     end
 
-    // lookups at stage 8
-    for (int s = 0; s < SLICES; s++) begin
-      if (lookup_seen[s]) model.on_lookup(s, lookup_data[s]);
-    end
-
     // lookup results
     for (int s = 0; s < SLICES; s++) begin
       logic [47:0] data = mc_data[48*s +: 48];
@@ -464,9 +444,10 @@ module pleat_sf_tb;
         end
         if (probe_on && s == probe_slice && !mc_ready[s]) probe_on = 0;
       end
+      // a notice (meta 3) is the first of a held result's two transfers
       if (mc_valid[s] && mc_ready[s]) begin
         last_progress = cycle;
-        results_total++;
+        if (data[25:24] != META_NOTICE) results_total++;
         model.on_result(s, data);
         agent_result(s, data);
       end
@@ -1324,6 +1305,8 @@ module pleat_sf_tb;
     wait_quiet(4000);
     if (holding(2, line_in(frame, 11)) != 3) model.fail("the writer lost its own modified line in the split");
 
+    snoop_hold_phases();
+
     random_traffic(0, 15, 2, 300);
     split_frames.delete();
     for (int s = 0; s < SLICES; s++) split_frames.push_back(frame_in(s, 300));
@@ -1817,6 +1800,12 @@ module pleat_sf_tb;
 
   // ---------------------------------------------------------------- commits held
   task automatic test_snoop_hold();
+    snoop_hold_phases();
+    latency_probes(900);
+  endtask
+
+  // B6: read results that wait for the BIRsp of an earlier snoop of their line
+  task automatic snoop_hold_phases();
     logic [15:0] tag;
     logic [15:0] own_tag;
     logic [39:0] frame;
@@ -1893,7 +1882,6 @@ module pleat_sf_tb;
 
     set_snoop_delay(1, 4);
     dirty_percent = 50;
-    latency_probes(900);
   endtask
 
   // the owner's BIRsp was taken after the read was sent and before the read's result

@@ -71,6 +71,9 @@ package sf_ref_model_pkg;
     logic [12:0] slot_generation;
   endclass
 
+  // meta of a notice, the first transfer of a result that waits for BIRsp
+  localparam logic [1:0] META_NOTICE = 2'd3;
+
   function automatic bit is_read(logic [3:0] opcode);
     return opcode == OP_RD_SHARED || opcode == OP_RD_OWN;
   endfunction
@@ -653,9 +656,10 @@ package sf_ref_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------- lookup results
-    // A result leaves on mc_ after every result of its host and line looked up before it. A read
-    // result leaves only once every BI-entry snoop of its line made at or before its lookup has
-    // been answered, because a snooped owner writes back before it answers.
+    // Every lookup transfers on mc_ in lookup order, as its result or as a notice (meta 3) that
+    // its result follows. A result leaves after every result of its host and line looked up
+    // before it. A read result leaves only once every BI-entry snoop of its line made at or
+    // before its lookup has been answered, because a snooped owner writes back before it answers.
     function void on_result(int s, logic [47:0] data);
       int       key = int'(data[7:4]) * 65536 + int'(data[23:8]);
       request_t r;
@@ -664,14 +668,24 @@ package sf_ref_model_pkg;
         return;
       end
       r = outstanding[key];
-      if (!r.looked) begin
-        fail($sformatf("slice %0d result left before its lookup: %s", s, result_text(data)));
-        outstanding.delete(key);
+      if (data[25:24] == META_NOTICE) begin
+        logic [47:0] looked_up = data;
+        if (r.looked) fail($sformatf("slice %0d second notice: %s", s, result_text(data)));
+        else if (!is_read(r.opcode) && r.opcode != OP_BICONFLICT) fail($sformatf("slice %0d notice for a release: %s", s, result_text(data)));
+        else begin
+          looked_up[25:24] = (r.opcode == OP_RD_SHARED) ? META_S : (r.opcode == OP_RD_OWN) ? META_A : META_I;
+          on_lookup(s, looked_up);
+        end
         return;
       end
-      if (data != r.result)
-        fail($sformatf("slice %0d result differs from its lookup\n      seen     %s\n      lookup   %s",
+      if (!r.looked) begin
+        on_lookup(s, data);
+        if (!outstanding.exists(key)) return;
+        r = outstanding[key];
+      end else if (data != r.result) begin
+        fail($sformatf("slice %0d result differs from its notice\n      seen     %s\n      notice   %s",
                        s, result_text(data), result_text(r.result)));
+      end
       foreach (outstanding[k]) begin
         if (outstanding[k].host == r.host && outstanding[k].line == r.line && outstanding[k].looked &&
             outstanding[k].lookup < r.lookup)
