@@ -196,7 +196,7 @@ The second review added the three cases below.
 
 The cases below were found by working the plan and the interface through
 the same kinds of case. The fixes of F2, F4 and F5 also change text of the
-Pleat-SF interface (sections 6, 10 and 4.2).
+Pleat-SF interface (sections 6, 10 and 4.3).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ Pleat-SF interface (sections 6, 10 and 4.2).
 ==================================
 
 The cases below were found in the RTL, the protocol models and the layout
-runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 to B9 are
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B7 to B9 are
 open and have no fix yet.
 
 .. list-table::
@@ -351,9 +351,20 @@ open and have no fix yet.
        interface does not say when the memory channel may complete it, so
        the read can return data before that owner's write-back.
      - serious
-     - Open. The proposed fix holds such a result in its BI entry until
-       every snooped host has answered.
-     - none, neither protocol model checks it
+     - Fixed in the RTL after the freeze. A read result waits in a BI entry
+       until every entry of its line that was owed answers at its lookup has
+       them, and leaves ahead of the result queue. A BIConflict
+       acknowledgment waits behind a held read of its host and line, and a
+       read waits at the intake while an entry of its line is owed its own
+       host's answer or an ``RD_OWN`` of the line is in stages 5 to 8. The
+       memory channel completes the results of one line in ``mc_`` order.
+       The same fault with an eviction instead of an ownership snoop is
+       fixed the same way. An eviction of a poisoned entry that meets a read
+       of its line in the pipeline is not waited for. Synthesis, timing and
+       layout have not been rerun.
+     - sf_messages.m (read data check, variants ``result_not_held``,
+       ``ack_not_deferred``, ``read_owed_own_host``), test=snoop_hold, the
+       read order check of the reference model in every run
    * - B7
      - The slice outputs are sized for a 4 fF load but drive up to 64 fF of
        top wire, on the M7 run between a slice row and the band or the south

@@ -177,7 +177,8 @@ bits      field       meaning
 -----------------
 
 Each host request gives exactly one lookup result, on the port of the slice
-that owns its frame.
+that owns its frame, and a notice before it when the result waits for BIRsp
+(section 4.2).
 
 ========  ==========  ==================================================
 bits      field       meaning
@@ -185,7 +186,8 @@ bits      field       meaning
 3:0       opcode      opcode of the request
 7:4       host        requesting host
 23:8      tag         tag of the request
-25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own)
+25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own),
+                      3 notice (section 4.2)
 26        snooped     this lookup sent a BISnp to other hosts
 27        uncorr      the entry had an uncorrectable error, or had one
                       before and still carries that mark
@@ -235,26 +237,26 @@ is awaited is handled after it, in the same way.
 4.2 Lookup results
 ------------------
 
-A read result can wait in its slice for BIRsp, and other results of the
-slice pass it, so results leave ``mc_`` in lookup order except as listed
-below.
+Every lookup transfers once on ``mc_`` in lookup order, as its result or,
+for the results listed below, as a notice. A notice is the result with meta
+3. The result itself follows later, with the same host and tag, and other
+results of the slice may pass it.
 
 ==========================================  ======================================================
-result                                      leaves ``mc_``
+result that follows a notice                transfers after
 ==========================================  ======================================================
-read of a line with a BI entry that is      after every BIRsp that such an entry was owed at the
+read of a line with a BI entry that is      every BIRsp that such an entry was owed at the
 owed answers at its lookup, its own         lookup, the previous owner's included. An entry also
 ownership or downgrade snoop included       owed an answer of the reading host is not waited for
-BIConflict acknowledgment of a host and     after that read result
-line with such a read result waiting
-any other result                            in lookup order among the results not listed here
+BIConflict acknowledgment of a host and     that read result
+line whose read result follows a notice
 ==========================================  ======================================================
 
 A snooped owner writes a modified line back before it answers (section
 3.3), so a read result never reaches the memory channel before the last
-write-back of its line. The memory channel must complete the results of
-one line in the order in which they transfer on ``mc_``, and may complete
-a read as soon as its result has transferred.
+write-back of its line. The memory channel completes a request only on its
+result, never on a notice, and completes the results of one line in the
+order in which they transfer on ``mc_``.
 
 4.3 Other ports
 ---------------
@@ -387,12 +389,13 @@ of the same host and line             result of that host and line that was look
                                       included. A read that waits at the top, in the
                                       slice or parked is ordered after the BISnp that
                                       caused the ``BICONFLICT``.
-read of a line with a BI entry owed   leaves ``mc_`` after those BIRsp (section 4.2);
-answers                               other results, releases of the line included, pass
-                                      it
+read of a line with a BI entry owed   a notice in lookup order, the result after those
+answers                               BIRsp (section 4.2); other results, releases of the
+                                      line included, pass it
 read of a line with a BI entry owed   waits in the slice, not looked up, until that
-an answer of the reading host, or     answer has been counted or that lookup has passed
-with a lookup of the line just ahead  stage 8
+an answer of the reading host, or     answer has been counted or that ``RD_OWN`` has
+with an ``RD_OWN`` of the line just   passed stage 8
+ahead
 read of a pending frame               parked until the commit has transferred
 read of a frame whose earlier         parked behind them, even after the commit, so
 parked reads are still replaying      that the reads of one host keep their order
@@ -503,5 +506,5 @@ which its outcome is loaded into an output register. With ready high on
 every port, the outcome then transfers one edge later. Without contention, a
 request reaches the ``mc_`` output register after 9 cycles, and a BISnp that
 it causes reaches the ``host_bisnp_`` output register after 11 cycles. The
-bound is 11 cycles for both. A read result that waits for BIRsp (section
-4.2) is outside the bound.
+bound is 11 cycles for both. For a result that waits for BIRsp, the notice
+is the outcome that the bound covers (section 4.2).

@@ -201,8 +201,8 @@ edge   level  register loaded and the logic before it
 
 A request therefore reaches the ``mc_`` output register after 9 cycles and a
 BISnp that it causes reaches the ``host_bisnp_`` output register after 11.
-The limit of 11 cycles applies to both, except to a read result that waits
-for BIRsp (section 7.4). The testbench measures it in every
+The limit of 11 cycles applies to both. A read result that waits for BIRsp
+meets it with its notice (section 7.4). The testbench measures it in every
 run, in the terms of Pleat-SF interface section 12.
 
 Stages 2 and 5 have the least margin at SS. The stage 5 figure is an
@@ -370,8 +370,8 @@ write-buffer room        6 a way  every lookup (section 6.2)
 A read waits at the head of the read intake queue while a BI entry, a BISnp
 queue entry, a result queue entry or the write-buffer room that it may need
 is not free. It also waits while a BI entry of its line is owed an answer
-of its own host, or a lookup of the same line is in stages 5 to 8 (section
-7.4). Such a read is not parked. A release waits only for its result
+of its own host, or an ``RD_OWN`` of the same line is in stages 5 to 8
+(section 7.4). Such a read is not parked. A release waits only for its result
 queue entry and write-buffer room, in its own queue, so a release never
 waits behind a read. Replays of parked reads go first, and walk lookups,
 reads and releases then take turns.
@@ -466,28 +466,37 @@ earlier snoop of its line (Pleat-SF interface section 4.2). At stage 8 the
 slice compares the line of each read with the lines of the BI entries that
 are still owed answers. A read result is held when its own lookup made an
 ownership or downgrade snoop, or when such an entry of its line exists. It
-is stored in a BI entry together with a wait vector of those entries, and
-it leaves once every entry in the vector has all its answers. A read that
-snoops holds its result in its own entry, a read that evicts holds it in
-the eviction's entry, and any other read takes the entry that the intake
-reserved for it, with no host outstanding. A held result is loaded into
-the output register ahead of the result queue, because the write-backs
-that other held results wait for may be in that queue.
+goes to the result queue as a notice (meta 3), so ``mc_`` keeps the lookup
+order, and is also stored in a BI entry together with a wait vector of
+those entries. It leaves again, as the result, once every entry in the
+vector has all its answers. A read that snoops holds its result in its own
+entry, a read that evicts holds it in the eviction's entry, and any other
+read takes the entry that the intake reserved for it, with no host
+outstanding. A held result is loaded into the output register ahead of the
+result queue, because the write-backs that other held results wait for may
+be in that queue, but never ahead of its own notice. Each queue entry
+therefore carries the index of its BI entry, and each BI entry counts its
+notices still in the queue.
 
 A BIConflict acknowledgment of a host and line is stored in the entry of a
-held read of that host and line and leaves after that read. The held read
+held read of that host and line, after its notice, and leaves after that
+read. The held read
 must therefore never wait for its own host, whose answer would wait for the
 acknowledgment. A read waits at the intake while a BI entry of its line is
-owed an answer of its host or a lookup of the same line is in stages 5 to
-8. Only an eviction of the line by a lookup of another line in those stages
-can still owe that host's answer at stage 8, and the held read does not
-wait for that entry, because a host with a read outstanding holds no
-modified copy of the line. A host keeps at most one ``BICONFLICT`` of a line
+owed an answer of its host or an ``RD_OWN`` of the same line is in stages 5
+to 8. An ``RD_SHARED`` snoops only an exclusive owner, which does not read
+its own line, so it needs no wait. Only an eviction of the line by a lookup
+of another line in those stages can still owe that host's answer at stage
+8, and the held read does not wait for that entry, because a host with a
+read outstanding holds no modified copy of the line. A poisoned entry lists
+every host, so when such an eviction is of a poisoned entry, the read can
+complete before the write-back of the host that really owned the line. A host keeps at most one ``BICONFLICT`` of a line
 outstanding (Pleat-SF interface section 4.1), so one acknowledgment
 register for each entry is enough.
 
-Each BI entry gains the registers below, 114 bits for each of the 16
-entries and 1,824 in a slice.
+Each BI entry gains the registers below, 116 bits for each of the 16
+entries. With the 4-bit entry index in each of the 6 result queue entries a
+slice gains 1,880 register bits.
 
 ======================  ======  ============================================
 register                bits    content
@@ -496,14 +505,18 @@ held result             48      the read result that waits
 acknowledgment          48      the BIConflict acknowledgment behind it
 wait vector             16      the entries that the held result waits for
 held, acknowledged      2       which of the two are waiting
+notices                 2       notices of the entry still in the result queue
 ======================  ======  ============================================
 
 The lines are compared in three banks of 16 comparators of 46 bits: the
 stage 8 line and the two intake candidates (the head read and the head
-replay), each candidate also against the four lines in stages 5 to 8. No
+replay), each candidate also against the lines of the ``RD_OWN`` lookups in
+stages 5 to 8. No
 queue depth or credit changes. Every read already reserves a BI entry at
-the intake, so at most 16 results and 16 acknowledgments are held, and a
-held result never takes a result queue entry. An entry stays allocated
+the intake, so at most 16 results and 16 acknowledgments are held. A notice
+takes the result queue entry that the intake reserved for its lookup, and
+the held result takes none, but each takes an ``mc_`` transfer and a result
+credit. An entry stays allocated
 until its held result and acknowledgment have left, and a read of a line
 that is owed answers takes an entry that it would not have taken before.
 The storm figure of the testbench includes this cost (section 16).
@@ -862,13 +875,13 @@ SLVT cells are at most 32% of the cells of each level.
 
 The message and pipeline protocols are checked in two Murphi models, which
 are described in Pleat-SF protocol models. Both verifiers report no error,
-within the 300 s limit of a run, as listed below.
+within the 300 s limit of a run, as listed below (2 threads each).
 
 =================  ==========  ============
 model              states      run time
 =================  ==========  ============
-``sf_messages.m``  1,319,612   66 s
-``sf_pipeline.m``  3,136,554   128 s
+``sf_messages.m``  1,319,612   61 to 66 s
+``sf_pipeline.m``  3,136,554   137 s
 =================  ==========  ============
 
 Each model is kept at the smallest size at which requests collide. What each
@@ -948,6 +961,23 @@ die             601.344 x 460.890     277,153
 ==============  ====================  ==============
 
 A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The open findings that may call for one
-are B6, B8 and B9 of the Pleat-SF design review (section 4).
+failing test, named in its commit. The changes made since the freeze are
+listed below.
+
+=======  ============================================================  ==========================
+finding  change                                                        modules
+=======  ============================================================  ==========================
+B6       a read result that an earlier snoop of its line holds         ``sf_pkg``,
+         leaves ``mc_`` as a notice and later from a BI entry, after   ``sf_bi_queue``,
+         the BIRsp of those snoops, a BIConflict acknowledgment waits  ``sf_result_out``,
+         behind it, and a read waits at the intake while an entry of   ``sf_intake``,
+         its line is owed its own host's answer (section 7.4)          ``sf_lookup``,
+                                                                       ``sf_slice``
+=======  ============================================================  ==========================
+
+The change adds 1,880 register bits and three banks of line comparators to each
+slice and has not been through synthesis, timing or layout. The testbench
+storm figure was 4.614 lookups a cycle before it and 4.432 after it at
+the bench's seed. The open findings that may call for another change are B8
+and B9 of the Pleat-SF design review (section 4).
 
