@@ -363,8 +363,9 @@ open and have no fix yet.
        of its line in the pipeline is not waited for. Synthesis, timing and
        layout have not been rerun.
      - sf_messages.m (read data check, variants ``result_not_held``,
-       ``ack_not_deferred``, ``read_owed_own_host``), test=snoop_hold, the
-       read order check of the reference model in every run
+       ``ack_not_deferred``, ``read_owed_own_host``), test=conflict (its
+       held-result phases, also run alone as test=snoop_hold), the read
+       order check of the reference model in every run
    * - B7
      - The slice outputs are sized for a 4 fF load but drive up to 64 fF of
        top wire, on the M7 run between a slice row and the band or the south
