@@ -177,7 +177,8 @@ bits      field       meaning
 -----------------
 
 Each host request gives exactly one lookup result, on the port of the slice
-that owns its frame.
+that owns its frame, and a notice before it when the result waits for BIRsp
+(section 4.2).
 
 ========  ==========  ==================================================
 bits      field       meaning
@@ -185,7 +186,8 @@ bits      field       meaning
 3:0       opcode      opcode of the request
 7:4       host        requesting host
 23:8      tag         tag of the request
-25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own)
+25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own),
+                      3 notice (section 4.2)
 26        snooped     this lookup sent a BISnp to other hosts
 27        uncorr      the set holds a poisoned entry (section 5.4)
 35:28     set         directory set
@@ -222,18 +224,44 @@ share a line, set or frame, so their order has no effect on any result. A
 release may overtake a read of the same host.
 
 A host has at most one request of a line outstanding, ``BICONFLICT``
-aside. It sends a read, ``WR_BACK`` or ``CLEAN_EVICT`` of a line only after
-the memory channel has completed its earlier request of that line, so the
-order between its two classes never matters for one line.
+aside, and at most one ``BICONFLICT`` of a line. It sends a read,
+``WR_BACK`` or ``CLEAN_EVICT`` of a line only after the memory channel has
+completed its earlier request of that line, so the order between its two
+classes never matters for one line.
 
 When a BISnp arrives for a line that the host has a read of outstanding,
 the host sends ``BICONFLICT`` for that line and waits for its
 acknowledgment. If the read's result came before the acknowledgment, the
 host answers the BISnp as for a line it holds. Otherwise the read is
 ordered after the BISnp, and the host answers at once as for a line it
-does not hold.
+does not hold. A BISnp of the line that arrives while the acknowledgment
+is awaited is handled after it, in the same way.
 
-4.2 Other ports
+4.2 Lookup results
+------------------
+
+Every lookup transfers once on ``mc_`` in lookup order, as its result or,
+for the results listed below, as a notice. A notice is the result with meta
+3. The result itself follows later, with the same host and tag, and other
+results of the slice may pass it.
+
+==========================================  ======================================================
+result that follows a notice                transfers after
+==========================================  ======================================================
+read of a line with a BI entry that is      every BIRsp that such an entry was owed at the
+owed answers at its lookup, its own         lookup, the previous owner's included. An entry also
+ownership or downgrade snoop included       owed an answer of the reading host is not waited for
+BIConflict acknowledgment of a host and     that read result
+line whose read result follows a notice
+==========================================  ======================================================
+
+A snooped owner writes a modified line back before it answers (section
+3.3), so a read result never reaches the memory channel before the last
+write-back of its line. The memory channel completes a request only on its
+result, never on a notice, and completes the results of one line in the
+order in which they transfer on ``mc_``.
+
+4.3 Other ports
 ---------------
 
 ``host_birsp_ready`` is high when at least one of the host's two BIRsp input
@@ -400,9 +428,17 @@ read and release of one host, one     free: the release may be looked up first
 line
 ``BICONFLICT`` and earlier requests   its acknowledgment leaves on ``mc_`` after every
 of the same host and line             result of that host and line that was looked up
-                                      before it. A read that waits at the top or is
-                                      parked is ordered after the BISnp that caused the
-                                      ``BICONFLICT``.
+                                      before it, a read result that waits for BIRsp
+                                      included. A read that waits at the top, in the
+                                      slice or parked is ordered after the BISnp that
+                                      caused the ``BICONFLICT``.
+read of a line with a BI entry owed   a notice in lookup order, the result after those
+answers                               BIRsp (section 4.2); other results, releases of the
+                                      line included, pass it
+read of a line with a BI entry owed   waits in the slice, not looked up, until that
+an answer of the reading host, or     answer has been counted or that ``RD_OWN`` has
+with an ``RD_OWN`` of the line just   passed stage 8
+ahead
 read of a pending frame               parked until the commit has transferred
 read of a frame whose earlier         parked behind them, even after the commit, so
 parked reads are still replaying      that the reads of one host keep their order
@@ -422,8 +458,8 @@ several slices' BISnps to one host    round-robin order of the slices; one slice
                                       to one host keep their order
 one BISnp to several hosts            each host takes it on its own; the others do not
                                       wait for a slow host
-BIRsp for a BI entry or slot that     dropped and counted (generation mismatch)
-was reused, or a duplicate
+BIRsp for a BI entry or slot that     dropped and counted (generation mismatch); it
+was reused, or a duplicate            releases no waiting read result
 BIST start after a transfer           refused, shown in ``STATUS``
 ====================================  ==================================================
 
@@ -486,7 +522,8 @@ A core reset alone leaves the AXI registers as they were but stops
 ``clk_axi``, so no AXI transfer takes place during it. An AXI reset alone
 leaves the core domain running: lookups, splits and counters go on.
 
-A core reset ends every split and empties the directory. It is valid only
+A core reset ends every split, empties the directory and drops every read
+result and acknowledgment that waits for BIRsp. It is valid only
 when the host link layers are reset with the core domain, so that no host
 holds a line of device memory afterwards and no BISnp sent before the reset
 is answered after it. The dedup engine must resend a split that had not
@@ -516,4 +553,5 @@ which its outcome is loaded into an output register. With ready high on
 every port, the outcome then transfers one edge later. Without contention, a
 request reaches the ``mc_`` output register after 9 cycles, and a BISnp that
 it causes reaches the ``host_bisnp_`` output register after 11 cycles. The
-bound is 11 cycles for both.
+bound is 11 cycles for both. For a result that waits for BIRsp, the notice
+is the outcome that the bound covers (section 4.2).

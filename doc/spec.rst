@@ -202,7 +202,8 @@ edge   level  register loaded and the logic before it
 
 A request therefore reaches the ``mc_`` output register after 9 cycles and a
 BISnp that it causes reaches the ``host_bisnp_`` output register after 11.
-The limit of 11 cycles applies to both. The testbench measures it in every
+The limit of 11 cycles applies to both. A read result that waits for BIRsp
+meets it with its notice (section 7.4). The testbench measures it in every
 run, in the terms of Pleat-SF interface section 12.
 
 Stages 2 and 5 have the least margin at SS. The stage 5 figure is an
@@ -371,13 +372,16 @@ park reservation         16       every read, so that a read that must park
                                   always finds a park queue entry
 result queue             6        every host lookup and replay
 BISnp queue              6        every read, replay and walk lookup
-BI entries               16       every read and replay
+BI entries               16       every read and replay, kept while its result
+                                  waits for BIRsp (section 7.4)
 write-buffer room        6 a way  every lookup (section 6.2)
 =======================  =======  ===============================================
 
 A read waits at the head of the read intake queue while a BI entry, a BISnp
 queue entry, a result queue entry or the write-buffer room that it may need
-is not free. Such a read is not parked. A release waits only for its result
+is not free. It also waits while a BI entry of its line is owed an answer
+of its own host, or an ``RD_OWN`` of the same line is in stages 5 to 8
+(section 7.4). Such a read is not parked. A release waits only for its result
 queue entry and write-buffer room, in its own queue, so a release never
 waits behind a read. Replays of parked reads go first, and walk lookups,
 reads and releases then take turns.
@@ -500,6 +504,74 @@ each cycle of the round trip, and ``BISNP_CREDITS`` is 6, which is also the
 depth of each slice's BISnp buffer at the top. With 4 credits and a loop of
 7 cycles the link carried at most 4 BISnps in 7 cycles, and the BISnp queue
 then held the intake.
+
+7.4 Held read results
+---------------------
+
+A snooped owner writes a modified line back before it sends its BIRsp, so a
+read result may reach the memory channel only after the BIRsp of every
+earlier snoop of its line (Pleat-SF interface section 4.2). At stage 8 the
+slice compares the line of each read with the lines of the BI entries that
+are still owed answers. A read result is held when its own lookup made an
+ownership or downgrade snoop, or when such an entry of its line exists. It
+goes to the result queue as a notice (meta 3), so ``mc_`` keeps the lookup
+order, and is also stored in a BI entry together with a wait vector of
+those entries. It leaves again, as the result, once every entry in the
+vector has all its answers. A read that snoops holds its result in its own
+entry, a read that evicts holds it in the eviction's entry, and any other
+read takes the entry that the intake reserved for it, with no host
+outstanding. A held result is loaded into the output register ahead of the
+result queue, because the write-backs that other held results wait for may
+be in that queue, but never ahead of its own notice. Each queue entry
+therefore carries the index of its BI entry, and each BI entry counts its
+notices still in the queue.
+
+A BIConflict acknowledgment of a host and line is stored in the entry of a
+held read of that host and line, after its notice, and leaves after that
+read. The held read
+must therefore never wait for its own host, whose answer would wait for the
+acknowledgment. A read waits at the intake while a BI entry of its line is
+owed an answer of its host or an ``RD_OWN`` of the same line is in stages 5
+to 8. An ``RD_SHARED`` snoops only an exclusive owner, which does not read
+its own line, so it needs no wait. Only an eviction of the line by a lookup
+of another line in those stages can still owe that host's answer at stage
+8, and the held read does not wait for that entry, because a host with a
+read outstanding holds no modified copy of the line. A poisoned entry lists
+every host, so when such an eviction is of a poisoned entry, the read can
+complete before the write-back of the host that really owned the line. A host keeps at most one ``BICONFLICT`` of a line
+outstanding (Pleat-SF interface section 4.1), so one acknowledgment
+register for each entry is enough.
+
+Each BI entry gains the registers below, 116 bits for each of the 16
+entries. With the 4-bit entry index in each of the 6 result queue entries a
+slice gains 1,880 register bits.
+
+======================  ======  ============================================
+register                bits    content
+======================  ======  ============================================
+held result             48      the read result that waits
+acknowledgment          48      the BIConflict acknowledgment behind it
+wait vector             16      the entries that the held result waits for
+held, acknowledged      2       which of the two are waiting
+notices                 2       notices of the entry still in the result queue
+======================  ======  ============================================
+
+The lines are compared in three banks of 16 comparators of 46 bits: the
+stage 8 line and the two intake candidates (the head read and the head
+replay), each candidate also against the lines of the ``RD_OWN`` lookups in
+stages 5 to 8. No
+queue depth or credit changes. Every read already reserves a BI entry at
+the intake, so at most 16 results and 16 acknowledgments are held. A notice
+takes the result queue entry that the intake reserved for its lookup, and
+the held result takes none, but each takes an ``mc_`` transfer and a result
+credit. An entry stays allocated
+until its held result and acknowledgment have left, and a read of a line
+that is owed answers takes an entry that it would not have taken before.
+The storm figure of the testbench includes this cost (section 16).
+
+A stale or duplicate BIRsp is dropped (section 7.3) and clears no
+outstanding bit, so it releases no held result. A core reset clears every
+BI entry with its held result and acknowledgment.
 
 8. Host flow control
 ====================
@@ -975,7 +1047,7 @@ SLVT cells are at most 32% of the cells of each level.
 
 The message and pipeline protocols are checked in two Murphi models, which
 are described in Pleat-SF protocol models. Both verifiers report no error,
-within the 300 s limit of a run, as listed below.
+within the 300 s limit of a run, as listed below (2 threads each).
 
 =================  ==========  ============
 model              states      run time
@@ -996,8 +1068,10 @@ model              covers                                 leaves out
                    read and release queues, parking and   reserved opcodes, read overruns, ECC
                    replay, the walk, ownership,           errors, core reset, BIST, more than
                    downgrade and eviction snoops in 2 BI  one read outstanding per host and a
-                   entries, BIRsp counting and            clean exclusive owner
-                   ``BICONFLICT``
+                   entries, BIRsp counting,               clean exclusive owner
+                   ``BICONFLICT``, held read results and
+                   whether memory holds the newest data
+                   of a line when a read completes
 ``sf_pipeline.m``  the lookup pipeline cycle by cycle on  ``RD_OWN``, ``WR_BACK`` and
                    2 sets of 2 ways, with the CAM check,  ``BICONFLICT``, backpressure on
                    the write-buffer search, the stage 7   ``mc_``, the BIRsp queue and the
@@ -1030,15 +1104,23 @@ section 7.2                     parked reads leave in park order, and a read of 
                                 frame with reads still parked parks behind them
 Pleat-SF interface section 5.4  a walk of a poisoned set sends ``BISnpInv`` to
                                 every host but the writer, whatever line it walks
+Pleat-SF interface section 4.2  the memory channel completes the results of one
+                                line in ``mc_`` order
+section 7.4                     a read result waits for the BI entries of its line
+                                that are owed answers at its lookup
+section 7.4                     a BIConflict acknowledgment waits behind a held
+                                read of its host and line
+section 7.4                     a read waits at the intake while a BI entry of its
+                                line is owed its own host's answer
 ==============================  ==================================================
 
-Removing any of these rules but the intake reservation and the two host
-rules makes a variant of a model fail, as Pleat-SF protocol models section 6
-lists.
-Neither model checks single ownership while a BI entry is outstanding, or
-that a read result with ``snooped`` set returns the data of the previous
-owner's write-back. When the memory channel may complete such a read is
-still open (Pleat-SF design review, section 4).
+Removing any of these rules but the intake reservation, the two host rules
+and the memory channel's order makes a variant of a model fail, as Pleat-SF
+protocol models section 6 lists. Neither model checks single ownership
+while a BI entry is outstanding. The message model checks the data order
+of reads but not the race in which an eviction by a lookup of another line
+in stages 5 to 8 meets a read of the evicted line, since its lookups are
+atomic.
 
 16. RTL freeze
 ==============
@@ -1071,8 +1153,18 @@ port, 6 BISnp credits spent on arrival     lookups a cycle (Pleat-SF design revi
 (section 7.2) and a read queue that
 offers each slice its oldest read
 (section 8)
+a read result that an earlier snoop of     review finding B6, a snooped read completed
+its line holds leaves ``mc_`` as a notice  before the owner's write-back (Pleat-SF
+and later from a BI entry, after the       design review, section 4)
+BIRsp of those snoops, a BIConflict
+acknowledgment waits behind it, and a
+read waits at the intake while an entry
+of its line is owed its own host's answer
+(section 7.4)
 =========================================  ===========================================
 
-The open findings that may call for one are B6 and B9 of the Pleat-SF
-design review (section 4).
+
+The B6 change adds 1,880 register bits and three banks of line comparators
+to each slice. The open finding that may call for another change is B9 of
+the Pleat-SF design review (section 4).
 

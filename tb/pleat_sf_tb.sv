@@ -178,6 +178,10 @@ module pleat_sf_tb;
   int          max_latency;
   int          latency_count;
 
+  // answers and results for the snoop_hold checks
+  longint      birsp_cycle [HOSTS];
+  longint      result_cycle [int];
+
   // progress
   longint      last_progress;
   longint      watchdog_cycles;
@@ -243,6 +247,11 @@ module pleat_sf_tb;
     return 0;
   endfunction
 
+  function automatic bit conflict_on_line(int h, logic [45:0] line);
+    foreach (snoops[h][i]) if (snoops[h][i].state == SNOOP_CONFLICT && snoops[h][i].data[46:1] == line) return 1;
+    return 0;
+  endfunction
+
   function automatic bit queued_read(int h, logic [45:0] line);
     foreach (host_queue[h][i]) if (host_queue[h][i].line == line) return 1;
     if (presenting[h] && presented[h].line == line) return 1;
@@ -293,7 +302,8 @@ module pleat_sf_tb;
       bit          done = 0;
       case (snoops[h][i].state)
         SNOOP_WAIT: begin
-          if (cycle >= snoops[h][i].due) begin
+          // one BICONFLICT of a line at a time, a later snoop of the line waits for its acknowledgment
+          if (cycle >= snoops[h][i].due && !conflict_on_line(h, line)) begin
             if (inflight(h, line) > 0) begin
               logic [15:0] tag;
               enqueue_urgent(h, OP_BICONFLICT, line, tag);
@@ -348,7 +358,8 @@ module pleat_sf_tb;
     int       h = int'(data[7:4]);
     int       key = h * 65536 + int'(data[23:8]);
     host_op_t op;
-    if (!sent_ops.exists(key)) return;
+    if (!sent_ops.exists(key) || data[25:24] == META_NOTICE) return;
+    result_cycle[key] = cycle;
     op = sent_ops[key];
     sent_ops.delete(key);
     if (op.opcode == OP_RD_SHARED || op.opcode == OP_RD_OWN) begin
@@ -434,9 +445,10 @@ module pleat_sf_tb;
         end
         if (probe_on && s == probe_slice && !mc_ready[s]) probe_on = 0;
       end
+      // a notice (meta 3) is the first of a held result's two transfers
       if (mc_valid[s] && mc_ready[s]) begin
         last_progress = cycle;
-        results_total++;
+        if (data[25:24] != META_NOTICE) results_total++;
         model.on_result(s, data);
         agent_result(s, data);
       end
@@ -474,6 +486,7 @@ module pleat_sf_tb;
         last_progress = cycle;
         model.on_birsp(h, host_birsp_data[32*h +: 32]);
         last_birsp[h] = host_birsp_data[32*h +: 32];
+        birsp_cycle[h] = cycle;
         birsp_presenting[h] = 0;
         if (probe_on) probe_on = 0;
       end
@@ -1324,6 +1337,8 @@ module pleat_sf_tb;
     wait_quiet(4000);
     if (holding(2, line_in(frame, 11)) != 3) model.fail("the writer lost its own modified line in the split");
 
+    snoop_hold_phases();
+
     random_traffic(0, 15, 2, 300);
     split_frames.delete();
     for (int s = 0; s < SLICES; s++) split_frames.push_back(frame_in(s, 300));
@@ -1881,6 +1896,100 @@ module pleat_sf_tb;
   endtask
 
   // ---------------------------------------------------------------- commits held
+  task automatic test_snoop_hold();
+    snoop_hold_phases();
+    latency_probes(900);
+  endtask
+
+  // B6: read results that wait for the BIRsp of an earlier snoop of their line
+  task automatic snoop_hold_phases();
+    logic [15:0] tag;
+    logic [15:0] own_tag;
+    logic [39:0] frame;
+    logic [45:0] line;
+    longint      start;
+
+    // B6: host 1 owns the line modified and answers the BISnpData of host 2's read late
+    frame = frame_in(4, 80);
+    line = line_in(frame, 3);
+    dirty_percent = 100;
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_result(2, tag, 2000);
+    answered_first(1, start, 2, tag, "a snooped read of a modified line");
+    wait_quiet(4000);
+
+    // the owner's line is evicted, and a read of it misses while the eviction waits for its answer
+    frame = frame_in(4, 84);
+    line = line_in(frame, 7);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    for (int k = 1; k < WAYS; k++) tag = enqueue(3 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), 7));
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    tag = enqueue(8, OP_RD_SHARED, line_in(frame + 40'(24 * WAYS), 7));
+    wait_result(8, tag, 2000);
+    tag = enqueue(2, OP_RD_SHARED, line);
+    wait_result(2, tag, 2000);
+    answered_first(1, start, 2, tag, "a read of an evicted modified line");
+    wait_quiet(4000);
+
+    // the new owner's read is held while a third host's read snoops it, so its BICONFLICT
+    // acknowledgment waits behind that read
+    frame = frame_in(4, 88);
+    line = line_in(frame, 11);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    start = cycle;
+    own_tag = enqueue(2, OP_RD_OWN, line);
+    wait_cycles(30);
+    tag = enqueue(3, OP_RD_SHARED, line);
+    wait_result(3, tag, 3000);
+    answered_first(1, start, 2, own_tag, "an ownership read of a modified line");
+    answered_first(2, start, 3, tag, "a read that snoops a host with its read held");
+    wait_quiet(4000);
+
+    // a sharer sends its own ownership read while the snoop of another host's ownership read
+    // still waits for its answer, so that read waits in the slice until the answer is counted
+    frame = frame_in(4, 92);
+    line = line_in(frame, 13);
+    set_snoop_delay(1, 3);
+    tag = enqueue(1, OP_RD_SHARED, line);
+    wait_quiet(2000);
+    snoop_delay_min[1] = 200;
+    snoop_delay_max[1] = 200;
+    start = cycle;
+    own_tag = enqueue(0, OP_RD_OWN, line);
+    wait_cycles(20);
+    tag = enqueue(1, OP_RD_OWN, line);
+    wait_result(1, tag, 3000);
+    answered_first(1, start, 0, own_tag, "an ownership read of a shared line");
+    answered_first(0, start, 1, tag, "an ownership read sent while its own host's answer was owed");
+    wait_quiet(4000);
+
+    set_snoop_delay(1, 4);
+    dirty_percent = 50;
+  endtask
+
+  // the owner's BIRsp was taken after the read was sent and before the read's result
+  function automatic void answered_first(int owner, longint start, int h, logic [15:0] tag, string what);
+    int key = h * 65536 + int'(tag);
+    if (!result_cycle.exists(key)) model.fail($sformatf("%s of host %0d got no result", what, h));
+    else if (birsp_cycle[owner] <= start || birsp_cycle[owner] >= result_cycle[key])
+      model.fail($sformatf("%s of host %0d left on mc_ at cycle %0d, before the BIRsp of host %0d (last at cycle %0d)",
+                           what, h, result_cycle[key], owner, birsp_cycle[owner]));
+  endfunction
+
   task automatic test_commit_hold();
     logic [15:0] tag;
     logic [39:0] frame = frame_in(0, 160);
@@ -2183,6 +2292,7 @@ module pleat_sf_tb;
       birsp_wrong_generation[h] = 0;
       wrong_generation_bit[h] = h % 9;
       last_birsp[h] = '0;
+      birsp_cycle[h] = 0;
       snoop_ready_mode[h] = 0;
       snoop_delay_min[h] = 1;
       snoop_delay_max[h] = 6;
@@ -2262,6 +2372,7 @@ module pleat_sf_tb;
       "regs":        test_regs();
       "commit_hold": test_commit_hold();
       "double_error": test_double_error();
+      "snoop_hold":  test_snoop_hold();
       "random":      test_random();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
