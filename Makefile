@@ -14,6 +14,7 @@ include flow/slice/slice.mk
 include flow/top/top.mk
 include flow/top/flat_budgets.mk
 include flow/common/handoff.mk
+include flow/common/release.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include scripts/size.mk
@@ -50,7 +51,7 @@ include flow/common/equiv.mk
 # Sign-off command, by group
 # ============================================================================
 
-.PHONY: lock bench early signoff
+.PHONY: lock bench early
 
 lock:
 	$(SIGNOFF) lock
@@ -65,16 +66,6 @@ early: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(CHECK_SLICE_DEF) -j $(JOBS) --out build/signoff/sf_slice.early
 	$(SIGNOFF) run signoff/pleat_sf.toml --early $(CHECK_TOP_DEF) -j $(JOBS) --out build/signoff/pleat_sf.early
 
-# Every level from the checkout to GDS, the whole sign-off run of each, the
-# slice first since the top's run needs its verdict, then the project's own
-# checks. Each step runs even when one before it fails, so every miss
-# shows, and the target fails if any step did.
-signoff: views
-	status=0; \
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pleat_sf.toml -j $(JOBS) || status=1; \
-	$(MAKE) -k checks sims sims-bad flat-timing flat-timing-bad ir-top ir-top-bad || status=1; \
-	exit $$status
 
 # ============================================================================
 # Continuous integration
