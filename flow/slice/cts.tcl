@@ -111,6 +111,70 @@ foreach pin $sram_clock_pins {
 detailed_placement
 
 # ============================================================================
+# Output registers
+# ============================================================================
+
+# An output register has 227 ps from the mean clock arrival at the port
+# registers to its pin, and the registers beside the slice edges hang on the
+# far leaves of the tree, up to 45 ps after that mean. Each register that
+# drives an output port through buffers and inverters alone is moved to the
+# net that feeds its leaf buffer, one buffer earlier, because the paths into
+# these registers have 40 ps and more to spare.
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+set early_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set register [port_register $bterm]
+    if {$register eq "NULL" || [dict exists $early_registers [$register getName]]} {
+        continue
+    }
+    set clock_pin [$register findITerm CLK]
+    set leaf_net  [$clock_pin getNet]
+    set leaf      NULL
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set feed_net [[$leaf findITerm A] getNet]
+    if {$feed_net eq $clock_net} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    dict set early_registers [$register getName] 1
+}
+puts "cts: [dict size $early_registers] output registers moved one tree level earlier"
+
+# ============================================================================
 # Scan enable tree
 # ============================================================================
 

@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.90, $cell_area / $row_area + 0.10)}]
 puts [format "place: cells %.0f um2 in rows of %.0f um2, density %.2f" $cell_area $row_area $density]
 
-buffer_ports
+# Every output drives 40 fF of top wire from a register at the tree's
+# far leaves, so the output buffers start at the strongest size.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_SL
 global_placement -timing_driven -density $density
 
 # ============================================================================
