@@ -461,7 +461,156 @@ and B9 is open.
      - test=random, test=commit_hold; the storm throughput run record for
        the storm
 
-5. Checked without a fault
+5. Findings on the changes after the freeze
+===========================================
+
+The changes listed in specification section 16 were checked by working the
+cases below through the specification, the interface and the RTL. Cycle t
+is the cycle in which the first named lookup is issued by the intake (stage
+4). C1 and C2 are cycles of waits that the intake rule of B6 leaves open,
+and both are closed by the same fix. No fix below is in the RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Set S of a slice holds a poisoned entry, and hosts 1 and 2 each send
+       ``RD_SHARED`` of line L of S. Host 1's read Q is issued in cycle t.
+       Host 2's read R is issued in cycle t+1, because no BI entry of L
+       exists yet and Q is not an ``RD_OWN``. In cycle t+4 Q sends
+       ``BISnpData`` to every host but 1 and holds its result in its own
+       entry X1. In cycle t+5 R finds X1, which is owed host 2's answer and
+       is therefore not waited for, sends ``BISnpData`` to every host but 2
+       and holds its result in its own entry X2. Host 2 receives the BISnp
+       of X1 while R is outstanding and sends ``BICONFLICT``, whose
+       acknowledgment is stored behind R. Host 1 does the same for X2, and
+       its acknowledgment is stored behind Q. X1 now waits for host 2 and X2
+       for host 1, so neither read ever completes, and a split of the frame
+       never commits. Every later read of L by another host is held behind
+       both entries and keeps its BI entry, so such reads use up the 16
+       entries and every read of the slice then waits at the intake. The
+       intake exempts ``RD_SHARED`` because it snoops only an exclusive
+       owner, which is false in a poisoned set. The same hang follows when
+       R is an ``RD_OWN``.
+     - serious
+     - A BIConflict acknowledgment waits behind a held read only while no
+       entry of its line that was owed the host's answer at the read's
+       stage 8 still owes it. Such an entry is older than the read, and its
+       BISnp reaches the host ahead of any newer one, so the read is
+       ordered after the snoop in conflict and the acknowledgment may leave
+       at once. Each BI entry keeps that vector of entries, 16 bits (256
+       register bits a slice). Host 2's acknowledgment then leaves at once,
+       host 2 answers X1 and Q completes, and host 1's acknowledgment
+       follows Q, so R completes too. The order of the acknowledgment in
+       interface section 8 takes this exception. The exception that
+       section 7.4 of the specification states for an eviction of a
+       poisoned entry cannot occur, because a poisoned entry is never a
+       victim, and is withdrawn. Waiting at the intake for any read of the
+       line in stages 5 to 8 also clears C1 and C2, but lowers the storm
+       figure at seed 1 from 5.068 to 4.892.
+     - Not covered by the testbench or the models. The message model
+       leaves out ECC errors, and the pipeline model leaves out ``RD_OWN``
+       and the downgrades of a poisoned set. A directed simulation of the
+       slice RTL hangs in this case, with R as ``RD_SHARED`` and as
+       ``RD_OWN``, and completes both with the fix. With the fix the
+       testbench passes its directed tests and ``test=random`` at seeds 1
+       to 6, and the storm figures are unchanged.
+   * - C2
+     - Set S is full, and the entry of line L in its victim way lists hosts
+       a and c, which hold L shared. A read W of another line of S, an
+       ``RD_SHARED`` of L by host b (B) and an ``RD_OWN`` of L by host a
+       (A) are issued in cycles t, t+1 and t+2. Neither B nor A waits at
+       the intake, because no BI entry of L exists before cycle t+5 and B
+       is not an ``RD_OWN``. In cycle t+4 W evicts L, and its entry Z is
+       owed a and c. B misses, allocates L for b alone and evicts the next
+       way, and in cycle t+5 it holds its result to wait for Z, which is
+       not owed b. A hits B's entry through the set bypass, and in cycle
+       t+6 it sends ``BISnpInv`` to b from its own entry Y and holds its
+       result. A does not wait for Z, which is owed a. Host b receives Y's
+       BISnp while B is outstanding, and its ``BICONFLICT`` acknowledgment
+       is stored behind B. Host a receives Z's BISnp while A is
+       outstanding, and its acknowledgment is stored behind A. B waits for
+       Z, Z for host a, a for A, A for Y, Y for host b and b for B, so the
+       slice hangs as in C1. Not waiting for an eviction owed the reading
+       host is safe for the data, but a read between them closes the
+       cycle.
+     - serious
+     - The fix of C1. Z was owed a at A's stage 8, so a's acknowledgment
+       leaves at once, a answers Z and B completes. Host b's acknowledgment
+       follows B, and A completes. With the fix a held read waits only for
+       entries made by its own stage 8, and an acknowledgment waits only
+       behind a held read older than its snoop, so every chain of waits
+       runs to older reads and cannot close.
+     - Not covered by the testbench or the models. The lookups of the
+       message model are atomic, and the pipeline model leaves out
+       ``RD_OWN``. A directed simulation of the slice RTL hangs in this
+       case and completes with the fix.
+   * - C3
+     - A split ends its walk with 12 answers outstanding, and they stay
+       outstanding. The walk stops in cycle 0. The hold register keeps the
+       next walk back in cycles 0 to 63, which is 64 cycles, because the
+       hold is still set in the cycle in which its count reaches 63. The
+       4 open rows are then written back in cycles 65 to 68, and the next
+       walk starts in cycle 69 at the earliest. Specification section 7.2
+       gives at most 63 cycles.
+     - minor
+     - No hardware change. Specification section 7.2 states that the
+       hold lasts at most 64 cycles and is followed by the write-back of
+       the open rows, 4 cycles.
+     - Not covered. No test measures the hold.
+   * - C4
+     - The walk of a split ends with 5 answers outstanding while another
+       split waits to be walked. In cycle 1 a BIRsp for the walked split
+       retires from the open rows, and the write-back of the open rows
+       starts. In cycles 2 to 5 the rows are written and no split BIRsp at
+       the head of the slice's BIRsp queue is judged. In cycle 6 the next
+       BIRsp for that split no longer finds its rows open and costs a
+       read-modify-write, so it retires in cycle 7. The slice retires no
+       BIRsp for 5 cycles, while specification section 7.3 and interface
+       sections 4.3 and 7 give at least one every two cycles. A host whose
+       BIRsp registers hold a BIRsp for that slice delays its BIRsps to
+       other slices for as long.
+     - minor
+     - No hardware change. The delay is still bounded, and both documents
+       state that a slice retires at least one BIRsp in every 6 cycles,
+       which allows for the write-back and one read-modify-write.
+     - Not covered. No test measures the gap.
+   * - C5
+     - The specification has two sections numbered 7.4, BISnp credits and
+       held read results. Sections 3, 6.3, 15 and 16 of the specification
+       and finding B8 cite section 7.4, some for the credits and some for
+       the held results, so the reader cannot tell which is meant.
+     - minor
+     - Held read results becomes section 7.5, and the references to it
+       follow.
+     - Not applicable.
+   * - C6
+     - The storm figure was measured for B8 before the B6 change. With the
+       testbench in the simulator at ``test=workload`` and seeds 1 to 24,
+       the RTL of the B8 merge (fd022ea) gives 5.066 to 5.262 lookups a
+       cycle (mean 5.170), close to the storm run record. The RTL with the
+       held results gives 4.882 to 5.109 (mean 5.011), and 7 of the 24
+       seeds (5, 6, 7, 9, 11, 18 and 23) fall below the goal of 5.0. The
+       testbench's own seed gives 5.068. Section 7.4 of the specification
+       says that the storm figure includes the cost of the held results,
+       but neither it nor section 16 gives the figure, and finding B8 and
+       the storm run record still give 5.197.
+     - serious
+     - The storm figure and its seed sweep are measured again on the RTL
+       with the held results, and B8 stays open until they meet the goal.
+       With the intake wait of B6 removed the figure is still 4.923 to
+       5.147, so the cost lies in the held results themselves and not in
+       the wait.
+     - test=workload (storm figure), the seed sweep of the storm
+       throughput run record
+
+6. Checked without a fault
 ==========================
 
 The budgets below were recomputed and showed no failing case.
@@ -481,4 +630,21 @@ write-buffer depth                       5 entries reach 12 lookups in 13 cycles
 slice core                               17,907 um2 of cells and SRAM, 28,000 um2 at 64%
 M7 over the slices                       about 360 wires cross a slice column (13% of its
                                          M7 tracks), and the 0.544 um straps leave 87%
+held-result registers                    116 bits a BI entry (48, 48, 16, 2 and 2), 1,856
+                                         for 16 entries and 24 for the entry index of the
+                                         6 result queue entries, 1,880 a slice
+held results and acknowledgments         every read reserves a BI entry at the intake and
+                                         an acknowledgment takes the entry of its held
+                                         read, so at most 16 of each are held and stage 8
+                                         never finds an entry missing
+BISnp credit loop                        6 registers from the slice BISnp output register
+                                         to its credit input, so 6 credits and 6 buffer
+                                         entries carry one BISnp a cycle
+stale and duplicate BIRsp                a BIRsp counts only with its generation, line
+                                         bits and outstanding bit set, so a duplicate of
+                                         the last answer of an entry that still holds a
+                                         result is dropped and releases nothing
+poisoned set, second lookup              the lookup one cycle behind reads the same
+                                         double-bit error, counts it once and still finds
+                                         the set poisoned
 =======================================  ===================================================
