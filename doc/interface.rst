@@ -392,6 +392,13 @@ outstanding. This includes a BI entry made in the cycle the split was
 allocated. The commit point is the transfer on ``dedup_commit_``. Only then
 does the slice free the slot and replay the reads parked on the frame.
 
+An eviction of a line that the walk has passed is the exception. The walk
+leaves only the writer in the entry and reads of the frame are parked, so
+such an eviction sends ``BISnpInv`` to the writer alone. Its BISnp and BIRsp
+may come before or after the commit, and a ``WR_BACK`` that the writer sends
+for it may reach the memory channel after the commit. At the commit no host
+other than the writer holds a line of the frame.
+
 A read of a pending frame is parked and replayed after the commit, in the
 order it was parked. Its result has ``parked`` set. Releases of a pending
 frame are never parked. They are looked up at once, so a ``WR_BACK``
@@ -445,12 +452,16 @@ parked reads are still replaying      that the reads of one host keep their orde
 read of a frame whose split is        parked; the CAM check covers a split allocated in
 allocated in the same cycle           the cycle of the check
 release of a pending frame            looked up at once
-eviction of a line of a pending       the commit waits for that BI entry. The order
-frame                                 against the walk of that line is free. If the walk
-                                      comes first, the sharers other than the writer
-                                      receive the split's BISnpInv and the writer the
-                                      eviction's. Otherwise every sharer receives the
-                                      eviction's, and the walk finds no entry.
+eviction of a line of a pending       the order against the walk of that line is free.
+frame                                 If the walk comes first, the sharers other than
+                                      the writer receive the split's BISnpInv and the
+                                      writer the eviction's. Otherwise every sharer
+                                      receives the eviction's, and the walk finds no
+                                      entry. The commit waits for the BI entry if it
+                                      addresses a host other than the writer. If it
+                                      addresses only the writer, as it must once the
+                                      walk has passed the line, the order of the commit
+                                      against its BISnp and BIRsp is free.
 split and a lookup result of the      results leave in lookup order; parked reads leave
 same frame                            after the commit
 several slices' commits               offered in round-robin order of the slices

@@ -397,7 +397,8 @@ in a BI entry, which keeps its line, its frame number, its host vector and
 its generation until every addressed host has answered. Outstanding answers
 of a BI entry are counted in flops. A split does not commit while a BI entry
 of a line of its frame is outstanding, including one made in the cycle the
-split is allocated.
+split is allocated, unless the entry is an eviction that addresses only the
+writer (section 7.2).
 
 7.2 Splits
 ----------
@@ -424,12 +425,23 @@ The bound of 63 cycles keeps a slow host from stopping the walks.
 The commit is offered once the walk has ended, the count is zero and no BI
 entry of a line of the frame is outstanding. A host that held a line
 modified sends its BIRsp only after the memory channel has completed the
-write-back (Pleat-SF interface section 3.3). Every write-back of the frame
-has therefore left the block before the count reaches zero, even when
-``mc_ready`` held its result in the block. The commit point is the
-transfer on ``dedup_commit_``, which the top reports to the slice with
-``commit_taken``. Only then does the slice free the slot, remove the frame
+write-back (Pleat-SF interface section 3.3). Every write-back of a host
+other than the writer has therefore left the block before the count reaches
+zero, even when ``mc_ready`` held its result in the block. The commit point
+is the transfer on ``dedup_commit_``, which the top reports to the slice
+with ``commit_taken``. Only then does the slice free the slot, remove the frame
 from the CAM and replay the reads parked on it.
+
+The sequencer checks the registered BI entries once, in the cycle before it
+offers the commit, and not again while the commit is offered. An entry
+allocated in the check cycle, or made later by a lookup then in stages 4 to
+8 or by any later lookup, is not seen. Each such lookup comes after the walk
+lookup of its line, which left only the writer in the entry, and a read of
+the frame is parked at stage 4. The entry is therefore an eviction by a read
+of another frame, addressed to the writer alone, and the commit may transfer
+before its BIRsp (Pleat-SF interface section 8). Releases, ``BICONFLICT``
+included, make no BI entry, a poisoned set never evicts, and a second split
+of the frame is allocated only after the commit.
 
 A read of a pending frame is parked and replayed after the commit, so
 lookups of other frames pass it. A read of a frame that arrives while older
