@@ -1064,8 +1064,8 @@ within the 300 s limit of a run, as listed below (2 threads each).
 =================  ==========  ============
 model              states      run time
 =================  ==========  ============
-``sf_messages.m``  4,470,004   153 to 202 s
-``sf_pipeline.m``  4,346,806   188 to 212 s
+``sf_messages.m``  1,319,612   62 s
+``sf_pipeline.m``  4,346,806   219 s
 =================  ==========  ============
 
 Each model is kept at the smallest size at which requests collide. What each

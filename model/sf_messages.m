@@ -932,6 +932,9 @@ cover "write-back queued during a split"
 cover "eviction outstanding during a split"
   split.active & exists i : BIIndex do biEntries[i].busy endexists;
 
+cover "eviction of a walked line while the commit is offered"
+  split.offered & exists i : BIIndex do biEntries[i].busy endexists;
+
 cover "commit offered with a read parked"
   split.offered & parkCount > 0;
 

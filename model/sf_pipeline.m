@@ -792,6 +792,9 @@ cover "drain cycle forced"
 cover "eviction outstanding during a split"
   splitActive & exists i : BIIndex do biEntries[i].busy endexists;
 
+cover "eviction of a frame line while the commit is offered"
+  splitOffered & exists i : BIIndex do biEntries[i].busy & InFrame(biEntries[i].line) endexists;
+
 cover "read parked"
   parkCount > 0;
 
