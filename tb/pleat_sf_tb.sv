@@ -1287,6 +1287,57 @@ module pleat_sf_tb;
       set_snoop_delay(1, 6);
       wait_quiet(6000);
     end
+
+    // A read of another frame evicts a line that only the writer holds, once the walk has
+    // passed it. The first round sends the read while the commit is offered, the others
+    // around the commit check, timed from the offer delay of the first. Commit ready is held
+    // for 12 cycles of each offer, so that the eviction's BISnp reaches the writer first.
+    phase("eviction of a walked line around the commit check");
+    begin
+      int offer_delay = 0;
+      int left_behind = 0;
+      for (int round = 0; round < 10; round++) begin
+        logic [39:0] frame = frame_in(3, 3000 + 100 * round);
+        logic [45:0] line = line_in(frame, 20 + round);
+        longint      split_sent;
+        longint      seen = 0;
+        longint      answered = 0;
+        tag = enqueue(3, OP_RD_SHARED, line);
+        wait_quiet(2000);
+        for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(frame + 40'(24 * k), 20 + round));
+        wait_quiet(3000);
+        snoop_delay_min[3] = 60;
+        snoop_delay_max[3] = 60;
+        commit_mode = 2;
+        queue_split(frame, 3);
+        while (split_presenting || split_queue.size() != 0) wait_cycles(1);
+        split_sent = cycle;
+        if (round == 0) begin
+          while (!dedup_commit_valid && cycle - split_sent < 1000) wait_cycles(1);
+          offer_delay = int'(cycle - split_sent);
+          tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), 20 + round));
+          while (!snoop_on_line(3, line) && cycle - split_sent < 1200) wait_cycles(1);
+          commit_mode = 0;
+        end else begin
+          wait_cycles(offer_delay - 16 + round);
+          tag = enqueue(6, OP_RD_SHARED, line_in(frame + 40'(24 * 12), 20 + round));
+          while (!dedup_commit_valid && cycle - split_sent < 1000) wait_cycles(1);
+          wait_cycles(12);
+          commit_mode = 0;
+        end
+        while (frame_pending.exists(frame) || (seen != 0 && answered == 0)) begin
+          if (seen == 0 && snoop_on_line(3, line)) seen = cycle;
+          if (seen != 0 && answered == 0 && !snoop_on_line(3, line)) answered = cycle;
+          if (cycle - split_sent > 2000) break;
+          wait_cycles(1);
+        end
+        if (commit_cycle.exists(frame) && seen != 0 && commit_cycle[frame] < answered) left_behind++;
+        set_snoop_delay(1, 6);
+        wait_quiet(4000);
+      end
+      if (left_behind < 2)
+        model.fail($sformatf("only %0d commits left before the writer answered an eviction of their frame", left_behind));
+    end
     latency_probes(900);
   endtask
 

@@ -113,6 +113,8 @@ package sf_ref_model_pkg;
     received_t   received [$];
     int          group_choices [int];
     longint      commit_time_of [logic [39:0]];
+    logic [15:0] entry_hosts [logic [62:0]];
+    int          writer_after [logic [62:0]];
     int          group_count;
     longint      order_count;
     longint      lookup_count;
@@ -186,6 +188,8 @@ package sf_ref_model_pkg;
       end
       splits.delete();
       commit_time_of.delete();
+      entry_hosts.delete();
+      writer_after.delete();
       outstanding.delete();
       expected.delete();
       group_choices.delete();
@@ -587,11 +591,18 @@ package sf_ref_model_pkg;
       slice_commits[sp.slice]++;
       walk_lines += 64;
 
-      // every BIRsp of a line of the frame must come before the commit
+      // Every BIRsp of a line of the frame comes before the commit. A BISnpInv of a BI entry
+      // that snoops only the writer may be answered later, as an eviction behind the walk is.
       foreach (received[j]) begin
         if (!received[j].stale && received[j].key.line[45:6] == frame && received[j].key.slice == 3'(sp.slice) &&
-            (received[j].answered == 0 || received[j].answered >= now))
-          fail($sformatf("commit of frame %h before the BIRsp for %s", frame, key_text(received[j].key)));
+            (received[j].answered == 0 || received[j].answered >= now)) begin
+          logic [62:0] entry = {received[j].bitag, received[j].key.line};
+          if (received[j].key.kind == KIND_BI_ENTRY && received[j].key.opcode == BISNP_INV &&
+              entry_hosts[entry] == (16'(1) << sp.writer))
+            writer_after[entry] = sp.writer;
+          else
+            fail($sformatf("commit of frame %h before the BIRsp for %s", frame, key_text(received[j].key)));
+        end
       end
       foreach (expected[i]) begin
         if (!expected[i].matched && expected[i].key.kind == KIND_SPLIT && expected[i].key.line[45:6] == frame)
@@ -629,6 +640,13 @@ package sf_ref_model_pkg;
           sp.have_slot = 1;
           sp.slot_generation = rx.bitag[16:4];
         end
+      end
+      if (rx.key.kind == KIND_BI_ENTRY) begin
+        logic [62:0] entry = {rx.bitag, rx.key.line};
+        entry_hosts[entry] = (entry_hosts.exists(entry) ? entry_hosts[entry] : 16'(0)) | (16'(1) << host);
+        if (writer_after.exists(entry) && writer_after[entry] != host)
+          fail($sformatf("%s belongs to a BI entry that its frame's commit took as snooping only host %0d",
+                         key_text(rx.key), writer_after[entry]));
       end
       received.push_back(rx);
       foreach (expected[i]) begin
