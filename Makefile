@@ -78,7 +78,7 @@ views: place-slice abstract-slice final-slice place-top final-top
 all: views handoff
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
-        check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad
+        check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad slice-pins-bad
 
 ci: bench proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
     equiv-top-routed equiv-top-routed-bad handoff handoff-bad

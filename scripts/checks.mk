@@ -77,3 +77,21 @@ check-slack-top: $(CHECK_TOP_SLACK_REPORTS)
 # A margin of 100 ps must fail on the same reports.
 check-slack-bad: $(CHECK_SLACK_REPORTS)
 	! python3 scripts/check_slack.py 100 $^
+
+# ---------------------------------------------------------------- frozen slice pins
+# The grid stage must stop on a pin table that lacks a port or names one
+# that the slice does not have.
+.PHONY: slice-pins-bad
+
+slice-pins-bad: $(SLICE_BUILD)/floorplan.odb
+	@rm -rf $(CHECK_BUILD)/pins && mkdir -p $(CHECK_BUILD)/pins
+	cp $(SLICE_BUILD)/floorplan.odb $(CHECK_BUILD)/pins/floorplan.odb
+	grep -v '^req_valid ' flow/slice/pins.txt > $(CHECK_BUILD)/pins/missing.txt
+	{ cat flow/slice/pins.txt; echo 'req_spare M5 1.000 168.438 0.024 0.084'; } > $(CHECK_BUILD)/pins/extra.txt
+	@for table in missing extra; do \
+	    SLICE_BUILD=$(CHECK_BUILD)/pins SLICE_PINS=$(CHECK_BUILD)/pins/$$table.txt \
+	        $(call lay_out,flow/slice/pdn.tcl,$(CHECK_BUILD)/pins/$$table.log) \
+	        && { echo "slice-pins-bad: the $$table table was taken"; exit 1; }; \
+	    grep -h 'pdn: ' $(CHECK_BUILD)/pins/$$table.log | grep -e 'no row' -e 'not a port' || { echo "slice-pins-bad: no message for the $$table table"; exit 1; }; \
+	done
+	@echo "slice-pins-bad: both bad pin tables stop the grid stage"

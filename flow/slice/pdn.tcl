@@ -49,22 +49,30 @@ check_power_grid -net VSS
 # Pins
 # ============================================================================
 
-# The pins go in after the grid, so that none lands on an M5 strap that
-# runs out to the die edge.
-set north {}
-set south {}
-foreach term [[ord::get_db_block] getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} {
+# The pins were frozen with the outline, since the top's M7 runs and band
+# buffers are laid out against them, and they go in after the grid, so that
+# none lands on an M5 strap that runs out to the die edge. Every signal pin
+# must be in the table and every row must name a pin.
+set pin_path  [expr {[info exists ::env(SLICE_PINS)] ? $::env(SLICE_PINS) : "$flow_dir/pins.txt"}]
+set pin_table [open $pin_path]
+set placed {}
+foreach line [split [read $pin_table] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
     }
-    if {[string match result_* [$term getName]]} {
-        lappend south [$term getName]
-    } else {
-        lappend north [$term getName]
+    lassign $line name layer x y width height
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "pdn: pin $name of the pin table is not a port of the slice"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend placed $name
+}
+close $pin_table
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $placed} {
+        error "pdn: port [$term getName] has no row in the pin table"
     }
 }
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+puts "pdn: [llength $placed] pins placed from the frozen table"
 
 save_stage $build_dir pdn

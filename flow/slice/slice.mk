@@ -56,7 +56,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(call content_stamp,$(SLIC
 	$(call lay_out,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/floorplan.log)
 
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb $(call content_stamp,$(SLICE_BUILD)/stamps/pdn.md5, \
-        $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON))
+        $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pins.txt $(SLICE_COMMON))
 	$(call lay_out,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/pdn.log)
 
 # ---------------------------------------------------------------- placement and its reports
