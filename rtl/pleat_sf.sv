@@ -134,9 +134,11 @@ module pleat_sf
   end
 
   // ---------------------------------------------------------------- host ports
-  logic [HOSTS-1:0][SLICES-1:0]        read_valid;
-  logic [HOSTS-1:0][SLICES-1:0][REQ_USED_BITS-1:0] read_data;
-  logic [HOSTS-1:0][SLICES-1:0]        read_pop;
+  logic [SLICES-1:0]                   slice_read_ready;
+  logic [HOSTS-1:0]                    read_valid;
+  logic [HOSTS-1:0][SLICES-1:0]        read_slice;
+  logic [HOSTS-1:0][REQ_USED_BITS-1:0] read_data;
+  logic [HOSTS-1:0]                    read_pop;
   logic [HOSTS-1:0]                    release_valid;
   logic [HOSTS-1:0][SLICES-1:0]        release_slice;
   logic [HOSTS-1:0][REQ_USED_BITS-1:0] release_data;
@@ -162,7 +164,9 @@ module pleat_sf
       .host_req_valid   (host_req_valid[host]),
       .host_req_ready   (host_req_ready[host]),
       .host_req_data    (host_req_data[REQ_BITS*host +: REQ_USED_BITS]),
+      .slice_read_ready (slice_read_ready),
       .read_valid       (read_valid[host]),
+      .read_slice       (read_slice[host]),
       .read_data        (read_data[host]),
       .read_pop         (read_pop[host]),
       .release_valid    (release_valid[host]),
@@ -191,6 +195,7 @@ module pleat_sf
     .rst_n                    (rst_core_sync_n),
     .scan_en                  (scan_en),
     .read_valid               (read_valid),
+    .read_slice               (read_slice),
     .read_data                (read_data),
     .read_pop                 (read_pop),
     .release_valid            (release_valid),
@@ -201,7 +206,8 @@ module pleat_sf
     .slice_req_data           (slice_req_data),
     .slice_req_credit         (slice_req_credit),
     .slice_req_release_credit (slice_req_release_credit),
-    .slice_req_read_credit    (slice_req_read_credit)
+    .slice_req_read_credit    (slice_req_read_credit),
+    .slice_read_ready         (slice_read_ready)
   );
 
   psf_bi_crossbar u_bi_crossbar (

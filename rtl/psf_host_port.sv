@@ -15,9 +15,11 @@ module psf_host_port
   output logic                      host_req_ready,
   input  logic [REQ_USED_BITS-1:0]  host_req_data,
 
-  output logic [SLICES-1:0]         read_valid,
-  output logic [SLICES-1:0][REQ_USED_BITS-1:0] read_data,
-  input  logic [SLICES-1:0]         read_pop,
+  input  logic [SLICES-1:0]         slice_read_ready,
+  output logic                      read_valid,
+  output logic [SLICES-1:0]         read_slice,
+  output logic [REQ_USED_BITS-1:0]  read_data,
+  input  logic                      read_pop,
   output logic                      release_valid,
   output logic [SLICES-1:0]         release_slice,
   output logic [REQ_USED_BITS-1:0]  release_data,
@@ -129,16 +131,18 @@ module psf_host_port
     .WIDTH (REQ_USED_BITS),
     .DEPTH (HOST_READ_DEPTH)
   ) u_read_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (read_push),
-    .push_slice (request_slice),
-    .push_data  (request_q),
-    .pop        (read_pop),
-    .head_valid (read_valid),
-    .head_data  (read_data),
-    .full       (read_full)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (read_push),
+    .push_slice  (request_slice),
+    .push_data   (request_q),
+    .slice_ready (slice_read_ready),
+    .pop         (read_pop),
+    .head_valid  (read_valid),
+    .head_slice  (read_slice),
+    .head_data   (read_data),
+    .full        (read_full)
   );
 
   psf_request_queue #(

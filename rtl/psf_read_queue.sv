@@ -1,5 +1,5 @@
 // ============================================================================
-// psf_read_queue.sv : host read queue with an oldest read per slice
+// psf_read_queue.sv : host read queue with one offer register
 // ============================================================================
 
 module psf_read_queue
@@ -8,16 +8,18 @@ module psf_read_queue
   parameter int WIDTH = REQ_USED_BITS,
   parameter int DEPTH = HOST_READ_DEPTH
 ) (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           scan_en,
-  input  logic                           push,
-  input  logic [SLICES-1:0]              push_slice,
-  input  logic [WIDTH-1:0]               push_data,
-  input  logic [SLICES-1:0]              pop,
-  output logic [SLICES-1:0]              head_valid,
-  output logic [SLICES-1:0][WIDTH-1:0]   head_data,
-  output logic                           full
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 push,
+  input  logic [SLICES-1:0]    push_slice,
+  input  logic [WIDTH-1:0]     push_data,
+  input  logic [SLICES-1:0]    slice_ready,
+  input  logic                 pop,
+  output logic                 head_valid,
+  output logic [SLICES-1:0]    head_slice,
+  output logic [WIDTH-1:0]     head_data,
+  output logic                 full
 );
 
   logic [DEPTH-1:0]               valid;
@@ -29,8 +31,11 @@ module psf_read_queue
   logic [DEPTH-1:0][WIDTH-1:0]    entry_data;
   logic [DEPTH-1:0]               allocate;
   logic [DEPTH-1:0]               removed;
-  logic [SLICES-1:0][DEPTH-1:0]   offer;
-  logic [SLICES-1:0][DEPTH-1:0]   offer_next;
+  logic [DEPTH-1:0]               kept;
+  logic                           kept_any;
+  logic [DEPTH-1:0]               offer_entry;
+  logic [DEPTH-1:0]               offered_entry;
+  logic [DEPTH-1:0]               offer_next;
 
   // oldest entry of a set, by the age matrix
   function automatic logic [DEPTH-1:0] oldest_of(input logic [DEPTH-1:0] members,
@@ -46,23 +51,23 @@ module psf_read_queue
   endfunction
 
   // ---------------------------------------------------------------- allocation and removal
-  // The pops come from registers in the crossbar and remove the entries
-  // offered in the cycle before. A push takes the lowest entry that was
-  // free at the start of the cycle.
-  assign full = &valid;
+  // The pop comes from a register in the crossbar and removes the entry
+  // that was offered in the cycle before, which the offer may since have
+  // left. A push takes the lowest entry that was free at the start of the
+  // cycle.
+  assign full     = &valid;
+  assign removed  = {DEPTH{pop}} & offered_entry;
+  assign kept     = valid & ~removed;
+  assign kept_any = |kept;
 
   always_comb begin
-    removed = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      removed = removed | ({DEPTH{pop[slice]}} & offer[slice]);
-    end
     for (int entry = 0; entry < DEPTH; entry++) begin
       allocate[entry] = push && !valid[entry];
       for (int lower = 0; lower < entry; lower++) begin
         allocate[entry] = allocate[entry] && valid[lower];
       end
     end
-    valid_next = (valid & ~removed) | allocate;
+    valid_next = kept | allocate;
   end
 
   // ---------------------------------------------------------------- slice and age of each entry
@@ -112,45 +117,77 @@ module psf_read_queue
     assign entry_data[entry] = word;
   end
 
-  // ---------------------------------------------------------------- oldest read of each slice
-  // The choice is made for the next cycle and registered, so the slice
-  // muxes below wait only for the offer registers. A pushed read is the
-  // youngest, so it is offered only to a slice with no other read left.
-  // That keeps the frame's slice selection to one gate before the register.
-  logic [SLICES-1:0][DEPTH-1:0] kept_oldest;
-  logic [SLICES-1:0]            kept_any;
+  // ---------------------------------------------------------------- choice of the next offer
+  // Only the oldest read of each slice may be offered, which keeps the
+  // order of one slice's reads. Among those, a read whose slice showed
+  // ready in the lanes' registered view goes first, and one other than the
+  // read offered now, because that one may have been granted in this cycle.
+  // A pushed read is offered at once only when no other read is kept, so
+  // the frame's slice selection stays one mux ahead of the register.
+  logic [DEPTH-1:0] front;
+  logic [DEPTH-1:0] ready_front;
+  logic [DEPTH-1:0] fresh_front;
+  logic [DEPTH-1:0] candidates;
 
   always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      logic [DEPTH-1:0] kept;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        kept[entry] = valid[entry] && !removed[entry] && entry_slice[entry][slice];
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      front[entry] = kept[entry];
+      for (int other = 0; other < DEPTH; other++) begin
+        if (other != entry) begin
+          front[entry] = front[entry]
+                      && !(kept[other] && older[other][entry]
+                           && ((entry_slice[other] & entry_slice[entry]) != '0));
+        end
       end
-      kept_oldest[slice] = oldest_of(kept, older);
-      kept_any[slice]    = |kept;
-      offer_next[slice]  = kept_any[slice] ? kept_oldest[slice] : (allocate & {DEPTH{push_slice[slice]}});
+      ready_front[entry] = front[entry] && ((entry_slice[entry] & slice_ready) != '0);
+    end
+    fresh_front = ready_front & ~offer_entry;
+    if (fresh_front != '0) begin
+      candidates = fresh_front;
+    end else if (ready_front != '0) begin
+      candidates = ready_front;
+    end else begin
+      candidates = front;
+    end
+    offer_next = kept_any ? oldest_of(candidates, older) : allocate;
+  end
+
+  // ---------------------------------------------------------------- offer register
+  logic              offer_clk;
+  logic [SLICES-1:0] chosen_slice;
+  logic [WIDTH-1:0]  chosen_data;
+
+  always_comb begin
+    chosen_slice = '0;
+    chosen_data  = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      chosen_slice = chosen_slice | ({SLICES{offer_next[entry]}} & entry_slice[entry]);
+      chosen_data  = chosen_data | ({WIDTH{offer_next[entry]}} & entry_data[entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer      <= '0;
-      head_valid <= '0;
+      head_valid    <= 1'b0;
+      offer_entry   <= '0;
+      offered_entry <= '0;
     end else begin
-      offer <= offer_next;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        head_valid[slice] <= kept_any[slice] || (push && push_slice[slice]);
-      end
+      head_valid    <= kept_any || push;
+      offer_entry   <= offer_next;
+      offered_entry <= offer_entry;
     end
   end
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      head_data[slice] = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        head_data[slice] = head_data[slice] | ({WIDTH{offer[slice][entry]}} & entry_data[entry]);
-      end
-    end
+  sf_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (kept_any || push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    head_slice <= kept_any ? chosen_slice : push_slice;
+    head_data  <= kept_any ? chosen_data : push_data;
   end
 
 endmodule

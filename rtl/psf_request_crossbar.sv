@@ -9,9 +9,10 @@ module psf_request_crossbar
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  input  logic [HOSTS-1:0][SLICES-1:0]        read_valid,
-  input  logic [HOSTS-1:0][SLICES-1:0][REQ_USED_BITS-1:0] read_data,
-  output logic [HOSTS-1:0][SLICES-1:0]        read_pop,
+  input  logic [HOSTS-1:0]                    read_valid,
+  input  logic [HOSTS-1:0][SLICES-1:0]        read_slice,
+  input  logic [HOSTS-1:0][REQ_USED_BITS-1:0] read_data,
+  output logic [HOSTS-1:0]                    read_pop,
   input  logic [HOSTS-1:0]                    release_valid,
   input  logic [HOSTS-1:0][SLICES-1:0]        release_slice,
   input  logic [HOSTS-1:0][REQ_USED_BITS-1:0] release_data,
@@ -21,7 +22,8 @@ module psf_request_crossbar
   output logic [SLICES-1:0][SREQ_BITS-1:0]    slice_req_data,
   input  logic [SLICES-1:0]                   slice_req_credit,
   input  logic [SLICES-1:0]                   slice_req_release_credit,
-  input  logic [SLICES-1:0]                   slice_req_read_credit
+  input  logic [SLICES-1:0]                   slice_req_read_credit,
+  output logic [SLICES-1:0]                   slice_read_ready
 );
 
   logic [HOSTS-1:0][SLICES-1:0] read_masked;
@@ -32,20 +34,18 @@ module psf_request_crossbar
   logic [SLICES-1:0][HOSTS-1:0] release_grant;
   logic [HOSTS-1:0]             last_release;
 
-  logic [SLICES-1:0][HOSTS-1:0][REQ_USED_BITS-1:0] read_lane_data;
-
   // ---------------------------------------------------------------- requests by slice
   // The pops are registered, so a head that was granted is still shown for
   // one cycle while its queue pops. That head is kept out of arbitration,
-  // which takes the host queues out of the arbiter's cycle. A host offers a
-  // read to each slice, and only the read that was granted is masked. The
-  // masks are copies of the pop registers that stay beside the lanes, while
-  // the pops themselves run out to the host ports.
+  // which takes the host queues out of the arbiter's cycle. A host's read
+  // offer may move to a read for another slice in the cycle after a grant,
+  // so only the slice that granted is masked. The masks are copies of the
+  // grant registers that stay beside the lanes, while the pops run out to
+  // the host ports.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int host = 0; host < HOSTS; host++) begin
-        read_request[slice][host]    = read_valid[host][slice] && !read_masked[host][slice];
-        read_lane_data[slice][host]  = read_data[host][slice];
+        read_request[slice][host]    = read_valid[host] && !read_masked[host][slice] && read_slice[host][slice];
         release_request[slice][host] = release_valid[host] && !release_masked[host] && release_slice[host][slice];
       end
     end
@@ -60,7 +60,7 @@ module psf_request_crossbar
       .read_request       (read_request[slice]),
       .release_request    (release_request[slice]),
       .release_turn       (~last_release),
-      .read_data          (read_lane_data[slice]),
+      .read_data          (read_data),
       .release_data       (release_data),
       .read_grant         (read_grant[slice]),
       .release_grant      (release_grant[slice]),
@@ -68,12 +68,14 @@ module psf_request_crossbar
       .req_data           (slice_req_data[slice]),
       .req_credit         (slice_req_credit[slice]),
       .req_release_credit (slice_req_release_credit[slice]),
-      .req_read_credit    (slice_req_read_credit[slice])
+      .req_read_credit    (slice_req_read_credit[slice]),
+      .read_ready         (slice_read_ready[slice])
     );
   end
 
   // ---------------------------------------------------------------- pops
   logic [HOSTS-1:0][SLICES-1:0] read_granted;
+  logic [HOSTS-1:0]             read_granted_any;
   logic [HOSTS-1:0]             read_granted_turn;
   logic [HOSTS-1:0]             release_granted;
 
@@ -86,6 +88,7 @@ module psf_request_crossbar
       end
     end
     for (int host = 0; host < HOSTS; host++) begin
+      read_granted_any[host]  = |read_granted[host];
       read_granted_turn[host] = |(read_granted[host] & release_slice[host]);
     end
   end
@@ -97,7 +100,7 @@ module psf_request_crossbar
       read_masked    <= '0;
       release_masked <= '0;
     end else begin
-      read_pop       <= read_granted;
+      read_pop       <= read_granted_any;
       release_pop    <= release_granted;
       read_masked    <= read_granted;
       release_masked <= release_granted;

@@ -21,7 +21,8 @@ module psf_request_lane
   output logic [SREQ_BITS-1:0]                req_data,
   input  logic                                req_credit,
   input  logic                                req_release_credit,
-  input  logic                                req_read_credit
+  input  logic                                req_read_credit,
+  output logic                                read_ready
 );
 
   localparam int INTAKE_BITS = $clog2(INTAKE_DEPTH + 1);
@@ -122,6 +123,8 @@ module psf_request_lane
   logic                   release_ok_next;
   logic                   park_ok_next;
 
+  // read_ready copies read_allowed for the host ports, which choose their
+  // read offers by it. The copy keeps that load off the arbiter.
   assign read_granted    = |read_grant;
   assign release_granted = |release_grant;
 
@@ -148,6 +151,7 @@ module psf_request_lane
       release_credits  <= INTAKE_BITS'(INTAKE_DEPTH);
       park_credits     <= PARK_BITS'(PARK_DEPTH);
       read_allowed     <= 1'b1;
+      read_ready       <= 1'b1;
       release_ok       <= 1'b1;
     end else begin
       read_credit_q    <= req_credit;
@@ -157,6 +161,7 @@ module psf_request_lane
       release_credits  <= release_next;
       park_credits     <= park_next;
       read_allowed     <= read_ok_next && park_ok_next;
+      read_ready       <= read_ok_next && park_ok_next;
       release_ok       <= release_ok_next;
     end
   end

@@ -8,7 +8,8 @@ module release_room (
   input         slices_ready,
   input         host_req_valid,
   input  [65:0] host_req_data,
-  input  [5:0]  read_pop,
+  input  [5:0]  slice_read_ready,
+  input         read_pop,
   input         release_pop,
   input         bisnp_take,
   input  [63:0] bisnp_take_data,
@@ -19,7 +20,7 @@ module release_room (
 );
 
   wire host_req_ready;
-  wire [5:0] read_valid;
+  wire read_valid;
   wire release_valid;
   wire bisnp_room;
   wire birsp_valid;
@@ -33,7 +34,9 @@ module release_room (
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
     .host_req_data    (host_req_data),
+    .slice_read_ready (slice_read_ready),
     .read_valid       (read_valid),
+    .read_slice       (),
     .read_data        (),
     .read_pop         (read_pop),
     .release_valid    (release_valid),
@@ -71,7 +74,7 @@ module release_room (
   reg [3:0]    steps = 0;
   reg          last_clk;
   reg [200:0]  last_inputs;
-  wire [200:0] inputs = {slices_ready, host_req_valid, host_req_data, read_pop, release_pop, bisnp_take,
+  wire [200:0] inputs = {slices_ready, host_req_valid, host_req_data, slice_read_ready, read_pop, release_pop, bisnp_take,
                          bisnp_take_data, host_bisnp_ready, host_birsp_valid, host_birsp_data, birsp_pop};
 
   always @($global_clock) begin
@@ -88,7 +91,7 @@ module release_room (
     if (steps < 4) assume (!rst_n);
 
     // crossbar pops only what is offered
-    assume ((read_pop & ~read_valid) == 6'd0);
+    assume (!read_pop || read_valid);
     assume (!release_pop || release_valid);
     assume (!birsp_pop || birsp_valid);
     assume (!bisnp_take || bisnp_room);
