@@ -310,8 +310,8 @@ Pleat-SF interface (sections 6, 10 and 4.3).
 ==================================
 
 The cases below were found in the RTL, the protocol models and the layout
-runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 and B8 are fixed,
-and B9 is open.
+runs. B1 to B3 replace or complete the fixes of F3, F2 and F4. B6 is fixed,
+B8 is fixed in part and B9 is open.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,10 @@ and B9 is open.
        The same fault with an eviction instead of an ownership snoop is
        fixed the same way. An eviction of a poisoned entry that meets a read
        of its line in the pipeline is not waited for. Synthesis, timing and
-       layout have not been rerun.
+       layout have not been rerun. Sending a held read as one ``mc_``
+       transfer would add about 0.02 to the storm figure of B8, because
+       the cost of the held results lies in their wait, not in the notice,
+       so the notice is kept.
      - sf_messages.m (read data check, variants ``result_not_held``,
        ``ack_not_deferred``, ``read_owed_own_host``), test=conflict (its
        held-result phases, also run alone as test=snoop_hold), the read
@@ -424,16 +427,21 @@ and B9 is open.
        empty cycles the reads for a slice waited behind host queue heads
        for other slices.
      - serious
-     - Fixed. Each host port has two BIRsp input registers and takes one
-       BIRsp a cycle. A BISnp credit may be spent in the cycle after it
-       arrives, which shortens the loop to 6 cycles, and 6 credits cover it
-       (specification section 7.4). The next walk waits while the split
-       walked before it owes more than 8 answers, for at most 63 cycles.
-       The host read queue offers each slice its oldest read. The storm
-       figure is 5.197 at the testbench's seed and 5.085 to 5.247 (mean
-       5.176) over seeds 1 to 24. At the testbench's seed the slices now look
-       up in 86.7% of their cycles, wait in 0.1%, are empty in 2.4% and
-       drain in 10.8%.
+     - Partly fixed. Each host port has two BIRsp input registers and
+       takes one BIRsp a cycle. A BISnp credit may be spent in the cycle
+       after it arrives, which shortens the loop to 6 cycles, and 6 credits
+       cover it (specification section 7.4). The next walk waits while the
+       split walked before it owes more than 8 answers, for at most 63
+       cycles. The host read queue has one offer register, loaded with the
+       oldest read of a slice whose lane shows read room (specification
+       section 8). An offer for each slice gave the same figures but drove
+       six buses from every host port across the band, whose middle cut
+       then took 86% of its M4 tracks, and stage 2 missed by 80 ps at
+       placement. With the held read results of B6 the storm figure is
+       4.981 at the testbench's seed and 4.836 to 5.080 (mean 4.993) over
+       seeds 1 to 24, so the goal of 5.0 is met at 13 seeds. Held reads
+       keep their host's read slots for about 30 cycles, and the storm
+       figure without any held result is 5.018 to 5.210 (mean 5.131).
      - test=workload (storm figure), the 24-seed sweep of the storm
        throughput run record
    * - B9

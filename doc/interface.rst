@@ -218,10 +218,11 @@ release of the same host.
 
 Within one host, releases reach their slices in the order they were sent,
 and so do the reads for one slice. A read may overtake an older read of the
-same host for another slice, because the read queue offers each slice the
-oldest read that it holds for that slice. Reads for different slices never
-share a line, set or frame, so their order has no effect on any result. A
-release may overtake a read of the same host.
+same host for another slice, because the read queue offers the oldest read
+of a slice that has room before an older read for a slice that has none.
+Reads for different slices never share a line, set or frame, so their
+order has no effect on any result. A release may overtake a read of the
+same host.
 
 A host has at most one request of a line outstanding, ``BICONFLICT``
 aside, and at most one ``BICONFLICT`` of a line. It sends a read,

@@ -68,8 +68,8 @@ The top holds the units below.
 unit                   content
 =====================  ===========================================================
 host ports             16 groups of request, BISnp and BIRsp registers under
-                       their pins, with each host's read queue (an oldest read
-                       for each slice) and release queue
+                       their pins, with each host's read queue (one offer
+                       register) and release queue
 request crossbar       slice selection and six 16-to-1 round-robin arbiters with
                        their request muxes, credit counters for each slice
 BI crossbar            a 6-to-1 arbiter per host, multicast BISnp entries retired
@@ -567,7 +567,10 @@ the held result takes none, but each takes an ``mc_`` transfer and a result
 credit. An entry stays allocated
 until its held result and acknowledgment have left, and a read of a line
 that is owed answers takes an entry that it would not have taken before.
-The storm figure of the testbench includes this cost (section 16).
+The storm figure of the testbench includes this cost (section 16). In
+the storm a held read waits about 30 cycles and keeps one of its host's 6
+read slots meanwhile. That wait, not the notice's transfer, is the cost,
+which is why the notice stays.
 
 A stale or duplicate BIRsp is dropped (section 7.3) and clears no
 outstanding bit, so it releases no held result. A core reset clears every
@@ -583,11 +586,40 @@ the host, which keeps at most 6 reads outstanding, and the read queue never
 overflows. A read costs the top a read credit and a park reservation of its
 slice, and a release costs a release credit only (section 6.3).
 
-The read queue offers each slice the oldest read that it holds for that
-slice, so a read that waits for a busy slice never holds a read of the same
-host for an idle one. Each entry keeps the slice selected from its frame
-when it is written, and the offer of each slice is registered. Reads of one
-host for one slice keep their order (Pleat-SF interface section 4.1).
+The read queue has one offer register, which drives the host's single
+read bus (1 valid bit, 6 slice bits and 66 request bits) to the six lanes
+of the request crossbar. Each entry keeps the slice selected from its frame
+when it is written. In every cycle the queue loads the offer register with
+one of its reads, chosen from the oldest read of each slice in the order
+below. Reads of one host for one slice therefore keep their order
+(Pleat-SF interface section 4.1).
+
+======  ===================================================================
+order   read offered in the next cycle
+======  ===================================================================
+1       the oldest read of a slice whose lane shows read room, other than
+        the read offered now
+2       the read offered now, when its lane shows read room
+3       the oldest read in the queue, when no lane of its reads shows room
+4       a read pushed in this cycle, when the queue holds no other read
+======  ===================================================================
+
+Each lane sends a registered copy of its read room (a read intake credit
+and a park reservation) to all 16 host ports, 6 wires that every port
+shares. A read that waits for a busy slice therefore holds no read of the
+same host for an idle one. The read offered now is passed over in favour
+of another slice because the crossbar's grant of it reaches the queue only
+in the next cycle, as the pop, and in that cycle the crossbar masks the
+same read for its slice. With reads for two slices a host can thus send one
+read a cycle. The pop removes the entry offered in the cycle before it.
+A pushed read reaches the offer register in the cycle after its push only
+when no other read is kept, so the frame's slice selection stays one mux
+ahead of the register and the contention-free latency stays 11 cycles.
+
+Stage 2 is as deep as with a single FIFO head. The lane's request is the
+AND of the offer's valid and slice bits with the mask register, and the
+request mux selects among the 16 offer registers. The choice of the next
+offer stays inside the host port, behind the read room wires.
 
 The request crossbar grants a host's reads for one slice, and its releases,
 at most once every two cycles, because it pops the host queues from
@@ -916,11 +948,28 @@ top               30,000    60,114 (20,829 registers)   99,738    T10
 block, 12 ways    318,000   406,512                     506,328
 ================  ========  ==========================  ========  ======
 
-The RTL changes after the freeze (section 16) add cells to the top. The read
-queue of section 8 adds about 22,000, most of them in the six read muxes of
-each host port, and the larger BISnp buffers of section 7.4 about 2,400, so
-that synthesis of the RTL of commit a103c94 gave 85,798 cells (23,633
-registers) for the top. The tables below are those of run T10.
+The RTL changes after the freeze (section 16) add cells to the top, as
+listed below from synthesis of the top with each slice a black box. The
+tables after it are those of run T10.
+
+=========================================  ======  =========
+top RTL                                    cells   registers
+=========================================  ======  =========
+run T10 (commit 95f0a46)                   60,114  20,829
+read queue with an offer for each slice    85,798  23,633
+and BISnp buffers of 6 (commit da01e45)
+read queue with one offer register         72,018  24,247
+=========================================  ======  =========
+
+An offer for each slice put a 6-to-1 mux of 66 bits behind each of the six
+offer registers of every host port. The single offer register takes one
+6-to-1 mux ahead of it instead. Each host port then holds 6 entries of 66
+bits, the offer register of 73 bits, a 6-bit slice and 6 age bits for each
+entry and two 6-bit entry registers, 974 registers and 2,396 cells in
+synthesis of the port alone, against 831 and 1,926 with one FIFO. The
+larger BISnp buffers of section 7.4 add about 2,400 cells. The top is
+therefore about 12,000 cells above run T10, mostly in the choice of the
+offer and its mux, and above the 62,000 to 65,000 aimed at.
 
 The locked planned sizes (96,000 cells a slice and 60,000 at the top) are
 set at twice the estimates, and the sign-off size check derives its ceiling
@@ -1151,8 +1200,12 @@ two BIRsp input registers in each host     review finding B8, the storm goal of 
 port, 6 BISnp credits spent on arrival     lookups a cycle (Pleat-SF design review,
 (section 7.4), the hold between walks      section 4)
 (section 7.2) and a read queue that
-offers each slice its oldest read
-(section 8)
+offers each slice its oldest read, since
+replaced as in the next row
+a read queue whose one offer register      review finding B8, the storm goal, with
+takes the oldest read of a slice that      the band's middle cut at 86% of the M4
+shows read room (section 8)                tracks and stage 2 short by 80 ps at
+                                           placement with an offer for each slice
 a read result that an earlier snoop of     review finding B6, a snooped read completed
 its line holds leaves ``mc_`` as a notice  before the owner's write-back (Pleat-SF
 and later from a BI entry, after the       design review, section 4)

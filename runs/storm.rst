@@ -165,12 +165,164 @@ ended in an error, because its coverage build of ``test=random,seed=2``
 failed at cycle 7,085 with the same walk-order message, so no coverage
 figure was produced.
 
-6. Not run
-==========
+6. One offer register for each host
+===================================
 
-Layout, flat timing, the netlist simulation, equivalence, mutants and the
-rest of sign-off were not run on the fixed RTL, and coverage gave no
-figure. The slice was not synthesized as a whole. The bench and coverage
-groups cannot pass until the failure of ``test=random`` is resolved, and
-the commit check that misses a BI entry allocated in its own cycle (seed
-40) is open.
+A trial layout of the read queue that offered each slice its oldest read
+showed its cost in the band. Every host port drove six 70-bit offer buses
+to the lanes, the band's middle cut used 86% of its M4 tracks against 60%
+planned (64% before), and stage 2 missed by 80 ps at placement, on the
+path from ``host_ports[2].u_port.u_read_queue.head_valid[5]`` through the
+lane's arbitration and mux select to
+``u_request_crossbar.lanes[5].u_lane.req_data[19]``. Before that queue the
+same stage missed by 31 ps at placement and closed after the clock tree and
+the ECO.
+
+The read queue now has one offer register (valid, slice and 66 request
+bits), which drives the host's only read bus. Each cycle it takes the
+oldest read of a slice whose lane showed read room in the cycle before,
+other than the read offered now, so a host with reads for two slices can
+send one read a cycle, and a read for a slice without room never holds one
+for a slice with room (specification section 8). Each lane sends a copy of
+its read room register to the host ports. The crossbar keeps the mask after
+a grant for each host and slice, because the offer may move to another
+slice in the cycle after a grant. Stage 2 is again the AND of an offer
+register with the mask, the arbiter and a 16-to-1 mux of offer registers.
+
+7. Held read results
+====================
+
+The held read results of review finding B6 were merged after the storm
+changes, and the combined RTL of da01e45 had not been measured. Two
+experiments on the RTL with one offer register, neither committed, show
+where their cost lies. With no result held (``hold_read`` and ``defer``
+tied low, which the testbench then reports as read order failures) the
+storm figure rises by 0.138 on average. With every held result kept but
+its notice not sent, so that a held read takes one ``mc_`` transfer, it
+rises by 0.020. The cost is therefore the time that held reads keep their
+host's read slots, not the second transfer, and a format that sends a held
+read as one transfer can recover at most about 0.02. The format of
+``mc_`` was not changed.
+
+A probe on ``mc_`` at seed 1 counted 784 held results in the 1,500 cycles
+after the first split, 769 of them with ``snooped`` set, and a mean of
+29.6 cycles from a notice to its result. The testbench's hosts answer
+after 1 to 3 cycles, so most of the wait lies in the BISnp queues behind
+the walks and in the BIRsp path. A host keeps at most 6 reads outstanding,
+so while its reads are held its slices see no request from it, which the
+share table shows as empty cycles.
+
+8. Results on the combined RTL
+==============================
+
+The figures below come from the testbench built with Verilator as in
+section 3, ``+test=workload +seed=N`` for seeds 1 to 24.
+
+==================================  ======  ======  ======  ======  =========
+RTL                                 seed 1  min     mean    max     below 5.0
+==================================  ======  ======  ======  ======  =========
+six offers, held results (da01e45)  4.904   4.852   5.001   5.104   12
+one offer register (c71a349)        4.981   4.836   4.993   5.080   11
+experiment, no result held          5.050   5.018   5.131   5.210   0
+experiment, no notice               5.067   4.827   5.013   5.079   9
+==================================  ======  ======  ======  ======  =========
+
+One offer register keeps the storm figure of the six offers within 0.008
+on average over the 24 seeds, and all of their gain over a single FIFO.
+``lookups_per_cycle`` is 5.977 to 5.993 and ``max_latency_cycles`` 11 at
+every seed on both RTL. The storm goal of 5.0 is met at 13 of the 24 seeds
+only, and no change tried reaches a minimum above 5.03.
+
+The shares of slice cycles in the storm window, from the study probe, are
+listed below for seed 1.
+
+=========================  ===========  ===========
+item                       da01e45      c71a349
+=========================  ===========  ===========
+storm window (cycles)      804          797
+lookup                     81.8%        83.2%
+wait on BI resources       0.4%         0.3%
+empty                      7.5%         5.5%
+drain                      9.2%         10.1%
+other                      1.2%         0.9%
+free BI entries, mean      11.0         11.3
+free BI entries, minimum   1            3
+=========================  ===========  ===========
+
+At seeds 2 and 3 the RTL with one offer register looked up in 83.7% and
+84.0% of the slice cycles and was empty in 4.7% and 4.6%, against 84.1%
+and 84.3% and 4.9% and 5.1% on da01e45.
+
+9. Synthesis of the request path
+================================
+
+Each changed unit was synthesized alone at SS as in section 4, the host
+port with the host pins at 364 ps. The top was synthesized with the
+project's script and constraints, each slice a black box.
+
+=====================  ==============  ==============  ==========================================
+unit                   cells before    cells after     worst path before / after (slack, ps)
+=====================  ==============  ==============  ==========================================
+psf_host_port          3,318           2,396           -0.8 (``request_q`` to an offer) / -6.2
+                                                       (``entry_slice`` to ``head_data``)
+psf_request_crossbar   9,515           9,328           +29.5 (lane credits) / +16.9 (lane
+                                                       credits to ``read_ready``)
+top (slices as boxes)  85,798          72,018          -97.1 / -276.2 (BI crossbar buffer
+                                                       offer, unchanged)
+=====================  ==============  ==============  ==========================================
+
+The host port has 974 registers after, against 931 before and 831 with one
+FIFO. The pin paths stay short at the 364 ps budget: ``host_req_valid``
+takes 585 ps to ``request_ready_q`` (588 ps before) and ``host_birsp_valid``
+504 ps to ``birsp_ready_q`` (566 ps before), and ``host_birsp_data`` goes
+straight to a register. The new inputs do not reach a pin path: the pop
+arrives 823 ps and the read room 647 ps at the offer register. The top's
+estimate meets the clock with 1 ps to spare, and its latest path by the
+estimate runs from ``u_read_queue.entry_slice`` to ``u_read_queue.head_data``
+of a host port. The BI crossbar path that ``report_checks`` lists as the
+worst is in an unchanged unit and moved from -97.1 to -276.2 ps between
+the two syntheses. The top is 72,018 cells, above the 62,000 to 65,000
+aimed at, because each port keeps 6 entries behind the offer register and
+chooses among them each cycle.
+
+A variant that keeps, for each pair of entries, whether the older one is
+for the same slice took the slice compares out of the choice. It gave the
+same storm figures at all 24 seeds, +5.7 ps at the host port and 2,499
+cells, and was not kept because it adds about 1,650 cells to the top.
+
+10. Tests of the combined RTL
+=============================
+
+``signoff run signoff/pleat_sf.toml --only lock,design,bench -j 2`` and
+the same with ``signoff/sf_slice.toml`` on c71a349 passed all three groups.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        15 of 15 items passed, 186 s
+   figures: bench_max_latency_cycles=11 ... bench_lookups_per_cycle=5.984 ... bench_storm_lookups_per_cycle=4.981
+
+``test=random`` over seeds 1 to 50 passed 49 seeds on each RTL. On
+c71a349 seed 50 fails at cycle 1,059 with "commit of frame 006d3a0b39
+before the BIRsp for host 5 line 001b4e82ce4a", the commit check that
+misses an eviction still in the pipeline (seed 40 above and testbench
+known misses, section 1). On da01e45 seed 7 fails at cycle 4,625 with
+results of slice 3, set 75, that differ from the model in their way and
+evicted bits, and passes on c71a349. The cause of seed 7 was not looked
+into. The release-room proof of the host port passes on the new ports and
+its bad input fails.
+
+11. Not run
+===========
+
+Layout, flat timing, the netlist simulation, equivalence, mutants, coverage
+and the rest of sign-off were not run on either RTL, so the band's cut and
+stage 2 after placement are not measured for the one offer register. The
+protocol models were not run, because neither the ``mc_`` format nor any
+rule they hold changed. The slice was not synthesized, since no slice unit
+changed.
+
+On the RTL of section 5 the same steps were not run, the slice was not
+synthesized as a whole and coverage gave no figure. The bench group there
+failed on the walk-order failure of ``test=random``, since fixed in the
+reference model.
