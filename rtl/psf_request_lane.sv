@@ -123,8 +123,6 @@ module psf_request_lane
   logic                   release_ok_next;
   logic                   park_ok_next;
 
-  // read_ready copies read_allowed for the host ports, which choose their
-  // read offers by it. The copy keeps that load off the arbiter.
   assign read_granted    = |read_grant;
   assign release_granted = |release_grant;
 
@@ -142,6 +140,8 @@ module psf_request_lane
   assign release_ok_next = release_granted ? (release_taken != '0) : (release_idle != '0);
   assign park_ok_next    = read_granted ? (park_taken != '0) : (park_idle != '0);
 
+  // read_ready copies read_allowed for the host ports, which choose their
+  // read offers by it. The copy keeps that load off the arbiter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_credit_q    <= 1'b0;
