@@ -206,11 +206,31 @@ read as one transfer can recover at most about 0.02. The format of
 
 A probe on ``mc_`` at seed 1 counted 784 held results in the 1,500 cycles
 after the first split, 769 of them with ``snooped`` set, and a mean of
-29.6 cycles from a notice to its result. The testbench's hosts answer
-after 1 to 3 cycles, so most of the wait lies in the BISnp queues behind
-the walks and in the BIRsp path. A host keeps at most 6 reads outstanding,
-so while its reads are held its slices see no request from it, which the
-share table shows as empty cycles.
+29.6 cycles from a notice to its result. A host keeps at most 6 reads
+outstanding, so while its reads are held its slices see no request from
+it, which the share table below shows as empty cycles. A second probe
+followed the 715 BI entries that held a result and were allocated in the
+storm window at seed 1. Their mean times are listed below.
+
+=============================================  ==============
+step                                           mean (cycles)
+=============================================  ==============
+allocation to the last BISnp taken by a host   4.9
+last BISnp to the last BIRsp at the pins       16.6
+last BIRsp at the pins to its count            9.0
+last count to the held result's transfer       1.0
+allocation to the held result's transfer       31.4
+=============================================  ==============
+
+The hosts of the testbench answer a BISnp 1 to 3 cycles after they take
+it, but take the snoops of one line one at a time and the walks' BISnpInv
+meanwhile, which accounts for most of the 16.6 cycles. The 9.0 cycles
+from the pins to the count are about 4 more than without contention,
+because the answers to BI entries wait in the BIRsp queues behind the
+answers to the walks, some of which take two cycles each (specification
+section 7.3). Even a BIRsp path without that wait would leave the held
+reads about 27 cycles, so no change to the result path alone reaches the
+figure of the experiment without held results.
 
 8. Results on the combined RTL
 ==============================
@@ -265,6 +285,9 @@ unit                   cells before    cells after     worst path before / after
 =====================  ==============  ==============  ==========================================
 psf_host_port          3,318           2,396           -0.8 (``request_q`` to an offer) / -6.2
                                                        (``entry_slice`` to ``head_data``)
+psf_read_queue         2,098           1,276           +231.0 (offer to offer) / +6.3
+                                                       (``entry_slice`` to ``head_data``)
+psf_request_lane       1,444           1,448           +18.5 / +20.3 (credits)
 psf_request_crossbar   9,515           9,328           +29.5 (lane credits) / +16.9 (lane
                                                        credits to ``read_ready``)
 top (slices as boxes)  85,798          72,018          -97.1 / -276.2 (BI crossbar buffer
@@ -272,7 +295,11 @@ top (slices as boxes)  85,798          72,018          -97.1 / -276.2 (BI crossb
 =====================  ==============  ==============  ==========================================
 
 The host port has 974 registers after, against 931 before and 831 with one
-FIFO. The pin paths stay short at the 364 ps budget: ``host_req_valid``
+FIFO. Stage 2 in the crossbar, from a host's offer valid through the
+arbiter to the lane's registers, takes 781 ps before and 785 ps after, and
+the offer data reach the request register at 243 ps in both. The six-offer
+queue's figure hides the mux behind its offer registers, which its outputs
+at 0 ps leave out. The pin paths stay short at the 364 ps budget: ``host_req_valid``
 takes 585 ps to ``request_ready_q`` (588 ps before) and ``host_birsp_valid``
 504 ps to ``birsp_ready_q`` (566 ps before), and ``host_birsp_data`` goes
 straight to a register. The new inputs do not reach a pin path: the pop
