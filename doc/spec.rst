@@ -968,8 +968,8 @@ bits, the offer register of 73 bits, a 6-bit slice and 6 age bits for each
 entry and two 6-bit entry registers, 974 registers and 2,396 cells in
 synthesis of the port alone, against 831 and 1,926 with one FIFO. The
 larger BISnp buffers of section 7.4 add about 2,400 cells. The top is
-therefore about 12,000 cells above run T10, mostly in the choice of the
-offer and its mux, and above the 62,000 to 65,000 aimed at.
+therefore about 12,000 cells above run T10, mostly in the entries behind
+the offer register and the choice among them.
 
 The locked planned sizes (96,000 cells a slice and 60,000 at the top) are
 set at twice the estimates, and the sign-off size check derives its ceiling

@@ -308,9 +308,9 @@ estimate meets the clock with 1 ps to spare, and its latest path by the
 estimate runs from ``u_read_queue.entry_slice`` to ``u_read_queue.head_data``
 of a host port. The BI crossbar path that ``report_checks`` lists as the
 worst is in an unchanged unit and moved from -97.1 to -276.2 ps between
-the two syntheses. The top is 72,018 cells, above the 62,000 to 65,000
-aimed at, because each port keeps 6 entries behind the offer register and
-chooses among them each cycle.
+the two syntheses. The top is 72,018 cells, 11,898 more than the base
+of section 4 (bf3eb89), because each port keeps 6 entries behind the offer
+register and chooses among them each cycle, and the BISnp buffers grew.
 
 A variant that keeps, for each pair of entries, whether the older one is
 for the same slice took the slice compares out of the choice. It gave the
