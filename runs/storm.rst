@@ -316,6 +316,9 @@ A variant that keeps, for each pair of entries, whether the older one is
 for the same slice took the slice compares out of the choice. It gave the
 same storm figures at all 24 seeds, +5.7 ps at the host port and 2,499
 cells, and was not kept because it adds about 1,650 cells to the top.
+Another variant kept only bit 0 of each read's opcode in the queue, since
+the other three are zero for a read. It had 21 registers fewer in each
+port but 2,400 cells, and the top 72,368, so it was not kept either.
 
 10. Tests of the combined RTL
 =============================
