@@ -120,7 +120,7 @@ module psf_read_queue
   // ---------------------------------------------------------------- choice of the next offer
   // Only the oldest read of each slice may be offered, which keeps the
   // order of one slice's reads. Among those, a read whose slice showed
-  // ready in the lanes' registered view goes first, and one other than the
+  // room in the lanes' registered view goes first, and one other than the
   // read offered now, because that one may have been granted in this cycle.
   // A pushed read is offered at once only when no other read is kept, so
   // the frame's slice selection stays one mux ahead of the register.
