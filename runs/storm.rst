@@ -324,7 +324,9 @@ port but 2,400 cells, and the top 72,368, so it was not kept either.
 =============================
 
 ``signoff run signoff/pleat_sf.toml --only lock,design,bench -j 2`` and
-the same with ``signoff/sf_slice.toml`` on c71a349 passed all three groups.
+the same with ``signoff/sf_slice.toml`` on c71a349 passed all three groups,
+and so did both again on deb12ab, whose RTL differs from c71a349 in
+comments only.
 
 .. code-block:: text
 
@@ -339,7 +341,7 @@ misses an eviction still in the pipeline (seed 40 above and testbench
 known misses, section 1). On da01e45 seed 7 fails at cycle 4,625 with
 results of slice 3, set 75, that differ from the model in their way and
 evicted bits, and passes on c71a349. The cause of seed 7 was not looked
-into. The release-room proof of the host port passes on the new ports and
+into. Seeds 51 to 100 passed on both RTL. The release-room proof of the host port passes on the new ports and
 its bad input fails.
 
 11. Not run
