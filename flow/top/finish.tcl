@@ -11,12 +11,18 @@ set block [ord::get_db_block]
 # Fill
 # ============================================================================
 
-# Plain fillers only, of each threshold voltage, so that every gap takes
-# the implant of its neighbours. The decap cells carry M1 of their own,
-# which can break spacing to wires that the router has already laid.
+# Decap cells fill the gaps, widest first, because sign-off starts its
+# timing sessions side by side only on a small database, and plain fillers
+# of one and two sites made up 1.6 M of T10's 1.7 M instances. The decaps
+# draw their M1 at least 0.04 um inside the cell and the router lays no M1,
+# so nothing that is routed comes near it. They have no Liberty view and
+# add no leakage to the power figure. Every width is taken in each
+# threshold voltage, so each gap keeps the implant of its neighbours.
 set fillers {}
 foreach vt {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${width}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 connect_supplies
