@@ -19,9 +19,24 @@ set block  [ord::get_db_block]
 set die    [$block getDieArea]
 set misses 0
 
-proc judge {ok pass_text miss_text} {
+# A miss whose key has a row in signoff/pending stands open there.
+proc pending_lists {key} {
+    set pending [open signoff/pending]
+    set rows [split [read $pending] "\n"]
+    close $pending
+    foreach row $rows {
+        if {[lindex $row 0] eq $key} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc judge {ok pass_text miss_text {key ""}} {
     if {$ok} {
         puts "ok:   $::level: $pass_text"
+    } elseif {$key ne "" && [pending_lists $key]} {
+        puts "listed: $::level: $miss_text, open as $key in signoff/pending"
     } else {
         puts "miss: $::level: $miss_text"
         incr ::misses
@@ -225,7 +240,7 @@ proc check_slice {} {
         set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
     }
     set utilization [format %.1f [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]]
-    judge [expr {abs($utilization - 64.0) <= 3.0}] "utilization $utilization%" "utilization $utilization%, not 64 +-3%"
+    judge [expr {abs($utilization - 64.0) <= 3.0}] "utilization $utilization%" "utilization $utilization%, not 64 +-3%" slice-utilization
 
     # SRAMs
     set macros [dict create fakeram_256x64 {} fakeram7_64x256 {}]

@@ -17,7 +17,7 @@ CHECK_TOP_DEF   ?= build/pleat_sf/3_4_detail.def
 check_targets = mkdir -p $(CHECK_BUILD) && \
     CHECK_LEVEL=$(1) CHECK_FLOW=$(2) CHECK_DEF=$(3) SLICE_LEF=$(CHECK_SLICE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
     $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/check_targets.tcl > $(4) 2>&1; \
-    status=$$?; grep -e '^ok:' -e '^miss:' -e '^check_targets:' -e 'Error' $(4); exit $$status
+    status=$$?; grep -e '^ok:' -e '^miss:' -e '^listed:' -e '^check_targets:' -e 'Error' $(4); exit $$status
 
 # $(call expect_lines,EXPECTED,LOG): every expected line must be in the log
 expect_lines = while IFS= read -r line; do \
