@@ -451,6 +451,11 @@ read of a frame whose earlier         parked behind them, even after the commit,
 parked reads are still replaying      that the reads of one host keep their order
 read of a frame whose split is        parked; the CAM check covers a split allocated in
 allocated in the same cycle           the cycle of the check
+read of a frame whose split is sent   looked up at once, ahead of the walk of its line.
+but waits for a slot                  Until the walk reaches the set, later lookups of
+                                      the set see the entry that the read made, in the
+                                      choice of a victim as well. The walk then removes
+                                      the reading host unless it is the writer.
 release of a pending frame            looked up at once
 eviction of a line of a pending       the order against the walk of that line is free.
 frame                                 If the walk comes first, the sharers other than
