@@ -2213,6 +2213,46 @@ module pleat_sf_tb;
       wait_quiet(6000);
     end
 
+    // A read of a frame whose split waits for a slot is looked up ahead of that walk and evicts
+    // a line that another walk has passed. The walk of the waiting split must stay to come, so
+    // that a replay in the set still finds the full set and evicts.
+    begin
+      logic [39:0] walked = frame_in(3, 3200);
+      logic [39:0] waiting = frame_in(3, 3248);
+      logic [45:0] victim = line_in(walked, 17);
+      logic [15:0] replay_tag;
+      int          waited = 0;
+
+      phase("read of a frame waiting for a slot, ahead of its walk");
+      tag = enqueue(2, OP_RD_SHARED, victim);
+      wait_quiet(2000);
+      tag = enqueue(12, OP_RD_SHARED, victim);
+      for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(walked + 40'(24 * k), 17));
+      wait_quiet(3000);
+      snoop_delay_min[12] = 150;
+      snoop_delay_max[12] = 150;
+
+      // every slot of slice 3 taken, the walked frame's first
+      commit_mode = 2;
+      queue_split(walked, 2);
+      wait_cycles(12);
+      replay_tag = enqueue(14, OP_RD_OWN, victim);
+      for (int n = 0; n < SPLIT_SLOTS - 1; n++) queue_split(frame_in(3, 3201 + 4 * n), 0);
+      queue_split(waiting, 15);
+      while (split_presenting || split_queue.size() != 0) wait_cycles(1);
+      while (!snoop_on_line(12, victim) && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 400) model.fail($sformatf("no walk BISnp of line %h", victim));
+      tag = enqueue(14, OP_RD_SHARED, line_in(waiting, 17));
+      wait_result(14, tag, 400);
+      commit_mode = 0;
+      wait_result(14, replay_tag, 2000);
+      set_snoop_delay(1, 6);
+      wait_quiet(8000);
+    end
+
     // commit ready toggling with traffic
     random_traffic(0, 15, 2, 170);
     split_frames.delete();
