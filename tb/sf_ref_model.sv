@@ -854,7 +854,9 @@ package sf_ref_model_pkg;
         cand_corrected[m] = work_corrected;
         cand_uncorrectable[m] = work_uncorrectable;
         cand_walk_uncorr[m] = work_walk_uncorr;
-        foreach (pending[p]) if (!m[p]) walk_step(pending[p], set % 64);
+        // A walk that must come after this read stays to come. Other lookups of the set may
+        // still pass it, and the entry that the read makes is in the set until the walk arrives.
+        foreach (pending[p]) if (!m[p] && !forced_after[p]) walk_step(pending[p], set % 64);
         for (int w = 0; w < WAYS; w++) cand_final[m][w] = work[w];
         cand_final_pointer[m] = work_pointer;
         cand_all_snoops[m] = work_snoops;
@@ -899,8 +901,9 @@ package sf_ref_model_pkg;
           if (decided.size() != 0) chosen = decided[0];
         end else if (!all_snoops) begin
           // The walk and this lookup leave the same set either way, and only the BISnps differ.
-          // Only the walk of the lookup's own frame is settled here. Walks of other frames touch
-          // other lines of the set and may still come after later lookups, so they stay to come.
+          // Only the walk of the lookup's own frame is settled here, unless it must come after
+          // this read. Walks of other frames touch other lines of the set and may still come
+          // after later lookups, so they stay to come.
           // A walk of the victim's frame is the exception. The victim is gone in either order, so
           // both orders stay allowed, and the walk stays to come and later finds no entry.
           int          own_only [$];
@@ -911,7 +914,7 @@ package sf_ref_model_pkg;
           entry_t      part_final [16][WAYS];
           int          part_pointer [16];
           snoop_key_t  part_snoops [16][$];
-          foreach (pending[p]) if (pending[p].frame == r.line[45:6]) own_mask |= 1 << p;
+          foreach (pending[p]) if (pending[p].frame == r.line[45:6] && !forced_after[p]) own_mask |= 1 << p;
           victim = line_of(base[int'(data[39:36])].tag, 8'(set));
           if (data[47])
             foreach (pending[p]) if (pending[p].frame == victim[45:6]) victim_mask |= 1 << p;
@@ -932,7 +935,7 @@ package sf_ref_model_pkg;
           end
           if (own_only.size() == 0 || !settled) begin
             own_only = fits;
-            own_mask = (1 << pending.size()) - 1;
+            own_mask = ((1 << pending.size()) - 1) & ~forced_after;
           end else begin
             foreach (own_only[i]) begin
               int c = own_only[i];
