@@ -92,8 +92,12 @@ module sf_bi_queue
   logic [BI_ENTRIES-1:0]                 entry_held;
   logic [BI_ENTRIES-1:0]                 entry_acked;
   logic [BI_ENTRIES-1:0][BI_ENTRIES-1:0] entry_after;
+  logic [BI_ENTRIES-1:0][3:0]            snoops_ahead;
+  logic [3:0]                            result_ahead;
+  logic                                  conflict;
   logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] held_message;
   logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] ack_message;
+  logic [BI_ENTRIES-1:0]                 conflict_hit;
   logic [BI_ENTRIES-1:0]                 conflict_match;
   logic                                  defer;
   logic [BI_ENTRIES-1:0]                 release_ready;
@@ -119,17 +123,23 @@ module sf_bi_queue
   // ---------------------------------------------------------------- held results
   // A read result waits for every entry of its line that is owed answers at
   // its lookup, its own snoop included, because a snooped owner writes back
-  // before it answers. A BIConflict acknowledgment waits behind a held read
-  // of its host and line. The intake keeps a read back while an entry of its
-  // line is owed its own host's answer, so the snoop in conflict is newer
-  // than the held read. An eviction of the line made while the read was in
-  // the pipeline can still owe that host's answer, and the read does not
-  // wait for it, because a host with a read outstanding holds no modified
-  // copy of the line.
+  // before it answers. An entry also owed the reading host is not waited
+  // for, because a host with a read outstanding holds no modified copy of
+  // the line. A BIConflict acknowledgment waits behind a held read of its
+  // host and line, except for the first ones of that host: one for each
+  // entry of the line that was owed its answer at the read's lookup. Such a
+  // snoop is older than the read, which is ordered after it, so its
+  // acknowledgment leaves at once. The intake keeps a read back while an
+  // entry of its line is owed its host's answer, so these entries were made
+  // while the read was in the pipeline (evictions, poisoned sets), and the
+  // host meets their BISnps first and with its read outstanding. Without the
+  // exception two held reads can each hold the other's acknowledgment.
   assign result_read  = result_valid && (result_opcode == OP_RD_SHARED || result_opcode == OP_RD_OWN);
   assign result_after = (line_owing & owing_kept & ~host_owing) | (result_snooped ? allocate_onehot : '0);
+  assign result_ahead = 4'(count_ones(16'(line_owing & owing_kept & host_owing)));
   assign hold_read    = result_read && (|result_after);
-  assign defer        = result_valid && (result_opcode == OP_BICONFLICT) && (|conflict_match);
+  assign conflict     = result_valid && (result_opcode == OP_BICONFLICT);
+  assign defer        = conflict && (|conflict_match);
   assign result_hold  = hold_read || defer;
   assign hold_slot    = defer ? index_of(16'(conflict_match)) : allocate_index;
 
@@ -179,9 +189,10 @@ module sf_bi_queue
     assign read_owing[entry]   = entry_owing[entry] && entry_hosts[entry][read_host] && (entry_line[entry] == read_line);
     assign replay_owing[entry] = entry_owing[entry] && entry_hosts[entry][replay_host] && (entry_line[entry] == replay_line);
 
-    assign conflict_match[entry] = entry_held[entry] &&
+    assign conflict_hit[entry]   = entry_held[entry] &&
                                    (held_value[RES_HOST_LSB +: HOST_BITS] == result_host) &&
                                    (|(entry_after[entry] & line_owing));
+    assign conflict_match[entry] = conflict_hit[entry] && (snoops_ahead[entry] == '0);
 
     // A waiting result leaves only after its notice, which may still be in
     // the result queue when the snoops it waits for are answered. The read's
@@ -229,6 +240,14 @@ module sf_bi_queue
 
     always_ff @(posedge clk) begin
       entry_after[entry] <= take ? result_after : (entry_after[entry] & owing_kept);
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        snoops_ahead[entry] <= result_ahead;
+      end else if (conflict && conflict_hit[entry] && snoops_ahead[entry] != '0) begin
+        snoops_ahead[entry] <= snoops_ahead[entry] - 1'b1;
+      end
     end
 
     always_ff @(posedge clk) begin
