@@ -11,7 +11,8 @@ threads=${MODEL_THREADS:-4}
 mkdir -p "$out_dir"
 
 # ---------------------------------------------------------------- variants
-# name | model | sed expression that removes one rule (the liveness variant runs at three requests)
+# name | model | sed expression that removes one rule (the liveness variant runs at three requests,
+# and the acknowledgment variant at three BI entries, the least at which two held reads meet)
 variants=(
   "no_stage7_bypass|sf_pipeline|/stage7.data\[previous.way\] := previous.entry;/d"
   "no_park_behind_parked|sf_pipeline|s/ | (source = FROM_HOST \& FrameParked())//"
@@ -26,6 +27,7 @@ variants=(
   "result_not_held|sf_messages|s/  if exists i : BIIndex do wait\[i\] endexists then/  if false then/"
   "ack_not_deferred|sf_messages|s/        if biEntries\[i\].result.host = h \& biEntries\[i\].result.line = line then/        if false then/"
   "read_owed_own_host|sf_messages|s/ *\& !OwedBy(h, readQueue\[h\].entry\[0\].line))/)/"
+  "ack_behind_older_snoop|sf_messages|s/  BI_ENTRIES    : 2;/  BI_ENTRIES    : 3;/;s/          if biEntries\[i\].older > 0 then/          if false then/"
 )
 
 status=0

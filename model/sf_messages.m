@@ -80,7 +80,8 @@ type
   end;
 
   -- A held read result waits for the BI entries of its line that were owed answers at its
-  -- lookup (its own included), and a BIConflict acknowledgment may wait behind it.
+  -- lookup (its own included), and a BIConflict acknowledgment may wait behind it. Older
+  -- counts the entries of the line that were owed the reading host's answer at the lookup.
   BIEntry : record
     busy    : boolean;
     line    : Line;
@@ -88,6 +89,7 @@ type
     held    : boolean;
     result  : Result;
     after   : BIWait;
+    older   : 0..BI_ENTRIES;
     acked   : boolean;
     ack     : Result;
   end;
@@ -117,6 +119,9 @@ var
   snoops       : array [Host] of array [0..BISNP_DEPTH-1] of Snoop;
   responseCount : array [Host] of 0..BIRSP_DEPTH;
   responses    : array [Host] of array [0..BIRSP_DEPTH-1] of Response;
+  staged       : array [Host] of boolean;
+  stageOrder   : array [0..1] of Host;
+  stageCount   : 0..2;
 
   directory    : array [Line] of Entry;
   biEntries    : array [BIIndex] of BIEntry;
@@ -254,6 +259,61 @@ end;
 function FreeBIEntry() : boolean;
 begin
   return exists i : BIIndex do !biEntries[i].busy endexists;
+end;
+
+-- A held result or acknowledgment whose waits are over leaves ahead of the results of later
+-- lookups.
+function ReleaseReady() : boolean;
+begin
+  return exists i : BIIndex do
+    biEntries[i].busy
+    & (biEntries[i].held & !(exists j : BIIndex do biEntries[i].after[j] endexists)
+       | biEntries[i].acked & !biEntries[i].held)
+  endexists;
+end;
+
+function AnyStaged() : boolean;
+begin
+  return stageCount > 0;
+end;
+
+function FreeCount() : 0..BI_ENTRIES;
+var free : 0..BI_ENTRIES;
+begin
+  free := 0;
+  for i : BIIndex do
+    if !biEntries[i].busy then
+      free := free + 1;
+    endif;
+  endfor;
+  return free;
+end;
+
+-- BISnp slots at host g kept for the taken reads of other hosts, each of which may snoop g
+function Reserved(g : Host) : 0..2;
+var count : 0..2;
+begin
+  count := 0;
+  for h : Host do
+    if staged[h] & h != g then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- The slice keeps a BI entry and a BISnp slot at each other host for every taken read, so a
+-- read taken next and an eviction made behind them leave those free.
+function RoomToTake(h : Host) : boolean;
+begin
+  return FreeCount() > stageCount
+       & forall g : Host do g = h | snoopCount[g] + Reserved(g) < BISNP_DEPTH endforall;
+end;
+
+function SpareForStaged(targets : HostSet) : boolean;
+begin
+  return FreeCount() > stageCount
+       & forall g : Host do !targets[g] | snoopCount[g] + Reserved(g) < BISNP_DEPTH endforall;
 end;
 
 function Owner(line : Line; h : Host) : boolean;
@@ -407,8 +467,10 @@ begin
 end;
 
 -- A read result waits for every BI entry of its line that is owed answers at its lookup, its
--- own included, because a snooped owner writes back before it answers.
-procedure Complete(h : Host; line : Line; op : Opcode; meta : Meta; wait : BIWait; own : boolean; slot : BIIndex);
+-- own included, because a snooped owner writes back before it answers. An entry also owed the
+-- reading host's answer is not waited for, since that host holds no modified copy.
+procedure Complete(h : Host; line : Line; op : Opcode; meta : Meta; wait : BIWait; older : 0..BI_ENTRIES;
+                   own : boolean; slot : BIIndex);
 var chosen : BIIndex;
 var none : HostSet;
 begin
@@ -426,6 +488,7 @@ begin
     biEntries[chosen].result.meta := meta;
     biEntries[chosen].result.ahead := 0;
     biEntries[chosen].after := wait;
+    biEntries[chosen].older := older;
   else
     PushResult(h, line, op, meta);
   endif;
@@ -434,11 +497,17 @@ end;
 procedure LookUpRead(h : Host; line : Line; op : Opcode);
 var targets : HostSet;
 var wait : BIWait;
+var older : 0..BI_ENTRIES;
 var own : boolean;
 var slot : BIIndex;
 begin
+  older := 0;
   for i : BIIndex do
-    wait[i] := biEntries[i].busy & biEntries[i].line = line & AnyOf(biEntries[i].waiting);
+    wait[i] := biEntries[i].busy & biEntries[i].line = line & AnyOf(biEntries[i].waiting)
+               & !biEntries[i].waiting[h];
+    if biEntries[i].busy & biEntries[i].line = line & biEntries[i].waiting[h] then
+      older := older + 1;
+    endif;
   endfor;
   own := false;
   slot := 0;
@@ -453,7 +522,7 @@ begin
     directory[line].valid := true;
     directory[line].exclusive := true;
     directory[line].sharers[h] := true;
-    Complete(h, line, op, META_A, wait, own, slot);
+    Complete(h, line, op, META_A, wait, older, own, slot);
   else
     if directory[line].valid then
       clear targets;
@@ -473,12 +542,13 @@ begin
     directory[line].valid := true;
     directory[line].exclusive := false;
     directory[line].sharers[h] := true;
-    Complete(h, line, op, META_S, wait, own, slot);
+    Complete(h, line, op, META_S, wait, older, own, slot);
   endif;
 end;
 
--- A BIConflict acknowledgment follows a held read of its host and line. That read never waits
--- for the same host, so the snoop in conflict is newer than the read.
+-- A BIConflict acknowledgment follows a held read of its host and line, except for the first
+-- ones of that host, one for each entry that was owed its answer at the read's lookup. Those
+-- snoops are older than the read, which is ordered after them, so they leave at once.
 procedure LookUpRelease(h : Host; line : Line; op : Opcode);
 var deferred : boolean;
 begin
@@ -494,13 +564,17 @@ begin
     for i : BIIndex do
       if biEntries[i].busy & biEntries[i].held then
         if biEntries[i].result.host = h & biEntries[i].result.line = line then
-          biEntries[i].acked := true;
-          biEntries[i].ack.host := h;
-          biEntries[i].ack.line := line;
-          biEntries[i].ack.op := op;
-          biEntries[i].ack.meta := META_I;
-          biEntries[i].ack.ahead := 0;
-          deferred := true;
+          if biEntries[i].older > 0 then
+            biEntries[i].older := biEntries[i].older - 1;
+          else
+            biEntries[i].acked := true;
+            biEntries[i].ack.host := h;
+            biEntries[i].ack.line := line;
+            biEntries[i].ack.op := op;
+            biEntries[i].ack.meta := META_I;
+            biEntries[i].ack.ahead := 0;
+            deferred := true;
+          endif;
         endif;
       endif;
     endfor;
@@ -557,7 +631,10 @@ begin
     undefine snoops[h];
     responseCount[h] := 0;
     undefine responses[h];
+    staged[h] := false;
   endfor;
+  stageCount := 0;
+  undefine stageOrder;
   hostBudget := HOST_REQUESTS;
   evictBudget := EVICTIONS;
   splitBudget := SPLITS;
@@ -573,6 +650,7 @@ begin
     biEntries[i].held := false;
     undefine biEntries[i].result;
     clear biEntries[i].after;
+    biEntries[i].older := 0;
     biEntries[i].acked := false;
     undefine biEntries[i].ack;
   endfor;
@@ -719,24 +797,45 @@ ruleset h : Host do
   -- A read waits at the top while a release of its line from the same host is queued, because
   -- a read looked up first would have its new copy removed by the older release. It also waits
   -- while a BI entry of its line is owed its host's answer, so that a held read never waits for
-  -- its own host.
-  rule "slice looks up read"
-    readQueue[h].count > 0
+  -- its own host. The read is looked up in a later step, and an eviction made in between can
+  -- still owe that host. Other lookups wait for it, as in the pipeline.
+  rule "slice takes read"
+    readQueue[h].count > 0 & !staged[h]
     & !ReleasePending(h, readQueue[h].entry[0].line)
-    & (split.active | CanLookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op)
-                    & !OwedBy(h, readQueue[h].entry[0].line))
+    & (split.active & !AnyStaged()
+       | !split.active & CanLookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op)
+         & RoomToTake(h) & !OwedBy(h, readQueue[h].entry[0].line))
   ==>
   begin
     if split.active then
       PushPark(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op);
+      PopRequest(readQueue[h]);
     else
-      LookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op);
+      staged[h] := true;
+      stageOrder[stageCount] := h;
+      stageCount := stageCount + 1;
     endif;
+  end;
+
+  rule "slice looks up read"
+    stageCount > 0 & stageOrder[0] = h
+    & CanLookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op) & !ReleaseReady()
+  ==>
+  begin
+    LookUpRead(h, readQueue[h].entry[0].line, readQueue[h].entry[0].op);
     PopRequest(readQueue[h]);
+    staged[h] := false;
+    if stageCount = 2 then
+      stageOrder[0] := stageOrder[1];
+      undefine stageOrder[1];
+    else
+      undefine stageOrder[0];
+    endif;
+    stageCount := stageCount - 1;
   end;
 
   rule "slice looks up release"
-    releaseQueue[h].count > 0 & resultCount < RESULT_DEPTH
+    releaseQueue[h].count > 0 & resultCount < RESULT_DEPTH & !AnyStaged() & !ReleaseReady()
   ==>
   begin
     LookUpRelease(h, releaseQueue[h].entry[0].line, releaseQueue[h].entry[0].op);
@@ -778,7 +877,7 @@ ruleset h : Host do
 endruleset;
 
 rule "slice replays parked read"
-  parkCount > 0 & !split.active
+  parkCount > 0 & !split.active & !AnyStaged() & !ReleaseReady()
   & CanLookUpRead(parked[0].host, parked[0].line, parked[0].op)
   & !OwedBy(parked[0].host, parked[0].line)
 ==>
@@ -797,6 +896,7 @@ ruleset i : BIIndex do
   begin
     PushResult(biEntries[i].result.host, biEntries[i].result.line, biEntries[i].result.op, biEntries[i].result.meta);
     biEntries[i].held := false;
+    biEntries[i].older := 0;
     undefine biEntries[i].result;
     Retire(i);
   end;
@@ -816,6 +916,7 @@ endruleset;
 ruleset l : Line do
   rule "slice evicts line"
     evictBudget > 0 & directory[l].valid & FreeBIEntry() & SnoopRoom(directory[l].sharers)
+    & (!AnyStaged() | SpareForStaged(directory[l].sharers))
   ==>
   var slot : BIIndex;
   begin
@@ -842,9 +943,11 @@ ruleset w : Host do
   end;
 endruleset;
 
+-- a read taken before the split was allocated is looked up ahead of the walk
 rule "slice walks line"
   split.active & split.walk < LINES
   & SnoopRoom(Others(split.walk, split.writer))
+  & !AnyStaged()
 ==>
 var line : Line;
 var targets : HostSet;
@@ -901,6 +1004,17 @@ begin
 end;
 
 -- ---------------------------------------------------------------- properties
+-- the held result of entry i waits for an answer that host h has not sent yet
+function WaitsFor(i : BIIndex; h : Host) : boolean;
+begin
+  return exists k : BIIndex do
+    biEntries[i].after[k] & biEntries[k].waiting[h]
+    & !(exists r : 0..BIRSP_DEPTH-1 do
+          r < responseCount[h] & responses[h][r].kind = KIND_BI_ENTRY & responses[h][r].index = k
+        endexists)
+  endexists;
+end;
+
 invariant "directory covers every caching host"
   forall h : Host do forall l : Line do
     Holds(h, l) -> ((directory[l].valid & directory[l].sharers[h]) | Owed(h, l))
@@ -920,6 +1034,13 @@ liveness "every request and split can drain"
        readQueue[h].count = 0 & releaseQueue[h].count = 0
        & snoopCount[h] = 0 & responseCount[h] = 0
      endforall);
+
+invariant "no two held reads hold each other's acknowledgment"
+  forall i : BIIndex do forall j : BIIndex do
+    !(biEntries[i].busy & biEntries[i].held & biEntries[i].acked
+      & biEntries[j].busy & biEntries[j].held & biEntries[j].acked
+      & WaitsFor(i, biEntries[j].result.host) & WaitsFor(j, biEntries[i].result.host))
+  endforall endforall;
 
 cover "BIConflict sent during a split"
   split.active & exists h : Host do cache[h].conflict endexists;

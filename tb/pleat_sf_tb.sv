@@ -1338,6 +1338,7 @@ module pleat_sf_tb;
     if (holding(2, line_in(frame, 11)) != 3) model.fail("the writer lost its own modified line in the split");
 
     snoop_hold_phases();
+    held_conflict_phases();
 
     random_traffic(0, 15, 2, 300);
     split_frames.delete();
@@ -1979,6 +1980,52 @@ module pleat_sf_tb;
 
     set_snoop_delay(1, 4);
     dirty_percent = 50;
+  endtask
+
+  // C1, C2: two held reads of one line, each snooping the other's host
+  task automatic held_conflict_phases();
+    logic [15:0] tag;
+    logic [39:0] frame;
+    logic [45:0] line;
+
+    // a poisoned set snoops every other host on each read
+    for (int own = 0; own < 2; own++) begin
+      phase(own ? "two reads of a poisoned set, the second an ownership read" : "two shared reads of a poisoned set");
+      frame = frame_in(3, 240 + 100 * own);
+      reg_write(ADDR_CONTROL, 32'h0000_2300);
+      wait_cycles(20);
+      model.armed[3] = 2;
+      tag = enqueue(3, OP_RD_SHARED, line_in(frame, 21 + 4 * own));
+      wait_quiet(1000);
+      wait_cycles(100);
+      tag = enqueue(7, OP_RD_SHARED, line_in(frame + 40'(24), 21 + 4 * own));
+      wait_quiet(2000);
+      line = line_in(frame + 40'(48), 21 + 4 * own);
+      tag = enqueue(1, OP_RD_SHARED, line);
+      wait_cycles(1);
+      tag = enqueue(2, own ? OP_RD_OWN : OP_RD_SHARED, line);
+      wait_quiet(4000);
+      expect_counters("after two reads of a poisoned set");
+    end
+
+    // a full set evicts a line shared by hosts 6 and 7 while host 8 reads it and host 6 asks to own it
+    phase("eviction of a shared line between a read and an ownership read of it");
+    frame = frame_in(5, 240);
+    line = line_in(frame, 9);
+    tag = enqueue(6, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    tag = enqueue(7, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    for (int k = 1; k < WAYS; k++) begin
+      tag = enqueue(9, OP_RD_SHARED, line_in(frame + 40'(24 * k), 9));
+      wait_quiet(1000);
+    end
+    tag = enqueue(10, OP_RD_SHARED, line_in(frame + 40'(24 * WAYS), 9));
+    wait_cycles(1);
+    tag = enqueue(8, OP_RD_SHARED, line);
+    wait_cycles(1);
+    tag = enqueue(6, OP_RD_OWN, line);
+    wait_quiet(4000);
   endtask
 
   // the owner's BIRsp was taken after the read was sent and before the read's result

@@ -26,6 +26,7 @@ package sf_ref_model_pkg;
     bit          looked;
     longint      lookup;
     logic [47:0] result;
+    int          older;
   } request_t;
 
   typedef struct packed {
@@ -213,6 +214,7 @@ package sf_ref_model_pkg;
       r.order = order_count++;
       r.looked = 0;
       r.lookup = 0;
+      r.older = 0;
       r.result = '0;
       outstanding[key] = r;
     endfunction
@@ -706,11 +708,17 @@ package sf_ref_model_pkg;
         fail($sformatf("slice %0d result differs from its notice\n      seen     %s\n      notice   %s",
                        s, result_text(data), result_text(r.result)));
       end
+      // A BIConflict acknowledgment may pass a held read of its host and line once for each
+      // BI-entry snoop of that host and line that was unanswered at the read's lookup.
       foreach (outstanding[k]) begin
         if (outstanding[k].host == r.host && outstanding[k].line == r.line && outstanding[k].looked &&
-            outstanding[k].lookup < r.lookup)
-          fail($sformatf("result of host %0d tag %h (op %0d) overtook tag %h (op %0d) of the same line, looked up before it",
-                         r.host, r.tag, r.opcode, outstanding[k].tag, outstanding[k].opcode));
+            outstanding[k].lookup < r.lookup) begin
+          if (r.opcode == OP_BICONFLICT && is_read(outstanding[k].opcode) && outstanding[k].older > 0)
+            outstanding[k].older--;
+          else
+            fail($sformatf("result of host %0d tag %h (op %0d) overtook tag %h (op %0d) of the same line, looked up before it",
+                           r.host, r.tag, r.opcode, outstanding[k].tag, outstanding[k].opcode));
+        end
       end
       // An entry that also snooped the reading host is not waited for, since that host holds no
       // modified copy while its read is outstanding.
@@ -774,6 +782,17 @@ package sf_ref_model_pkg;
       outstanding[key].looked = 1;
       outstanding[key].lookup = lookup_count;
       outstanding[key].result = data;
+      outstanding[key].older = 0;
+      if (is_read(r.opcode)) begin
+        foreach (expected[i])
+          if (!expected[i].matched && expected[i].key.kind == KIND_BI_ENTRY && expected[i].key.host == 4'(r.host) &&
+              expected[i].key.line == r.line && expected[i].lookup < lookup_count)
+            outstanding[key].older++;
+        foreach (received[j])
+          if (!received[j].stale && received[j].matched && received[j].answered == 0 && received[j].key.kind == KIND_BI_ENTRY &&
+              received[j].key.host == 4'(r.host) && received[j].key.line == r.line && received[j].lookup < lookup_count)
+            outstanding[key].older++;
+      end
 
       // parking
       own_split = find_split(r.line[45:6]);
