@@ -201,6 +201,11 @@ bits      field       meaning
 For a ``BICONFLICT`` the result is the BIConflict acknowledgment. Its meta
 is 0 and its hit, count and way report the entry as it stands.
 
+The result that follows a notice (section 4.2) carries the opcode, host, tag
+and meta of its request, and its other fields are 0, because the notice
+carried them. Its meta is 1 for ``RD_SHARED``, 2 for ``RD_OWN`` and 0 for
+``BICONFLICT``.
+
 4. Flow control
 ===============
 

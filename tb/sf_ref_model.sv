@@ -75,6 +75,9 @@ package sf_ref_model_pkg;
   // meta of a notice, the first transfer of a result that waits for BIRsp
   localparam logic [1:0] META_NOTICE = 2'd3;
 
+  // the result after a notice repeats only its opcode, host, tag and meta
+  localparam logic [47:0] FOLLOW_FIELDS = 48'h0000_03FF_FFFF;
+
   function automatic bit is_read(logic [3:0] opcode);
     return opcode == OP_RD_SHARED || opcode == OP_RD_OWN;
   endfunction
@@ -704,7 +707,7 @@ package sf_ref_model_pkg;
         on_lookup(s, data);
         if (!outstanding.exists(key)) return;
         r = outstanding[key];
-      end else if (data != r.result) begin
+      end else if (data != (r.result & FOLLOW_FIELDS)) begin
         fail($sformatf("slice %0d result differs from its notice\n      seen     %s\n      notice   %s",
                        s, result_text(data), result_text(r.result)));
       end
