@@ -95,8 +95,14 @@ module sf_bi_queue
   logic [BI_ENTRIES-1:0][3:0]            snoops_ahead;
   logic [3:0]                            result_ahead;
   logic                                  conflict;
-  logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] held_message;
-  logic [BI_ENTRIES-1:0][RESULT_BITS-1:0] ack_message;
+  logic [BI_ENTRIES-1:0]                 held_own;
+  logic [BI_ENTRIES-1:0][HOST_BITS-1:0]  held_host;
+  logic [BI_ENTRIES-1:0][REQ_TAG_BITS-1:0] held_tag;
+  logic [BI_ENTRIES-1:0][REQ_TAG_BITS-1:0] ack_tag;
+  logic                                  release_ack;
+  logic                                  release_own;
+  logic [HOST_BITS-1:0]                  release_host;
+  logic [REQ_TAG_BITS-1:0]               release_tag;
   logic [BI_ENTRIES-1:0]                 conflict_hit;
   logic [BI_ENTRIES-1:0]                 conflict_match;
   logic                                  defer;
@@ -131,9 +137,9 @@ module sf_bi_queue
   // snoop is older than the read, which is ordered after it, so its
   // acknowledgment leaves at once. The intake keeps a read back while an
   // entry of its line is owed its host's answer, so these entries were made
-  // while the read was in the pipeline (evictions, poisoned sets), and the
-  // host meets their BISnps first and with its read outstanding. Without the
-  // exception two held reads can each hold the other's acknowledgment.
+  // while the read was in the pipeline, and the host meets their BISnps
+  // first and with its read outstanding. Without the exception two held
+  // reads can each hold the other's acknowledgment.
   assign result_read  = result_valid && (result_opcode == OP_RD_SHARED || result_opcode == OP_RD_OWN);
   assign result_after = (line_owing & owing_kept & ~host_owing) | (result_snooped ? allocate_onehot : '0);
   assign result_ahead = 4'(count_ones(16'(line_owing & owing_kept & host_owing)));
@@ -148,13 +154,31 @@ module sf_bi_queue
   assign release_onehot = BI_ENTRIES'(first_one(16'(release_ready)));
   assign release_valid  = |release_ready;
 
+  // ---------------------------------------------------------------- released result
+  // The notice carried every field of the lookup, so the result that follows
+  // it keeps only the opcode, host, tag and meta, the meta given by the
+  // opcode. An acknowledgment has the host of the read it waited behind.
   always_comb begin
-    release_message = '0;
+    release_ack  = 1'b0;
+    release_own  = 1'b0;
+    release_host = '0;
+    release_tag  = '0;
     for (int entry = 0; entry < BI_ENTRIES; entry++) begin
       if (release_onehot[entry]) begin
-        release_message = release_message | (entry_held[entry] ? held_message[entry] : ack_message[entry]);
+        release_ack  = release_ack | !entry_held[entry];
+        release_own  = release_own | held_own[entry];
+        release_host = release_host | held_host[entry];
+        release_tag  = release_tag | (entry_held[entry] ? held_tag[entry] : ack_tag[entry]);
       end
     end
+  end
+
+  always_comb begin
+    release_message                              = '0;
+    release_message[RES_OP_LSB +: 4]             = release_ack ? OP_BICONFLICT : release_own ? OP_RD_OWN : OP_RD_SHARED;
+    release_message[RES_HOST_LSB +: HOST_BITS]   = release_host;
+    release_message[RES_TAG_LSB +: REQ_TAG_BITS] = release_tag;
+    release_message[RES_META_LSB +: 2]           = release_ack ? META_I : release_own ? META_A : META_S;
   end
 
   for (genvar entry = 0; entry < BI_ENTRIES; entry++) begin : g_entry
@@ -162,8 +186,10 @@ module sf_bi_queue
     logic                   ack_clk;
     logic [HOSTS-1:0]       hosts_value;
     logic [LINE_BITS-1:0]   line_value;
-    logic [RESULT_BITS-1:0] held_value;
-    logic [RESULT_BITS-1:0] ack_value;
+    logic                    own_value;
+    logic [HOST_BITS-1:0]    host_value;
+    logic [REQ_TAG_BITS-1:0] tag_value;
+    logic [REQ_TAG_BITS-1:0] ack_value;
     logic                   take;
     logic                   answer;
     logic                   store_ack;
@@ -190,7 +216,7 @@ module sf_bi_queue
     assign replay_owing[entry] = entry_owing[entry] && entry_hosts[entry][replay_host] && (entry_line[entry] == replay_line);
 
     assign conflict_hit[entry]   = entry_held[entry] &&
-                                   (held_value[RES_HOST_LSB +: HOST_BITS] == result_host) &&
+                                   (host_value == result_host) &&
                                    (|(entry_after[entry] & line_owing));
     assign conflict_match[entry] = conflict_hit[entry] && (snoops_ahead[entry] == '0);
 
@@ -218,7 +244,9 @@ module sf_bi_queue
       hosts_value <= hosts_next;
       if (take) begin
         line_value <= snoop_take ? snoop_line : result_line;
-        held_value <= result_message;
+        own_value  <= (result_opcode == OP_RD_OWN);
+        host_value <= result_host;
+        tag_value  <= result_message[RES_TAG_LSB +: REQ_TAG_BITS];
       end
     end
 
@@ -230,13 +258,15 @@ module sf_bi_queue
     );
 
     always_ff @(posedge ack_clk) begin
-      ack_value <= result_message;
+      ack_value <= result_message[RES_TAG_LSB +: REQ_TAG_BITS];
     end
 
     assign entry_hosts[entry]  = hosts_value;
     assign entry_line[entry]   = line_value;
-    assign held_message[entry] = held_value;
-    assign ack_message[entry]  = ack_value;
+    assign held_own[entry]     = own_value;
+    assign held_host[entry]    = host_value;
+    assign held_tag[entry]     = tag_value;
+    assign ack_tag[entry]      = ack_value;
 
     always_ff @(posedge clk) begin
       entry_after[entry] <= take ? result_after : (entry_after[entry] & owing_kept);
