@@ -136,7 +136,7 @@ module sf_bi_queue
   // entry of the line that was owed its answer at the read's lookup. Such a
   // snoop is older than the read, which is ordered after it, so its
   // acknowledgment leaves at once. The intake keeps a read back while an
-  // entry of its line is owed its host's answer, so these entries were made
+  // entry of its set is owed its host's answer, so these entries were made
   // while the read was in the pipeline, and the host meets their BISnps
   // first and with its read outstanding. Without the exception two held
   // reads can each hold the other's acknowledgment.
@@ -212,8 +212,8 @@ module sf_bi_queue
     assign owing_kept[entry]   = !(answer && hosts_answered == '0);
     assign line_owing[entry]   = entry_owing[entry] && (entry_line[entry] == result_line);
     assign host_owing[entry]   = entry_owing[entry] && entry_hosts[entry][result_host];
-    assign read_owing[entry]   = entry_owing[entry] && entry_hosts[entry][read_host] && (entry_line[entry] == read_line);
-    assign replay_owing[entry] = entry_owing[entry] && entry_hosts[entry][replay_host] && (entry_line[entry] == replay_line);
+    assign read_owing[entry]   = entry_owing[entry] && entry_hosts[entry][read_host] && (set_of(entry_line[entry]) == set_of(read_line));
+    assign replay_owing[entry] = entry_owing[entry] && entry_hosts[entry][replay_host] && (set_of(entry_line[entry]) == set_of(replay_line));
 
     assign conflict_hit[entry]   = entry_held[entry] &&
                                    (host_value == result_host) &&
