@@ -136,10 +136,11 @@ module sf_bi_queue
   // entry of the line that was owed its answer at the read's lookup. Such a
   // snoop is older than the read, which is ordered after it, so its
   // acknowledgment leaves at once. The intake keeps a read back while an
-  // entry of its set is owed its host's answer, so these entries were made
-  // while the read was in the pipeline, and the host meets their BISnps
-  // first and with its read outstanding. Without the exception two held
-  // reads can each hold the other's acknowledgment.
+  // entry of its set is owed its host's answer, or an RD_OWN of its set is
+  // ahead in the pipeline, so these entries are rare (evictions made while
+  // the read was in the pipeline, poisoned sets). The host meets their
+  // BISnps first and with its read outstanding. Without the exception two
+  // held reads can each hold the other's acknowledgment.
   assign result_read  = result_valid && (result_opcode == OP_RD_SHARED || result_opcode == OP_RD_OWN);
   assign result_after = (line_owing & owing_kept & ~host_owing) | (result_snooped ? allocate_onehot : '0);
   assign result_ahead = 4'(count_ones(16'(line_owing & owing_kept & host_owing)));

@@ -44,6 +44,8 @@ module sf_intake
   input  logic [3:0]               result_free,
 
   // ---------------------------------------------------------------- reads owed their own host's answer
+  input  logic [3:0][LINE_BITS-1:0] stage_lines,
+  input  logic [3:0]               stage_owns,
   output logic [LINE_BITS-1:0]     read_line,
   output logic [HOST_BITS-1:0]     read_host,
   input  logic                     read_owed,
@@ -222,12 +224,16 @@ module sf_intake
   assign result_short = result_free <= 4'(before_output);
 
   // ---------------------------------------------------------------- reads owed their own host's answer
-  // A read waits while a BI entry of its set is owed an answer of its own
-  // host, so that every snoop of its line that its host meets with the read
-  // outstanding is newer than the read's stage 4. The BI queue counts such
-  // snoops made before stage 8 and lets their acknowledgments pass the held
-  // read. The set alone is compared, which saves the tag comparators and
-  // only delays a read behind an entry of another line of its set.
+  // A read waits while a BI entry of its line is owed an answer of its own
+  // host, so that a held read result never waits for the host that may send
+  // a BIConflict behind it. An RD_OWN of the same line in stages 5 to 8 may
+  // be about to make such an entry, so the read waits for it as well. An
+  // RD_SHARED snoops only an exclusive owner, which never reads its own line.
+  // Only the set is compared, which is enough for the wait and saves the
+  // tag comparators. A read then also waits for an entry or RD_OWN of
+  // another line of its set, which only delays it.
+  logic [3:0] read_line_busy;
+  logic [3:0] replay_line_busy;
   logic       read_wait;
   logic       replay_wait;
 
@@ -236,8 +242,13 @@ module sf_intake
   assign replay_line = replay_request[REQ_LINE_LSB +: LINE_BITS];
   assign replay_host = replay_request[SREQ_HOST_LSB +: HOST_BITS];
 
-  assign read_wait   = !frame_pending && read_owed;
-  assign replay_wait = replay_owed;
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_line
+    assign read_line_busy[stage]   = stage_owns[stage] && (set_of(stage_lines[stage]) == set_of(read_line));
+    assign replay_line_busy[stage] = stage_owns[stage] && (set_of(stage_lines[stage]) == set_of(replay_line));
+  end
+
+  assign read_wait   = !frame_pending && (read_owed || (|read_line_busy));
+  assign replay_wait = replay_owed || (|replay_line_busy);
 
   // ---------------------------------------------------------------- arbitration
   // Park replays go first, which drains a committed frame quickly. Walk

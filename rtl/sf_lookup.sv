@@ -55,6 +55,8 @@ module sf_lookup
   output logic                     result_hit,
   output logic                     result_evicted,
   output logic [LINE_BITS-1:0]     result_line,
+  output logic [3:0][LINE_BITS-1:0] stage_lines,
+  output logic [3:0]               stage_owns,
 
   // ---------------------------------------------------------------- stage 8 snoop and walk outcome
   output logic                     snoop_valid,
@@ -539,6 +541,9 @@ module sf_lookup
   assign s8_set      = set_of(s8_line);
   assign result_set  = s8_set;
   assign result_line = s8_line;
+  assign stage_lines = {s8_line, s7_line, s6_line, s5_line};
+  assign stage_owns  = stage_valid & {result_opcode == OP_RD_OWN, s7_opcode == OP_RD_OWN,
+                                      s6_opcode == OP_RD_OWN, s5_opcode == OP_RD_OWN};
   assign snoop_walk  = s8_walk;
   assign snoop_line  = s8_snoop_victim ? line_of(s8_victim_tag, s8_set) : s8_line;
   assign walk_index  = s8_line[5:0];

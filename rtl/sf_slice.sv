@@ -170,6 +170,8 @@ module sf_slice
   logic [SLOT_BITS-1:0]    hold_slot;
   logic                    notice_sent;
   logic [SLOT_BITS-1:0]    notice_slot;
+  logic [3:0][LINE_BITS-1:0] stage_lines;
+  logic [3:0]              stage_owns;
   logic [LINE_BITS-1:0]    read_line;
   logic [HOST_BITS-1:0]    read_host;
   logic                    read_owed;
@@ -260,6 +262,8 @@ module sf_slice
     .entry_free         (entry_free),
     .snoop_free         (snoop_free),
     .result_free        (result_free),
+    .stage_lines        (stage_lines),
+    .stage_owns         (stage_owns),
     .read_line          (read_line),
     .read_host          (read_host),
     .read_owed          (read_owed),
@@ -317,6 +321,8 @@ module sf_slice
     .result_hit          (lookup_hit),
     .result_evicted      (lookup_evicted),
     .result_line         (lookup_line),
+    .stage_lines         (stage_lines),
+    .stage_owns          (stage_owns),
     .snoop_valid         (snoop_valid),
     .snoop_walk          (snoop_walk),
     .snoop_opcode        (snoop_opcode),
