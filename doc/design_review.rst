@@ -468,7 +468,7 @@ The changes listed in specification section 16 were checked by working the
 cases below through the specification, the interface and the RTL. Cycle t
 is the cycle in which the first named lookup is issued by the intake (stage
 4). C1 and C2 are cycles of waits that the intake rule of B6 leaves open,
-and both are closed by the same fix. No fix below is in the RTL yet.
+and both are closed by the same fix.
 
 .. list-table::
    :header-rows: 1
@@ -499,28 +499,26 @@ and both are closed by the same fix. No fix below is in the RTL yet.
        owner, which is false in a poisoned set. The same hang follows when
        R is an ``RD_OWN``.
      - serious
-     - A BIConflict acknowledgment waits behind a held read only while no
-       entry of its line that was owed the host's answer at the read's
-       stage 8 still owes it. Such an entry is older than the read, and its
-       BISnp reaches the host ahead of any newer one, so the read is
-       ordered after the snoop in conflict and the acknowledgment may leave
-       at once. Each BI entry keeps that vector of entries, 16 bits (256
-       register bits a slice). Host 2's acknowledgment then leaves at once,
-       host 2 answers X1 and Q completes, and host 1's acknowledgment
-       follows Q, so R completes too. The order of the acknowledgment in
-       interface section 8 takes this exception. The exception that
-       section 7.4 of the specification states for an eviction of a
-       poisoned entry cannot occur, because a poisoned entry is never a
-       victim, and is withdrawn. Waiting at the intake for any read of the
-       line in stages 5 to 8 also clears C1 and C2, but lowers the storm
-       figure at seed 1 from 5.068 to 4.892.
-     - Not covered by the testbench or the models. The message model
-       leaves out ECC errors, and the pipeline model leaves out ``RD_OWN``
-       and the downgrades of a poisoned set. A directed simulation of the
-       slice RTL hangs in this case, with R as ``RD_SHARED`` and as
-       ``RD_OWN``, and completes both with the fix. With the fix the
-       testbench passes its directed tests and ``test=random`` at seeds 1
-       to 6, and the storm figures are unchanged.
+     - Fixed in the RTL. At stage 8 each held read counts the BI entries of
+       its line that are owed its host's answer, and that many BIConflict
+       acknowledgments of its host and line leave at once (4 bits a BI
+       entry, specification section 7.5). Such an entry was made after the
+       read's intake check, so the host meets its BISnp with the read
+       outstanding and before any newer one, and the read is ordered after
+       it. Host 2's acknowledgment then leaves at once, host 2 answers X1
+       and Q completes, and host 1's acknowledgment follows Q, so R
+       completes too. A vector of the entries that still owe the host, as
+       first proposed, would also let pass an acknowledgment of a newer
+       snoop while the host's answer to the older one is still on its way.
+       Interface sections 4.2 and
+       8 state the exception. The exception that section 7.4 of the
+       specification gave for an eviction of a poisoned entry cannot occur,
+       because a poisoned entry is never a victim, and is withdrawn.
+     - ``test=conflict``, phases "two shared reads of a poisoned set" and
+       "two reads of a poisoned set, the second an ownership read". On the
+       RTL before the fix each stops the slice (block not idle after 4,000
+       cycles, then no transfer for 6,000 cycles). The message model leaves
+       out ECC errors and covers the same cycle of waits through C2.
    * - C2
      - Set S is full, and the entry of line L in its victim way lists hosts
        a and c, which hold L shared. A read W of another line of S, an
@@ -541,16 +539,22 @@ and both are closed by the same fix. No fix below is in the RTL yet.
        host is safe for the data, but a read between them closes the
        cycle.
      - serious
-     - The fix of C1. Z was owed a at A's stage 8, so a's acknowledgment
+     - Fixed with C1. Z was owed a at A's stage 8, so a's acknowledgment
        leaves at once, a answers Z and B completes. Host b's acknowledgment
-       follows B, and A completes. With the fix a held read waits only for
-       entries made by its own stage 8, and an acknowledgment waits only
-       behind a held read older than its snoop, so every chain of waits
-       runs to older reads and cannot close.
-     - Not covered by the testbench or the models. The lookups of the
-       message model are atomic, and the pipeline model leaves out
-       ``RD_OWN``. A directed simulation of the slice RTL hangs in this
-       case and completes with the fix.
+       follows B, and A completes. A held read waits only for entries made
+       by its own stage 8, and an acknowledgment waits only behind a held
+       read older than its snoop, so every chain of waits runs to older
+       lookups and cannot close. Without the intake's wait for an
+       ``RD_OWN`` in stages 5 to 8 two ownership reads of a shared line in
+       consecutive cycles also depend on the count, and ``test=same_set``
+       and ``test=random`` seeds 16 and 28 then stopped with two such held
+       reads behind each other, so the wait stays, compared by set.
+     - ``test=conflict``, phase "eviction of a shared line between a read
+       and an ownership read of it", which stops the slice on the RTL
+       before the fix. The message model takes each read at the intake
+       and looks it up in a later step, and with three BI entries and
+       without the count it reaches two held reads that hold each other's
+       acknowledgment (variant ``ack_behind_older_snoop``).
    * - C3
      - A split ends its walk with 12 answers outstanding, and they stay
        outstanding. The walk stops in cycle 0. The hold register keeps the
@@ -560,9 +564,9 @@ and both are closed by the same fix. No fix below is in the RTL yet.
        walk starts in cycle 69 at the earliest. Specification section 7.2
        gives at most 63 cycles.
      - minor
-     - No hardware change. Specification section 7.2 states that the
-       hold lasts at most 64 cycles and is followed by the write-back of
-       the open rows, 4 cycles.
+     - No hardware change. Specification section 7.2 and the protocol
+       models document now give at most 64 cycles, followed by the
+       write-back of the 4 open rows.
      - Not covered. No test measures the hold.
    * - C4
      - The walk of a split ends with 5 answers outstanding while another
@@ -577,9 +581,10 @@ and both are closed by the same fix. No fix below is in the RTL yet.
        BIRsp registers hold a BIRsp for that slice delays its BIRsps to
        other slices for as long.
      - minor
-     - No hardware change. The delay is still bounded, and both documents
-       state that a slice retires at least one BIRsp in every 6 cycles,
-       which allows for the write-back and one read-modify-write.
+     - No hardware change. The delay is still bounded. Specification
+       section 7.3 and interface sections 4.3 and 7 now state that a slice
+       retires at least one BIRsp in every 6 cycles, which allows for the
+       write-back and one read-modify-write.
      - Not covered. No test measures the gap.
    * - C5
      - The specification has two sections numbered 7.4, BISnp credits and
@@ -587,8 +592,9 @@ and both are closed by the same fix. No fix below is in the RTL yet.
        and finding B8 cite section 7.4, some for the credits and some for
        the held results, so the reader cannot tell which is meant.
      - minor
-     - Held read results becomes section 7.5, and the references to it
-       follow.
+     - Fixed. Held read results is section 7.5 of the specification, and
+       its citations in sections 3, 6.3, 15 and 16 follow. Sections 14 and
+       16 cite 7.4 for the credits.
      - Not applicable.
    * - C6
      - The storm figure was measured for B8 before the B6 change. With the

@@ -256,8 +256,12 @@ result that follows a notice                transfers after
 read of a line with a BI entry that is      every BIRsp that such an entry was owed at the
 owed answers at its lookup, its own         lookup, the previous owner's included. An entry also
 ownership or downgrade snoop included       owed an answer of the reading host is not waited for
-BIConflict acknowledgment of a host and     that read result
-line whose read result follows a notice
+BIConflict acknowledgment of a host and     that read result. The first acknowledgments of that
+line whose read result follows a notice     host and line, one for each BI entry of the line that
+                                            was owed the host's answer at the read's lookup, do
+                                            not wait and follow no notice. A host
+                                            handles the BISnps of one line in the order
+                                            in which they arrive
 ==========================================  ======================================================
 
 A snooped owner writes a modified line back before it answers (section
@@ -274,7 +278,7 @@ registers is free at the start of the cycle and the block is initialized.
 The top takes one BIRsp a cycle from each host while the slice named in it
 has room. Each slice has its own BIRsp queue at the top, and a host's BIRsp
 for a slice whose queue is full delays that host's later BIRsps only for a
-bounded time, because every slice retires at least one BIRsp every two
+bounded time, because every slice retires at least one BIRsp in every 6
 cycles. ``dedup_split_ready`` is high when the split register is free
 and the block is initialized. A BISnp or result waits in the block as long
 as ready is low.
@@ -411,7 +415,9 @@ generation in its BI tag equals the generation of that BI entry or split
 slot, its line bits match the line of the entry or frame, and the host's
 outstanding bit for that line is set. It then clears that bit. Any other
 BIRsp is dropped and counted in ``STALE_BIRSPS``. A slice takes at most one
-BIRsp a cycle and at least one every two cycles. Each BI entry and split
+BIRsp a cycle and at least one in every 6 cycles, which allows for the
+write-back of the open rows of a walked split (4 cycles) and one
+read-modify-write. Each BI entry and split
 slot advances its generation each time it is allocated.
 
 8. Ordering
@@ -434,15 +440,17 @@ line
 ``BICONFLICT`` and earlier requests   its acknowledgment leaves on ``mc_`` after every
 of the same host and line             result of that host and line that was looked up
                                       before it, a read result that waits for BIRsp
-                                      included. A read that waits at the top, in the
-                                      slice or parked is ordered after the BISnp that
-                                      caused the ``BICONFLICT``.
+                                      included, except for the acknowledgments that
+                                      section 4.2 lets pass a held read. A read that
+                                      waits at the top, in the slice or parked, or that
+                                      such an acknowledgment passes, is ordered after
+                                      the BISnp that caused the ``BICONFLICT``.
 read of a line with a BI entry owed   a notice in lookup order, the result after those
 answers                               BIRsp (section 4.2); other results, releases of the
                                       line included, pass it
-read of a line with a BI entry owed   waits in the slice, not looked up, until that
+read of a set with a BI entry owed    waits in the slice, not looked up, until that
 an answer of the reading host, or     answer has been counted or that ``RD_OWN`` has
-with an ``RD_OWN`` of the line just   passed stage 8
+with an ``RD_OWN`` of the set just    passed stage 8
 ahead
 read of a pending frame               parked until the commit has transferred
 read of a frame whose earlier         parked behind them, even after the commit, so
