@@ -203,7 +203,7 @@ edge   level  register loaded and the logic before it
 A request therefore reaches the ``mc_`` output register after 9 cycles and a
 BISnp that it causes reaches the ``host_bisnp_`` output register after 11.
 The limit of 11 cycles applies to both. A read result that waits for BIRsp
-meets it with its notice (section 7.4). The testbench measures it in every
+meets it with its notice (section 7.5). The testbench measures it in every
 run, in the terms of Pleat-SF interface section 12.
 
 Stages 2 and 5 have the least margin at SS. The stage 5 figure is an
@@ -373,15 +373,15 @@ park reservation         16       every read, so that a read that must park
 result queue             6        every host lookup and replay
 BISnp queue              6        every read, replay and walk lookup
 BI entries               16       every read and replay, kept while its result
-                                  waits for BIRsp (section 7.4)
+                                  waits for BIRsp (section 7.5)
 write-buffer room        6 a way  every lookup (section 6.2)
 =======================  =======  ===============================================
 
 A read waits at the head of the read intake queue while a BI entry, a BISnp
 queue entry, a result queue entry or the write-buffer room that it may need
-is not free. It also waits while a BI entry of its line is owed an answer
-of its own host, or an ``RD_OWN`` of the same line is in stages 5 to 8
-(section 7.4). Such a read is not parked. A release waits only for its result
+is not free. It also waits while a BI entry of its set is owed an answer of
+its own host, or an ``RD_OWN`` of its set is in stages 5 to 8 (section 7.5).
+Such a read is not parked. A release waits only for its result
 queue entry and write-buffer room, in its own queue, so a release never
 waits behind a read. Replays of parked reads go first, and walk lookups,
 reads and releases then take turns.
@@ -414,12 +414,13 @@ hosts. The count of outstanding acknowledgments of each slot is kept in
 flops for the commit.
 
 The next walk starts only once the split walked before it has at most 8
-answers outstanding, or at most 63 cycles after that walk ended. The rows of
+answers outstanding, or at most 64 cycles after that walk ended, followed
+by the write-back of the 4 open rows. The rows of
 the split being walked are held in flops, so its BIRsps retire one a cycle,
 while a BIRsp for an earlier split costs a read-modify-write of two cycles
 (section 7.3). Without the hold, late answers of each split queue behind
 these read-modify-writes and keep the BI entries and the next walks waiting.
-The bound of 63 cycles keeps a slow host from stopping the walks.
+The bound of 64 cycles keeps a slow host from stopping the walks.
 
 The commit is offered once the walk has ended, the count is zero and no BI
 entry of a line of the frame is outstanding. A host that held a line
@@ -475,7 +476,9 @@ has two BIRsp input registers, written in turn, so it takes one BIRsp a cycle
 with a registered ready. A BIRsp for a slice whose queue at the top is full
 holds the host's BIRsp registers, and so delays that host's BIRsp to other
 slices as well. The delay is bounded, because every slice retires at least
-one BIRsp every two cycles.
+one BIRsp in every 6 cycles. The longest gap follows the end of a walk, when
+the 4 open rows are written back and the next BIRsp for that split then
+costs a read-modify-write.
 
 7.4 BISnp credits
 -----------------
@@ -505,7 +508,7 @@ depth of each slice's BISnp buffer at the top. With 4 credits and a loop of
 7 cycles the link carried at most 4 BISnps in 7 cycles, and the BISnp queue
 then held the intake.
 
-7.4 Held read results
+7.5 Held read results
 ---------------------
 
 A snooped owner writes a modified line back before it sends its BIRsp, so a
@@ -513,13 +516,16 @@ read result may reach the memory channel only after the BIRsp of every
 earlier snoop of its line (Pleat-SF interface section 4.2). At stage 8 the
 slice compares the line of each read with the lines of the BI entries that
 are still owed answers. A read result is held when its own lookup made an
-ownership or downgrade snoop, or when such an entry of its line exists. It
+ownership or downgrade snoop, or when such an entry of its line exists that
+is not also owed the reading host's answer. A host with a read outstanding
+holds no modified copy of the line, so that entry needs no wait. The result
 goes to the result queue as a notice (meta 3), so ``mc_`` keeps the lookup
-order, and is also stored in a BI entry together with a wait vector of
-those entries. It leaves again, as the result, once every entry in the
-vector has all its answers. A read that snoops holds its result in its own
-entry, a read that evicts holds it in the eviction's entry, and any other
-read takes the entry that the intake reserved for it, with no host
+order, and the BI entry keeps a wait vector of those entries. Once every
+entry in the vector has all its answers, the result leaves again with only
+its opcode, host, tag and meta, because the notice carried the other fields
+(Pleat-SF interface section 3.6). A read that snoops holds its result in its
+own entry, a read that evicts holds it in the eviction's entry, and any
+other read takes the entry that the intake reserved for it, with no host
 outstanding. A held result is loaded into the output register ahead of the
 result queue, because the write-backs that other held results wait for may
 be in that queue, but never ahead of its own notice. Each queue entry
@@ -528,46 +534,60 @@ notices still in the queue.
 
 A BIConflict acknowledgment of a host and line is stored in the entry of a
 held read of that host and line, after its notice, and leaves after that
-read. The held read
-must therefore never wait for its own host, whose answer would wait for the
-acknowledgment. A read waits at the intake while a BI entry of its line is
-owed an answer of its host or an ``RD_OWN`` of the same line is in stages 5
-to 8. An ``RD_SHARED`` snoops only an exclusive owner, which does not read
-its own line, so it needs no wait. Only an eviction of the line by a lookup
-of another line in those stages can still owe that host's answer at stage
-8, and the held read does not wait for that entry, because a host with a
-read outstanding holds no modified copy of the line. A poisoned entry lists
-every host, so when such an eviction is of a poisoned entry, the read can
-complete before the write-back of the host that really owned the line. A host keeps at most one ``BICONFLICT`` of a line
-outstanding (Pleat-SF interface section 4.1), so one acknowledgment
-register for each entry is enough.
+read. A read waits at the intake while a BI entry of its set is owed an
+answer of its own host, or an ``RD_OWN`` of its set is in stages 5 to 8, so
+every BISnp of the line that reaches the host while the read is outstanding
+was made after the read's stage 4. A few are still made before its stage 8,
+by an eviction of the line by a lookup of another line ahead of it and by
+the downgrade snoops of a poisoned set, which lists every host (Pleat-SF
+interface section 5.4). These are older than the read, which
+does not wait for them, and the host meets them first. At stage 8 each held
+read therefore counts the entries of its line that are owed its host's
+answer, and that many acknowledgments of its host and line leave at once,
+before the read, with no notice. The read is ordered after those snoops,
+and the host answers them as for a line that it does not hold. Only later
+acknowledgments wait behind the read.
 
-Each BI entry gains the registers below, 116 bits for each of the 16
+Without that count two held reads can each hold the other's
+acknowledgment, and the slice stops (findings C1 and C2 of the Pleat-SF
+design review, section 5). Every wait then runs to an older lookup: a held
+read waits only for entries made by its own stage 8, and an acknowledgment
+waits only behind a held read that is older than its snoop. The count
+assumes that a host meets the BISnps of one line in the order in which they
+were sent. The intake compares only the set, which saves the tag
+comparators, and a read behind an entry or ``RD_OWN`` of another line of its
+set is only delayed. A host keeps at most one
+``BICONFLICT`` of a line outstanding (Pleat-SF interface section 4.1), so
+one acknowledgment register for each entry is enough.
+
+Each BI entry gains the registers below, 61 bits for each of the 16
 entries. With the 4-bit entry index in each of the 6 result queue entries a
-slice gains 1,880 register bits.
+slice gains 1,000 register bits.
 
 ======================  ======  ============================================
 register                bits    content
 ======================  ======  ============================================
-held result             48      the read result that waits
-acknowledgment          48      the BIConflict acknowledgment behind it
+held read               21      opcode (``RD_OWN`` or not), host and tag of
+                                the read that waits
+acknowledgment          16      tag of the BIConflict acknowledgment behind it
 wait vector             16      the entries that the held result waits for
+older snoops            4       acknowledgments of its host that may pass it
 held, acknowledged      2       which of the two are waiting
 notices                 2       notices of the entry still in the result queue
 ======================  ======  ============================================
 
-The lines are compared in three banks of 16 comparators of 46 bits: the
-stage 8 line and the two intake candidates (the head read and the head
-replay), each candidate also against the lines of the ``RD_OWN`` lookups in
-stages 5 to 8. No
-queue depth or credit changes. Every read already reserves a BI entry at
-the intake, so at most 16 results and 16 acknowledgments are held. A notice
-takes the result queue entry that the intake reserved for its lookup, and
-the held result takes none, but each takes an ``mc_`` transfer and a result
-credit. An entry stays allocated
-until its held result and acknowledgment have left, and a read of a line
-that is owed answers takes an entry that it would not have taken before.
-The storm figure of the testbench includes this cost (section 16).
+The stage 8 line is compared with the line of each BI entry in 16
+comparators of 46 bits, and the set of each intake candidate (the head read
+and the head replay) with the set of each entry and of each ``RD_OWN`` in
+stages 5 to 8, in 20 comparators of 8 bits each. No queue depth or
+credit changes. Every read already reserves a BI entry at the intake, so at
+most 16 results and 16 acknowledgments are held. A notice takes the result
+queue entry that the intake reserved for its lookup, and the held result
+takes none, but each takes an ``mc_`` transfer and a result credit. An entry
+stays allocated until its held result and acknowledgment have left, and a
+read of a line that is owed answers takes an entry that it would not have
+taken before. The storm figure of the testbench includes this cost (section
+16).
 
 A stale or duplicate BIRsp is dropped (section 7.3) and clears no
 outstanding bit, so it releases no held result. A core reset clears every
@@ -922,6 +942,12 @@ each host port, and the larger BISnp buffers of section 7.4 about 2,400, so
 that synthesis of the RTL of commit a103c94 gave 85,798 cells (23,633
 registers) for the top. The tables below are those of run T10.
 
+The held read results of section 7.5 add cells to the slice. With them
+synthesis gave 70,275 cells (17,687 registers) and a floorplan utilization
+of 69.1%, and after the changes for findings C1 and C2 and for the area
+(commit 37d6c8b) it gives 65,630 cells (16,807 registers) and 67.0%. The
+floorplan counts 11,411 um2 of cells beside 9,983 um2 of SRAMs.
+
 The locked planned sizes (96,000 cells a slice and 60,000 at the top) are
 set at twice the estimates, and the sign-off size check derives its ceiling
 from them (90,000 cells at the top). They are limits, not expected counts.
@@ -1052,8 +1078,8 @@ within the 300 s limit of a run, as listed below (2 threads each).
 =================  ==========  ============
 model              states      run time
 =================  ==========  ============
-``sf_messages.m``  4,470,004   153 to 202 s
-``sf_pipeline.m``  4,346,806   188 to 212 s
+``sf_messages.m``  1,368,558   62 s
+``sf_pipeline.m``  4,346,806   188 to 278 s
 =================  ==========  ============
 
 Each model is kept at the smallest size at which requests collide. What each
@@ -1106,21 +1132,30 @@ Pleat-SF interface section 5.4  a walk of a poisoned set sends ``BISnpInv`` to
                                 every host but the writer, whatever line it walks
 Pleat-SF interface section 4.2  the memory channel completes the results of one
                                 line in ``mc_`` order
-section 7.4                     a read result waits for the BI entries of its line
-                                that are owed answers at its lookup
-section 7.4                     a BIConflict acknowledgment waits behind a held
-                                read of its host and line
-section 7.4                     a read waits at the intake while a BI entry of its
-                                line is owed its own host's answer
+section 7.5                     a read result waits for the BI entries of its line
+                                that are owed answers at its lookup, but for
+                                those also owed the reading host
+section 7.5                     a BIConflict acknowledgment waits behind a held
+                                read of its host and line, but for one for each
+                                entry owed that host at the read's lookup
+section 7.5                     a read waits at the intake while a BI entry of its
+                                set is owed its own host's answer
+section 7.5                     a held result or acknowledgment that may leave
+                                goes ahead of the results of later lookups
 ==============================  ==================================================
 
-Removing any of these rules but the intake reservation, the two host rules
-and the memory channel's order makes a variant of a model fail, as Pleat-SF
-protocol models section 6 lists. Neither model checks single ownership
-while a BI entry is outstanding. The message model checks the data order
-of reads but not the race in which an eviction by a lookup of another line
-in stages 5 to 8 meets a read of the evicted line, since its lookups are
-atomic.
+Removing any of these rules but the intake reservation, the two host rules,
+the memory channel's order and the priority of released results makes a
+variant of a model fail, as Pleat-SF protocol models section 6 lists. The
+message model takes each read at the intake and looks it up in a later
+step, with up to two reads between, so that an eviction or another host's
+lookup made in between can owe the reading host. It has no wait for an
+``RD_OWN`` ahead, which makes the count decide more often than in the
+slice (findings C1 and C2 of the
+Pleat-SF design review, section 5). Without the count of older snoops it
+reaches two held reads that hold each other's acknowledgment once it has
+three BI entries. The poisoned set of C1 lies outside it. Neither model
+checks single ownership while a BI entry is outstanding.
 
 16. RTL freeze
 ==============
@@ -1160,11 +1195,24 @@ BIRsp of those snoops, a BIConflict
 acknowledgment waits behind it, and a
 read waits at the intake while an entry
 of its line is owed its own host's answer
-(section 7.4)
+(section 7.5)
+acknowledgments of a host pass its held    review findings C1 and C2, two held reads
+read once for each entry of the line that  that hold each other's acknowledgment stop
+was owed that host at the read's lookup    the slice (Pleat-SF design review, section
+(section 7.5)                              5)
+a BI entry keeps only the opcode, host     the slice utilization of 69.1% with B6,
+and tag of a held read and the tag of an   over the 67% that the layout check allows
+acknowledgment, the result after a notice
+repeats only those and its meta, and the
+intake compares only the set (section
+7.5)
 =========================================  ===========================================
 
 
-The B6 change adds 1,880 register bits and three banks of line comparators
-to each slice. The open finding that may call for another change is B9 of
+The B6 change added 1,880 register bits and three banks of line
+comparators to each slice. After the changes for C1 and C2 and for the
+area it adds 1,000 register bits and one bank of 16 line comparators, and
+the slice floorplan reports a utilization of 67.0% (69.1% before), still
+above the 66% aimed at. The open finding that may call for another change is B9 of
 the Pleat-SF design review (section 4).
 
