@@ -229,6 +229,9 @@ module sf_intake
   // a BIConflict behind it. An RD_OWN of the same line in stages 5 to 8 may
   // be about to make such an entry, so the read waits for it as well. An
   // RD_SHARED snoops only an exclusive owner, which never reads its own line.
+  // Only the set is compared, which is enough for the wait and saves the
+  // tag comparators. A read then also waits for an entry or RD_OWN of
+  // another line of its set, which only delays it.
   logic [3:0] read_line_busy;
   logic [3:0] replay_line_busy;
   logic       read_wait;
@@ -240,8 +243,8 @@ module sf_intake
   assign replay_host = replay_request[SREQ_HOST_LSB +: HOST_BITS];
 
   for (genvar stage = 0; stage < 4; stage++) begin : g_stage_line
-    assign read_line_busy[stage]   = stage_owns[stage] && (stage_lines[stage] == read_line);
-    assign replay_line_busy[stage] = stage_owns[stage] && (stage_lines[stage] == replay_line);
+    assign read_line_busy[stage]   = stage_owns[stage] && (set_of(stage_lines[stage]) == set_of(read_line));
+    assign replay_line_busy[stage] = stage_owns[stage] && (set_of(stage_lines[stage]) == set_of(replay_line));
   end
 
   assign read_wait   = !frame_pending && (read_owed || (|read_line_busy));
