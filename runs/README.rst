@@ -35,6 +35,12 @@ T7      pleat_sf  last repair   -4.45        -5.9        +6.1        0         0
 T8      pleat_sf  last repair   -17.88       -178.0      +4.9        0         0      see record   ``top_eco3.rst``
 T9      pleat_sf  last repair   0.00         0.00        +4.4        0         0      see record   ``top_eco3.rst``
 T10     pleat_sf  last repair   0.00         0.00        +4.4        0         0      see record   ``top_eco3.rst``
+T11a    pleat_sf  detailed rte  -80.5 place  -19,734     +19.9       0         >139   17,600       ``rebuild.rst``
+T11b    pleat_sf  global route  -51.2 place  -638        +20.4       4 gcells  n/a    15,482       ``rebuild.rst``
+S7a     sf_slice  routed        -15.2        see record  +3.7        0         0      32,207 die   ``rebuild.rst``
+S7b     sf_slice  routed        -19.7        see record  +8.1        0         0      32,207 die   ``rebuild.rst``
+S7      sf_slice  routed        -0.55        -0.6        +8.3        0         0      32,207 die   ``rebuild.rst``
+T11     pleat_sf  last repair   -28.33       -196        +4.4        0         0      see record   ``rebuild.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -48,7 +54,11 @@ same layout through the longer ECO stage of commit 35ab4a3, whose whole
 sign-off run is summarized in ``top_eco2.rst``. From run T7 on the router's
 figures rest on the extraction of each routed DEF, as sign-off's do. Run
 T8 was dropped, run T9 is the top of commit 526da68, and run T10 that of
-commit 95f0a46, which adds one port buffer to run T9.
+commit 95f0a46, which adds one port buffer to run T9. Runs T11a, T11b, S7a
+and S7b are trials of intermediate RTL after the freeze, whose figures
+decided the flow changes in ``rebuild.rst`` (T11a was stopped in detailed
+routing, T11b at global route). Runs S7 and T11 are both levels of commit
+20e540f, the RTL after the freeze.
 
 2. Sign-off of run S5
 =====================
