@@ -92,3 +92,40 @@ BUFx12f outputs alone                   -12.9 ps    met         -12.9 ps
 The first top trial after the router's last call left 3 markers in the
 timing ECO stage. The router now calls detailed routing again on its own
 wires while markers are left and their count falls.
+
+3. Sign-off checks run
+======================
+
+``signoff run signoff/pleat_sf.toml --only slack,electrical -j 6`` and
+``signoff run signoff/sf_slice.toml --only slack,electrical -j 3`` were run
+on runs T11 and S7. Their verdict lines and misses follow. The pending rows
+that listed the shift mode's hold misses of runs T10 and S6 had nothing
+left under them and were removed, so the test mode hold repair closed the
+capture timing at both levels.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 43 items passed, 429 s
+         fail setup/func/SS: -0.028379 ns (at least 0), dedup_commit_ready to
+              clone_6_u_dedup_port_u_commit_gate_u_icg/ENA; 21 of 26920 endpoints miss
+   FAIL  electrical   7 of 13 items passed, 428 s
+         fail slew/func/SS: 3 pins over; worst clkbuf_8_2_0_clk/A 0.3596 ns (at most 0.32)
+   figures: period_ns=0.909 setup_slack_ns=-0.028379 hold_slack_ns=0.004074
+
+   FAIL  slack        35 of 37 items passed, 416 s
+         fail setup/func/SS: -0.003832 ns (at least 0), inject_double to double_input$_SDFF_PP0_/D;
+              1 of 34937 endpoints miss
+   PASS  electrical   13 of 13 items passed, 415 s
+   figures: period_ns=0.909 setup_slack_ns=-0.003832 hold_slack_ns=0.008384
+
+The rest of the continuous integration's targets were run on the same
+build at commit 20e540f with these pending rows and passed: the sign-off
+command's lock, design, bench, coverage and mutant groups at both levels,
+the early checks, the layout, SLVT and slack checks (the misses above
+standing open), the scan, reset and BIST simulations, the equivalence
+proofs and the hand-off views with their bad inputs. ``make flat-timing``
+on T11 and S7 passes every end in both modes at SS and FF (hold +20.0 ps
+at SS and +4.4 ps at FF) but the same dedup commit gate enables at SS in
+the functional mode (-28.3 ps), so the shift mode misses of run T10 at
+``axi_aclk`` and the scan enable are gone. The whole sign-off runs, IR,
+power, DRC and LVS were not run on these layouts.
