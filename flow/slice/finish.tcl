@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -24,7 +24,7 @@ SLICE_MAX_SINK_SLEW := 60
 
 export SLICE_BUILD SLICE_SDC_FUNC SLICE_SDC_SHIFT
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice
 
 synth-slice:     $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/pdn.odb
@@ -32,6 +32,7 @@ place-slice:     $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/placed_func.rpt \
                  $(SLICE_BUILD)/placed_shift.rpt $(SLICE_BUILD)/placed.png
 cts-slice:       $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/cts_func.rpt $(SLICE_BUILD)/cts_func_ff.rpt
 route-slice:     $(SLICE_BUILD)/routed.odb
+eco-slice:       $(SLICE_BUILD)/eco.odb
 final-slice:     $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png \
                  $(SLICE_BUILD)/final_func.rpt $(SLICE_BUILD)/final_func_ff.rpt \
                  $(SLICE_BUILD)/final_shift.rpt $(SLICE_BUILD)/final_shift_ff.rpt
@@ -95,8 +96,13 @@ $(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_B
         $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
 	$(call lay_out,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/route.log)
 
+# ---------------------------------------------------------------- threshold swaps on the routed database
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/routed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/eco.md5, \
+        $(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
+	$(call lay_out,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/eco.log)
+
 # ---------------------------------------------------------------- fill, final views, GDS and picture
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/routed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/finish.md5, \
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb $(call content_stamp,$(SLICE_BUILD)/stamps/finish.md5, \
         $(SLICE_FLOW)/finish.tcl $(SLICE_COMMON))
 	$(call lay_out,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/finish.log)
 
