@@ -52,11 +52,13 @@ detailed_placement
 # The strip and the south row slice clock pins are reached only over a
 # slice row, about 180 um of M7 with no place for a cell. Each clock net
 # that spans more than the limit gets the strongest buffer as its driver,
-# a buffer at the far end that takes all far loads, and twice the M7
-# spacing. The rule also asks for three times the width, which is not in
-# the layer's width table (0.032, then 0.160 um and up), so the router
-# lays the runs at the least width.
-create_ndr -name clock_trunk -width {M7 *3} -spacing {M7 *2}
+# a buffer at the far end that takes all far loads, twice the M7 spacing
+# and a width of 0.160 um, the first wide width in the layer's width table
+# (0.032, then 0.160 um and up). A rule of three times the least width is
+# not in the table, so the router laid such runs at the least width, and
+# three clock pins at the far ends came out at up to 360 ps in run T11,
+# over the 320 ps slew limit.
+create_ndr -name clock_trunk -width {M7 0.160} -spacing {M7 *2}
 
 set run_limit 120.0
 set long_runs 0

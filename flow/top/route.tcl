@@ -40,8 +40,7 @@ proc check_congestion {report} {
 # The reset, open level and scan feeds from the band to the strip cross
 # both slice rows, about 360 um with no place for a buffer. Signal nets
 # that span more than 300 um in y take the clock trunk rule, as the clock
-# runs do. Its M7 width is not in the layer's width table, so the router
-# lays these runs at the least width, and only the double spacing holds.
+# runs do.
 set feed_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {

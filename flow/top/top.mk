@@ -87,13 +87,14 @@ TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF
 
 SLICE_GDS ?= build/sf_slice/final.gds
 
-.PHONY: cts-top route-top eco-top eco-timing-top eco-close-top final-top
+.PHONY: cts-top route-top eco-top eco-timing-top eco-close-top eco-final-top final-top
 
 cts-top:        $(TOP_BUILD)/4_cts.odb
 route-top:      $(TOP_BUILD)/5_2_route.odb
 eco-top:        $(TOP_BUILD)/5_3_eco.odb
 eco-timing-top: $(TOP_BUILD)/5_4_eco_timing.odb
 eco-close-top:  $(TOP_BUILD)/5_5_eco_close.odb
+eco-final-top:  $(TOP_BUILD)/5_6_eco_final.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png \
            $(TOP_BUILD)/final_ss.rpt $(TOP_BUILD)/final_ff.rpt
 
@@ -133,7 +134,14 @@ $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_timing.odb $(TOP_BUILD)/5_4
         $(LAYOUT_HOOKS))
 	$(call top_run,$(TOP_FLOW)/eco_close.tcl,5_5_eco_close)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_5_eco_close.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
+# The last stage takes hold buffers off late paths, clocks late clock gates
+# later and swaps late registers to faster flops, on the extraction of the
+# third's DEF.
+$(TOP_BUILD)/5_6_eco_final.odb: $(TOP_BUILD)/5_5_eco_close.odb $(TOP_BUILD)/5_5_eco_close_def.spef \
+        $(call content_stamp,$(TOP_BUILD)/stamps/eco_final.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_final.tcl)
+	$(call top_run,$(TOP_FLOW)/eco_final.tcl,5_6_eco_final)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_6_eco_final.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
         $(TOP_COMMON) $(TOP_FLOW)/finish.tcl)
 	$(call top_run,$(TOP_FLOW)/finish.tcl,6_finish)
 

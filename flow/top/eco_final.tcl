@@ -1,0 +1,489 @@
+# ============================================================================
+# eco_final.tcl : pleat_sf last setup fixes on the sign-off extraction
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 5_5_eco_close {ss ff}
+set block [ord::get_db_block]
+
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use [dont_use_cells $top_name]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set corners  {ss ff}
+set eco_spef $build_dir/5_5_eco_close_def.spef
+proc read_final_parasitics {} {
+    global corners eco_spef
+    foreach corner $corners {
+        read_spef -corner $corner $eco_spef
+    }
+}
+read_final_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_final_parasitics
+report_corner_slack $corners
+
+set setup_margin 8.0
+set hold_margin  6.0
+
+# ---------------------------------------------------------------- slack helpers
+proc pin_slack {pin type} {
+    set slack 1e9
+    foreach edge {rise fall} {
+        set value [get_property $pin slack_${type}_$edge]
+        if {$value ne "" && $value ne "INF"} {
+            set slack [expr {min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+
+# Worst hold, in either corner, at every end behind the given output pins.
+proc hold_behind {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        foreach end [get_fanout -from $pin -endpoints_only -flat] {
+            set worst [expr {min($worst, [pin_slack $end min])}]
+        }
+    }
+    return $worst
+}
+
+proc register_hold {cell} {
+    set hold [hold_behind [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $input is_clock]} {
+            set hold [expr {min($hold, [pin_slack $input min])}]
+        }
+    }
+    return $hold
+}
+
+proc late_ends {margin} {
+    return [find_timing_paths -path_delay max -corner ss -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+}
+
+# ---------------------------------------------------------------- nets and cells as they stand
+proc net_pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+
+set net_pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set net_pins_before [$net getName] [net_pin_names $net]
+    }
+}
+set cell_places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_places_before [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+
+# ============================================================================
+# Hold buffers on late paths
+# ============================================================================
+
+# The earlier stages take a hold buffer off a late path only where the
+# path has 22 ps of hold to spare. Here each hold buffer on a path within
+# the setup margin is taken off, and put back at its place where that
+# takes hold in either corner, at an end behind it, below the margin or
+# lower where it was below already.
+set hold_buffers [dict create]
+foreach end [late_ends $setup_margin] {
+    foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
+            dict set hold_buffers [get_full_name $cell] 1
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $hold_buffers] {
+    set inst [$block findInst $name]
+    set cell [get_cells -quiet [exact $name]]
+    if {$inst eq "NULL" || [llength $cell] != 1} {
+        continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [exact $name]/Y]] -filter "direction == input"]
+    set hold_before [hold_behind $loads]
+    remove_buffers $cell
+    set hold [hold_behind $loads]
+    if {$hold < $hold_margin && $hold < $hold_before - 0.5} {
+        insert_buffer -buffer_cell [$master getName] -load_pins $loads -location [list [um $x] [um $y]] \
+            -buffer_name hold_kept
+        puts [format "eco_final: %s kept, hold %.1f ps without it" $name $hold]
+        continue
+    }
+    incr removed
+}
+puts "eco_final: $removed of [dict size $hold_buffers] hold buffers on late paths taken off"
+report_corner_slack $corners
+
+# ============================================================================
+# Register threshold swaps
+# ============================================================================
+
+# A flop at the end of a path within the setup margin, or at the start of
+# a path to an output port within it, moves to the next faster threshold
+# voltage of the same cell, up to SLVT. The LVT scan flop has a
+# setup time about 10 ps and a clock-to-output time about 20 ps shorter
+# than the RVT one at SS, with the same footprint and pins. A swap is
+# taken back where it takes hold in either corner, at the register's
+# inputs or behind its outputs, below the margin or lower where it was
+# below already.
+set faster_vt {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swaps 0
+set kept_back {}
+
+proc swap_rounds {first last} {
+    global faster_vt swaps kept_back setup_margin hold_margin
+    for {set round $first} {$round <= $last} {incr round} {
+        set candidates {}
+        foreach end [late_ends $setup_margin] {
+            set pin [get_property $end endpoint]
+            if {[get_property $pin is_port]} {
+                set pin [get_property $end startpoint]
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] == 1} {
+                lappend candidates [sta::sta_to_db_inst $cell]
+            }
+        }
+
+        foreach inst [lsort -unique $candidates] {
+            if {$inst eq "NULL" || [$inst getName] in $kept_back} {
+                continue
+            }
+            set master [$inst getMaster]
+            set name [$master getName]
+            if {![$master isSequential] || ![regexp {^(SDF|DFF)} $name]} {
+                continue
+            }
+            set target ""
+            foreach {from to} $faster_vt {
+                if {[string match *$from $name]} {
+                    set target [string range $name 0 end-[string length $from]]$to
+                    break
+                }
+            }
+            set target_master [[ord::get_db] findMaster $target]
+            if {$target eq "" || $target_master eq "NULL"} {
+                continue
+            }
+            set cell [sta::db_inst_to_sta $inst]
+            set hold_before [register_hold $cell]
+            $inst swapMaster $target_master
+            set hold [register_hold $cell]
+            if {$hold < $hold_margin && $hold < $hold_before - 0.5} {
+                $inst swapMaster $master
+                lappend kept_back [$inst getName]
+                puts [format "eco_final: %s stays %s, hold %.1f ps as %s" [$inst getName] $name $hold $target]
+                continue
+            }
+            incr swaps
+            puts [format "eco_final: round %d, %s %s -> %s" $round [$inst getName] $name $target]
+        }
+    }
+}
+
+swap_rounds 1 2
+puts "eco_final: $swaps register swaps, [llength $kept_back] registers kept for hold"
+report_corner_slack $corners
+
+# ============================================================================
+# Clock delays at late ends
+# ============================================================================
+
+# A clock gate enable or a flop input still within the setup margin gets
+# its clock later by a buffer in front of its clock pin, one buffer at a
+# time, while the gates and registers behind those pins keep the hold
+# margin at their data and enable inputs and the setup margin on the paths
+# that they launch. Sign-off counts an output budget from the late arrival
+# at the reference register and the router's timer from the early one with
+# pessimism removed, so sign-off read the dedup commit outputs of run T11
+# 50 to 52 ps better than the router (+51.9 ps against -0.1 ps). The test
+# takes 40 ps of that on paths to output ports. Scan inputs are left out:
+# their hold is repaired below, on the scan path alone.
+set output_view_offset 40.0
+proc clocked_registers {inst} {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        return [list [sta::db_inst_to_sta $inst]]
+    }
+    set registers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isSequential]} {
+                lappend registers [sta::db_inst_to_sta $load]
+            } elseif {[string match BUF* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc data_hold {registers} {
+    set hold 1e9
+    foreach register $registers {
+        foreach input [get_pins -of_objects $register -filter "direction == input"] {
+            set pin_name [get_property $input lib_pin_name]
+            if {![get_property $input is_clock] && $pin_name ni {SI SE}} {
+                set hold [expr {min($hold, [pin_slack $input min])}]
+            }
+        }
+    }
+    return $hold
+}
+
+proc launched_setup {registers own_pins} {
+    global worst_launched
+    set setup 1e9
+    foreach register $registers {
+        foreach output [get_pins -of_objects $register -filter "direction == output"] {
+            foreach end_pin [get_fanout -from $output -endpoints_only -flat] {
+                if {[get_property $end_pin is_port]} {
+                    set slack [expr {[pin_slack $end_pin max] + $::output_view_offset}]
+                } elseif {[get_full_name $end_pin] ni $own_pins} {
+                    set slack [pin_slack $end_pin max]
+                } else {
+                    continue
+                }
+                if {$slack < $setup} {
+                    set setup $slack
+                    set worst_launched [get_full_name $end_pin]
+                }
+            }
+        }
+    }
+    return $setup
+}
+
+set clock_delay_cell  BUFx2_ASAP7_75t_R
+set clock_delay_limit 3
+set clock_delays 0
+
+# Late ends move together where they share a path start or where the
+# registers of one launch into another, each clock net among them behind a
+# buffer of its own: the dedup commit's arbiter launches into its own next
+# state and into the enables of the commit gates, and paths among the
+# members keep their timing.
+proc delay_late_ends {pass} {
+    global setup_margin hold_margin clock_delay_cell clock_delay_limit clock_delays parent
+    set late_members {}
+    foreach end [late_ends -0.01] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {SI SE}} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins -quiet [exact [get_full_name $cell]]/CLK]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[llength $clock_pin] != 1 || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend late_members [list $cell $pin [get_full_name [get_property $end startpoint]]]
+    }
+
+    # union of members by shared start and by launch
+    set parent [dict create]
+    proc cluster_root {index} {
+        global parent
+        while {[dict get $parent $index] != $index} {
+            set index [dict get $parent $index]
+        }
+        return $index
+    }
+    set end_index [dict create]
+    set start_index [dict create]
+    for {set index 0} {$index < [llength $late_members]} {incr index} {
+        dict set parent $index $index
+        lassign [lindex $late_members $index] cell pin start
+        dict set end_index [get_full_name $pin] $index
+    }
+    for {set index 0} {$index < [llength $late_members]} {incr index} {
+        lassign [lindex $late_members $index] cell pin start
+        set linked {}
+        if {[dict exists $start_index $start]} {
+            lappend linked [dict get $start_index $start]
+        } else {
+            dict set start_index $start $index
+        }
+        foreach register [clocked_registers [sta::sta_to_db_inst $cell]] {
+            foreach output [get_pins -of_objects $register -filter "direction == output"] {
+                foreach end_pin [get_fanout -from $output -endpoints_only -flat] {
+                    if {[dict exists $end_index [get_full_name $end_pin]]} {
+                        lappend linked [dict get $end_index [get_full_name $end_pin]]
+                    }
+                }
+            }
+        }
+        foreach other $linked {
+            dict set parent [cluster_root $other] [cluster_root $index]
+        }
+    }
+    set clusters [dict create]
+    for {set index 0} {$index < [llength $late_members]} {incr index} {
+        lassign [lindex $late_members $index] cell pin start
+        dict lappend clusters [get_full_name [lindex [lindex $late_members [cluster_root $index]] 1]] [list $cell $pin]
+    }
+
+    dict for {start members} $clusters {
+        set nets [dict create]
+        set registers {}
+        set hold_cells {}
+        set ends {}
+        foreach member $members {
+            lassign $member cell pin
+            set clock_pin [get_pins [exact [get_full_name $cell]]/CLK]
+            dict lappend nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+            lappend registers {*}[clocked_registers [sta::sta_to_db_inst $cell]]
+            lappend hold_cells $cell
+            lappend ends $pin
+        }
+        set own_pins [lmap pin [concat [get_pins -of_objects $registers] $ends] {get_full_name $pin}]
+        for {set step 1} {$step <= $clock_delay_limit} {incr step} {
+            set slack 1e9
+            foreach pin $ends {
+                set slack [expr {min($slack, [pin_slack $pin max])}]
+            }
+            if {$slack >= $setup_margin} {
+                break
+            }
+            set buffers [dict create]
+            dict for {net loads} $nets {
+                dict set buffers $net [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads -buffer_name clock_delay]
+            }
+            set hold [data_hold [concat $registers $hold_cells]]
+            set setup [launched_setup $registers $own_pins]
+            if {$hold < $hold_margin || $setup < $setup_margin} {
+                dict for {net buffer} $buffers {
+                    remove_buffers [get_cells [get_full_name $buffer]]
+                }
+                # On the first step, a flop or gate that the members launch
+                # into and that the delay would leave short joins them.
+                set joined 0
+                if {$step == 1 && $hold >= $hold_margin && [llength $ends] < 60
+                    && [llength [get_pins -quiet [exact $::worst_launched]]] == 1} {
+                    set pin [get_pins [exact $::worst_launched]]
+                    set cell [get_cells -of_objects $pin]
+                    set clock_pin [get_pins -quiet [exact [get_full_name $cell]]/CLK]
+                    set master [[sta::sta_to_db_inst $cell] getMaster]
+                    if {[llength $clock_pin] == 1 && [regexp {^(SDF|DFF|ICG)} [$master getName]]
+                        && [get_property $pin lib_pin_name] ni {SI SE}} {
+                        dict lappend nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+                        lappend registers {*}[clocked_registers [sta::sta_to_db_inst $cell]]
+                        lappend hold_cells $cell
+                        lappend ends $pin
+                        lappend members [list $cell $pin]
+                        set own_pins [lmap own [concat [get_pins -of_objects $registers] $ends] {get_full_name $own}]
+                        set joined 1
+                    }
+                }
+                if {$joined} {
+                    incr step -1
+                    continue
+                }
+                puts [format "eco_final: ends with %s not delayed further, hold %.1f ps, setup %.1f ps behind them at %s" \
+                    $start $hold $setup $::worst_launched]
+                break
+            }
+            dict for {net buffer} $buffers {
+                dict set nets $net [get_pins [get_full_name $buffer]/A]
+            }
+            incr clock_delays [dict size $buffers]
+            puts [format "eco_final: %d ends with %s on %d clock nets, delay %d, %.1f ps before" \
+                [llength $members] $start [dict size $nets] $step $slack]
+        }
+    }
+}
+
+# A second pass takes the ends that the first left late or made late, such
+# as a gate on a leaf whose other loads moved behind a buffer.
+delay_late_ends 1
+delay_late_ends 2
+puts "eco_final: $clock_delays clock delay buffers"
+
+# The registers behind the later clocks launch later, so the paths that
+# they now leave within the margin get faster flops too.
+swap_rounds 3 4
+puts "eco_final: $swaps register swaps, [llength $kept_back] registers kept for hold"
+
+# The scan inputs behind the later clocks get their hold back on the scan
+# path alone.
+repair_timing -hold -hold_margin 4
+repair_test_hold 4 scan_en test_mode
+report_corner_slack $corners
+report_checks -path_delay max -corner ss -format end -group_path_count 10
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+detailed_placement
+check_placement
+connect_supplies
+
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_names $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {![dict exists $cell_places_before $inst_name]
+                || [dict get $cell_places_before $inst_name] ne [[$iterm getInst] getLocation]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco_final: wires taken off $rewired changed nets"
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_final_congestion.rpt
+
+route_detail $build_dir/eco_final_drc.rpt
+
+set drc_report [open $build_dir/eco_final_drc.rpt]
+set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+puts "eco_final: $marker_count router violations"
+if {$marker_count > 0} {
+    save_stage $build_dir 5_6_eco_final_failed
+    error "eco_final: $marker_count violations left by detailed routing"
+}
+
+save_stage $build_dir 5_6_eco_final
+report_cell_count $block eco_final
