@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
+include flow/top/clock_slew.mk
 include flow/top/flat_budgets.mk
 include flow/common/handoff.mk
 include flow/common/release.mk
@@ -51,15 +52,19 @@ include flow/common/equiv.mk
 # Sign-off command, by group
 # ============================================================================
 
-.PHONY: lock bench early
+.PHONY: lock bench bench-slice bench-top early
 
 lock:
 	$(SIGNOFF) lock
 
 # RTL, testbench, coverage and mutants at both levels; each run has its
 # own folder, since a run empties the one it writes.
-bench:
+bench: bench-slice bench-top
+
+bench-slice:
 	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/sf_slice.bench
+
+bench-top:
 	$(SIGNOFF) run signoff/pleat_sf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/pleat_sf.bench
 
 early: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
@@ -78,10 +83,25 @@ views: place-slice abstract-slice final-slice place-top final-top
 all: views handoff
 
 checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice check-vt-top check-vt-bad \
-        check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad slice-pins-bad
+        check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad slice-pins-bad \
+        clock-slew-top clock-slew-top-bad
 
-ci: bench proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
+# The two bench runs read only the RTL and the testbench, so they run
+# beside the layout flow, each with CI_BENCH_JOBS jobs, and the checks on
+# the layouts follow once all three have ended.
+CI_LOGS       := build/ci
+CI_BENCH_JOBS ?= 4
+CI_AFTER_VIEWS := proofs early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
     equiv-top-routed equiv-top-routed-bad handoff handoff-bad
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@( $(MAKE) bench-slice JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/bench_slice.log 2>&1; echo $$? > $(CI_LOGS)/bench_slice.rc ) & \
+	( $(MAKE) bench-top JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/bench_top.log 2>&1; echo $$? > $(CI_LOGS)/bench_top.rc ) & \
+	$(MAKE) views; views=$$?; wait; \
+	cat $(CI_LOGS)/bench_slice.log $(CI_LOGS)/bench_top.log; \
+	test $$views -eq 0 && test "$$(cat $(CI_LOGS)/bench_slice.rc)" = 0 && test "$$(cat $(CI_LOGS)/bench_top.rc)" = 0
+	$(MAKE) $(CI_AFTER_VIEWS)
 
 # ============================================================================
 # Pictures for the README
