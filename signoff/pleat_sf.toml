@@ -122,6 +122,14 @@ from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "each domain's reset passes its own two-stage synchronizer"
 
+# In shift mode the test clock mux clocks both domains from clk_scan, and
+# with scan_en left free the same synchronizers are seen from that clock.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "in shift mode each reset still passes its own two-stage synchronizer, clocked by clk_scan through the test clock mux"
+
 # ---------------------------------------------------------------- scan
 # The stitching drives each slice's scan_in pins, which the RTL ties low.
 # They are held at 0 like scan_en: with scan_en at 0 a slice reads no

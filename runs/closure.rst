@@ -1,0 +1,148 @@
+.. ===========================================================================
+.. closure.rst : runs S8 and T12, the last setup and slew misses
+.. ===========================================================================
+
+===============================================
+Runs S8 and T12: the last setup and slew misses
+===============================================
+
+1. Result
+=========
+
+Runs S8 and T12 are runs S7 and T11 with a threshold-swap stage on the
+routed slice, a wider clock trunk rule at the top's clock tree and a final
+ECO stage on the routed top. Both levels were rebuilt by make from the same
+RTL (commit 20e540f). Sign-off's slack check passes at both levels. The
+top's electrical check still reads two clock pins over the slew limit, on
+an extraction that does not see the wider wires (section 4).
+
+==========================================  ===============  ===============
+sign-off figure                             S7 / T11         S8 / T12
+==========================================  ===============  ===============
+slice setup, SS                             -3.8 ps          +4.8 ps
+slice hold, FF                              +8.4 ps          +7.3 ps
+top setup, SS (registers and gates)         -28.4 ps         +2.4 ps
+top setup endpoints failing                 21               0
+top output setup, SS                        +51.9 ps         +31.2 ps
+top hold, FF                                +4.1 ps          +5.0 ps
+top clock pins over 320 ps                  3 (359.6 ps)     2 (346.5 ps)
+top cells, routed                           118,269          118,923
+==========================================  ===============  ===============
+
+The setup figure of 0.000 ps that sign-off gives at the top is that of the
+scan lockup latches, which borrow time. The figures come from
+``signoff run ... --only slack,electrical`` on each final DEF (S7 and T11
+from section 8 of ``rebuild.rst``).
+
+2. Slice inputs
+===============
+
+Run S7 missed setup by 3.8 ps from the input ``inject_double`` to
+``double_input``, and four more inputs had less than 2.5 ps. The input
+registers stand on ungated leaves of the tree and are clocked about 39 ps
+ahead of the gated register that the port budgets count from, so the
+147 ps that the budget leaves inside the slice is 108 ps at the register.
+The router's own extraction read the same ends up to 3.3 ps better than
+sign-off.
+
+The new stage ``flow/slice/eco.tcl`` moves every flop at the end of a path
+with less than 12 ps at SS to the next faster threshold voltage of the same
+cell, with the same footprint and pins, and takes a swap back where hold
+falls below 6 ps. Run S8 swapped 73 flops (66 RVT to LVT, then 7 of them to
+SLVT) and kept one for hold. The routed DEF of S8 is that of S7 bit for
+bit before the stage.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 780 s
+   setup/func/SS  0.004799 ns (at least 0), birsp_data[26] to u_birsp_queue.input_response[26]$_DFF_P_/D
+   hold/func/FF   0.007329 ns (at least 0), u_intake.input_request[58]$_DFF_P_/QN to u_intake.u_park.head[49]$_DFFE_PP_/SI
+
+3. Top setup
+============
+
+Run T11 missed setup on 21 ends, worst -28.4 ps, all from the two ready
+inputs of output ports. ``dedup_commit_ready`` has a 500 ps budget and
+then runs about 220 um from the west edge through six levels of logic to
+the ten copies of the dedup commit clock gate, which the tree clocks
+137 ps ahead of the register that the budgets count from, and to the
+commit arbiter's registers (-17.6 ps). ``mc_ready`` of two result ports
+reached their counters through chains of hold buffers (-5.8 ps).
+
+The final ECO stage ``flow/top/eco_final.tcl`` (flow/top/README.rst,
+section 10.5) works on the last repair's database in T12 as below.
+
+==================================================  ============  ==========
+step                                                changes       WNS after
+==================================================  ============  ==========
+start, on the extraction of the last repair's DEF   n/a           -15.6 ps
+hold buffers off late paths                         40 of 184     -15.6 ps
+faster flops, two rounds                            24            -15.6 ps
+later clocks, two passes, then faster flops again   8 buffers, 6  -0.0 ps
+final report, one corner a session                  n/a           0.00 ps
+==================================================  ============  ==========
+
+The later clocks went to three groups: the 14 ends of the dedup commit
+(gate copies, arbiter and owner registers) on four clock nets at
+-15.6 ps, 8 ends of the result port 4 buffer gates at -8.7 ps, and in the
+second pass 3 more of those gates at -0.6 ps, which the first pass had
+left just short. The figures are the router's
+own, on the extraction of each DEF. Sign-off then read the dedup commit
+ends at +8.8 ps and the commit outputs behind the later gates at
++31.2 ps.
+
+The trial of the stage on T11's database left the arbiter at -14.9 ps when
+each late end moved alone, because the arbiter launches into its own next
+state and into the gate enables, which were late themselves. Late ends
+therefore move in groups.
+
+4. Top clock slew
+=================
+
+Run T11 read three clock pins over the 320 ps limit, worst
+``clkbuf_8_2_0_clk/A`` at 359.6 ps: the far ends of the two clock runs from
+the band to the strip, 350 um of M7 over both slice rows with no row for a
+cell in the 4.1 um channel between them. The trunk rule asked for three
+times the least M7 width, which is not in the layer's width table, so the
+router laid those runs at the least width. The rule now asks for 0.160 um,
+and the GDS of T12 draws the runs at that width (KLayout reads a 0.160 um
+by 174.9 um M7 shape on ``clknet_7_1__f_clk``).
+
+Sign-off's extraction of the final DEF, which ``flow/top/extract_def.tcl``
+reproduces to 0.1 ps, reads each 175 um leg of that net as 2,188 ohm,
+12.5 ohm/um, the resistance of the least width, and 5,562 ohm in all. The
+router's extraction of the same database reads 2,051 ohm and 91 fF for the
+whole net. The slews at the two far ends are given below.
+
+==========================  ==================  ==================
+pin (SS)                    DEF extraction      router extraction
+==========================  ==================  ==================
+``clkbuf_8_1_0_clk/A``      346.5 ps            270.9 ps
+``clkbuf_8_2_0_clk/A``      339.7 ps            277.6 ps
+==========================  ==================  ==================
+
+The row ``pleat_sf:electrical`` is therefore listed with a reason that
+starts with ``tool:``, and ``make clock-slew-top`` measures the slew at
+every pin of every clock net on the router's extraction of the final
+database, at SS and FF in both modes, and fails over 320 ps.
+``make clock-slew-top-bad`` runs the same check on the DEF's extraction,
+where it must fail on the two trunk pins.
+
+5. Reset crossings in the shift mode
+====================================
+
+A whole sign-off run of T11, stopped after 30 minutes, failed the
+crossings check on 62 reset crossings in the shift mode, from
+``rst_core_n`` and ``rst_axi_n`` into their synchronizers, now clocked by
+``clk_scan``. The shift SDC leaves ``scan_en`` free since run T11, and the
+reset's ``[[crossing]]`` entry named the functional mode only. A second
+entry for the shift mode gives the same scheme and reason. That run had
+passed size, structure, placement, design, equiv, bench, coverage, lvs and
+grid before it was stopped.
+
+6. Not run
+==========
+
+No whole sign-off run was made of S8 or T12 at the time of this record.
+IR for each slice placement, power, DRC, LVS and the netlist simulations
+were not run on them here.
