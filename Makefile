@@ -109,7 +109,14 @@ ci:
 
 .PHONY: pictures
 
-pictures: runs/pleat_sf_placed.png runs/pleat_sf_final.png runs/sf_slice_final.png
+pictures: runs/pleat_sf_placed.png runs/pleat_sf_final.png runs/sf_slice_final.png runs/pleat_sf_layout.png
+
+# The routed top with the slices' contents, from the merged GDS, by the
+# layout viewer's Python module.
+PYTHON_EXE ?= python3
+
+runs/pleat_sf_layout.png: $(TOP_BUILD)/final.gds flow/top/picture_gds.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/picture_gds.py $< $@ 1000
 
 runs/pleat_sf_placed.png: $(TOP_BUILD)/3_4_detail.odb flow/top/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/3_4_detail.def \

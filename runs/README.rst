@@ -41,6 +41,8 @@ S7a     sf_slice  routed        -15.2        see record  +3.7        0         0
 S7b     sf_slice  routed        -19.7        see record  +8.1        0         0      32,207 die   ``rebuild.rst``
 S7      sf_slice  routed        -0.55        -0.6        +8.3        0         0      32,207 die   ``rebuild.rst``
 T11     pleat_sf  last repair   -28.33       -196        +4.4        0         0      see record   ``rebuild.rst``
+S8      sf_slice  ECO           +2.1         0.0         +7.5        0         0      32,207 die   ``closure.rst``
+T12     pleat_sf  final ECO     0.00         0.00        +4.3        0         0      see record   ``closure.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -58,7 +60,9 @@ commit 95f0a46, which adds one port buffer to run T9. Runs T11a, T11b, S7a
 and S7b are trials of intermediate RTL after the freeze, whose figures
 decided the flow changes in ``rebuild.rst`` (T11a was stopped in detailed
 routing, T11b at global route). Runs S7 and T11 are both levels of commit
-20e540f, the RTL after the freeze.
+20e540f, the RTL after the freeze. Runs S8 and T12 are the same RTL through
+the ECO stages of commit e71a530, whose setup and hold pass sign-off's
+slack check at both levels.
 
 2. Sign-off of run S5
 =====================

@@ -140,7 +140,29 @@ entry for the shift mode gives the same scheme and reason. That run had
 passed size, structure, placement, design, equiv, bench, coverage, lvs and
 grid before it was stopped.
 
-6. Not run
+6. Own checks on S8 and T12
+===========================
+
+``make flat-timing`` timed both levels flat, the routed slice netlist and
+SPEF in each of the six copies, and passed every end at SS and FF in both
+modes, and ``flat-timing-bad`` failed on its tightened SDC as it must. The
+figures are below.
+
+==========  ==============  ==============
+case        setup           hold
+==========  ==============  ==============
+SS func     +0.00 ps        +20.04 ps
+SS shift    +205.81 ps      +20.04 ps
+FF func     +72.18 ps       +4.31 ps
+FF shift    +541.11 ps      +4.89 ps
+==========  ==============  ==============
+
+The setup figure at SS in the functional mode is that of the lockup
+latches. The equivalence proofs of the routed slice and of the routed top,
+with its clock gate copies folded, passed (``make equiv-slice
+equiv-top-routed``), and the routed top with a bad copy failed as it must.
+
+7. Not run
 ==========
 
 No whole sign-off run was made of S8 or T12 at the time of this record.
