@@ -86,22 +86,18 @@ checks: check-targets-slice check-targets-top check-targets-bad check-vt-slice c
         check-slack-slice check-slack-top check-slack-bad size-breakdown size-breakdown-bad slice-pins-bad \
         clock-slew-top clock-slew-top-bad
 
-# The two bench runs read only the RTL and the testbench, so they run
-# beside the layout flow, each with CI_BENCH_JOBS jobs, and the checks on
-# the layouts follow once all three have ended.
-CI_LOGS       := build/ci
-CI_BENCH_JOBS ?= 4
-CI_AFTER_VIEWS := proofs early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
+# The checks on the layouts run in one make, because a stage's content
+# stamp is taken when make reads this file and a later make would find new
+# inputs in the stamps and build the layouts again. The bench groups read
+# only the RTL and the testbench; .ci/run starts them beside ci-layout.
+CI_LAYOUT := proofs views early checks sims sims-bad equiv-slice equiv-top-stitched equiv-top-stitched-bad \
     equiv-top-routed equiv-top-routed-bad handoff handoff-bad
 
-ci:
-	@mkdir -p $(CI_LOGS)
-	@( $(MAKE) bench-slice JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/bench_slice.log 2>&1; echo $$? > $(CI_LOGS)/bench_slice.rc ) & \
-	( $(MAKE) bench-top JOBS=$(CI_BENCH_JOBS) > $(CI_LOGS)/bench_top.log 2>&1; echo $$? > $(CI_LOGS)/bench_top.rc ) & \
-	$(MAKE) views; views=$$?; wait; \
-	cat $(CI_LOGS)/bench_slice.log $(CI_LOGS)/bench_top.log; \
-	test $$views -eq 0 && test "$$(cat $(CI_LOGS)/bench_slice.rc)" = 0 && test "$$(cat $(CI_LOGS)/bench_top.rc)" = 0
-	$(MAKE) $(CI_AFTER_VIEWS)
+.PHONY: ci-layout
+
+ci-layout: $(CI_LAYOUT)
+
+ci: bench ci-layout
 
 # ============================================================================
 # Pictures for the README
