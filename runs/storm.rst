@@ -344,7 +344,44 @@ evicted bits, and passes on c71a349. The cause of seed 7 was not looked
 into. Seeds 51 to 100 passed on both RTL. The release-room proof of the host port passes on the new ports and
 its bad input fails.
 
-11. Not run
+11. Figures on the final RTL and a deeper read limit
+===================================================
+
+The sign-off command's bench on the final RTL of the layouts (commit
+20e540f, runs S7 and S8, T11 and T12) measures 4.834 lookups a cycle in
+the storm at the bench's seed, at both levels, in the bench groups of
+that commit and in the whole sign-off run of S8. The figure of 4.902 given
+for that RTL before came from a build that was not kept and could not be
+reproduced. A separate Verilator build of the same RTL with the sign-off
+command's options gives 4.834 too, and 4.666 to 5.053 over seeds 1 to 24
+(mean 4.855), with 21 seeds below 5.0.
+
+A held read keeps its read slot about 31.4 cycles (section 7), and about
+715 results were held in the 800 cycles of the storm window at seed 1, so
+each host holds 0.056 x 31.4, about 1.75, of its 6 read slots on average.
+A read limit of 8 (``HOST_READ_DEPTH``) covers that with two slots. That
+experiment, with the testbench's read overrun case following the
+parameter and the RTL otherwise unchanged, gave the figures below, on the
+same build.
+
+=====================  ======  ======  ======  ======  =========  ================
+read limit             seed 1  min     mean    max     below 5.0  lookups a cycle
+=====================  ======  ======  ======  ======  =========  ================
+6 (final RTL)          4.834   4.666   4.855   5.053   21         5.977 to 5.993
+8 (experiment)         5.043   4.581   4.936   5.106   16         5.917 to 5.945
+=====================  ======  ======  ======  ======  =========  ================
+
+Nineteen seeds rose and five fell, seeds 9 and 11 by about 0.2, and
+``lookups_per_cycle`` fell by about 0.05, leaving 0.02 to 0.04 above its
+goal of 5.9. Every other bench run passed once on the experiment, and so
+did the release-room proof of the host port. The host port grew from
+2,420 to 2,913 cells when synthesized alone (974 to 1,150 registers), and
+its worst path stayed from ``entry_slice`` to ``head_data``. A deeper read
+limit alone therefore does not meet the goal at every seed, and was not
+taken into the RTL. The top, the slice, layout, equivalence and coverage
+were not run on it.
+
+12. Not run
 ===========
 
 Layout, flat timing, the netlist simulation, equivalence, mutants, coverage
