@@ -162,6 +162,13 @@ latches. The equivalence proofs of the routed slice and of the routed top,
 with its clock gate copies folded, passed (``make equiv-slice
 equiv-top-routed``), and the routed top with a bad copy failed as it must.
 
+``bash .ci/run`` from a clean clone of commit 6e10ea6, with an empty home,
+passed in 43 minutes and built final layouts equal to those of S8 (GDS md5
+2fa4102f) and T12 (DEF md5 d3d2b821). A clean clone of commit c2bcf76 had
+passed in 78 minutes, because a second make after the views took the
+stage stamps afresh and built the top again. The bench groups now run
+beside one make of the layout targets.
+
 7. Whole sign-off run of S8
 ===========================
 
