@@ -228,8 +228,30 @@ Size, structure, placement, design, equiv, bench, coverage, parasitics,
 grid, corners, rtl and macros passed as well. The electrical item that is
 open is the clock slew of section 4.
 
-9. Not run
-==========
+9. Static IR for each slice placement
+=====================================
 
-IR for each slice placement by the project's own script was not run on
-S8 and T12.
+``make ir-top`` on S8 and T12, with the slice's power from its whole run
+(63.27 mW, 13 SRAMs at 3.128 mW) and the top's logic power from sign-off's
+power check on T12 (33.08 mW), at 1.25 times the storm's power (515.8 mW)
+with the keep-out bumps left out, gave the drops below. ``ir-top-bad``,
+with four times the slice's power, failed as it must.
+
+=============  ==========  ==========
+placement      VDD         VSS
+=============  ==========  ==========
+``u_slice_0``  1.04%       1.17%
+``u_slice_1``  1.06%       1.12%
+``u_slice_2``  1.03%       1.11%
+``u_slice_3``  1.03%       1.13%
+``u_slice_4``  1.12%       1.09%
+``u_slice_5``  1.04%       1.11%
+top cells      1.11%       1.27%
+=============  ==========  ==========
+
+10. Not run
+===========
+
+The integration notes' generated tables were not rewritten from S8 and
+T12, because they read the top's whole-run report, which had not been
+written at the time of this record.
