@@ -202,31 +202,49 @@ against 64% within 3 points).
 8. Whole sign-off run of T12
 ============================
 
-``signoff run signoff/pleat_sf.toml -j 8 --record`` on T12 was started
-from the same checkout. A first start beside the slice's run was stopped
-by the kernel's out-of-memory killer after 9 minutes, while a simulation
-build of another study ran as well, and the run was started again alone
-with the slice's. The checks that had reported after 100 minutes are
-below. The SDC audit sessions at SS, one for each mode, on which the
-exceptions, constrained, clocks and sdc checks wait, were then in their
-second pass over the 3,464 ports at 30 to 45 ports a minute.
+``signoff run signoff/pleat_sf.toml -j 8 --record`` on T12, from the same
+checkout, ended in 153 minutes with SIGNOFF FAIL. A first start beside the
+slice's run had been stopped by the kernel's out-of-memory killer after 9
+minutes, while a simulation build of another study ran as well. The
+summary lines are below.
 
 .. code-block:: text
 
-   PASS  crossings    6 of 6 items passed, 258 s
    PASS  lvs          7 of 7 items passed, 999 s
    OPEN  electrical   7 of 13 items passed, 1013 s
    PASS  slack        42 of 42 items passed, 1020 s
-   PASS  power        3 of 3 items passed, 1532 s
-   PASS  gatesim      24 of 24 items passed, 1658 s
    PASS  ir           2 of 2 items passed, 1976 s
-   PASS  routing      6 of 6 items passed, 2662 s
-   PASS  mutants      2 of 2 items passed, 3560 s
    PASS  drc          3 of 3 items passed, 4823 s
+   PASS  exceptions   3 of 3 items passed, 9159 s
+   FAIL  clocks       10 of 13 items passed, 9160 s
+           fail port_skew/func/SS/clk_core: 0.061602 ns (at most 0.04545), result_ports[1].u_port.u_buffer.count[0]$_DFF_P_/CLK
+                at 0.8072, mean 0.7456; 120 of 3799 port registers over
+   PASS  constrained  19 of 19 items passed, 9160 s
+   PASS  sdc          20 of 20 items passed, 9162 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sf_slice: build/signoff/sf_slice/report.json says FAIL
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL pleat_sf (not signed off): 24 passed; failed: clocks, levels; open: electrical, goals
 
-Size, structure, placement, design, equiv, bench, coverage, parasitics,
-grid, corners, rtl and macros passed as well. The electrical item that is
-open is the clock slew of section 4.
+Size, structure, placement, design, crossings, equiv, bench, coverage,
+parasitics, grid, corners, rtl, macros, power, gatesim, routing and
+mutants passed as well. Electrical is open on the clock slew of section 4,
+and goals on the storm figure.
+
+The clocks check fails on the port skew of the result strip's registers,
+up to 61.6 ps after the mean arrival against 45.45 ps, at every corner.
+Run T10 had passed it at +43.9 ps at FF. The strip's clock is aligned by
+the first ECO stage on the router's own extraction, which reads the clock
+trunk runs at their drawn 0.160 um, while sign-off reads them at the least
+width, so the strip is likely clocked later in sign-off than the stage
+aimed at. That cause was not checked, and the miss is listed as
+``pleat_sf:clocks``.
+
+The levels check read the slice's report of its first whole run, which
+had failed on the record check alone (section 7), before the run with
+``--record`` had written its own. The slice's second run passed, so the
+next whole run of the top, started after the slice's has ended, reads a
+passing slice.
 
 9. Static IR for each slice placement
 =====================================
@@ -253,5 +271,4 @@ top cells      1.11%       1.27%
 ===========
 
 The integration notes' generated tables were not rewritten from S8 and
-T12, because they read the top's whole-run report, which had not been
-written at the time of this record.
+T12.

@@ -1,24 +1,24 @@
 name,figure,value
-pleat_sf,bench_cycles,8382
+pleat_sf,bench_cycles,7546
 pleat_sf,bench_lookups_per_cycle,5.984
 pleat_sf,bench_max_latency_cycles,11
 pleat_sf,bench_oneway_lookups_per_cycle,0.67
-pleat_sf,bench_storm_end_ns,5789.4
-pleat_sf,bench_storm_lookups_per_cycle,4.614
-pleat_sf,bench_storm_start_ns,5011.3
-pleat_sf,cell_area_um2,15685.5
+pleat_sf,bench_storm_end_ns,4966.8
+pleat_sf,bench_storm_lookups_per_cycle,4.834
+pleat_sf,bench_storm_start_ns,4248.7
+pleat_sf,cell_area_um2,18683.5
 pleat_sf,core_area_um2,274864
 pleat_sf,die_area_um2,277153
-pleat_sf,excepted_endpoints,21820
-pleat_sf,exceptions,16
-pleat_sf,hold_slack_ns,0.004371
+pleat_sf,excepted_endpoints,25647
+pleat_sf,exceptions,15
+pleat_sf,hold_slack_ns,0.005029
 pleat_sf,max_delays_ns,2.727
 pleat_sf,period_ns,0.909
-pleat_sf,power_mw,397.731
+pleat_sf,power_mw,412.672
 pleat_sf,setup_slack_ns,0
-pleat_sf,synth_cells,60114
-pleat_sf,timed_endpoints,70477
-pleat_sf,wire_length_um,1.46338e+06
+pleat_sf,synth_cells,71778
+pleat_sf,timed_endpoints,107482
+pleat_sf,wire_length_um,1.55247e+06
 sf_slice,bench_cycles,7546
 sf_slice,bench_lookups_per_cycle,5.984
 sf_slice,bench_max_latency_cycles,11
