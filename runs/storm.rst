@@ -345,7 +345,7 @@ into. Seeds 51 to 100 passed on both RTL. The release-room proof of the host por
 its bad input fails.
 
 11. Figures on the final RTL and a deeper read limit
-===================================================
+====================================================
 
 The sign-off command's bench on the final RTL of the layouts (commit
 20e540f, runs S7 and S8, T11 and T12) measures 4.834 lookups a cycle in
