@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
 include flow/top/clock_slew.mk
+include flow/top/skew.mk
 include flow/top/flat_budgets.mk
 include flow/common/handoff.mk
 include flow/common/release.mk

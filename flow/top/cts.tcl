@@ -52,13 +52,15 @@ detailed_placement
 # The strip and the south row slice clock pins are reached only over a
 # slice row, about 180 um of M7 with no place for a cell. Each clock net
 # that spans more than the limit gets the strongest buffer as its driver,
-# a buffer at the far end that takes all far loads, twice the M7 spacing
-# and a width of 0.160 um, the first wide width in the layer's width table
-# (0.032, then 0.160 um and up). A rule of three times the least width is
-# not in the table, so the router laid such runs at the least width, and
-# three clock pins at the far ends came out at up to 360 ps in run T11,
-# over the 320 ps slew limit.
-create_ndr -name clock_trunk -width {M7 0.160} -spacing {M7 *2}
+# set straight above or below its far loads so that the run is one M7 wire
+# with no jog, a buffer at the far end that takes all far loads, and twice
+# the M7 spacing. The run keeps the least width: sign-off extracts the M7
+# wires of a nondefault rule at that width whatever the rule draws (5,562
+# ohm against the router's 2,051 ohm for a 0.160 um run in run T12), so
+# the tree must meet its slew and port skew at the least width, where both
+# extractions agree. In run T12 the driver stood 66 um to the side of its
+# far load, and that M6 jog alone added 860 ohm to the run.
+create_ndr -name clock_trunk -spacing {M7 *2}
 
 set run_limit 120.0
 set long_runs 0
@@ -98,9 +100,12 @@ foreach net [$block getNets] {
     # buffer in the strip joins the strip fence, which would otherwise push
     # it out.
     set driver_inst [$driver getInst]
+    set far_count [llength $far_pins]
+    set run_x [dbu [expr {$far_x / $far_count}]]
     set run_net $net
     if {[string match BUF* [[$driver_inst getMaster] getName]]} {
         replace_cell [get_cells [$driver_inst getName]] BUFx24_ASAP7_75t_L
+        set run_inst $driver_inst
     } else {
         lassign [$driver_inst getLocation] x y
         set run_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
@@ -111,7 +116,8 @@ foreach net [$block getNets] {
             [$driver_inst getGroup] addInst $run_inst
         }
     }
-    set far_count [llength $far_pins]
+    lassign [$run_inst getLocation] x y
+    $run_inst setLocation [expr {$run_x - [[$run_inst getMaster] getWidth] / 2}] $y
     if {$far_count > 1} {
         set far_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
             -location [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]] -buffer_name clock_far_end]
@@ -122,7 +128,8 @@ foreach net [$block getNets] {
         }
     }
     assign_ndr -ndr clock_trunk -net [$run_net getName]
-    puts [format "cts: %s drives %d far clock pins from %s" [$net getName] $far_count [$driver_inst getName]]
+    puts [format "cts: %s drives %d far clock pins from %s, run at x %.3f um" [$net getName] $far_count \
+        [$driver_inst getName] [um $run_x]]
     incr long_runs
 }
 puts "cts: $long_runs clock runs across the slice rows"
@@ -195,6 +202,25 @@ set axi_arrivals [lmap pin $axi_clock_pins {clock_arrival $pin ss}]
 set axi_mean [expr {[tcl::mathop::+ {*}$axi_arrivals] / [llength $axi_arrivals]}]
 puts [format "cts: AXI registers %+.1f ps from the port registers in test mode" [expr {$axi_mean - [port_clock_mean ss]}]]
 set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------- port buffers
+# Setup repair takes a buffer out of a late path, a port's own buffer too,
+# and the one that the last ECO stage puts back can find no room by the
+# south pins in the full strip (360 um away in the band, first tries of run
+# T13). Every port buffer is kept as it stands from here on.
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept_ports
+    }
+}
+puts "cts: $kept_ports port buffers kept"
 
 # ============================================================================
 # Repair at both corners

@@ -72,8 +72,9 @@ global_route -start_incremental
 # at the end of an M7 run across one. A run whose edge at its load still
 # comes within 20 ps of the 320 ps limit is routed again: a slice output at
 # three times the M7 spacing, and a feed across both rows at 0.160 um, the
-# first wide width in the layer's width table, which the sign-off
-# extraction reads at a fifth of the resistance.
+# first wide width in the layer's width table. The router's extraction
+# reads such a feed at a fifth of the resistance, sign-off's at the least
+# width, which the timing stages after this one work on.
 set run_slew_limit 300.0
 create_ndr -name slice_run_wide -spacing {M7 *3}
 create_ndr -name feed_run -width {M7 0.160} -spacing {M7 *2}
@@ -126,6 +127,24 @@ report_corner_slack $corners
 detailed_placement
 check_placement
 connect_supplies
+
+# A port buffer that the legalizer could place only far from its pin would
+# cost its path hundreds of ps, so the stage stops there. Host port buffers
+# stand up to 117 um into the band (run T12), and the strip's pins lie 360
+# um from the band.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {[string match BUF* [[$inst getMaster] getName]] && $distance > 200.0} {
+        error [format "eco_close: buffer %s of port %s placed %.1f um from its pin" [$inst getName] [$bterm getName] $distance]
+    }
+}
 
 set rewired 0
 foreach net [$block getNets] {

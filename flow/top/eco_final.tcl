@@ -87,7 +87,7 @@ foreach net [$block getNets] {
 }
 set cell_places_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cell_places_before [$inst getName] [$inst getLocation]
+    dict set cell_places_before [$inst getName] [list [$inst getLocation] [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]]
 }
 
 global_route -start_incremental
@@ -119,7 +119,7 @@ foreach name [dict keys $hold_buffers] {
     }
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
-    if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+    if {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0 || [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
         continue
     }
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins [exact $name]/Y]] -filter "direction == input"]
@@ -284,8 +284,62 @@ proc launched_setup {registers own_pins} {
 }
 
 set clock_delay_cell  BUFx2_ASAP7_75t_R
+set clock_delay_short BUFx2_ASAP7_75t_SL
 set clock_delay_limit 3
 set clock_delays 0
+
+# ---------------------------------------------------------------- port register skew
+# Sign-off holds the port registers within 45.45 ps of their mean clock
+# arrival. A later clock moved the dedup commit outputs to +45.9 ps of that
+# mean in run T12, so a delay now stops where a port register behind it
+# would pass port_skew_guard at either corner. The guard leaves 10 ps for
+# the mean's shift in sign-off's own count.
+set port_skew_guard 35.0
+
+# An end counts as late within 1 ps of zero, which the finish stage's fill
+# takes (the dedup commit gate from 0.0 to -0.47 ps in the first build of
+# run T13). A delay that a port register behind it cannot take is tried
+# again with the shorter SLVT buffer.
+set late_limit 1.0
+set port_pins [dict create]
+foreach pin [concat [get_fanout -from [get_ports -filter "direction == input" {host_* mc_* dedup_*}] -endpoints_only -flat] \
+                    [get_fanin -to [get_ports -filter "direction == output" {host_* mc_* dedup_*}] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [exact [get_full_name $cell]/CLK]]
+    if {[llength $clock_pin] == 1} {
+        dict set port_pins [get_full_name $cell] $clock_pin
+    }
+}
+set port_means [dict create]
+foreach corner $corners {
+    set arrivals [lmap pin [dict values $port_pins] {clock_arrival $pin $corner}]
+    dict set port_means $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+puts [format "eco_final: %d port registers, mean clock arrival %.1f ps at SS and %.1f ps at FF" \
+    [dict size $port_pins] [dict get $port_means ss] [dict get $port_means ff]]
+
+# The latest port register among the given ones, against the mean.
+proc port_skew {registers} {
+    global port_pins port_means corners
+    set worst -1e9
+    foreach register $registers {
+        set name [get_full_name $register]
+        if {![dict exists $port_pins $name]} {
+            continue
+        }
+        foreach corner $corners {
+            set offset [expr {[clock_arrival [dict get $port_pins $name] $corner] - [dict get $port_means $corner]}]
+            set worst [expr {max($worst, $offset)}]
+        }
+    }
+    return $worst
+}
 
 # Late ends move together where they share a path start or where the
 # registers of one launch into another, each clock net among them behind a
@@ -295,7 +349,7 @@ set clock_delays 0
 proc delay_late_ends {pass} {
     global setup_margin hold_margin clock_delay_cell clock_delay_limit clock_delays parent
     set late_members {}
-    foreach end [late_ends -0.01] {
+    foreach end [late_ends $::late_limit] {
         set pin [get_property $end endpoint]
         if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {SI SE}} {
             continue
@@ -374,20 +428,30 @@ proc delay_late_ends {pass} {
             if {$slack >= $setup_margin} {
                 break
             }
-            set buffers [dict create]
-            dict for {net loads} $nets {
-                dict set buffers $net [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads -buffer_name clock_delay]
+            foreach delay_cell [list $clock_delay_cell $::clock_delay_short] {
+                set buffers [dict create]
+                dict for {net loads} $nets {
+                    dict set buffers $net [insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name clock_delay]
+                }
+                set hold [data_hold [concat $registers $hold_cells]]
+                set setup [launched_setup $registers $own_pins]
+                set skew [port_skew [concat $registers $hold_cells]]
+                if {($hold >= $hold_margin && $setup >= $setup_margin && $skew <= $::port_skew_guard)
+                    || $delay_cell eq $::clock_delay_short} {
+                    break
+                }
+                dict for {net buffer} $buffers {
+                    remove_buffers [get_cells [get_full_name $buffer]]
+                }
             }
-            set hold [data_hold [concat $registers $hold_cells]]
-            set setup [launched_setup $registers $own_pins]
-            if {$hold < $hold_margin || $setup < $setup_margin} {
+            if {$hold < $hold_margin || $setup < $setup_margin || $skew > $::port_skew_guard} {
                 dict for {net buffer} $buffers {
                     remove_buffers [get_cells [get_full_name $buffer]]
                 }
                 # On the first step, a flop or gate that the members launch
                 # into and that the delay would leave short joins them.
                 set joined 0
-                if {$step == 1 && $hold >= $hold_margin && [llength $ends] < 60
+                if {$step == 1 && $hold >= $hold_margin && $skew <= $::port_skew_guard && [llength $ends] < 60
                     && [llength [get_pins -quiet [exact $::worst_launched]]] == 1} {
                     set pin [get_pins [exact $::worst_launched]]
                     set cell [get_cells -of_objects $pin]
@@ -408,8 +472,8 @@ proc delay_late_ends {pass} {
                     incr step -1
                     continue
                 }
-                puts [format "eco_final: ends with %s not delayed further, hold %.1f ps, setup %.1f ps behind them at %s" \
-                    $start $hold $setup $::worst_launched]
+                puts [format "eco_final: ends with %s not delayed further, hold %.1f ps, setup %.1f ps behind them at %s, port skew %+.1f ps" \
+                    $start $hold $setup $::worst_launched $skew]
                 break
             }
             dict for {net buffer} $buffers {
@@ -427,11 +491,49 @@ proc delay_late_ends {pass} {
 delay_late_ends 1
 delay_late_ends 2
 puts "eco_final: $clock_delays clock delay buffers"
+foreach corner $corners {
+    set offsets [lmap pin [dict values $port_pins] {expr {[clock_arrival $pin $corner] - [dict get $port_means $corner]}}]
+    puts [format "eco_final: port registers at %s from %+.1f to %+.1f ps of the first mean" $corner \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 
 # The registers behind the later clocks launch later, so the paths that
 # they now leave within the margin get faster flops too.
 swap_rounds 3 4
 puts "eco_final: $swaps register swaps, [llength $kept_back] registers kept for hold"
+
+# Ends left within a few ps of zero lose about half a ps to the fill of the
+# finish stage (the dedup commit gate at -0.47 ps in the first build of run
+# T13). A single-drive gate on such a path takes the double drive where
+# that raises the path's slack, and the logic stays as it is.
+set upsized 0
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max 3.0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] != 1 || ![regexp {^([A-Z0-9]+)x1_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> base flavor]} {
+            continue
+        }
+        set stronger [get_lib_cells -quiet */${base}x2_$flavor]
+        if {[llength $stronger] == 0} {
+            continue
+        }
+        set before [get_property $path slack]
+        set weaker [get_property $cell ref_name]
+        replace_cell $cell [get_name [lindex $stronger 0]]
+        set end [get_property $path endpoint]
+        if {[pin_slack $end max] <= $before} {
+            replace_cell $cell $weaker
+            continue
+        }
+        incr upsized
+    }
+}
+puts "eco_final: $upsized single-drive gates on paths within 3 ps taken to double drive"
+foreach corner $corners {
+    set offsets [lmap pin [dict values $port_pins] {expr {[clock_arrival $pin $corner] - [dict get $port_means $corner]}}]
+    puts [format "eco_final: port registers at %s from %+.1f to %+.1f ps of the first mean after sizing" $corner \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 
 # The scan inputs behind the later clocks get their hold back on the scan
 # path alone.
@@ -459,7 +561,8 @@ foreach net [$block getNets] {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]
             if {![dict exists $cell_places_before $inst_name]
-                || [dict get $cell_places_before $inst_name] ne [[$iterm getInst] getLocation]} {
+                || [dict get $cell_places_before $inst_name] ne [list [[$iterm getInst] getLocation] \
+                    [regsub {_(R|L|SL)$} [[[$iterm getInst] getMaster] getName] {}]]} {
                 set changed 1
                 break
             }

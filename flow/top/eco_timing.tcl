@@ -180,8 +180,20 @@ proc relieve_hold_buffers {setup_target hold_spare} {
             }
         }
     }
+    # A hold buffer on a port's net is that port's own buffer, which
+    # sign-off's port buffer check needs. Taken out here, it came back in
+    # the next stage where the legalizer found room, 360 um away in the
+    # band (mc_ready[2], first try of run T13).
+    set block [ord::get_db_block]
     set relieved 0
     foreach name [dict keys $hold_buffers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        if {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0 || [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+            continue
+        }
         if {[worst_slack_through min ff -through [get_pins $name/Y]] > $hold_spare} {
             remove_buffers [get_cells $name]
             incr relieved
@@ -321,6 +333,40 @@ puts "eco: wires taken off $rewired changed nets"
 global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion.rpt
 
 route_detail $build_dir/eco_timing_drc.rpt
+
+# Markers that two calls leave in place sit between nets that the router
+# keeps on the same M7 tracks over a slice (two shorts of long runs over
+# u_slice_5 after the straight clock runs of the first ECO stage). Those
+# nets lose their wires and guides and are routed again from the start.
+proc marked_nets {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+for {set retry 1} {$retry <= 2} {incr retry} {
+    set names [marked_nets $build_dir/eco_timing_drc.rpt]
+    if {[llength $names] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion_retry.rpt
+    route_detail $build_dir/eco_timing_drc.rpt
+    puts "eco: [llength $names] nets at router markers routed again, retry $retry"
+}
 
 set drc_report [open $build_dir/eco_timing_drc.rpt]
 set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]

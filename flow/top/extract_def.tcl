@@ -4,12 +4,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# A DEF joins each straight run of a wire into one segment, so its
-# extraction lumps an M7 run over a slice row into one resistor with its
-# coupling at one end. That reads up to 90 ps more slew and 35 ps more
-# delay behind the run than the routed database's own extraction, and the
-# hand-off DEF is what sign-off reads. The timing ECO therefore works on
-# this extraction.
+# This is sign-off's extraction of the hand-off DEF. It reads each M7 wire
+# of a wide nondefault rule at the least width (4,813 ohm for a 0.160 um
+# feed run of run T12, 1,272 ohm in the router's extraction of the same
+# DEF), so the timing ECO stages work on it.
 read_physical_views $platform_dir
 read_lef $::env(SLICE_LEF)
 read_def $::env(EXTRACT_DEF)

@@ -113,8 +113,8 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,$(TOP_
 	$(call top_run,$(TOP_FLOW)/eco.tcl,5_3_eco)
 
 # Each routed stage is also extracted from its DEF by OpenROAD, as sign-off
-# extracts the final DEF. The router's own extraction splits long runs and
-# read up to 90 ps less slew behind them.
+# extracts the final DEF. That extraction reads every M7 wire of a wide
+# nondefault rule at the least width, where the router's reads it as drawn.
 EXTRACT_STAMP = $(call content_stamp,$(TOP_BUILD)/stamps/extract_def.md5,$(TOP_COMMON) $(TOP_FLOW)/extract_def.tcl)
 
 $(TOP_BUILD)/%_def.spef: $(TOP_BUILD)/%.odb $(EXTRACT_STAMP)
