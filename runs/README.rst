@@ -43,6 +43,7 @@ S7      sf_slice  routed        -0.55        -0.6        +8.3        0         0
 T11     pleat_sf  last repair   -28.33       -196        +4.4        0         0      see record   ``rebuild.rst``
 S8      sf_slice  ECO           +2.1         0.0         +7.5        0         0      32,207 die   ``closure.rst``
 T12     pleat_sf  final ECO     0.00         0.00        +4.3        0         0      see record   ``closure.rst``
+T13     pleat_sf  final ECO     0.00         0.00        +4.29       0         0      see record   ``port_skew.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -62,7 +63,9 @@ decided the flow changes in ``rebuild.rst`` (T11a was stopped in detailed
 routing, T11b at global route). Runs S7 and T11 are both levels of commit
 20e540f, the RTL after the freeze. Runs S8 and T12 are the same RTL through
 the ECO stages of commit e71a530, whose setup and hold pass sign-off's
-slack check at both levels.
+slack check at both levels. Run T13 is the top of commit a576120, with
+straight clock runs at the least width and the strip aligned run by run
+on sign-off's extraction, on the slice of run S8.
 
 2. Sign-off of run S5
 =====================

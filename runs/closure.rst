@@ -237,8 +237,10 @@ Run T10 had passed it at +43.9 ps at FF. The strip's clock is aligned by
 the first ECO stage on the router's own extraction, which reads the clock
 trunk runs at their drawn 0.160 um, while sign-off reads them at the least
 width, so the strip is likely clocked later in sign-off than the stage
-aimed at. That cause was not checked, and the miss is listed as
-``pleat_sf:clocks``.
+aimed at. The cause was checked afterwards, and it was only part of the
+fault: the two halves of the strip also stood 55 ps apart on either
+extraction, and the stage counted most strip registers as band registers.
+Run T13 fixed it (``port_skew.rst``).
 
 The levels check read the slice's report of its first whole run, which
 had failed on the record check alone (section 7), before the run with
