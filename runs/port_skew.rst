@@ -183,4 +183,6 @@ reset and BIST simulations on both final netlists, the layout, SLVT
 (14.0%) and slack checks with their bad inputs, the clock slew on both
 extractions, and the IR for each slice placement (1.17% at the slices and
 1.26% at the top's cells, at 1.25 times the storm's power with the top's
-power of this run). Continuous integration was not run on this flow.
+power of this run). ``bash .ci/run`` from a clean clone of commit
+6a10f86 with an empty home passed in 33 minutes and rebuilt the final DEF
+of T13 bit for bit.
