@@ -57,6 +57,16 @@ simulate_rtl = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --build-thr
 simulate_netlist = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
     $(addprefix -D,$(3)) $(addprefix -v ,$(SIM_CELLS)) -f $(1) --top $(2) --seed 1 $(4) > $(5) 2>&1
 
+# $(call compile_rtl,FILE_LIST,TOP,BUILD_DIR,LOG): a two-state binary
+# BUILD_DIR/TOP, built once and run many times
+compile_rtl = $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+    --top-module $(2) -f $(1) --Mdir $(3) -o $(2) > $(4) 2>&1
+
+# $(call run_compiled,BINARY,SEED,PLUSARGS,LOG): the root seed is passed
+# beside the testbench's own, because $urandom(seed) in one initial block
+# reseeds only that process and the always blocks draw from the root seed.
+run_compiled = $(1) +verilator+seed+$(2) $(3) > $(4) 2>&1
+
 # ---------------------------------------------------------------- equivalence
 # $(call prove,JOB,LOG): run in the job's own folder, inputs one level below
 prove = cd $(dir $(1)) && $(EQCHECK) --config $(notdir $(1)) > $(abspath $(2)) 2>&1
