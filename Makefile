@@ -19,6 +19,7 @@ include flow/common/handoff.mk
 include flow/common/release.mk
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/storm_seeds.mk
 include scripts/size.mk
 include scripts/integration.mk
 include model/model.mk
