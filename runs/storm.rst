@@ -395,3 +395,89 @@ On the RTL of section 5 the same steps were not run, the slice was not
 synthesized as a whole and coverage gave no figure. The bench group there
 failed on the walk-order failure of ``test=random``, since fixed in the
 reference model.
+
+13. Seed spread check
+=====================
+
+The sign-off command measures the storm figure at the testbench's own seed
+only. ``make storm-seeds`` (``scripts/storm_seeds.mk``) measures it at
+seeds 1 to 24. It builds ``pleat_sf_tb`` once in the simulator's compiled
+mode, from the RTL and bench files of ``designs/pleat_sf.json`` and the
+SRAM and clock gate models in ``sim/``, and runs ``+test=workload +seed=N``
+four at a time. ``scripts/storm_seeds.py`` reads the logs and writes
+``build/storm_seeds/table.txt``. A seed fails when its run exits nonzero,
+prints no ``BENCH PASS``, lacks exactly one readable line of any of the
+three figures, or has a storm figure below the goal. The target fails when
+any seed fails or no seed is given.
+
+The check takes the make variables below.
+
+=================  =====================  ======================================
+variable           default                meaning
+=================  =====================  ======================================
+``STORM_GOAL``     5.0                    lowest storm figure that passes
+``STORM_SEEDS``    1 to 24                seeds run
+``STORM_JOBS``     4                      runs side by side, and build threads
+``STORM_LIMIT_S``  600                    time limit of one run (s)
+``STORM_BUILD``    ``build/storm_seeds``  folder of the build, logs and table
+=================  =====================  ======================================
+
+The testbench seeds its numbers with ``$urandom(seed)`` in its main initial
+block. The simulator follows the standard there, so only that process is
+reseeded, and the always block that drives the hosts draws from the
+simulator's root seed. The check therefore passes the root seed with the
+testbench's seed (``tools/README.rst``). Verilator, which the sign-off
+command runs, reseeds every process and draws other numbers, so seed N of
+the check is not the traffic of seed N in sections 3 and 11.
+
+``taskset -c 11-14 make storm-seeds`` on the RTL of this record (commit
+20e540f, unchanged since) took 18 s and printed the table below, then exited
+2.
+
+.. code-block:: text
+
+   seed    storm  lookups  latency  result
+      1    4.977    5.985       11  fail: storm below 5.0
+      2    4.811    5.989       11  fail: storm below 5.0
+      3    4.903    5.980       11  fail: storm below 5.0
+      4    4.799    5.985       11  fail: storm below 5.0
+      5    4.748    5.983       11  fail: storm below 5.0
+      6    4.886    5.988       11  fail: storm below 5.0
+      7    4.822    5.984       11  fail: storm below 5.0
+      8    4.976    5.987       11  fail: storm below 5.0
+      9    4.778    5.989       11  fail: storm below 5.0
+     10    4.875    5.992       11  fail: storm below 5.0
+     11    4.881    5.986       11  fail: storm below 5.0
+     12    4.917    5.982       11  fail: storm below 5.0
+     13    4.979    5.985       11  fail: storm below 5.0
+     14    4.615    5.985       11  fail: storm below 5.0
+     15    4.896    5.984       11  fail: storm below 5.0
+     16    4.822    5.985       11  fail: storm below 5.0
+     17    4.791    5.991       11  fail: storm below 5.0
+     18    4.953    5.981       11  fail: storm below 5.0
+     19    4.775    5.989       11  fail: storm below 5.0
+     20    4.980    5.987       11  fail: storm below 5.0
+     21    4.886    5.993       11  fail: storm below 5.0
+     22    4.907    5.986       11  fail: storm below 5.0
+     23    5.007    5.997       11  pass
+     24    4.803    5.989       11  fail: storm below 5.0
+   storm min 4.615  mean 4.866  max 5.007  below 5.0: 23 of 24
+   STORM SEEDS FAIL: 1 of 24 seeds passed, goal 5.0
+
+Every bench run passed, with ``max_latency_cycles`` 11 at every seed. The
+storm goal is missed at 23 of the 24 seeds, by up to 0.385 (seed 14), which
+is the open item ``storm-seeds`` of ``signoff/pending``. The spread agrees
+with the Verilator sweep of section 11 (4.666 to 5.053, 21 of 24 below)
+although the traffic of each seed differs.
+
+With ``STORM_GOAL=4.6`` and ``STORM_BUILD=build/storm_seeds_good`` the same
+runs passed at every seed and the target exited 0, which shows the check
+passing on a goal that the figures meet. The table script was then run
+with the goal of 4.6 on a copy of these logs with one fault in each of
+seeds 1 to 7 (no storm figure line, a figure of ``nan``, the figure line
+given twice, ``BENCH FAIL`` appended, exit code 1, no log and no exit
+code). Those seven seeds failed, the other 17 passed, and the script
+exited 1.
+
+The check is not in continuous integration, because it fails on the open
+storm goal.
