@@ -39,7 +39,8 @@ module sf_result_out
   output logic                    result_valid,
   output logic [RESULT_BITS-1:0]  result_data,
   input  logic                    result_credit,
-  output logic [3:0]              result_free
+  output logic [3:0]              result_free,
+  output logic                    lookup_sent
 );
 
   localparam int QUEUE_DEPTH = 6;
@@ -119,11 +120,13 @@ module sf_result_out
       credit_input <= 1'b0;
       credits      <= CREDIT_BITS'(RESULT_CREDITS);
       result_valid <= 1'b0;
+      lookup_sent  <= 1'b0;
       result_free  <= 4'(QUEUE_DEPTH);
     end else begin
       credit_input <= result_credit;
       credits      <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_input);
       result_valid <= send;
+      lookup_sent  <= send && !release_valid;
       result_free  <= 4'(QUEUE_DEPTH) - 4'(queue_count) - 4'(lookup_valid && !bypass) + 4'(send && !release_valid && !queue_empty);
     end
   end

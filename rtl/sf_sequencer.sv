@@ -55,6 +55,10 @@ module sf_sequencer
   output logic [FRAME_BITS-1:0]    check_frame,
   input  logic                     check_busy,
 
+  // ---------------------------------------------------------------- lookup results ahead of the commit
+  input  logic                     result_made,
+  input  logic                     result_sent,
+
   // ---------------------------------------------------------------- BIST
   input  logic                     bist_active,
   input  logic                     bist_enable,
@@ -452,6 +456,34 @@ module sf_sequencer
     end
   end
 
+  // ---------------------------------------------------------------- results ahead of the commit
+  // A lookup result is counted from stage 8 until it or its notice leaves
+  // the slice. The commit waits for the results counted when its slot was
+  // chosen, which leave first. Lookups then in stages 5 to 7 came after the
+  // walk and are not waited for. A write-back looked up before the walk
+  // reached its line owes no BIRsp, so nothing else holds the commit.
+  localparam int RESULT_COUNT_BITS = 4;
+
+  logic [RESULT_COUNT_BITS-1:0] results_inside;
+  logic [RESULT_COUNT_BITS-1:0] inside_next;
+  logic [RESULT_COUNT_BITS-1:0] results_ahead;
+
+  assign inside_next = results_inside + RESULT_COUNT_BITS'(result_made) - RESULT_COUNT_BITS'(result_sent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      results_inside <= '0;
+      results_ahead  <= '0;
+    end else begin
+      results_inside <= inside_next;
+      if (commit_state == COMMIT_IDLE) begin
+        results_ahead <= inside_next;
+      end else if (results_ahead != '0) begin
+        results_ahead <= results_ahead - RESULT_COUNT_BITS'(result_sent);
+      end
+    end
+  end
+
   // the commit data is taken when the slot is chosen and holds still after it
   assign ready_slot  = index_of(first_one(ready_slots));
   assign check_frame = commit_data[39:0];
@@ -473,7 +505,7 @@ module sf_sequencer
         COMMIT_CHECK: begin
           if (check_busy || !ready_slots[commit_slot]) begin
             commit_state <= COMMIT_IDLE;
-          end else begin
+          end else if (results_ahead == '0) begin
             commit_valid <= 1'b1;
             commit_state <= COMMIT_OFFER;
           end

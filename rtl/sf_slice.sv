@@ -200,6 +200,9 @@ module sf_slice
   logic [FRAME_BITS-1:0]      check_frame;
   logic                       check_busy;
 
+  // ---------------------------------------------------------------- results ahead of a commit
+  logic                       lookup_sent;
+
   // ---------------------------------------------------------------- registered outputs before gating
   logic req_credit_reg;
   logic req_release_credit_reg;
@@ -363,7 +366,8 @@ module sf_slice
     .result_valid    (result_valid_reg),
     .result_data     (result_data),
     .result_credit   (result_credit),
-    .result_free     (result_free)
+    .result_free     (result_free),
+    .lookup_sent     (lookup_sent)
   );
 
   sf_bi_queue u_bi_queue (
@@ -469,6 +473,8 @@ module sf_slice
     .birsp_stale      (split_response_stale),
     .check_frame      (check_frame),
     .check_busy       (check_busy),
+    .result_made      (lookup_result),
+    .result_sent      (lookup_sent),
     .bist_active      (bist_active),
     .bist_enable      (bist_ack_enable),
     .bist_write       (bist_write),
