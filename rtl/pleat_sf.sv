@@ -238,6 +238,8 @@ module pleat_sf
   // ---------------------------------------------------------------- dedup and memory channel ports
   logic commit_event;
   logic dedup_transfer_seen;
+  logic [SLICES-1:0][$clog2(RESULT_CREDITS+2)-1:0] results_held;
+  logic [SLICES-1:0]                               results_sent;
 
   psf_dedup_port u_dedup_port (
     .clk                (clk),
@@ -257,7 +259,9 @@ module pleat_sf
     .dedup_commit_valid (dedup_commit_valid),
     .dedup_commit_ready (dedup_commit_ready),
     .dedup_commit_data  (dedup_commit_data),
-    .commit_event       (commit_event)
+    .commit_event       (commit_event),
+    .results_held       (results_held),
+    .results_sent       (results_sent)
   );
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : result_ports
@@ -271,7 +275,9 @@ module pleat_sf
       .result_credit (slice_result_credit[slice]),
       .mc_valid      (mc_valid[slice]),
       .mc_ready      (mc_ready[slice]),
-      .mc_data       (mc_data[RESULT_BITS*slice +: RESULT_BITS])
+      .mc_data       (mc_data[RESULT_BITS*slice +: RESULT_BITS]),
+      .results_held  (results_held[slice]),
+      .result_sent   (results_sent[slice])
     );
   end
 

@@ -24,10 +24,14 @@ module psf_dedup_port
   output logic                                 dedup_commit_valid,
   input  logic                                 dedup_commit_ready,
   output logic [COMMIT_BITS-1:0]               dedup_commit_data,
-  output logic                                 commit_event
+  output logic                                 commit_event,
+
+  input  logic [SLICES-1:0][$clog2(RESULT_CREDITS+2)-1:0] results_held,
+  input  logic [SLICES-1:0]                    results_sent
 );
 
   localparam int CREDIT_BITS = $clog2(SPLIT_QUEUE_DEPTH + 1);
+  localparam int HELD_BITS   = $clog2(RESULT_CREDITS + 2);
 
   // ---------------------------------------------------------------- port enable
   logic port_open;
@@ -143,8 +147,41 @@ module psf_dedup_port
     end
   end
 
+  // ---------------------------------------------------------------- results ahead of each commit
+  // A slice raises commit_valid only once its earlier results have left it,
+  // but they may still wait in its result port. The results held there when
+  // the commit is first seen are counted down by their transfers on mc_, and
+  // only then is the commit opened. The port's figures are a cycle late, so
+  // the first count also takes away the transfer reported with it.
+  logic [SLICES-1:0]                commit_seen;
+  logic [SLICES-1:0]                commit_counted;
+  logic [SLICES-1:0]                commit_open;
+  logic [SLICES-1:0][HELD_BITS-1:0] results_ahead;
+  logic [SLICES-1:0][HELD_BITS-1:0] ahead_base;
+  logic [SLICES-1:0][HELD_BITS-1:0] ahead_next;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ahead_base[slice] = commit_counted[slice] ? results_ahead[slice] : results_held[slice];
+      ahead_next[slice] = ahead_base[slice] - HELD_BITS'(results_sent[slice] && ahead_base[slice] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_counted <= '0;
+      commit_open    <= '0;
+      results_ahead  <= '0;
+    end else begin
+      commit_counted <= commit_seen;
+      results_ahead  <= ahead_next;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        commit_open[slice] <= commit_seen[slice] && (ahead_next[slice] == '0);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- commit arbitration
-  logic [SLICES-1:0]      commit_seen;
   logic [SLICES-1:0]      commit_claimed;
   logic [SLICES-1:0]      commit_owner;
   logic [SLICES-1:0]      commit_request;
@@ -158,8 +195,9 @@ module psf_dedup_port
   logic                   commit_clk;
 
   // A slice is claimed from its grant until its registered commit_valid
-  // falls, so that one commit is never offered twice.
-  assign commit_request     = commit_seen & ~commit_claimed;
+  // falls, so that one commit is never offered twice. The claim also covers
+  // the cycle after that fall, in which commit_open is still high.
+  assign commit_request     = commit_open & ~commit_claimed;
   assign dedup_commit_valid = commit_out_valid && port_enable;
   assign commit_transfer    = commit_out_valid && port_open && dedup_commit_ready;
   assign commit_out_free    = !commit_out_valid || commit_transfer;

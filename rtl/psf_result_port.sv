@@ -16,14 +16,20 @@ module psf_result_port
 
   output logic                   mc_valid,
   input  logic                   mc_ready,
-  output logic [RESULT_BITS-1:0] mc_data
+  output logic [RESULT_BITS-1:0] mc_data,
+
+  output logic [$clog2(RESULT_CREDITS+2)-1:0] results_held,
+  output logic                                result_sent
 );
+
+  localparam int HELD_BITS = $clog2(RESULT_CREDITS + 2);
 
   logic                   port_open;
   logic                   port_enable;
   logic                   out_valid;
   logic                   out_free;
   logic                   buffer_empty;
+  logic [$clog2(RESULT_CREDITS+1)-1:0] buffer_count;
   logic [RESULT_BITS-1:0] buffer_head;
   logic                   buffer_push;
   logic                   buffer_pop;
@@ -63,7 +69,7 @@ module psf_result_port
     .head      (buffer_head),
     .empty     (buffer_empty),
     .full      (),
-    .count     ()
+    .count     (buffer_count)
   );
 
   // ---------------------------------------------------------------- output register
@@ -90,6 +96,17 @@ module psf_result_port
 
   always_ff @(posedge out_clk) begin
     mc_data <= buffer_empty ? result_data : buffer_head;
+  end
+
+  // ---------------------------------------------------------------- results held, for the commit port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      results_held <= '0;
+      result_sent  <= 1'b0;
+    end else begin
+      results_held <= HELD_BITS'(buffer_count) + HELD_BITS'(out_valid);
+      result_sent  <= out_valid && port_open && mc_ready;
+    end
   end
 
 endmodule
