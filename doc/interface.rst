@@ -397,10 +397,20 @@ The slice walks the 64 lines of the frame in order, one lookup each. For
 each line that is tracked, every sharer other than the writer receives
 ``BISnpInv``, and the entry keeps only the writer (if it was a sharer) or is
 freed. The commit is offered once the walk has ended, every BIRsp of the
-walk has been counted, and no BI entry of a line of the frame is
-outstanding. This includes a BI entry made in the cycle the split was
-allocated. The commit point is the transfer on ``dedup_commit_``. Only then
-does the slice free the slot and replay the reads parked on the frame.
+walk has been counted, no BI entry of a line of the frame is outstanding,
+and every lookup that the slice made before the walk ended has transferred
+on ``mc_``, as its result or its notice. A BI entry made in the cycle the
+split was allocated is waited for as well. Results of later lookups may
+transfer after the commit. The commit point is the transfer on
+``dedup_commit_``. Only then does the slice free the slot and replay the
+reads parked on the frame.
+
+A ``WR_BACK`` looked up before the walk reached its line owes no BIRsp, and
+a low ``mc_ready`` may hold its result in the block. The wait for earlier
+results keeps it ahead of the commit, whichever host sent it. One that
+answers a walk snoop comes before the host's BIRsp (section 3.3), so no
+``WR_BACK`` of a line of the frame from a host other than the writer
+transfers on ``mc_`` after the commit is offered.
 
 An eviction of a line that the walk has passed is the exception. The walk
 leaves only the writer in the entry and reads of the frame are parked, so
@@ -411,9 +421,9 @@ other than the writer holds a line of the frame.
 
 A read of a pending frame is parked and replayed after the commit, in the
 order it was parked. Its result has ``parked`` set. Releases of a pending
-frame are never parked. They are looked up at once, so a ``WR_BACK``
-during a split reaches the memory channel, and is completed there, before
-the BIRsp that the commit waits for can be sent (section 3.3).
+frame are never parked. They are looked up at once, so a ``WR_BACK`` that
+answers a walk snoop reaches the memory channel, and is completed there,
+before its host can send the BIRsp that the commit waits for (section 3.3).
 
 7. BIRsp
 ========
@@ -483,6 +493,11 @@ frame                                 If the walk comes first, the sharers other
                                       against its BISnp and BIRsp is free.
 split and a lookup result of the      results leave in lookup order; parked reads leave
 same frame                            after the commit
+commit of a split and earlier         offered only after every lookup that the slice
+lookup results of its slice           made before the walk ended has transferred on
+                                      ``mc_``, as its result or its notice, even while
+                                      ``mc_ready`` is low; results of later lookups may
+                                      leave after the commit
 several slices' commits               offered in round-robin order of the slices
 several slices' BISnps to one host    round-robin order of the slices; one slice's BISnps
                                       to one host keep their order

@@ -423,17 +423,38 @@ while a BIRsp for an earlier split costs a read-modify-write of two cycles
 these read-modify-writes and keep the BI entries and the next walks waiting.
 The bound of 64 cycles keeps a slow host from stopping the walks.
 
-The commit is offered once the walk has ended, the count is zero and no BI
-entry of a line of the frame is outstanding. A host that held a line
-modified sends its BIRsp only after the memory channel has completed the
-write-back (Pleat-SF interface section 3.3). Every write-back of a host
-other than the writer has therefore left the block before the count reaches
-zero, even when ``mc_ready`` held its result in the block. The commit point
-is the transfer on ``dedup_commit_``, which the top reports to the slice
-with ``commit_taken``. Only then does the slice free the slot, remove the frame
-from the CAM and replay the reads parked on it.
+A slot is ready to commit once its walk has ended and its count is zero.
+The commit is then offered once no BI entry of a line of the frame is
+outstanding and every lookup result that the slice had made when the slot
+was found ready has transferred on ``mc_``, or its notice has. The commit
+point is the transfer on ``dedup_commit_``, which the top reports to the
+slice with ``commit_taken``. Only then does the slice free the slot, remove
+the frame from the CAM and replay the reads parked on it.
 
-The sequencer checks the registered BI entries once, in the cycle before it
+A host that held a line modified when a walk snooped it sends its BIRsp
+only after the memory channel has completed the write-back (Pleat-SF
+interface section 3.3), so the count covers every write-back that a walk
+snoop causes. A write-back looked up before the walk reached its line
+removes its host from the entry and owes no BIRsp, and its result can still
+be held in the block by a low ``mc_ready`` when the count reaches zero. Only
+the wait for earlier results keeps such a write-back ahead of the commit,
+the writer's included.
+
+The results ahead of a commit are counted at both levels, so that results
+of later lookups, which steady traffic keeps sending, never hold it. The
+sequencer counts each lookup result from stage 8 until it or its notice
+leaves the slice. It takes that count when it finds a slot ready and offers
+the commit once as many results have left, since these are the oldest. The
+walk ends at stage 8 in lookup order, so every lookup ahead of the walk's
+last is counted. The slice's ``commit_valid`` rises at least two cycles
+after ``result_valid`` of the last counted result. When the top first sees
+the commit, it takes the number of results held in that slice's result
+buffer and ``mc_`` register and passes the commit to the arbitration once
+as many have transferred on ``mc_``. The top's count is registered ahead of
+the arbitration, so that no logic is added after ``dedup_commit_ready``, and
+it delays a commit by one cycle when no result is held.
+
+The sequencer checks the registered BI entries in the cycle before it
 offers the commit, and not again while the commit is offered. An entry
 allocated in the check cycle, or made later by a lookup then in stages 4 to
 8 or by any later lookup, is not seen. Each such lookup comes after the walk
