@@ -160,11 +160,13 @@ it ends.
 
 A core reset alone leaves the AXI registers as they were. It stops
 ``clk_axi``, so no AXI transfer takes place during it, and an AXI transaction
-that was open resumes when the clock returns. A ``CONTROL`` write whose pulse
-has not reached the slices when the core reset asserts has no effect. An AXI
-reset alone leaves the core domain running, and lookups, splits and counters
-go on. When both resets are applied, the AXI reset must end at least 8
-``clk_axi`` cycles after the core reset ends, because its synchronizer needs
+that was open resumes when the clock returns. A write is made at the
+``clk_axi`` edge that transfers the later of its address and its data. A
+``CONTROL`` write or counter clear made before the core reset asserts has no
+effect after the reset, even when its response is given after the reset. An
+AXI reset alone leaves the core domain running, and lookups, splits and
+counters go on. When both resets are applied, the AXI reset must end at least
+8 ``clk_axi`` cycles after the core reset ends, because its synchronizer needs
 ``clk_axi`` edges. What a core reset does to splits in progress and to the
 answers of BISnps sent before it is stated in Pleat-SF interface section 10.
 

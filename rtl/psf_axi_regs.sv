@@ -70,7 +70,11 @@ module psf_axi_regs
   logic        w_transfer;
   logic        b_transfer;
   logic        write_now;
-  logic        write_effect;
+  logic        write_taken;
+  logic [7:0]  taken_address;
+  logic [5:0]  taken_control;
+  logic        taken_effect;
+  logic        control_write;
 
   assign axi_awready = aw_open && rst_n;
   assign axi_wready  = w_open && rst_n;
@@ -84,8 +88,14 @@ module psf_axi_regs
   assign b_transfer  = b_valid_q && axi_bready;
 
   // both halves held and no response out yet
-  assign write_now    = !aw_open && !w_open && !b_valid_q;
-  assign write_effect = write_now && write_whole;
+  assign write_now = !aw_open && !w_open && !b_valid_q;
+
+  // second half of the write taken in this cycle
+  assign write_taken   = (aw_transfer || w_transfer) && (aw_transfer || !aw_open) && (w_transfer || !w_open);
+  assign taken_address = aw_transfer ? axi_awaddr : write_address;
+  assign taken_control = w_transfer ? {axi_wdata[13:12], axi_wdata[10:8], axi_wdata[0]} : write_control;
+  assign taken_effect  = write_taken && (w_transfer ? (axi_wstrb == 4'hF) : write_whole);
+  assign control_write = taken_effect && (taken_address == ADDR_CONTROL);
 
   always_ff @(posedge clk) begin
     if (aw_transfer) begin
@@ -97,8 +107,11 @@ module psf_axi_regs
     end
   end
 
-  // Each level is high for exactly one clk_axi cycle, and two writes are at
-  // least two cycles apart, so every write gives one rising edge in clk_core.
+  // The levels rise on the edge that takes the second half of the write. A
+  // core reset stops clk_axi from the next cycle on, and a level raised any
+  // later would reach clk_core only after the reset. Each level is high for
+  // one clk_axi cycle and two writes are at least three cycles apart, so
+  // every write gives one rising edge in clk_core.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_open      <= 1'b1;
@@ -127,14 +140,14 @@ module psf_axi_regs
         bresp_q   <= address_known(write_address) ? RESP_OKAY : RESP_SLVERR;
       end
 
-      bist_level   <= write_effect && (write_address == ADDR_CONTROL) && write_control[0];
-      single_level <= write_effect && (write_address == ADDR_CONTROL) && write_control[4];
-      double_level <= write_effect && (write_address == ADDR_CONTROL) && write_control[5];
-      if (write_effect && (write_address == ADDR_CONTROL)) begin
-        inject_slice <= write_control[3:1];
+      bist_level   <= control_write && taken_control[0];
+      single_level <= control_write && taken_control[4];
+      double_level <= control_write && taken_control[5];
+      if (control_write) begin
+        inject_slice <= taken_control[3:1];
       end
       for (int counter = 0; counter < 5; counter++) begin
-        clear_level[counter] <= write_effect && (write_address == ADDR_CORRECTED + 8'(4 * counter));
+        clear_level[counter] <= taken_effect && (taken_address == ADDR_CORRECTED + 8'(4 * counter));
       end
     end
   end
