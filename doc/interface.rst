@@ -514,18 +514,20 @@ offset   name                type  content
                                    17:12 BIST done; 23:18 BIST start refused
 0x0C     ``BIST_FAIL0``      RO    fail map bits 31:0
 0x10     ``BIST_FAIL1``      RO    fail map bits 63:32
-0x14     ``BIST_FAIL2``      RO    bits 13:0 fail map bits 77:64
+0x14     ``BIST_FAIL2``      RO    fail map bits 95:64
 0x18     ``CORRECTED``       RC    single-bit directory errors corrected
 0x1C     ``UNCORRECTABLE``   RC    double-bit directory errors, each counted once
 0x20     ``STALE_BIRSPS``    RC    BIRsp dropped
 0x24     ``READ_OVERRUNS``   RC    reads discarded at a full read queue
 0x28     ``COMMITS``         RC    remap commits transferred
+0x2C     ``BIST_FAIL3``      RO    bits 5:0 fail map bits 101:96
 =======  ==================  ====  ================================================
 
-Fail map bit ``13*s+r`` is set when SRAM r of slice s failed its last march,
-where r is 0 to 11 for the way SRAMs and 12 for the acknowledgment SRAM.
-With another way count the map is packed the same way, with ``WAYS+1`` bits
-for each slice.
+Fail map bit ``(WAYS+1)*s+r`` is set when SRAM r of slice s failed its last
+march, where r is 0 to ``WAYS``-1 for the way SRAMs and ``WAYS`` for the
+acknowledgment SRAM. At the planned 12 ways that is bit ``13*s+r``, and the
+map has 78 bits. Bits above the map read 0, and the map reaches
+``BIST_FAIL3`` only at 16 ways.
 
 10. Resets
 ==========

@@ -49,13 +49,17 @@ module psf_axi_regs
   localparam logic [7:0]  ADDR_STALE_BIRSPS  = 8'h20;
   localparam logic [7:0]  ADDR_READ_OVERRUNS = 8'h24;
   localparam logic [7:0]  ADDR_COMMITS       = 8'h28;
+  localparam logic [7:0]  ADDR_BIST_FAIL3    = 8'h2C;
 
   localparam logic [31:0] ID_VALUE           = 32'h5053_4601;
   localparam logic [1:0]  RESP_OKAY          = 2'b00;
   localparam logic [1:0]  RESP_SLVERR        = 2'b10;
 
+  // 42 to 102 bits for 6 to 16 ways
+  localparam int          FAIL_BITS          = SLICES * (WAYS + 1);
+
   function automatic logic address_known(input logic [7:0] address);
-    address_known = (address[1:0] == 2'b00) && (address <= ADDR_COMMITS);
+    address_known = (address[1:0] == 2'b00) && (address <= ADDR_BIST_FAIL3);
   endfunction
 
   // ---------------------------------------------------------------- write channels
@@ -153,15 +157,15 @@ module psf_axi_regs
   end
 
   // ---------------------------------------------------------------- read channels
-  logic        ar_open;
-  logic        r_valid_q;
-  logic [1:0]  rresp_q;
-  logic [7:0]  read_address;
-  logic [31:0] read_value;
-  logic [95:0] fail_map;
-  logic        ar_transfer;
-  logic        r_transfer;
-  logic        read_now;
+  logic         ar_open;
+  logic         r_valid_q;
+  logic [1:0]   rresp_q;
+  logic [7:0]   read_address;
+  logic [31:0]  read_value;
+  logic [127:0] fail_map;
+  logic         ar_transfer;
+  logic         r_transfer;
+  logic         read_now;
 
   assign axi_arready = ar_open && rst_n;
   assign axi_rvalid  = r_valid_q && rst_n;
@@ -173,7 +177,7 @@ module psf_axi_regs
 
   // The counters, status and fail map come from clk_core registers. The
   // clocks have a fixed phase, so these are timed as one core cycle.
-  assign fail_map = 96'(bist_fail);
+  assign fail_map = {{(128 - FAIL_BITS){1'b0}}, bist_fail};
 
   always_comb begin
     read_value = '0;
@@ -188,6 +192,7 @@ module psf_axi_regs
       ADDR_STALE_BIRSPS:  read_value = {16'd0, counters[2]};
       ADDR_READ_OVERRUNS: read_value = {16'd0, counters[3]};
       ADDR_COMMITS:       read_value = {16'd0, counters[4]};
+      ADDR_BIST_FAIL3:    read_value = fail_map[127:96];
       default:            read_value = '0;
     endcase
   end
