@@ -112,7 +112,8 @@ code    name             meaning
 2       ``WR_BACK``      the host writes a modified line back and drops it
 3       ``CLEAN_EVICT``  the host drops a clean copy
 4       ``BICONFLICT``   the host has a request in flight to a snooped line
-5-15    reserved         looked up as a release that changes nothing, meta 0
+5-15    reserved         looked up as a release that changes nothing; the
+                         result is as for ``BICONFLICT``
 ======  ===============  ====================================================
 
 ``RD_SHARED`` and ``RD_OWN`` are reads. The others are releases. The two
@@ -139,9 +140,10 @@ split slot (bits 7:4) and generation (bits 16:8).
 
 A host answers each BISnp with exactly one BIRsp, after it has dropped or
 downgraded the line. Where it held the line modified, it first writes it back
-(``WR_BACK``) and sends the BIRsp only after the memory channel has
-completed that write. The completion follows the write-back's lookup
-result, so the write-back has left the block before its BIRsp arrives.
+(``WR_BACK``). A host sends a BIRsp only after the memory channel has
+completed every ``WR_BACK`` and ``CLEAN_EVICT`` that it sent before it. The
+completion follows the release's lookup result, so those releases have left
+the block before the BIRsp arrives.
 
 ========  ==========  =================================================
 bits      field       meaning
@@ -188,7 +190,9 @@ bits      field       meaning
 23:8      tag         tag of the request
 25:24     meta        state granted: 0 invalid, 1 shared, 2 any (own),
                       3 notice (section 4.2)
-26        snooped     this lookup sent a BISnp to other hosts
+26        snooped     this lookup sent an ownership or downgrade
+                      BISnp to other hosts; an eviction's BISnp does
+                      not set it
 27        uncorr      the set holds a poisoned entry (section 5.4)
 35:28     set         directory set
 39:36     way         way of the entry used, 0 when no entry was used
@@ -340,7 +344,8 @@ opcode             E absent                     E present                    met
 
 A lookup that sends a BISnp to other hosts (ownership or downgrade) tracks
 it in a BI entry, and its result has ``snooped`` set. Removing h from an
-entry also clears exclusive. Section 5.4 replaces this table in a set that
+entry also clears exclusive. A release from a host that is not a sharer
+changes nothing. Section 5.4 replaces this table in a set that
 holds a poisoned entry.
 
 5.4 Poisoned sets
@@ -389,9 +394,9 @@ sends a BISnp to 15 hosts, so the system should reset the core soon after
 A split request goes to the slice ``frame mod 6``. Each slice has 16 split
 slots. A slice holds the split request port's queue while its slots are
 full. From allocation until the commit has transferred on
-``dedup_commit_``, the frame is pending in that slice. Only one split of a
-frame may be pending at a time; the dedup engine must not send a second
-split of a pending frame.
+``dedup_commit_``, the frame is pending in that slice. The dedup engine must
+not send a second split of a frame until the commit of the first has
+transferred. A slice walks its splits in the order in which it took them.
 
 The slice walks the 64 lines of the frame in order, one lookup each. For
 each line that is tracked, every sharer other than the writer receives
@@ -497,10 +502,17 @@ BIST start after a transfer           refused, shown in ``STATUS``
 ============
 
 The registers are 32 bits wide, on the AXI4-Lite port, at byte addresses
-below. A write needs all four strobes and is otherwise ignored with OKAY. An
-access to any other address returns SLVERR and read data 0. Counters are
+below. A write to an address of the table needs all four strobes and is
+otherwise ignored with OKAY. A write to a read-only register and a read of
+``CONTROL`` are answered OKAY. The write is ignored and the read returns 0.
+An access to any other address returns SLVERR and read data 0, whatever
+its strobes. Counters are
 16-bit, saturate at 65535, count events of all slices, and are cleared by a
 write of any value to their address or by the core reset.
+
+Software must not write ``CONTROL`` with slice 6 or 7, with bits 12 and 13
+both set, or with bit 0 set while ``STATUS`` shows a slice not initialized or
+a BIST running.
 
 =======  ==================  ====  ================================================
 offset   name                type  content
