@@ -914,9 +914,53 @@ keep-out bumps removed.
 
 The sign-off workload is the copy-on-write storm, in which all six slices
 split frames while every slice accepts a lookup each cycle and every way SRAM
-is read each cycle. Its activity window is the power window. The estimate
-below takes 2.5 mW for an SRAM at one access a cycle and the SS Liberty for
-the cells. Every figure in it is an estimate.
+is read each cycle. Its activity window is the power window.
+
+The testbench runs the storm in ``test=workload`` with the traffic below.
+Its window runs from the transfer of the first split to that of the last
+commit, and the storm figure is the count of lookup results (notices left
+out) and walk lookups in the window, divided by its length in cycles.
+
+==================  ==========================================================
+item                storm traffic
+==================  ==========================================================
+split frames        24, four in each slice. Before the storm two hosts read
+                    every line of them shared, and the writer is one of the
+                    two in 8 lines of each frame, so a walk sends up to 120
+                    ``BISnpInv``.
+splits              sent together after 300 cycles of host traffic, and taken
+                    by the split port one every 3 cycles in slice order 0 to
+                    5, four times over. Each slice receives one split every
+                    18 cycles.
+hosts               all 16, each offering a new request in every cycle in
+                    which it has none waiting, with at most 6 reads
+                    outstanding
+lines requested     any of the 2,304 lines of 36 other frames, six in each
+                    slice, the same frames for every host
+request mix         ``RD_OWN`` in 40% and ``RD_SHARED`` in 60% of the requests
+                    for a line that the host does not hold. For a held line,
+                    a release in 50% (``WR_BACK`` if modified, else
+                    ``CLEAN_EVICT``), otherwise ``RD_OWN`` if it is shared.
+                    Half the ``RD_OWN`` grants are taken as modified. No
+                    request is sent for a line with a read, release or BISnp
+                    of that host outstanding.
+BIRsp               can transfer 3 to 5 cycles after its BISnp, evenly spread,
+                    behind the host's earlier BIRsps. A host that holds the
+                    line modified first sends ``WR_BACK`` and answers after
+                    its result. A host with a read of the line outstanding
+                    sends ``BICONFLICT`` and answers after the
+                    acknowledgment, and one with a release of the line
+                    outstanding answers after that release's result.
+other ports         ``mc_ready``, ``host_bisnp_ready`` and
+                    ``dedup_commit_ready`` stay high
+==================  ==========================================================
+
+At the bench's seed the window lasts 791 cycles and holds the 1,536 walk
+lookups and 2,288 lookup results of host requests. About half of the host
+requests are ``RD_SHARED``, a third ``RD_OWN`` and a fifth releases.
+
+The estimate below takes 2.5 mW for an SRAM at one access a cycle and the SS
+Liberty for the cells. Every figure in it is an estimate.
 
 ==================================  ========  ==================  =========
 contributor                         count     unit figure         power
