@@ -408,7 +408,9 @@ on ``mc_``, as its result or its notice. A BI entry made in the cycle the
 split was allocated is waited for as well. Results of later lookups may
 transfer after the commit. The commit point is the transfer on
 ``dedup_commit_``. Only then does the slice free the slot and replay the
-reads parked on the frame.
+reads parked on the frame. A new commit is offered at the earliest in the
+second cycle after a transfer, so commits leave at most one every two
+cycles.
 
 A ``WR_BACK`` looked up before the walk reached its line owes no BIRsp, and
 a low ``mc_ready`` may hold its result in the block. The wait for earlier

@@ -197,10 +197,13 @@ module psf_dedup_port
   // A slice is claimed from its grant until its registered commit_valid
   // falls, so that one commit is never offered twice. The claim also covers
   // the cycle after that fall, in which commit_open is still high.
+  // The output register is loaded only while it is empty, never in the
+  // cycle of a transfer, so that dedup_commit_ready drives no clock gate
+  // enable. Commits leave at most one every two cycles.
   assign commit_request     = commit_open & ~commit_claimed;
   assign dedup_commit_valid = commit_out_valid && port_enable;
   assign commit_transfer    = commit_out_valid && port_open && dedup_commit_ready;
-  assign commit_out_free    = !commit_out_valid || commit_transfer;
+  assign commit_out_free    = !commit_out_valid;
   assign commit_load        = commit_out_free && (|commit_request);
 
   psf_rr_arbiter #(
@@ -242,9 +245,7 @@ module psf_dedup_port
       if (commit_load) begin
         commit_owner <= commit_grant;
       end
-      if (commit_out_free) begin
-        commit_out_valid <= commit_load;
-      end
+      commit_out_valid   <= commit_load || (commit_out_valid && !commit_transfer);
       slice_commit_taken <= {SLICES{commit_transfer}} & commit_owner;
       commit_event       <= commit_transfer;
     end
