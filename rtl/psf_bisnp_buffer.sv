@@ -118,57 +118,94 @@ module psf_bisnp_buffer
   end
 
   // ---------------------------------------------------------------- next offer
-  // The choice assumes that every host offered the current entry takes it,
-  // so that a stream of BISnps is offered one a cycle. The oldest
-  // entry with a pending host that has room is the oldest pending entry of
-  // every such host, so those hosts may take it. A host that lost its own
-  // arbitration is corrected from take and meets its entry again later.
-  logic [HOSTS-1:0]              assumed_take;
-  logic [HOSTS-1:0]              lost;
+  // An entry is offered to every pending host for which it is the oldest
+  // pending entry, with room or without, so that a host's arbiter sees the
+  // slice in the cycle its room returns. The entry stays on offer while a
+  // host that had room did not take it, which keeps the slice in that
+  // host's arbitration until the host rotates to it.
+  logic [HOSTS-1:0] offered_with_room;
+  logic [HOSTS-1:0] lost;
+  logic             keep;
+
+  // keep reduces the late take over the hosts within the cycle, so it
+  // drives only the offer register selects and the data gate.
+  assign offered_with_room = offer_for_host & host_room;
+  assign lost              = offered_with_room & ~take;
+  assign keep              = lost != '0;
+
+  // kept entry
+  logic [ENTRIES-1:0] ahead_of_offer;
+  logic [HOSTS-1:0]   offer_pending;
+  logic [HOSTS-1:0]   waiting_ahead;
+  logic [HOSTS-1:0]   keep_hosts;
+
+  always_comb begin
+    offer_pending = '0;
+    waiting_ahead = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      ahead_of_offer[entry] = (older[entry] & offer) != '0;
+      offer_pending         = offer_pending | ({HOSTS{offer[entry]}} & pending[entry]);
+      waiting_ahead         = waiting_ahead | ({HOSTS{ahead_of_offer[entry]}} & pending[entry]);
+    end
+  end
+
+  assign keep_hosts = offer_pending & ~waiting_ahead;
+
+  // Next entry, chosen as if every offered host with room took the current
+  // one, which is exact whenever the entry is not kept. The oldest entry
+  // with a pending host that has room goes first, otherwise the oldest
+  // entry of all is offered to hosts that have none.
   logic [ENTRIES-1:0][HOSTS-1:0] pending_assumed;
+  logic [ENTRIES-1:0][HOSTS-1:0] first_pending;
   logic [ENTRIES-1:0]            useful;
+  logic [ENTRIES-1:0]            busy_assumed;
   logic [ENTRIES-1:0]            offer_next;
-  logic                          offer_same;
   logic [HOSTS-1:0]              offer_hosts;
-  logic [HOSTS-1:0]              offer_for_host_next;
   logic [PAYLOAD_BITS-1:0]       offer_data_next;
   logic                          offer_clk;
 
-  assign assumed_take = offer_for_host;
-  assign lost         = assumed_take & ~take;
-
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pending_assumed[entry] = pending[entry] & ~({HOSTS{offer[entry]}} & assumed_take);
+      pending_assumed[entry] = pending[entry] & ~({HOSTS{offer[entry]}} & offered_with_room);
       useful[entry]          = |(pending_assumed[entry] & host_room);
+      busy_assumed[entry]    = |pending_assumed[entry];
     end
 
-    offer_next = oldest_of(useful, older);
-    offer_same = (offer_next == offer) && (offer != '0);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      first_pending[entry] = pending_assumed[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry) begin
+          first_pending[entry] = first_pending[entry] & ~({HOSTS{older[other][entry]}} & pending_assumed[other]);
+        end
+      end
+    end
+
+    offer_next = oldest_of(useful, older) | (oldest_of(busy_assumed, older) & {ENTRIES{useful == '0}});
 
     offer_hosts     = '0;
     offer_data_next = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      offer_hosts     = offer_hosts | ({HOSTS{offer_next[entry]}} & pending_assumed[entry]);
+      offer_hosts     = offer_hosts | ({HOSTS{offer_next[entry]}} & first_pending[entry]);
       offer_data_next = offer_data_next | ({PAYLOAD_BITS{offer_next[entry]}} & entry_data[entry]);
     end
-
-    offer_for_host_next = (lost & {HOSTS{offer_same}}) | (~lost & offer_hosts & host_room);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer          <= '0;
       offer_for_host <= '0;
+    end else if (keep) begin
+      offer_for_host <= keep_hosts & ~take;
     end else begin
       offer          <= offer_next;
-      offer_for_host <= offer_for_host_next;
+      offer_for_host <= offer_hosts;
     end
   end
 
+  // A kept entry keeps its data in the register.
   sf_clock_gate u_offer_gate (
     .clk         (clk),
-    .enable      ((|offer_next) || !rst_n),
+    .enable      (((|offer_next) && !keep) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (offer_clk)
   );
@@ -181,22 +218,15 @@ module psf_bisnp_buffer
   // Only the offered entry loses pending hosts, so at most one entry retires
   // a cycle. A BISnp for no host is credited at once, and when both happen
   // the second credit waits in a count.
-  logic [HOSTS-1:0]     offer_pending;
   logic [HOSTS-1:0]     untaken;
   logic                 offer_pending_any;
   logic [OWED_BITS-1:0] owed;
   logic [OWED_BITS-1:0] owed_total;
 
-  always_comb begin
-    offer_pending = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      offer_pending = offer_pending | ({HOSTS{offer[entry]}} & pending[entry]);
-    end
-  end
-
   // The take of every host is registered before the 16-host reduction, so
   // an entry is credited one cycle after its last take. The take arrives
-  // late from the host arbiters, which leaves no time for the reduction.
+  // late from the host arbiters, which leaves no time for the reduction
+  // and the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_pending_any <= 1'b0;
