@@ -200,6 +200,7 @@ module sf_sequencer
   logic                    rmw_busy;
   logic                    walk_start;
   logic                    writeback_start;
+  logic                    writeback_due;
   logic                    start_possible;
   logic                    order_empty;
   logic                    order_full;
@@ -227,10 +228,14 @@ module sf_sequencer
 
   // The open rows of the previous walk go back to the SRAM only if they
   // still hold outstanding bits. Rows of a free slot are zero in the SRAM.
-  assign start_possible  = run && !walk_active && !writeback_active && !order_empty && !rmw_read && !rmw_busy &&
-                           !walk_held;
-  assign writeback_start = start_possible && rows_valid && (outstanding[walk_slot] != '0);
-  assign walk_start      = start_possible && !writeback_start;
+  assign start_possible  = run && !walk_active && !writeback_active && !order_empty && !walk_held;
+  assign writeback_due   = rows_valid && (outstanding[walk_slot] != '0);
+
+  // The write-back may start in the write cycle of a read-modify-write and
+  // holds off the next read, so a steady stream of BIRsps for other splits
+  // cannot keep it out. The walk start uses no SRAM cycle and does not wait.
+  assign writeback_start = start_possible && writeback_due && !rmw_read;
+  assign walk_start      = start_possible && !writeback_due;
 
   assign walk_valid  = walk_active && !walk_next[6];
   assign walk_line   = {slot_frame[walk_slot], walk_next[5:0]};
