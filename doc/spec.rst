@@ -414,14 +414,18 @@ one ``fakeram7_64x256`` (16 slots x 4 rows), each row holding 16 lines x 16
 hosts. The count of outstanding acknowledgments of each slot is kept in
 flops for the commit.
 
-The next walk starts only once the split walked before it has at most 8
-answers outstanding, or at most 64 cycles after that walk ended, followed
-by the write-back of the 4 open rows. The rows of
+The next walk starts once the split walked before it has at most 8
+answers outstanding, or at most 64 cycles after that walk ended, and after
+the write-back of the 4 open rows. The rows of
 the split being walked are held in flops, so its BIRsps retire one a cycle,
 while a BIRsp for an earlier split costs a read-modify-write of two cycles
 (section 7.3). Without the hold, late answers of each split queue behind
 these read-modify-writes and keep the BI entries and the next walks waiting.
-The bound of 64 cycles keeps a slow host from stopping the walks.
+The bound of 64 cycles keeps a slow host from stopping the walks. The
+write-back takes 4 cycles. It waits at most one cycle, while a
+read-modify-write already under way writes its row, and it holds off the
+next read-modify-write, so BIRsps for other splits do not delay the next
+walk.
 
 The commit is offered once the walk has ended, the count is zero and no BI
 entry of a line of the frame is outstanding. A host that held a line
