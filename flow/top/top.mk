@@ -98,7 +98,7 @@ eco-final-top:  $(TOP_BUILD)/5_6_eco_final.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png \
            $(TOP_BUILD)/final_ss.rpt $(TOP_BUILD)/final_ff.rpt
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_4_detail.odb $(call content_stamp,$(TOP_BUILD)/stamps/cts.md5, \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_4_detail.odb $(SLICE_LIB_FF) $(call content_stamp,$(TOP_BUILD)/stamps/cts.md5, \
         $(TOP_BACK_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/top.mk tools/tools.mk)
 	$(call top_run,$(TOP_FLOW)/cts.tcl,4_cts,CTS_ARGS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_SINK_SLEW)) $(tree_gate_copies)")
 
