@@ -92,18 +92,19 @@ detailed_route \
 
 check_antennas -report_file $build_dir/route_antennas.rpt
 
-# The database goes out ahead of extraction, which drops the router's
-# patches.
-save_stage $build_dir routed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/routed.spef
-
-# A marker left by the router fails the stage, after the layout is saved
-# for a look.
+# A marker left by the router fails the stage. The layout is saved under
+# another name for a look, so that the ECO stage never takes it.
 set drc_report [open $build_dir/route_drc.rpt]
 set marker_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 puts "route: $marker_count router violations"
 if {$marker_count > 0} {
+    save_stage $build_dir routed_failed
     error "route: $marker_count violations left by detailed routing"
 }
+
+# The database goes out ahead of extraction, which drops the router's
+# patches.
+save_stage $build_dir routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/routed.spef

@@ -24,6 +24,11 @@ SLICE_MAX_SINK_SLEW := 60
 
 export SLICE_BUILD SLICE_SDC_FUNC SLICE_SDC_SHIFT
 
+# $(call slice_run,SCRIPT,LOG): one stage in a session of its own. A stage
+# can fail after it has saved its database, so a failed session removes its
+# target and the DEF beside it, and the next make runs the stage again.
+slice_run = $(call lay_out,$(1),$(2)) || { rm -f $@ $(@:.odb=.def); exit 1; }
+
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice
 
 synth-slice:     $(SLICE_BUILD)/synth.v
@@ -54,20 +59,20 @@ $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.done ;
 # ---------------------------------------------------------------- floorplan, scan swap, taps and grid
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(call content_stamp,$(SLICE_BUILD)/stamps/floorplan.md5, \
         $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	$(call lay_out,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/floorplan.log)
+	$(call slice_run,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/floorplan.log)
 
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb $(call content_stamp,$(SLICE_BUILD)/stamps/pdn.md5, \
         $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pins.txt $(SLICE_COMMON))
-	$(call lay_out,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/pdn.log)
+	$(call slice_run,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/pdn.log)
 
 # ---------------------------------------------------------------- placement and its reports
 $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/pdn.odb $(call content_stamp,$(SLICE_BUILD)/stamps/place.md5, \
         $(SLICE_FLOW)/place.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	$(call lay_out,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/place.log)
+	$(call slice_run,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/place.log)
 
 $(SLICE_BUILD)/placed_%.rpt: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/report.md5, \
         $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT))
-	REPORT_STAGE=placed REPORT_MODE=$* $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_$*.log)
+	REPORT_STAGE=placed REPORT_MODE=$* $(call slice_run,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_$*.log)
 
 $(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/picture.md5, \
         $(SLICE_FLOW)/picture.tcl flow/common/views.tcl)
@@ -79,32 +84,32 @@ $(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLIC
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/placed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts.md5, \
         $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_FLOW)/slice.mk tools/tools.mk)
 	CTS_ARGS="$(call tree_bounds,$(SLICE_MAX_SKEW),$(SLICE_MAX_SINK_SLEW))" \
-	    $(call lay_out,$(SLICE_FLOW)/cts.tcl,$(SLICE_BUILD)/cts.log)
+	    $(call slice_run,$(SLICE_FLOW)/cts.tcl,$(SLICE_BUILD)/cts.log)
 
 $(SLICE_BUILD)/cts_func.rpt: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts_report.md5, \
         $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	REPORT_STAGE=cts REPORT_MODE=func $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func.log)
+	REPORT_STAGE=cts REPORT_MODE=func $(call slice_run,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func.log)
 
 $(SLICE_BUILD)/cts_func_ff.rpt: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/cts_report.md5, \
         $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
 	REPORT_STAGE=cts REPORT_MODE=func REPORT_CORNER=ff \
-	    $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func_ff.log)
+	    $(call slice_run,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_cts_func_ff.log)
 
 # ---------------------------------------------------------------- global and detailed route
 # grouted.odb is left on the way, after the repair on the global routes.
 $(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/cts.odb $(call content_stamp,$(SLICE_BUILD)/stamps/route.md5, \
         $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	$(call lay_out,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/route.log)
+	$(call slice_run,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/route.log)
 
 # ---------------------------------------------------------------- threshold swaps on the routed database
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/routed.odb $(call content_stamp,$(SLICE_BUILD)/stamps/eco.md5, \
         $(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	$(call lay_out,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/eco.log)
+	$(call slice_run,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/eco.log)
 
 # ---------------------------------------------------------------- fill, final views, GDS and picture
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb $(call content_stamp,$(SLICE_BUILD)/stamps/finish.md5, \
         $(SLICE_FLOW)/finish.tcl $(SLICE_COMMON))
-	$(call lay_out,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/finish.log)
+	$(call slice_run,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/finish.log)
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/stream.md5, \
         $(SLICE_FLOW)/stream.py)
@@ -121,20 +126,20 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_
 # corner's reports carry no corner in their names.
 $(SLICE_BUILD)/final_%.rpt: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/final_report.md5, \
         $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT))
-	REPORT_STAGE=final REPORT_MODE=$* $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*.log)
+	REPORT_STAGE=final REPORT_MODE=$* $(call slice_run,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*.log)
 
 $(SLICE_BUILD)/final_%_ff.rpt: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/final_report.md5, \
         $(SLICE_FLOW)/report.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT))
 	REPORT_STAGE=final REPORT_MODE=$* REPORT_CORNER=ff \
-	    $(call lay_out,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*_ff.log)
+	    $(call slice_run,$(SLICE_FLOW)/report.tcl,$(SLICE_BUILD)/report_final_$*_ff.log)
 
 # ---------------------------------------------------------------- abstract for the top
 # One session for the LEF and one for each corner's timing view, all from
 # the routed slice.
 $(SLICE_BUILD)/sf_slice.lef: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/lef.md5, \
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON))
-	ABSTRACT_CORNER=lef $(call lay_out,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_lef.log)
+	ABSTRACT_CORNER=lef $(call slice_run,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_lef.log)
 
 $(SLICE_BUILD)/sf_slice_%.lib: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/abstract.md5, \
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
-	ABSTRACT_CORNER=$* $(call lay_out,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_$*.log)
+	ABSTRACT_CORNER=$* $(call slice_run,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_$*.log)

@@ -204,12 +204,13 @@ read_sdc $build_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
-write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $build_dir/${top_name}_$corner.lib
-
 # The model carries no arc to the forwarded clock, so its delay from clk is
-# given in the log.
+# given in the log. The check comes ahead of the model, so that a failed
+# session leaves no view that make takes as built.
 with_output_to_variable arrival [list report_arrival -digits 1 [get_ports axi_aclk]]
 if {![regexp {\(axi_aclk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
     error "abstract: no rising arrival at axi_aclk"
 }
 puts "abstract $corner: axi_aclk rises $early to $late ps after clk"
+
+write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $build_dir/${top_name}_$corner.lib

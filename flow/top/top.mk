@@ -30,10 +30,14 @@ ir-top: $(TOP_BUILD)/ir_placement.rpt
 top_env = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) BUMP_MAP=$(BUMP_MAP)
 
-# $(call top_run,SCRIPT,LOG_NAME,EXTRA_ENVIRONMENT)
+# $(call top_run,SCRIPT,LOG_NAME,EXTRA_ENVIRONMENT): one stage in a session
+# of its own. A stage can fail after it has saved its database, so a failed
+# session removes its target and the DEF beside it, and the next make runs
+# the stage again.
 define top_run
 	@mkdir -p $(TOP_BUILD)
-	$(top_env) $(3) $(call lay_out,$(1),$(TOP_BUILD)/$(2).log) || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
+	$(top_env) $(3) $(call lay_out,$(1),$(TOP_BUILD)/$(2).log) \
+	    || { tail -n 30 $(TOP_BUILD)/$(2).log; rm -f $@ $(@:.odb=.def); exit 1; }
 endef
 
 # ---------------------------------------------------------------- floorplan and grid
