@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# report_tables.py : IR, scan, clock and power tables from run reports
+# report_tables.py : IR, clock, power and SLVT tables from run reports
 # ============================================================================
 import argparse
 import json
@@ -70,28 +70,6 @@ def ir_table(path):
         raise ReportError(f"{path}: {len(rows)} placement rows and {len(seen)} of {len(IR_TEXT)} header lines")
     return (rst_table(["contributor", "power"], basis),
             rst_table(["placement", "VDD, worst", "at", "VSS, worst", "at", "result"], rows))
-
-
-# ---------------------------------------------------------------- scan chains
-CHAIN_HEADER = ["chain", "length", "inverted", "first", "last", "top", "latches"]
-
-
-def chain_table(path):
-    lines = [line for line in read_lines(path) if line.strip()]
-    if not lines or lines[0].split("\t") != CHAIN_HEADER:
-        raise ReportError(f"{path}: no chain header")
-    rows = []
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != len(CHAIN_HEADER) or not all(fields[i].isdigit() for i in (0, 1, 2, 5, 6)) \
-                or fields[2] not in ("0", "1"):
-            raise ReportError(f"{path}:{number}: unparsed line: {line}")
-        chain, length, inverted, first, last, top, latches = fields
-        rows.append([chain, f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", f"{int(length):,}",
-                     f"{int(top):,}", latches, "yes" if inverted == "1" else "no"])
-    if [row[0] for row in rows] != [str(index) for index in range(8)]:
-        raise ReportError(f"{path}: chains {[row[0] for row in rows]}, not 0 to 7")
-    return rst_table(["chain", "in", "out", "flops", "in the top", "lockup latches", "inverted"], rows)
 
 
 # ---------------------------------------------------------------- clocks
@@ -194,7 +172,6 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ir", required=True, help="report of the per-placement IR script")
-    parser.add_argument("--chains", required=True, help="scan chain file of the top's placement")
     parser.add_argument("--signoff", required=True, help="folder of the top's whole sign-off run")
     parser.add_argument("--run", required=True, help="run of the layout")
     parser.add_argument("--signoff-run", required=True, help="record of the sign-off run")
@@ -209,8 +186,6 @@ def main():
     blocks = [
         generated_block("ir-power", f"scripts/report_tables.py, {args.run}, ir_placement.rpt", ir_basis),
         generated_block("ir-placements", f"scripts/report_tables.py, {args.run}, ir_placement.rpt", ir_rows),
-        generated_block("scan-chains", f"scripts/report_tables.py, {args.run}, scan_chains.tsv",
-                        chain_table(args.chains)),
         generated_block("clock-arrivals", so_source,
                         clock_table(f"{args.signoff}/report.json", f"{args.signoff}/timing")),
         generated_block("storm-power", so_source, power_table(f"{args.signoff}/report.json")),
