@@ -515,9 +515,9 @@ has two BIRsp input registers, written in turn, so it takes one BIRsp a cycle
 with a registered ready. A BIRsp for a slice whose queue at the top is full
 holds the host's BIRsp registers, and so delays that host's BIRsp to other
 slices as well. The delay is bounded, because every slice retires at least
-one BIRsp in every 6 cycles. The longest gap follows the end of a walk, when
-the 4 open rows are written back and the next BIRsp for that split then
-costs a read-modify-write.
+one BIRsp in every 6 cycles. The longest gap comes when the 4 open rows of a
+walk that has ended are written back between two read-modify-writes, either
+of that split or of another one.
 
 7.4 BISnp credits
 -----------------
@@ -1037,8 +1037,9 @@ shift. A chain holds 14,469 to 14,476 flops and up to 7 lockup latches
 14. Sizing
 ==========
 
-``WAYS`` sets the size. It is 12 and accepted from 6 to 16, and the
-floorplan, the register map and the fail map are given for 12. The cell
+``WAYS`` sets the size. It is 12 and accepted from 6 to 16. The floorplan
+is given for 12, and the register map and the fail map hold every SRAM at
+every accepted size. The cell
 counts of both levels at 12 ways are listed below, at synthesis and as
 routed, beside the estimates that the floorplan was first sized with. SRAMs,
 slices, taps and fillers are not counted.

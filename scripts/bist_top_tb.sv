@@ -13,6 +13,7 @@ module bist_top_tb;
   localparam logic [7:0] BIST_FAIL0 = 8'h0c;
   localparam logic [7:0] BIST_FAIL1 = 8'h10;
   localparam logic [7:0] BIST_FAIL2 = 8'h14;
+  localparam logic [7:0] BIST_FAIL3 = 8'h2c;
 
   logic        clk;
   logic        rst_core_n;
@@ -161,6 +162,7 @@ module bist_top_tb;
     logic [31:0] fail0;
     logic [31:0] fail1;
     logic [31:0] fail2;
+    logic [31:0] fail3;
     logic [1:0]  response;
     logic [77:0] fail_map;
     bit          seen;
@@ -212,9 +214,10 @@ module bist_top_tb;
       axi_read(BIST_FAIL0, fail0, response);
       if (response === 2'b00) axi_read(BIST_FAIL1, fail1, response);
       if (response === 2'b00) axi_read(BIST_FAIL2, fail2, response);
+      if (response === 2'b00) axi_read(BIST_FAIL3, fail3, response);
       fail_map = {fail2[13:0], fail1, fail0};
       if (response !== 2'b00) fault = "a fail map read was not answered OKAY";
-      else if (fail_map !== '0 || fail2[31:14] !== '0) fault = $sformatf("fail map %h", fail_map);
+      else if (fail_map !== '0 || fail2[31:14] !== '0 || fail3 !== '0) fault = $sformatf("fail map %h %h", fail3, fail_map);
     end
 
     if (fault == "") begin
