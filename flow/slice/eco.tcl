@@ -85,6 +85,15 @@ for {set round 1} {$round <= 2} {incr round} {
     set candidates {}
     foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
         set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+
+        # An output port or an SRAM pin has no faster variant, so the
+        # register that launches the path is swapped in its place.
+        if {[llength $cell] == 1} {
+            set end_inst [sta::sta_to_db_inst $cell]
+            if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} {
+                set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
+            }
+        }
         if {[llength $cell] == 1} {
             lappend candidates [sta::sta_to_db_inst $cell] [get_property $end slack]
         }

@@ -59,7 +59,9 @@ scan_enable_repair scan_en 10 -global_routing
 read_constraints
 
 repair_design
-repair_timing -setup -setup_margin 5
+# Detailed routing has taken 15 to 26 ps from the worst paths of the
+# global-route estimate, so the repair keeps 20 ps in hand.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 8
 repair_test_hold 8 scan_en
 detailed_placement
