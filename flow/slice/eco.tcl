@@ -86,12 +86,19 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
         set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
 
-        # An output port or an SRAM pin has no faster variant, so the
-        # register that launches the path is swapped in its place.
+        # An SRAM pin or an output port has no faster variant, so the
+        # register that launches the path is swapped in its place. A
+        # register behind an output port goes no further than LVT, because
+        # each step takes hold margin from the top's registers at FF.
         if {[llength $cell] == 1} {
             set end_inst [sta::sta_to_db_inst $cell]
             if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} {
                 set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
+                set start_inst [sta::sta_to_db_inst $cell]
+                if {$end_inst eq "NULL" && $start_inst ne "NULL"
+                    && ![string match *_ASAP7_75t_R [[$start_inst getMaster] getName]]} {
+                    continue
+                }
             }
         }
         if {[llength $cell] == 1} {
