@@ -21,6 +21,7 @@ module pleat_sf_tb;
   localparam logic [7:0] ADDR_STALE_BIRSPS  = 8'h20;
   localparam logic [7:0] ADDR_READ_OVERRUNS = 8'h24;
   localparam logic [7:0] ADDR_COMMITS       = 8'h28;
+  localparam logic [7:0] ADDR_BIST_FAIL3    = 8'h2C;
   localparam logic [31:0] ID_VALUE          = 32'h5053_4601;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -28,8 +29,16 @@ module pleat_sf_tb;
 
   localparam int MAX_LATENCY = 11;
 
+  // the initialization pass, and 5 cycles of reset synchronizer and ready registers
+  localparam int READY_LIMIT = 256 + 8;
+
   localparam int BIST_RACE_FIRST = 3;
   localparam int BIST_RACE_LAST  = 4;
+
+  // The next walk starts at most 64 cycles after the last walk lookup of the split before it and
+  // the write-back of its 4 open rows. Its first BISnp then reaches the host within the 11 cycles
+  // of any lookup, and the last BISnp of the split before it left after that split's last lookup.
+  localparam int WALK_GAP_LIMIT = 64 + 4 + MAX_LATENCY + 1;
 
   // ---------------------------------------------------------------- clock
   real    period_ns;
@@ -181,6 +190,25 @@ module pleat_sf_tb;
   // answers and results for the snoop_hold checks
   longint      birsp_cycle [HOSTS];
   longint      result_cycle [int];
+
+  // results on mc_ that a commit must follow
+  longint      mc_transfers [SLICES];
+  longint      split_taken [logic [39:0]];
+  longint      results_ahead [logic [39:0]];
+  longint      ahead_cycle [logic [39:0]];
+  logic [47:0] ahead_result [logic [39:0]];
+  bit          noticed [int];
+
+  // walk BISnps of each frame, and the BISnps taken by one traced host
+  longint      walk_first_snoop [logic [39:0]];
+  longint      walk_last_snoop [logic [39:0]];
+  int          traced_host;
+  longint      traced_cycle [$];
+  int          traced_slice [$];
+
+  // expected fail map of the march, from SRAM models built to fail
+  logic [127:0] march_fails;
+  bit           latency_required;
 
   // progress
   longint      last_progress;
@@ -447,8 +475,12 @@ module pleat_sf_tb;
       end
       // a notice (meta 3) is the first of a held result's two transfers
       if (mc_valid[s] && mc_ready[s]) begin
+        int key = int'(data[7:4]) * 65536 + int'(data[23:8]);
         last_progress = cycle;
         if (data[25:24] != META_NOTICE) results_total++;
+        mc_transfers[s]++;
+        if (data[25:24] == META_NOTICE) noticed[key] = 1;
+        else if (noticed.exists(key)) noticed.delete(key);
         model.on_result(s, data);
         agent_result(s, data);
       end
@@ -469,7 +501,15 @@ module pleat_sf_tb;
         logic [63:0] data = host_bisnp_data[64*h +: 64];
         last_progress = cycle;
         model.on_bisnp(h, data);
-        if (data[50]) split_snoop_cycle[h][data[46:1]] = cycle;
+        if (data[50]) begin
+          split_snoop_cycle[h][data[46:1]] = cycle;
+          if (!walk_first_snoop.exists(data[46:7])) walk_first_snoop[data[46:7]] = cycle;
+          walk_last_snoop[data[46:7]] = cycle;
+        end
+        if (h == traced_host) begin
+          traced_cycle.push_back(cycle);
+          traced_slice.push_back(int'(data[49:47]));
+        end
         sn.data = data;
         sn.due = cycle + snoop_delay_min[h] + (snoop_delay_max[h] > snoop_delay_min[h] ?
                  $urandom % (snoop_delay_max[h] - snoop_delay_min[h] + 1) : 0);
@@ -496,15 +536,23 @@ module pleat_sf_tb;
     if (dedup_split_valid) activity = 1;
     if (dedup_split_valid && dedup_split_ready) begin
       last_progress = cycle;
+      split_taken[dedup_split_data[39:0]] = cycle;
       model.on_split(dedup_split_data);
       if (first_split_cycle == 0) first_split_cycle = cycle;
       split_presenting = 0;
       if (probe_on) probe_on = 0;
     end
+    results_before_walk();
     if (dedup_commit_valid) activity = 1;
     if (dedup_commit_valid && dedup_commit_ready) begin
       logic [39:0] frame = dedup_commit_data[39:0];
+      int          s = slice_of({frame, 6'd0});
       last_progress = cycle;
+      if (results_ahead.exists(frame) && mc_transfers[s] < results_ahead[frame])
+        model.fail($sformatf("commit of frame %h left before the result on mc_ of slice %0d at cycle %0d, %0d cycles after its split: %s",
+                             frame, s, ahead_cycle[frame], ahead_cycle[frame] - split_taken[frame], result_text(ahead_result[frame])));
+      split_taken.delete(frame);
+      results_ahead.delete(frame);
       model.on_commit(dedup_commit_data);
       if (frame_pending.exists(frame)) begin
         check_commit_caches(frame, split_writer[frame]);
@@ -517,6 +565,22 @@ module pleat_sf_tb;
 
     if (probe_on && cycle - probe_start > 24) probe_on = 0;
     if (activity) last_activity = cycle;
+  endfunction
+
+  // The walk takes 64 lookups after its split has been taken, so a result that waits on mc_ of
+  // the slice within 64 cycles of the split was looked up before the walk ended. The commit
+  // must follow it, or its notice. A held result whose notice has left is not waited for.
+  function automatic void results_before_walk();
+    foreach (split_taken[frame]) begin
+      int          s = slice_of({frame, 6'd0});
+      logic [47:0] data = mc_data[48*s +: 48];
+      if (cycle - split_taken[frame] <= 64 && mc_valid[s] && !mc_ready[s] &&
+          (data[25:24] == META_NOTICE || !noticed.exists(int'(data[7:4]) * 65536 + int'(data[23:8])))) begin
+        results_ahead[frame] = mc_transfers[s] + 1;
+        ahead_cycle[frame] = cycle;
+        ahead_result[frame] = data;
+      end
+    end
   endfunction
 
   function automatic void record_latency(longint latency, string what);
@@ -712,6 +776,9 @@ module pleat_sf_tb;
     split_random = 0;
     frame_pending.delete();
     probe_on = 0;
+    split_taken.delete();
+    results_ahead.delete();
+    noticed.delete();
     model.reset();
   endfunction
 
@@ -763,6 +830,7 @@ module pleat_sf_tb;
 
   // ---------------------------------------------------------------- AXI4-Lite master
   longint axi_aw_cycle;
+  longint axi_w_cycle;
   longint axi_ar_cycle;
   int     axi_aw_delay;
   int     axi_w_delay;
@@ -799,6 +867,7 @@ module pleat_sf_tb;
       if (axi_wvalid && axi_wready) begin
         w_done = 1;
         axi_wvalid <= 1'b0;
+        axi_w_cycle = cycle;
       end
       if (axi_bvalid && axi_bready && aw_done && w_done) begin
         resp = axi_bresp;
@@ -905,6 +974,13 @@ module pleat_sf_tb;
     logic [31:0] data;
     reg_read(addr, data);
     if (data !== value) model.fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic expect_fail_map(logic [127:0] map, string what);
+    reg_expect(ADDR_BIST_FAIL0, map[31:0], what);
+    reg_expect(ADDR_BIST_FAIL1, map[63:32], what);
+    reg_expect(ADDR_BIST_FAIL2, map[95:64], what);
+    reg_expect(ADDR_BIST_FAIL3, map[127:96], what);
   endtask
 
   function automatic logic [31:0] saturated(int count);
@@ -1026,6 +1102,25 @@ module pleat_sf_tb;
     end
     wait_quiet(2000);
 
+    // Host 0 takes no BISnp while other hosts take over three of its lines in every slice, so
+    // that every slice has three BISnps waiting for it when it takes them again.
+    phase("BISnps of every slice to one host");
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 3; i++) tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(s, 3), 8 + i));
+    wait_quiet(2000);
+    snoop_ready_mode[0] = 2;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 3; i++) tag = enqueue(1 + (3 * s + i) % 15, OP_RD_OWN, line_in(frame_in(s, 3), 8 + i));
+    wait_cycles(100);
+    traced_host = 0;
+    traced_cycle.delete();
+    traced_slice.delete();
+    snoop_ready_mode[0] = 0;
+    wait_cycles(60);
+    traced_host = -1;
+    check_bisnp_turns(0, 3 * SLICES);
+    wait_quiet(4000);
+
     // short random run
     random_traffic(0, 15, 2, 100);
     gen_percent = 30;
@@ -1034,6 +1129,19 @@ module pleat_sf_tb;
     wait_quiet(8000);
     latency_probes(900);
   endtask
+
+  // the traced BISnps came from the slices in turn, one a cycle
+  function automatic void check_bisnp_turns(int h, int count);
+    bit    in_turn = traced_cycle.size() == count;
+    string order = "";
+    for (int k = 1; k < traced_cycle.size(); k++)
+      if (traced_cycle[k] != traced_cycle[k - 1] + 1 || traced_slice[k] != (traced_slice[k - 1] + 1) % SLICES) in_turn = 0;
+    if (!in_turn) begin
+      foreach (traced_cycle[k]) order = {order, $sformatf(" %0d@%0d", traced_slice[k], traced_cycle[k] - traced_cycle[0])};
+      model.fail($sformatf("%0d BISnps to host %0d did not come from the slices in turn at one a cycle (%0d expected), slice@cycle:%s",
+                           traced_cycle.size(), h, count, order));
+    end
+  endfunction
 
   // ---------------------------------------------------------------- throughput
   task automatic test_workload();
@@ -1491,7 +1599,63 @@ module pleat_sf_tb;
       for (int h = 0; h < HOSTS; h++) birsp_wrong_generation[h] = 0;
     end
     expect_counters("after every split slot was taken twice");
+    walk_gap_phases();
     latency_probes(900);
+  endtask
+
+  // Eight hosts share every line of the first frame and one host a line of the second, both of
+  // slice 5. The answers to the first walk are held until it has sent all its BISnps, and then
+  // come in one every n cycles.
+  task automatic walk_gap_phases();
+    logic [15:0] tag;
+    for (int n = 1; n <= 2; n++) begin
+      logic [39:0] first = frame_in(5, 700 + 8 * n);
+      logic [39:0] second = frame_in(5, 704 + 8 * n);
+      int          answer = 0;
+      int          waited = 0;
+      bit          walked = 0;
+      longint      gap;
+
+      phase($sformatf("next walk with answers of the last one every %0d cycles", n));
+      for (int i = 0; i < 64; i++)
+        for (int h = 1; h <= 8; h++) tag = enqueue(h, OP_RD_SHARED, line_in(first, i));
+      tag = enqueue(9, OP_RD_SHARED, line_in(second, 0));
+      wait_quiet(8000);
+      for (int h = 1; h <= 8; h++) begin
+        snoop_delay_min[h] = 1000000;
+        snoop_delay_max[h] = 1000000;
+      end
+      queue_split(first, 0);
+      queue_split(second, 0);
+      while (!walked && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+        walked = 1;
+        for (int h = 1; h <= 8; h++) if (snoops[h].size() < 64) walked = 0;
+      end
+      if (!walked) model.fail($sformatf("the walk of frame %h sent too few BISnps", first));
+
+      // answers in line order, one every n cycles over all eight hosts
+      for (int i = 0; i < 64; i++)
+        for (int h = 1; h <= 8; h++)
+          foreach (snoops[h][k])
+            if (snoops[h][k].data[46:1] == line_in(first, i)) snoops[h][k].due = cycle + 1 + n * answer++;
+      while (frame_pending.exists(second) && waited < 4000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!walk_last_snoop.exists(first) || !walk_first_snoop.exists(second)) begin
+        model.fail($sformatf("no walk BISnp of frame %h or %h", first, second));
+      end else begin
+        gap = walk_first_snoop[second] - walk_last_snoop[first];
+        phase($sformatf("next walk %0d cycles after the last", gap));
+        if (gap > WALK_GAP_LIMIT)
+          model.fail($sformatf("walk of frame %h began %0d cycles after the last BISnp of frame %h, with answers one every %0d cycles (at most %0d)",
+                               second, gap, first, n, WALK_GAP_LIMIT));
+      end
+      set_snoop_delay(1, 6);
+      wait_quiet(8000);
+    end
   endtask
 
   // ---------------------------------------------------------------- BIST
@@ -1515,10 +1679,14 @@ module pleat_sf_tb;
       model.fail($sformatf("BIST ended %0d cycles after its start, less than the march of %0d rows", cycle - bist_start, SETS));
     wait_status(32'h0003_FFFF, 32'h0003_F03F, 400, status);
     if (status[23:18] != 0) model.fail($sformatf("BIST start refused after the reset: STATUS %h", status));
-    reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after BIST");
-    reg_expect(ADDR_BIST_FAIL1, 32'h0, "fail map after BIST");
-    reg_expect(ADDR_BIST_FAIL2, 32'h0, "fail map after BIST");
+    expect_fail_map(march_fails, "fail map after BIST");
     wait_ready();
+
+    // SRAM models that fail the march serve no traffic
+    if (march_fails != 0) begin
+      latency_required = 0;
+      return;
+    end
 
     // traffic with a split pending, then a refused start
     for (int i = 0; i < 8; i++) tag = enqueue(i, OP_RD_SHARED, line_in(frame, i));
@@ -1539,7 +1707,7 @@ module pleat_sf_tb;
     wait_cycles(400);
     traffic_off();
     wait_quiet(8000);
-    reg_expect(ADDR_BIST_FAIL0, 32'h0, "fail map after a refused start");
+    expect_fail_map('0, "fail map after a refused start");
     expect_counters("after a refused start");
 
     // A first read close to the start, before or after it. Every slice either marches or refuses,
@@ -1587,6 +1755,26 @@ module pleat_sf_tb;
     if (status[17:12] != 0 && status[17:12] != 6'h3F) model.fail($sformatf("%s: slices disagree on BIST, STATUS %h", what, status));
     reg_expect(ADDR_BIST_FAIL0, 32'h0, what);
     reg_expect(ADDR_BIST_FAIL2, 32'h0, what);
+  endtask
+
+  // A CONTROL write made before the core reset asserts leaves nothing behind it. The ports are
+  // ready at the end of the initialization pass, and fresh lines of the injection slice read clean.
+  task automatic control_write_lost(string what, int s);
+    logic [15:0] tag;
+    wait_ready();
+    if (cycle - core_release > READY_LIMIT)
+      model.fail($sformatf("%s: ports ready %0d cycles after the core reset ended", what, cycle - core_release));
+    reg_expect(ADDR_STATUS, 32'h0000_003F, what);
+    if (s >= 0) begin
+      for (int i = 0; i < 2; i++) begin
+        logic [45:0] line = line_in(frame_in(s, 260 + 4 * i), 4 + i);
+        tag = enqueue(2, OP_RD_SHARED, line);
+        wait_quiet(1000);
+        tag = enqueue(3, OP_RD_SHARED, line);
+        wait_quiet(1000);
+      end
+      expect_counters(what);
+    end
   endtask
 
   task automatic core_reset_at(longint start, int offset);
@@ -1655,21 +1843,30 @@ module pleat_sf_tb;
     reg_expect(ADDR_ID, ID_VALUE, "first read after both resets");
     wait_ready();
 
-    // a core reset in each cycle of a CONTROL write and of a register read
+    // A core reset half a cycle after the W handshake of a BIST start or an error injection, or
+    // 1 to 3 cycles later, and a core reset in each cycle of a register read
     for (int offset = 0; offset < 4; offset++) begin
-      phase($sformatf("core reset %0d cycles into a CONTROL write", offset));
-      axi_aw_cycle = 0;
-      fork
-        axi_write(ADDR_CONTROL, 32'h1, 4'hF, resp, done);
-        begin
-          while (axi_aw_cycle == 0) @(negedge clk);
-          core_reset_at(axi_aw_cycle, offset);
-        end
-      join
-      if (!done || resp != RESP_OKAY) model.fail($sformatf("CONTROL write across a core reset at offset %0d ended %0d %b", offset, done, resp));
-      bist_outcome($sformatf("core reset %0d cycles into a CONTROL write", offset));
-      core_reset(16);
-      wait_ready();
+      for (int inject = 0; inject < 2; inject++) begin
+        int          s = 1 + offset;
+        logic [31:0] control = inject ? 32'h2000 | 32'(s) << 8 : 32'h1;
+        string       what = $sformatf("core reset %0d cycles after the data of CONTROL %h", offset, control);
+        phase(what);
+        axi_w_cycle = 0;
+        fork
+          axi_write(ADDR_CONTROL, control, 4'hF, resp, done);
+          begin
+            while (axi_w_cycle == 0) @(negedge clk);
+            while (cycle < axi_w_cycle + offset) @(negedge clk);
+            rst_core_n = 1'b0;
+            flush_core();
+            wait_cycles(16);
+            rst_core_n = 1'b1;
+            core_release = cycle;
+          end
+        join
+        if (!done || resp != RESP_OKAY) model.fail($sformatf("%s: the write ended %0d %b", what, done, resp));
+        control_write_lost(what, inject ? s : -1);
+      end
     end
     for (int offset = 0; offset < 4; offset++) begin
       phase($sformatf("core reset %0d cycles into a register read", offset));
@@ -1727,18 +1924,21 @@ module pleat_sf_tb;
     bit          done;
     logic [39:0] frame;
     logic [45:0] line;
-    logic [7:0]  unmapped [5] = '{8'h2C, 8'h30, 8'h80, 8'hFC, 8'h02};
+    logic [7:0]  unmapped [5] = '{8'h30, 8'h34, 8'h80, 8'hFC, 8'h02};
 
     reg_expect(ADDR_ID, ID_VALUE, "ID");
     reg_expect(ADDR_STATUS, 32'h0000_003F, "STATUS after the reset");
     reg_expect(ADDR_BIST_FAIL0, 32'h0, "BIST_FAIL0 after the reset");
     reg_expect(ADDR_BIST_FAIL1, 32'h0, "BIST_FAIL1 after the reset");
     reg_expect(ADDR_BIST_FAIL2, 32'h0, "BIST_FAIL2 after the reset");
+    reg_expect(ADDR_BIST_FAIL3, 32'h0, "BIST_FAIL3 after the reset");
     expect_counters("after the reset");
 
     // writes that change nothing
     reg_write(ADDR_ID, 32'h0);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_BIST_FAIL3, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_FAIL3, 32'h0, "BIST_FAIL3 after a write");
 
     // single-bit error in slice 2
     reg_write(ADDR_CONTROL, 32'h0000_1200);
@@ -2092,7 +2292,6 @@ module pleat_sf_tb;
     logic [15:0] tag;
     logic [39:0] frame = frame_in(0, 160);
     logic [15:0] parked_tag [6];
-    longint      result_cycle;
 
     for (int i = 0; i < 8; i++) tag = enqueue(8 + i, OP_RD_SHARED, line_in(frame, i));
     for (int s = 1; s < SLICES; s++) tag = enqueue(s, OP_RD_SHARED, line_in(frame_in(s, 160), 2));
@@ -2219,13 +2418,16 @@ module pleat_sf_tb;
       wait_quiet(4000);
     end
 
-    // A read sent before one split's commit is looked up after it, just behind the walk of a
-    // second split that frees a way of the full set. The result shows the second walk first,
-    // and the BISnps of the committed split show that its walk came first too.
+    // A read sent before one split's commit is looked up after it, behind the walk of a second
+    // split that frees a way of the full set. The read waits at the intake behind a read of the
+    // same host and set, which waits while that host owes an answer to an ownership snoop in the
+    // set. The result shows the second walk first, and the BISnps of the committed split show
+    // that its walk came first too.
     begin
       logic [39:0] second = frame_in(4, 3000);
       logic [39:0] first = second + 40'(24 * 20);
       logic [45:0] freed = line_in(second, 17);
+      logic [45:0] owned = line_in(second + 40'(24), 17);
       logic [15:0] read_tag;
       int          waited = 0;
 
@@ -2233,15 +2435,15 @@ module pleat_sf_tb;
       tag = enqueue(2, OP_RD_SHARED, freed);
       wait_quiet(2000);
       for (int k = 1; k <= 11; k++) tag = enqueue(4 + k % 4, OP_RD_SHARED, line_in(second + 40'(24 * k), 17));
+      tag = enqueue(11, OP_RD_SHARED, owned);
       wait_quiet(3000);
       snoop_delay_min[2] = 400;
       snoop_delay_max[2] = 400;
-
-      // results of slice 4 held, so that reads and releases wait while the walks go on
-      mc_mode[4] = 2;
-      for (int h = 12; h < 16; h++)
-        for (int i = 0; i < 6; i++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(frame_in(4, 3100 + h), i));
-      wait_cycles(40);
+      snoop_delay_min[11] = 250;
+      snoop_delay_max[11] = 250;
+      tag = enqueue(10, OP_RD_OWN, owned);
+      wait_cycles(20);
+      tag = enqueue(11, OP_RD_SHARED, line_in(second + 40'(48), 17));
       queue_split(first, 0);
       queue_split(second, 5);
       wait_cycles(4);
@@ -2254,8 +2456,7 @@ module pleat_sf_tb;
       if (!model.outstanding.exists(11 * 65536 + int'(read_tag)) ||
           model.outstanding[11 * 65536 + int'(read_tag)].sent >= commit_cycle[first])
         model.fail($sformatf("the read of frame %h was not outstanding across its commit", first));
-      mc_mode[4] = 0;
-      wait_result(11, read_tag, 400);
+      wait_result(11, read_tag, 600);
       set_snoop_delay(1, 6);
       wait_quiet(6000);
     end
@@ -2298,6 +2499,44 @@ module pleat_sf_tb;
       wait_result(14, replay_tag, 2000);
       set_snoop_delay(1, 6);
       wait_quiet(8000);
+    end
+
+    // A write-back of a line of the frame is looked up before the split and its result waits on
+    // mc_, first from a host other than the writer and then from the writer. The walk finds no
+    // entry, so only the result can hold the commit back.
+    for (int own = 0; own < 2; own++) begin
+      logic [39:0] frame = frame_in(2, 3300 + 4 * own);
+      logic [45:0] line = line_in(frame, 9);
+      int          writer = 6;
+      int          host = own ? writer : 3;
+      int          key;
+      longint      offered = 0;
+      longint      released;
+
+      phase(own ? "writer's write-back held on mc_ across its split" : "write-back held on mc_ across a split");
+      dirty_percent = 100;
+      tag = enqueue(host, OP_RD_OWN, line);
+      wait_quiet(2000);
+      dirty_percent = 50;
+      mc_mode[2] = 2;
+      wait_cycles(2);
+      tag = enqueue(host, OP_WR_BACK, line);
+      key = host * 65536 + int'(tag);
+      wait_cycles(38);
+      queue_split(frame, writer);
+      for (int k = 0; k < 400; k++) begin
+        if (dedup_commit_valid && offered == 0) offered = cycle;
+        wait_cycles(1);
+      end
+      if (offered != 0)
+        model.fail($sformatf("commit of frame %h offered at cycle %0d while the WR_BACK of host %0d waited on mc_ of slice 2",
+                             frame, offered, host));
+      mc_mode[2] = 0;
+      released = cycle;
+      while (frame_pending.exists(frame) && cycle - released < 1000) wait_cycles(1);
+      if (!result_cycle.exists(key) || !commit_cycle.exists(frame) || commit_cycle[frame] <= result_cycle[key])
+        model.fail($sformatf("commit of frame %h did not follow the WR_BACK result of host %0d on mc_", frame, host));
+      wait_quiet(4000);
     end
 
     // commit ready toggling with traffic
@@ -2455,6 +2694,8 @@ module pleat_sf_tb;
     split_percent = 10;
     split_tag = 20'h1_0000;
     probe_on = 0;
+    traced_host = -1;
+    for (int s = 0; s < SLICES; s++) mc_transfers[s] = 0;
     probe_key = 0;
     probe_start = 0;
     probe_slice = 0;
@@ -2465,11 +2706,16 @@ module pleat_sf_tb;
     last_progress = 0;
     results_total = 0;
     axi_aw_cycle = 0;
+    axi_w_cycle = 0;
     axi_ar_cycle = 0;
     axi_aw_delay = 0;
     axi_w_delay = 0;
     axi_ready_delay = 0;
     watchdog_cycles = 60000;
+
+    march_fails = '0;
+    void'($value$plusargs("march_fails=%h", march_fails));
+    latency_required = 1;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -2518,7 +2764,7 @@ module pleat_sf_tb;
     traffic_off();
     wait_quiet(20000);
     model.final_check();
-    if (latency_count == 0) model.fail("no contention-free request was measured");
+    if (latency_required && latency_count == 0) model.fail("no contention-free request was measured");
     finish_run();
   end
 
