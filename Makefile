@@ -20,6 +20,7 @@ include flow/common/release.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include scripts/storm_seeds.mk
+include scripts/bist_ways.mk
 include scripts/size.mk
 include scripts/integration.mk
 include model/model.mk
