@@ -624,7 +624,115 @@ and both are closed by the same fix.
      - test=workload (storm figure), the seed sweep of the storm
        throughput run record
 
-6. Checked without a fault
+6. Findings at the ports on the held-result RTL
+===============================================
+
+The cases below were found at the top's ports on the RTL of commit a3f4339,
+by tests written from the interface and by reading the RTL against the
+accepted sizes, and then in a review of their fixes. Each fix has a
+directed phase that failed before it (testbench known misses, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - Host x holds line L of frame F and sends ``WR_BACK`` of L while
+       ``mc_ready`` of F's slice is low. The lookup frees the entry and
+       the result waits in the block. A split of F follows, its walk finds
+       no entry of L, nothing is owed a BIRsp, and the commit transfers
+       while the ``WR_BACK`` result still waits. The dedup engine remaps F
+       before the write-back reaches memory. The fix of F2 was not in the
+       RTL.
+     - serious
+     - The slice counts the results of its lookups from stage 8 until they
+       leave it, and offers the commit only when those counted as the slot
+       was chosen have left. The top counts the results of that slice held
+       in its result port when it first sees the commit and opens the
+       commit only when they have transferred on ``mc_``.
+     - test=commit_hold (write-back held on ``mc_`` across a split, of
+       another host and of the writer), and a check of every commit in
+       every run
+   * - D2
+     - Host 0 holds three lines in every slice and holds its BISnp ready
+       low while other hosts take the 18 lines. When the ready rises, each
+       slice sends two BISnps in a row, and the last six come one every
+       two cycles. A buffer that lost a host's arbitration withdrew its
+       offer to that host for a cycle.
+     - minor
+     - A buffer keeps its entry on offer to every host that had room and
+       did not take it, and offers an entry to a host only where it is the
+       oldest one pending for that host.
+     - test=smoke (BISnps of every slice to one host)
+   * - D3
+     - A ``CONTROL`` write (BIST start or error injection) is followed 0 to
+       3 cycles after its W handshake by the core reset. The level rose
+       one ``clk_axi`` cycle after the write was held, after the reset
+       had stopped ``clk_axi``, so BIST ran or the error was injected
+       after the reset.
+     - minor
+     - The levels rise on the ``clk_axi`` edge that takes the later half
+       of the write, so a reset after it finds them high already or finds
+       the pulse in core registers that it clears.
+     - test=resets (core reset 0.5 to 3.5 cycles after a ``CONTROL``
+       write)
+   * - D4
+     - Eight hosts share every line of frame A, and their answers to its
+       walk arrive one every one or two cycles. Each answer of A costs a
+       read-modify-write of the acknowledgment SRAM, and the next walk
+       waited for a cycle with none under way, 989 and 1,043 cycles after
+       the last BISnp of A.
+     - serious
+     - The walk start needs no SRAM cycle and no longer waits. The
+       write-back of open rows may start in the write cycle of a
+       read-modify-write and holds off the next read.
+     - test=birsp (next walk with answers of the last one every 1 and 2
+       cycles)
+   * - D5
+     - At 16 ways the fail map has 102 bits and the registers showed 96,
+       so a march failure in ways 11 to 15 or the acknowledgment SRAM of
+       slice 5 left the fail registers clear. The fix of F6 was not in the
+       RTL.
+     - minor
+     - The map is sized from ``WAYS``, and ``BIST_FAIL3`` (0x2C) holds its
+       bits 101:96.
+     - ``make bist-ways`` at 6, 12 and 16 ways, test=regs, test=bist
+   * - D6
+     - The fix of D2 holds a slice's entry for a host that lost its
+       arbitration for up to five cycles, and newer entries of that slice
+       for other hosts wait behind it. One slice's 24 BISnps to a host
+       with no other traffic took 142 cycles against 86 before, and the
+       storm figure over seeds 1 to 24 went from 4.615 to 5.007 (mean
+       4.866) to 4.442 to 5.041 (mean 4.852).
+     - minor
+     - None. A second offer register in each slice would double the 64-bit
+       offer paths across the band. Listed with the storm goal.
+     - ``make storm-seeds``
+   * - D7
+     - The slice takes a new count of results ahead of the commit each
+       time it finds the chosen slot busy with BI entries. A stream of
+       evictions that snoop only the writer, with ``mc_`` held, can keep
+       the commit waiting as long as ``mc_`` is held.
+     - minor
+     - None. The commit waits for ``mc_`` in any case, and each count
+       falls once ``mc_`` takes results.
+     - not covered by a directed test
+   * - D8
+     - The testbench's hosts send a BIRsp once their release of the
+       snooped line has completed, not after every earlier ``WR_BACK`` and
+       ``CLEAN_EVICT`` as interface section 3.3 requires, so they answer
+       sooner than a conforming host may.
+     - minor
+     - None. The RTL counts an answer whenever it comes, and the storm
+       figure rests on these hosts (specification section 12.3).
+     - not covered
+
+7. Checked without a fault
 ==========================
 
 The budgets below were recomputed and showed no failing case.

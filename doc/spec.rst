@@ -1258,6 +1258,9 @@ section 6.3                     the intake reserves a BI entry and BISnp room fo
 section 7.2                     the commit point is the transfer on
                                 ``dedup_commit_``, and parked reads replay only
                                 after it
+section 7.2                     the commit is offered only after every lookup
+                                result of the slice made before it has
+                                transferred on ``mc_``
 section 7.2                     releases are never parked
 section 7.2                     parked reads leave in park order, and a read of a
                                 frame with reads still parked parks behind them
@@ -1343,6 +1346,24 @@ acknowledgment, the result after a notice
 repeats only those and its meta, and the
 intake compares only the set (section
 7.5)
+the commit waits until every result of a   finding D1, a ``WR_BACK`` result held on
+lookup before it has transferred on        ``mc_`` after the commit (Pleat-SF design
+``mc_`` (section 7.2)                      review, section 6)
+the dedup commit output register loads     the clock gate enable from
+only while empty, so commits leave at      ``dedup_commit_ready``, met by 3.2 ps in
+most one every two cycles                  run T13 and missed by 45 to 88 ps in
+                                           trial layouts of a changed top
+a BISnp buffer keeps its entry on offer    finding D2, BISnps of several slices to
+to every host that has not taken it        one host out of round-robin order
+(section 7.4)
+``CONTROL`` takes effect on the            finding D3, a ``CONTROL`` write acting
+``clk_axi`` edge of the write's later      after a core reset
+half (section 2.3)
+the next walk and the write-back of open   finding D4, a walk held for 1,000 cycles
+rows no longer wait for a quiet            by answers for the split before it
+acknowledgment SRAM (section 7.2)
+a fail map sized from ``WAYS`` and         finding D5, six SRAMs missing from the
+``BIST_FAIL3``                             fail map at 16 ways
 =========================================  ===========================================
 
 
