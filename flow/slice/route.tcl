@@ -59,8 +59,9 @@ scan_enable_repair scan_en 10 -global_routing
 read_constraints
 
 repair_design
-# Detailed routing has taken 15 to 26 ps from the worst paths of the
-# global-route estimate, so the repair keeps 20 ps in hand.
+# The worst paths stay about 25 ps short here at any margin, for the ECO
+# stage. The wider margin reaches the gated outputs fed from rst_n across
+# the slice, which have no register at their end for the ECO to swap.
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 8
 repair_test_hold 8 scan_en
