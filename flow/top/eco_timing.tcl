@@ -332,12 +332,25 @@ puts "eco: wires taken off $rewired changed nets"
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion.rpt
 
-route_detail $build_dir/eco_timing_drc.rpt
+# The first pass is kept to 6 iterations. Markers that outlast them sit
+# between nets that the retries below route again from the start, and in
+# one layout the shorts stood at 1,005 from the third iteration to the
+# eighth.
+detailed_route \
+    -output_drc $build_dir/eco_timing_drc.rpt \
+    -droute_end_iter 6 \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
 
 # Markers that two calls leave in place sit between nets that the router
 # keeps on the same M7 tracks over a slice (two shorts of long runs over
 # u_slice_5 after the straight clock runs of the first ECO stage). Those
 # nets lose their wires and guides and are routed again from the start.
+# A slice run among them also loses the wide spacing. In one layout four
+# output runs of u_slice_0 and u_slice_2, each on the M7 track of an input
+# run of the same slice (rst_n, split_data), kept 1,340 shorts with it.
+# The later repairs read their coupling as extracted.
 proc marked_nets {report} {
     set stream [open $report]
     set text [read $stream]
@@ -357,12 +370,21 @@ for {set retry 1} {$retry <= 2} {incr retry} {
         break
     }
     global_route -start_incremental
+    set plain 0
     foreach name $names {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr plain
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    puts "eco: $plain slice runs at router markers back to the normal spacing"
     global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion_retry.rpt
     route_detail $build_dir/eco_timing_drc.rpt
     puts "eco: [llength $names] nets at router markers routed again, retry $retry"
