@@ -1031,8 +1031,10 @@ every slice entry and between slices, and wherever it changes clock edge.
 The last slice drives ``scan_out`` without a latch. No chain ends
 on a synchronizer's first stage. Clock gates use the ICG behind
 ``sf_clock_gate``, whose test enable is ``scan_en``, so every gate is open in
-shift. A chain holds 14,469 to 14,476 flops and up to 7 lockup latches
-(49 latches in all), so one load takes about 145 us at 100 MHz.
+shift. In the layout of runs T14 and S9 a chain holds 15,646 or 15,647
+flops and 6 or 7 lockup latches (49 latches in all), as traced through the
+final netlists (Pleat-SF integration notes, section 7.1), so one load takes
+about 157 us at 100 MHz.
 
 14. Sizing
 ==========
