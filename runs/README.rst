@@ -44,6 +44,16 @@ T11     pleat_sf  last repair   -28.33       -196        +4.4        0         0
 S8      sf_slice  ECO           +2.1         0.0         +7.5        0         0      32,207 die   ``closure.rst``
 T12     pleat_sf  final ECO     0.00         0.00        +4.3        0         0      see record   ``closure.rst``
 T13     pleat_sf  final ECO     0.00         0.00        +4.29       0         0      see record   ``port_skew.rst``
+S9a     sf_slice  ECO           -21.5        see record  +11.4       0         0      32,207 die   ``port_faults.rst``
+S9b     sf_slice  ECO           -13.2        see record  n/a         0         0      32,207 die   ``port_faults.rst``
+S9c     sf_slice  ECO           -21.0        -118.2      +13.2       0         0      32,207 die   ``port_faults.rst``
+S9d     sf_slice  ECO           -7.1         -9.0        +11.4       0         0      32,207 die   ``port_faults.rst``
+S9e     sf_slice  ECO           -13.8        -23.6       +11.4       0         0      32,207 die   ``port_faults.rst``
+S9f     sf_slice  ECO           -18.5        -83.9       +11.4       0         0      32,207 die   ``port_faults.rst``
+S9      sf_slice  ECO           -7.1         -9.0        +11.4       0         0      32,207 die   ``port_faults.rst``
+T14a    pleat_sf  final ECO     +2.6         0.0         +23.1       0         0      see record   ``port_faults.rst``
+T14b    pleat_sf  timing ECO    n/a          n/a         n/a         0         1,340  see record   ``port_faults.rst``
+T14     pleat_sf  final ECO     0.00         0.00        +25.6       0         0      see record   ``port_faults.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -65,7 +75,12 @@ routing, T11b at global route). Runs S7 and T11 are both levels of commit
 the ECO stages of commit e71a530, whose setup and hold pass sign-off's
 slack check at both levels. Run T13 is the top of commit a576120, with
 straight clock runs at the least width and the strip aligned run by run
-on sign-off's extraction, on the slice of run S8.
+on sign-off's extraction, on the slice of run S8. Runs S9 and T14 are both
+levels of the RTL that mends findings D1 to D5 of the design review, with
+the flow of commit 50cda9f; S9a to S9f, T14a and T14b are the trials that
+decided its flow changes. The router's figures of S9 read -7.1 ps, where
+sign-off's slack check reads +2.9 ps; the slice's whole sign-off run is in
+``port_faults.rst``.
 
 2. Sign-off of run S5
 =====================

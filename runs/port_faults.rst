@@ -89,7 +89,33 @@ with the wide spacing kept. They now drop the wide spacing of a run at a
 marker, and the first pass stops after 6 iterations, since its markers go
 to the retries anyway.
 
-4. Not checked
+4. Sign-off
+===========
+
+The whole sign-off run of run S9 (``signoff run signoff/sf_slice.toml
+--record``, from a checkout of commit 83894df with the layout that make
+built) gave SIGNOFF PASS in 66 minutes. Its summary lines are below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 614 s
+   PASS  electrical   13 of 13 items passed, 594 s
+   PASS  bench        15 of 15 items passed, 613 s
+   PASS  coverage     3 of 3 items passed, 665 s
+   PASS  mutants      2 of 2 items passed, 1879 s
+   PASS  drc          3 of 3 items passed, 1516 s
+   PASS  lvs          7 of 7 items passed, 531 s
+   PASS  ir           2 of 2 items passed, 3946 s
+   figures: setup_slack_ns=0.002908 hold_slack_ns=0.007449 power_mw=62.936
+            bench_storm_lookups_per_cycle=4.712 synth_cells=65250
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 26 of 30 mutants and 19 of 20 in control logic.
+The layouts were built before two changes to comments alone, in
+``flow/slice/route.tcl`` (commit 18bcee9) and ``flow/top/eco_timing.tcl``
+(commit 50cda9f).
+
+5. Not checked
 ==============
 
 The trial layouts were judged by the router's reports, and S9d and S9 also

@@ -19,22 +19,22 @@ pleat_sf,setup_slack_ns,0.002755
 pleat_sf,synth_cells,71778
 pleat_sf,timed_endpoints,107482
 pleat_sf,wire_length_um,1.54391e+06
-sf_slice,bench_cycles,7546
+sf_slice,bench_cycles,7483
 sf_slice,bench_lookups_per_cycle,5.984
 sf_slice,bench_max_latency_cycles,11
-sf_slice,bench_oneway_lookups_per_cycle,0.67
-sf_slice,bench_storm_end_ns,4966.8
-sf_slice,bench_storm_lookups_per_cycle,4.834
+sf_slice,bench_oneway_lookups_per_cycle,0.652
+sf_slice,bench_storm_end_ns,4958.6
+sf_slice,bench_storm_lookups_per_cycle,4.712
 sf_slice,bench_storm_start_ns,4248.7
-sf_slice,cell_area_um2,12725.6
+sf_slice,cell_area_um2,12678.6
 sf_slice,core_area_um2,32206.6
 sf_slice,die_area_um2,32206.6
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,1
-sf_slice,hold_slack_ns,0.007329
+sf_slice,hold_slack_ns,0.007449
 sf_slice,period_ns,0.909
-sf_slice,power_mw,63.265
-sf_slice,setup_slack_ns,0.004799
-sf_slice,synth_cells,65617
-sf_slice,timed_endpoints,87297
-sf_slice,wire_length_um,621972
+sf_slice,power_mw,62.936
+sf_slice,setup_slack_ns,0.002908
+sf_slice,synth_cells,65250
+sf_slice,timed_endpoints,87342
+sf_slice,wire_length_um,617022
