@@ -1271,6 +1271,31 @@ module pleat_sf_tb;
     for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_OWN, line_in(frame, 20));
     wait_quiet(4000);
 
+    // the same run in every way of slice 0, each line in a fresh set that starts at its way
+    phase("a run of updates to each way of slice 0");
+    for (int way = 0; way < WAYS; way++) begin
+      logic [39:0] zero = frame_in(0, 30);
+      int          index = ((way - int'(zero[2:1]) * 64 % WAYS) % WAYS + WAYS) % WAYS;
+      for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_SHARED, line_in(zero, index));
+      wait_quiet(2000);
+      for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_CLEAN_EVICT, line_in(zero, index));
+      wait_quiet(2000);
+      for (int h = 0; h < HOSTS; h++) tag = enqueue(h, OP_RD_OWN, line_in(zero, index));
+      wait_quiet(4000);
+    end
+
+    // Writes spread over the ways must beat the one-way bound of a lookup every two cycles. A
+    // free count of a buffer left short by the merged writes above would hold the slice below it.
+    begin
+      longint start = cycle;
+      for (int i = 0; i < 64; i++) tag = enqueue(i % HOSTS, OP_RD_SHARED, line_in(frame_in(0, 34), i));
+      wait_quiet(4000);
+      phase($sformatf("64 reads of a fresh frame of slice 0 in %0d cycles", cycle - start));
+      if (cycle - start > 2 * 64 + MAX_LATENCY)
+        model.fail($sformatf("64 reads of a fresh frame of slice 0 took %0d cycles after the runs of updates (at most %0d)",
+                             cycle - start, 2 * 64 + MAX_LATENCY));
+    end
+
     // the lines of a fresh frame spread over the ways
     for (int i = 0; i < 64; i++) tag = enqueue(i % HOSTS, OP_RD_SHARED, line_in(frame_in(2, 40), i));
     wait_quiet(4000);
@@ -1600,6 +1625,7 @@ module pleat_sf_tb;
     end
     expect_counters("after every split slot was taken twice");
     walk_gap_phases();
+    late_answer_phase();
     latency_probes(900);
   endtask
 
@@ -1656,6 +1682,54 @@ module pleat_sf_tb;
       set_snoop_delay(1, 6);
       wait_quiet(8000);
     end
+  endtask
+
+  // Eight hosts share every line of a frame of slice 0 and one host a line of a second frame
+  // there. The answers to the first walk are held until the second walk has begun, so that each
+  // costs a read-modify-write. They then come 32 at once, four lines from all eight hosts, with
+  // gaps of 81 to 95 cycles, so that the slice's BIRsp queue fills from different idle times.
+  task automatic late_answer_phase();
+    logic [15:0] tag;
+    logic [39:0] first = frame_in(0, 740);
+    logic [39:0] second = frame_in(0, 744);
+    longint      start;
+    int          waited = 0;
+
+    phase("late answers of a walked split in groups, slice 0");
+    for (int i = 0; i < 64; i++)
+      for (int h = 1; h <= 8; h++) tag = enqueue(h, OP_RD_SHARED, line_in(first, i));
+    tag = enqueue(9, OP_RD_SHARED, line_in(second, 0));
+    wait_quiet(8000);
+    for (int h = 1; h <= 8; h++) begin
+      snoop_delay_min[h] = 1000000;
+      snoop_delay_max[h] = 1000000;
+    end
+    queue_split(first, 0);
+    queue_split(second, 0);
+    while (!walk_first_snoop.exists(second) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!walk_first_snoop.exists(second))
+      model.fail($sformatf("walk of frame %h did not begin while the answers of frame %h were held", second, first));
+
+    // groups of four lines
+    start = cycle;
+    for (int h = 1; h <= 8; h++)
+      foreach (snoops[h][k]) begin
+        int group = int'(snoops[h][k].data[6:1]) / 4;
+        snoops[h][k].due = start + 1 + 80 * group + group * (group + 1) / 2;
+      end
+    waited = 0;
+    while (frame_pending.exists(first) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (frame_pending.exists(first))
+      model.fail($sformatf("split of frame %h not committed %0d cycles after its 512 answers began", first, waited));
+    set_snoop_delay(1, 6);
+    wait_quiet(8000);
+    expect_counters("after late answers in groups");
   endtask
 
   // ---------------------------------------------------------------- BIST
