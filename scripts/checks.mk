@@ -60,19 +60,21 @@ check-vt-bad: $(CHECK_SLICE_NETLIST)
 	! python3 scripts/vt_share.py $< 5
 
 # ---------------------------------------------------------------- routed slack
-# Setup and hold of the routed slice in both modes at SS and FF. A miss
-# fails unless signoff/pending lists it.
+# Setup and hold of the routed slice in both modes at SS and FF, as the
+# router's final reports read them with the SDC's 40 fF output loads. A
+# miss fails unless signoff/pending lists it under a key of its own, since
+# sign-off's slack check judges the same layout on its own extraction.
 CHECK_SLACK_REPORTS ?= build/sf_slice/final_func.rpt build/sf_slice/final_func_ff.rpt \
                        build/sf_slice/final_shift.rpt build/sf_slice/final_shift_ff.rpt
 
 check-slack-slice: $(CHECK_SLACK_REPORTS)
-	python3 scripts/check_slack.py 0 $^ --listed sf_slice:slack
+	python3 scripts/check_slack.py 0 $^ --listed slice-router-slack
 
 # The routed top in the functional mode at SS and FF.
 CHECK_TOP_SLACK_REPORTS ?= build/pleat_sf/final_ss.rpt build/pleat_sf/final_ff.rpt
 
 check-slack-top: $(CHECK_TOP_SLACK_REPORTS)
-	python3 scripts/check_slack.py 0 $^ --listed pleat_sf:slack
+	python3 scripts/check_slack.py 0 $^ --listed top-router-slack
 
 # A margin of 100 ps must fail on the same reports.
 check-slack-bad: $(CHECK_SLACK_REPORTS)
