@@ -115,6 +115,43 @@ The layouts were built before two changes to comments alone, in
 ``flow/slice/route.tcl`` (commit 18bcee9) and ``flow/top/eco_timing.tcl``
 (commit 50cda9f).
 
+The whole run of run T14 (``signoff run signoff/pleat_sf.toml --record``,
+from a checkout of commit 41e2597 with the layouts that make built, the
+slice's whole-run report beside it and ``signoff/pending`` as committed
+after it) had reported the checks below when this record was written, and had not
+yet reported clocks, SDC, constraints, exceptions, levels, goals and the
+record.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 392 s
+   PASS  coverage     3 of 3 items passed, 488 s
+   PASS  equiv        6 of 6 items passed, 527 s
+   FAIL  electrical   7 of 13 items passed, 1165 s
+   FAIL  slack        41 of 42 items passed, 1197 s
+   PASS  lvs          7 of 7 items passed, 2125 s
+   PASS  gatesim      24 of 24 items passed, 2645 s
+   PASS  power        3 of 3 items passed, 3223 s
+   PASS  mutants      2 of 2 items passed, 3382 s
+   PASS  ir           2 of 2 items passed, 4264 s
+   PASS  routing      6 of 6 items passed, 4558 s
+   PASS  drc          3 of 3 items passed, 5887 s
+
+The slew misses are the ``scan_en`` nets into the south result strip, which
+read up to 0.849 ns at the SE pins of the result ports' new
+``results_held`` registers. The router's last repair stage (``eco_close``)
+read them at 0.55 ns on the DEF's extraction when it started. The ECO
+stages repair slew with the SDC's case analysis in place, which holds
+``scan_en`` at 0, and only the tree and route stages repair the
+``scan_en`` nets with it lifted. Whether the ECO stages' repair passes
+over those nets for that reason was not checked. The minimum period
+is read from the slice's timing view, which is written from the router's
+extraction of run S9. The 1.9 ps it is over by matches the SRAM address
+path of way 10 that the router's report after the ECO stage of S9 reads
+at -1.9 ps, where the slice's own sign-off run reads +2.9 ps at its worst.
+Neither was seen before the whole run: the router's final reports of T14
+hold no slew report, and the sign-off run of S9 passed.
+
 5. Not checked
 ==============
 
