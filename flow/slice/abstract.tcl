@@ -145,13 +145,15 @@ close $view_sdc
 
 # The tree is built, so the port budgets count from the mean clock arrival
 # on the extracted wires, and the model carries the slice's own latency.
-# The SPEF is read again behind the SDC, whose loads count only then.
+# The wires are those of sign-off's extraction of the final DEF, so that
+# the top is timed on the slice that sign-off judged. The SPEF is read again
+# behind the SDC, whose loads count only then.
 read_timing_views $platform_dir $corner
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_def.spef
 set ::clock_tree_built 1
 read_sdc $build_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_def.spef
 
 write_timing_model -library_name ${slice_name}_$corner -cell_name $slice_name \
     $build_dir/${slice_name}_$corner.lib

@@ -48,6 +48,7 @@ save_stage $build_dir final
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/final.v
 
 # The database goes out ahead of extraction, which drops the router's
-# patches. Reports and the timing views read this SPEF.
+# patches. The stage reports read this SPEF; the timing views read sign-off's
+# extraction of the final DEF (extract_def.tcl).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

@@ -140,6 +140,16 @@ $(SLICE_BUILD)/sf_slice.lef: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLI
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON))
 	ABSTRACT_CORNER=lef $(call slice_run,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_lef.log)
 
-$(SLICE_BUILD)/sf_slice_%.lib: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/abstract.md5, \
+# The final DEF is extracted as sign-off extracts it, by the open tool, and
+# the timing views are written on that extraction.
+$(SLICE_BUILD)/final_def.spef: $(SLICE_BUILD)/final.odb $(call content_stamp,$(SLICE_BUILD)/stamps/extract_def.md5, \
+        $(SLICE_FLOW)/extract_def.tcl $(SLICE_COMMON))
+	EXTRACT_DEF=$(SLICE_BUILD)/final.def EXTRACT_SPEF=$@.new \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit $(SLICE_FLOW)/extract_def.tcl > $(SLICE_BUILD)/extract_final.log 2>&1 \
+	    || { tail -n 20 $(SLICE_BUILD)/extract_final.log; exit 1; }
+	mv -f $@.new $@
+
+$(SLICE_BUILD)/sf_slice_%.lib: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final_def.spef \
+        $(call content_stamp,$(SLICE_BUILD)/stamps/abstract.md5, \
         $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC))
 	ABSTRACT_CORNER=$* $(call slice_run,$(SLICE_FLOW)/abstract.tcl,$(SLICE_BUILD)/abstract_$*.log)
