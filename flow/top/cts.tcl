@@ -141,7 +141,7 @@ detailed_placement
 # ============================================================================
 
 scan_enable_repair scan_en 20 -placement
-detailed_placement
+place_repaired $block
 
 # ============================================================================
 # Constraints behind the tree
@@ -228,11 +228,11 @@ puts "cts: $kept_ports port buffers kept"
 
 # Setup repair keeps the placement's rule of sizing and buffering alone, so
 # that the netlist still pairs with the RTL.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 8
 repair_test_hold 8 scan_en test_mode
-detailed_placement
+place_repaired $block
 check_placement
 
 connect_supplies

@@ -276,12 +276,13 @@ report_port_skew $all_pins eco
 # nets lose their wires and are routed again.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 8
 repair_test_hold 8 scan_en test_mode
-detailed_placement
+place_repaired $block
 check_placement
+puts "eco: [assign_feed_rule $block] new feeds across both slice rows"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 connect_supplies

@@ -109,7 +109,7 @@ puts "eco_close: [llength $wide_runs] runs routed again under a wider rule"
 # ============================================================================
 
 hook_repair_effort
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -skip_pin_swap -setup_margin 8
 repair_timing -hold -hold_margin 4
 repair_test_hold 4 scan_en test_mode
@@ -124,7 +124,7 @@ report_corner_slack $corners
 # Placement and routing
 # ============================================================================
 
-detailed_placement
+place_repaired $block
 check_placement
 connect_supplies
 
@@ -170,6 +170,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_close: wires taken off $rewired changed nets"
+puts "eco_close: [assign_feed_rule $block] new feeds across both slice rows"
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_close_congestion.rpt
 

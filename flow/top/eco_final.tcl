@@ -535,8 +535,10 @@ foreach corner $corners {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
-# The scan inputs behind the later clocks get their hold back on the scan
-# path alone.
+# Slew and load are repaired once more, with the scan enable free, and the
+# scan inputs behind the later clocks get their hold back on the scan path
+# alone.
+repair_design_free 10
 repair_timing -hold -hold_margin 4
 repair_test_hold 4 scan_en test_mode
 report_corner_slack $corners
@@ -546,7 +548,7 @@ report_checks -path_delay max -corner ss -format end -group_path_count 10
 # Placement and routing
 # ============================================================================
 
-detailed_placement
+place_repaired $block
 check_placement
 connect_supplies
 
@@ -574,6 +576,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_final: wires taken off $rewired changed nets"
+puts "eco_final: [assign_feed_rule $block] new feeds across both slice rows"
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_final_congestion.rpt
 

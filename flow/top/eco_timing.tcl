@@ -270,7 +270,7 @@ puts "eco: [llength $slice_runs] slice runs over $run_cap_limit fF get the wide 
 # Repair
 # ============================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
 relieve_hold_buffers $setup_target $hold_spare
 repair_timing -hold -hold_margin 4
@@ -300,7 +300,7 @@ report_corner_slack $corners
 # Placement and routing
 # ============================================================================
 
-detailed_placement
+place_repaired $block
 check_placement
 connect_supplies
 
@@ -329,6 +329,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires taken off $rewired changed nets"
+puts "eco: [assign_feed_rule $block] new feeds across both slice rows"
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_timing_congestion.rpt
 

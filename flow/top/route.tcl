@@ -37,26 +37,7 @@ proc check_congestion {report} {
 }
 
 # ---------------------------------------------------------------- feeds across both slice rows
-# The reset, open level and scan feeds from the band to the strip cross
-# both slice rows, about 360 um with no place for a buffer. Signal nets
-# that span more than 300 um in y take the clock trunk rule, as the clock
-# runs do.
-set feed_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
-        continue
-    }
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend ys $y
-    }
-    if {[llength $ys] > 1 && [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 300.0} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr feed_count
-    }
-}
-puts "route: $feed_count signal feeds across both slice rows"
+puts "route: [assign_feed_rule $block] signal feeds across both slice rows"
 
 # ---------------------------------------------------------------- slice output runs across the other row
 # A slice output that crosses the other row is one M7 run of about 178 um
@@ -114,12 +95,13 @@ global_route -start_incremental
 scan_enable_repair scan_en 10 -global_routing
 read_constraints
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 8
 repair_test_hold 8 scan_en test_mode
-detailed_placement
+place_repaired $block
 check_placement
+puts "route: [assign_feed_rule $block] new feeds across both slice rows"
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt
 check_congestion $build_dir/route_congestion_repaired.rpt
 check_band_cut $block 90.0

@@ -187,6 +187,52 @@ proc feeds_strip_only {inst} {
     return $verdict
 }
 
+# ---------------------------------------------------------------- repairs that keep the fence and the scan enable
+# A buffer that the repair puts beside strip cells joins no group, so the
+# legalizer moved it out of the exclusive strip to the band's lowest row,
+# 350 um from its loads: in run T14 the strip's scan enable nets came out
+# at up to 0.85 ns of slew that way. Every cell that feeds only the strip
+# joins the fence before the legalizer runs.
+proc place_repaired {block} {
+    fence_strip $block
+    detailed_placement
+}
+
+# The functional SDC holds scan_en at 0, so its nets carry no slew for the
+# repair to see, and in run T14 each stage's repair rebuilt the strip's
+# enable buffers as the smallest cells. Sign-off judges their slew in both
+# modes, so the slew and load repair runs with the enable free and holds
+# it again after.
+proc repair_design_free {margin} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# The reset, open level and scan feeds from the band to the strip cross
+# both slice rows, about 360 um with no place for a buffer. Each signal net
+# without a rule and without wires yet that spans more than 300 um in y
+# takes the clock trunk rule, as the clock runs do. A stage calls this
+# ahead of routing its new nets, and returns how many took the rule.
+proc assign_feed_rule {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend ys $y
+        }
+        if {[llength $ys] > 1 && [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 300.0} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr count
+        }
+    }
+    return $count
+}
+
 # ---------------------------------------------------------------- checks
 # Every horizontal crossbar wire runs in the band, so the vertical cut at
 # the band's middle is its narrowest place. The nets whose guides cross it
