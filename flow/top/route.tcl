@@ -71,9 +71,51 @@ foreach inst [$block getInsts] {
 }
 puts "route: $slice_run_count slice output runs across the other row at twice the M7 spacing"
 
-file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_repaired.rpt
+# A slice output run takes two M7 tracks. Where the runs of a south row
+# slice fill the M7 column over the north row, the global router can only
+# swap two of them over the slice, where no other layer is free: in the
+# first route of run T15 two such runs stood over capacity at one gcell
+# each. A run over capacity therefore loses its wide spacing, and the nets
+# are routed once more. The router keeps the markers of a route and writes
+# them again into the next report, so they are cleared ahead of it.
+proc clear_route_markers {block} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
+proc congested_nets {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set stream [open $report]
+    set names [lsort -unique [lmap source [regexp -all -inline -line {srcs: net:\S+} [read $stream]] {
+        string range $source [string length "srcs: net:"] end
+    }]]
+    close $stream
+    return $names
+}
+
+file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_retry.rpt \
+    $build_dir/route_congestion_repaired.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
-check_congestion $build_dir/route_congestion.rpt
+set eased {}
+foreach name [congested_nets $build_dir/route_congestion.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "slice_run"} {
+        $net setNonDefaultRule NULL
+        lappend eased $name
+    }
+}
+if {[llength $eased] > 0} {
+    puts "route: [llength $eased] slice runs over capacity route at normal spacing: $eased"
+    clear_route_markers $block
+    global_route -congestion_report_file $build_dir/route_congestion_retry.rpt -verbose
+    check_congestion $build_dir/route_congestion_retry.rpt
+} else {
+    check_congestion $build_dir/route_congestion.rpt
+}
 check_band_cut $block 90.0
 
 # Each port budget counts from the register nearest the mean clock arrival
