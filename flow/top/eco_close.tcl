@@ -70,14 +70,15 @@ global_route -start_incremental
 
 # No cell can stand over a slice row, so the repair cannot mend a slow edge
 # at the end of an M7 run across one. A run whose edge at its load still
-# comes within 20 ps of the 320 ps limit is routed again: a slice output at
-# three times the M7 spacing, and a feed across both rows at 0.160 um, the
-# first wide width in the layer's width table. The router's extraction
-# reads such a feed at a fifth of the resistance, sign-off's at the least
-# width, which the timing stages after this one work on.
+# comes within 20 ps of the 320 ps limit is routed again at three times the
+# M7 spacing, at the least width. Sign-off reads an M7 wire of a wider rule
+# at the least width's resistance, and a feed drawn at 0.160 um only added
+# capacitance there: in a first build of run T15 such a feed read 437 ps
+# behind a BUFx24 on a straight run, where one at the least width read 297
+# ps.
 set run_slew_limit 300.0
 create_ndr -name slice_run_wide -spacing {M7 *3}
-create_ndr -name feed_run -width {M7 0.160} -spacing {M7 *2}
+create_ndr -name feed_run -spacing {M7 *3}
 set wide_runs {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] eq "NULL"} {
@@ -103,6 +104,94 @@ foreach net [$block getNets] {
     puts [format "eco_close: run %s, %.1f ps at its load, now %s" $name $worst $rule]
 }
 puts "eco_close: [llength $wide_runs] runs routed again under a wider rule"
+
+# A signal run across both slice rows is about 350 um of M7 with no place
+# for a cell, and sign-off reads it at the least width. The repairs size
+# and buffer such a net as if a cell could stand half way: in run T15 the
+# scan enable runs between band and strip left the ECO stages of a first
+# build at up to 465 ps, with a BUFx2 driving some and a band load beside
+# the strip load on others. Each run whose far loads still see more than 288 ps (the limit
+# less the repairs' 10% margin), the scan enable free, gets the treatment
+# of the clock runs of the tree stage: a BUFx24 of its own as its only
+# driver, straight over its far loads, a buffer at the far end for two or
+# more far loads, and no later repair changes either.
+set run_limit_um 300.0
+set run_slew_target 288.0
+unset_case_analysis [get_ports scan_en]
+set strip_group [$block findGroup south_strip]
+set strip_top [[lindex [[$strip_group getRegion] getBoundaries] 0] yMax]
+set strong_runs {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set near_count 0
+    set far_x 0.0
+    set far_y 0.0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[um [expr {abs($y - $driver_y)}]] <= $run_limit_um} {
+            incr near_count
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend far_pins $pin
+        set far_x [expr {$far_x + [um $x]}]
+        set far_y [expr {$far_y + [um $y]}]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {[llength $far_pins] == 0 || $worst <= $run_slew_target} {
+        continue
+    }
+    set far_count [llength $far_pins]
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    if {$near_count == 0 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+        replace_cell [get_cells [$driver_inst getName]] BUFx24_ASAP7_75t_L
+        set run_inst $driver_inst
+    } else {
+        set run_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [um $x] [um $y]] -buffer_name signal_run]
+        set run_inst [$block findInst [get_full_name $run_buffer]]
+        if {[$driver_inst getGroup] ne "NULL"} {
+            [$driver_inst getGroup] addInst $run_inst
+        }
+    }
+    set run_net [[$run_inst findITerm Y] getNet]
+    $run_inst setLocation [expr {[dbu [expr {$far_x / $far_count}]] - [[$run_inst getMaster] getWidth] / 2}] $y
+    $run_inst setDoNotTouch 1
+    if {$far_count > 1} {
+        set far_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]] -buffer_name signal_far_end]
+        set far_inst [$block findInst [get_full_name $far_buffer]]
+        if {[dbu [expr {$far_y / $far_count}]] < $strip_top} {
+            $strip_group addInst $far_inst
+        }
+        $far_inst setDoNotTouch 1
+    }
+    assign_ndr -ndr feed_run -net [$run_net getName]
+    $run_net setDoNotTouch 1
+    lappend strong_runs [$run_net getName]
+    puts [format "eco_close: run %s, %.1f ps at %d far loads, now driven by %s" [$net getName] $worst $far_count \
+        [$run_inst getName]]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco_close: [llength $strong_runs] signal runs across both rows given a driver of their own"
 
 # ============================================================================
 # Repair
@@ -153,7 +242,7 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_names $net]
-        || $name in $wide_runs}]
+        || $name in $wide_runs || $name in $strong_runs}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]

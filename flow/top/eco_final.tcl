@@ -535,6 +535,12 @@ foreach corner $corners {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# A last setup pass sizes and buffers the ends that the swaps and the later
+# clocks left short: in a first build of run T15 two input port paths of
+# host ports 0 and 4 ended at -11.4 and -7.1 ps, where the clock of their
+# registers could not move later within the port skew.
+repair_timing -setup -skip_pin_swap -setup_margin 4
+
 # Slew and load are repaired once more, with the scan enable free, and the
 # scan inputs behind the later clocks get their hold back on the scan path
 # alone.
@@ -543,6 +549,147 @@ repair_timing -hold -hold_margin 4
 repair_test_hold 4 scan_en test_mode
 report_corner_slack $corners
 report_checks -path_delay max -corner ss -format end -group_path_count 10
+
+# ============================================================================
+# Runs across both slice rows
+# ============================================================================
+
+# The repairs build a buffer tree without regard to the slice rows, and in
+# a first build of run T15 three strip buffers of the scan enable tree fed
+# a band buffer back up over both rows (326 to 415 ps of slew at it) while
+# their own input came down from the band. Such a band load moves onto the
+# strip buffer's input net, which a band cell drives, and a strip buffer
+# left without loads goes.
+set strip_group [$block findGroup south_strip]
+set strip_top [[lindex [[$strip_group getRegion] getBoundaries] 0] yMax]
+proc band_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[[$iterm getInst] getGroup] eq "NULL"}]
+        }
+    }
+    return 0
+}
+set moved_loads 0
+set removed_buffers 0
+foreach inst [$strip_group getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0
+        || ![band_driven $input_net]} {
+        continue
+    }
+    set loads_left 0
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        lassign [$load getLocation] x y
+        if {[$load getGroup] eq "NULL" && $y > $strip_top} {
+            $iterm disconnect
+            $iterm connect $input_net
+            incr moved_loads
+        } else {
+            incr loads_left
+        }
+    }
+    if {$loads_left == 0 && [$inst isDoNotTouch] == 0} {
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed_buffers
+    }
+}
+puts "eco_final: $moved_loads band loads of strip buffers moved to the band net ahead, $removed_buffers buffers removed"
+
+# Each run whose far loads still see more than 288 ps, the scan enable free,
+# gets the treatment of the last repair stage: a BUFx24 of its own as its
+# only driver, straight over its far loads, a buffer at the far end for two
+# or more far loads, and three times the M7 spacing. In a first build of run
+# T15 this stage's slew repair left two scan enable nets driven by a BUFx4
+# in the band straight into strip registers (344 and 368 ps).
+set run_limit_um 300.0
+set run_slew_target 288.0
+unset_case_analysis [get_ports scan_en]
+set strong_runs {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set near_count 0
+    set far_x 0.0
+    set far_y 0.0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[um [expr {abs($y - $driver_y)}]] <= $run_limit_um} {
+            incr near_count
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend far_pins $pin
+        set far_x [expr {$far_x + [um $x]}]
+        set far_y [expr {$far_y + [um $y]}]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {[llength $far_pins] == 0 || $worst <= $run_slew_target} {
+        continue
+    }
+    set far_count [llength $far_pins]
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    if {$near_count == 0 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+        replace_cell [get_cells [$driver_inst getName]] BUFx24_ASAP7_75t_L
+        set run_inst $driver_inst
+    } else {
+        set run_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [um $x] [um $y]] -buffer_name signal_run]
+        set run_inst [$block findInst [get_full_name $run_buffer]]
+        if {[$driver_inst getGroup] ne "NULL"} {
+            [$driver_inst getGroup] addInst $run_inst
+        }
+    }
+    set run_net [[$run_inst findITerm Y] getNet]
+    $run_inst setLocation [expr {[dbu [expr {$far_x / $far_count}]] - [[$run_inst getMaster] getWidth] / 2}] $y
+    $run_inst setDoNotTouch 1
+    if {$far_count > 1} {
+        set far_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far_pins -load_pins_on_diff_nets \
+            -location [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]] -buffer_name signal_far_end]
+        set far_inst [$block findInst [get_full_name $far_buffer]]
+        if {[dbu [expr {$far_y / $far_count}]] < $strip_top} {
+            $strip_group addInst $far_inst
+        }
+        $far_inst setDoNotTouch 1
+    }
+    if {[$block findNonDefaultRule feed_run] ne "NULL"} {
+        assign_ndr -ndr feed_run -net [$run_net getName]
+    }
+    $run_net setDoNotTouch 1
+    lappend strong_runs [$run_net getName]
+    puts [format "eco_final: run %s, %.1f ps at %d far loads, now driven by %s" [$net getName] $worst $far_count \
+        [$run_inst getName]]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco_final: [llength $strong_runs] signal runs across both rows given a driver of their own"
 
 # ============================================================================
 # Placement and routing
@@ -558,7 +705,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_names $net]}]
+    set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_names $net]
+        || $name in $strong_runs}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]

@@ -191,10 +191,37 @@ proc feeds_strip_only {inst} {
 # A buffer that the repair puts beside strip cells joins no group, so the
 # legalizer moved it out of the exclusive strip to the band's lowest row,
 # 350 um from its loads: in run T14 the strip's scan enable nets came out
-# at up to 0.85 ns of slew that way. Every cell that feeds only the strip
-# joins the fence before the legalizer runs.
+# at up to 0.85 ns of slew that way. Every cell outside a group that the
+# repair put on the strip's side of the middle of the slice rows therefore
+# joins the fence before the legalizer runs, and every other one stays in
+# the band. Adding each cell that feeds only the strip instead, as the
+# placement stage does, also pulled the buffers that the repair had put at
+# the band end of a run into the strip (-225 ps of setup after the tree in
+# a first build of run T15, against -136 ps in run T14).
 proc place_repaired {block} {
-    fence_strip $block
+    set group [$block findGroup south_strip]
+    set strip_top [[lindex [[$group getRegion] getBoundaries] 0] yMax]
+    set band_bottom ""
+    foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y >= $strip_top && ($band_bottom eq "" || $y < $band_bottom)} {
+            set band_bottom $y
+        }
+    }
+    set middle [expr {($strip_top + $band_bottom) / 2}]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
+            || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$y + [[$inst getMaster] getHeight] / 2 < $middle} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "place_repaired: $joined cells join the strip fence"
     detailed_placement
 }
 
