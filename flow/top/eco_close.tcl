@@ -73,9 +73,8 @@ global_route -start_incremental
 # comes within 20 ps of the 320 ps limit is routed again at three times the
 # M7 spacing, at the least width. Sign-off reads an M7 wire of a wider rule
 # at the least width's resistance, and a feed drawn at 0.160 um only added
-# capacitance there: in a first build of run T15 such a feed read 437 ps
-# behind a BUFx24 on a straight run, where one at the least width read 297
-# ps.
+# capacitance there: in build T15a such a feed read 437 ps behind a BUFx24
+# on a straight run, where one at the least width read 297 ps.
 set run_slew_limit 300.0
 create_ndr -name slice_run_wide -spacing {M7 *3}
 create_ndr -name feed_run -spacing {M7 *3}
@@ -107,14 +106,15 @@ puts "eco_close: [llength $wide_runs] runs routed again under a wider rule"
 
 # A signal run across both slice rows is about 350 um of M7 with no place
 # for a cell, and sign-off reads it at the least width. The repairs size
-# and buffer such a net as if a cell could stand half way: in run T15 the
-# scan enable runs between band and strip left the ECO stages of a first
-# build at up to 465 ps, with a BUFx2 driving some and a band load beside
-# the strip load on others. Each run whose far loads still see more than 288 ps (the limit
-# less the repairs' 10% margin), the scan enable free, gets the treatment
-# of the clock runs of the tree stage: a BUFx24 of its own as its only
-# driver, straight over its far loads, a buffer at the far end for two or
-# more far loads, and no later repair changes either.
+# and buffer such a net as if a cell could stand half way: in build T15a
+# the scan enable and result count runs between band and strip left the
+# ECO stages at up to 465 ps, with a BUFx2 driving some and
+# a band load beside the strip load on others. Each run whose far loads
+# still see more than 288 ps (the limit less the repairs' 10% margin), the
+# scan enable free, gets the treatment of the clock runs of the tree stage:
+# a BUFx24 of its own as its only driver, straight over its far loads, a
+# buffer at the far end for two or more far loads, and no later repair
+# changes either.
 set run_limit_um 300.0
 set run_slew_target 288.0
 unset_case_analysis [get_ports scan_en]

@@ -535,11 +535,48 @@ foreach corner $corners {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
-# A last setup pass sizes and buffers the ends that the swaps and the later
-# clocks left short: in a first build of run T15 two input port paths of
-# host ports 0 and 4 ended at -11.4 and -7.1 ps, where the clock of their
-# registers could not move later within the port skew.
-repair_timing -setup -skip_pin_swap -setup_margin 4
+# Ends still short after the later clocks get stronger buffers on their
+# paths: each buffer takes the next drive of its flavour where that raises
+# the end's slack, up to BUFx24. In build T15b two input port paths of host
+# ports 0 and 4 ended at -11.4 and -7.1 ps with a BUFx2 among their
+# buffers, where the clock of their registers could not move later within
+# the port skew, and a setup repair pass at this point (T15c) gained
+# nothing.
+set buffer_drives {2 3 4 5 6f 8 10 12f 16f 24}
+set strengthened 0
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] != 1
+            || ![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> drive flavor]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set original [get_property $cell ref_name]
+        set best $original
+        set best_slack [pin_slack $end max]
+        foreach stronger [lrange $buffer_drives [expr {[lsearch $buffer_drives $drive] + 1}] end] {
+            set master BUFx${stronger}_$flavor
+            if {[llength [get_lib_cells -quiet */$master]] == 0} {
+                continue
+            }
+            replace_cell $cell $master
+            if {[pin_slack $end max] > $best_slack + 0.1} {
+                set best $master
+                set best_slack [pin_slack $end max]
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} {
+            incr strengthened
+        }
+    }
+}
+puts "eco_final: $strengthened buffers on short paths given a stronger drive"
 
 # Slew and load are repaired once more, with the scan enable free, and the
 # scan inputs behind the later clocks get their hold back on the scan path
@@ -554,65 +591,15 @@ report_checks -path_delay max -corner ss -format end -group_path_count 10
 # Runs across both slice rows
 # ============================================================================
 
-# The repairs build a buffer tree without regard to the slice rows, and in
-# a first build of run T15 three strip buffers of the scan enable tree fed
-# a band buffer back up over both rows (326 to 415 ps of slew at it) while
-# their own input came down from the band. Such a band load moves onto the
-# strip buffer's input net, which a band cell drives, and a strip buffer
-# left without loads goes.
 set strip_group [$block findGroup south_strip]
 set strip_top [[lindex [[$strip_group getRegion] getBoundaries] 0] yMax]
-proc band_driven {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [expr {[[$iterm getInst] getGroup] eq "NULL"}]
-        }
-    }
-    return 0
-}
-set moved_loads 0
-set removed_buffers 0
-foreach inst [$strip_group getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0
-        || ![band_driven $input_net]} {
-        continue
-    }
-    set loads_left 0
-    foreach iterm [$output_net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        lassign [$load getLocation] x y
-        if {[$load getGroup] eq "NULL" && $y > $strip_top} {
-            $iterm disconnect
-            $iterm connect $input_net
-            incr moved_loads
-        } else {
-            incr loads_left
-        }
-    }
-    if {$loads_left == 0 && [$inst isDoNotTouch] == 0} {
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        incr removed_buffers
-    }
-}
-puts "eco_final: $moved_loads band loads of strip buffers moved to the band net ahead, $removed_buffers buffers removed"
 
 # Each run whose far loads still see more than 288 ps, the scan enable free,
 # gets the treatment of the last repair stage: a BUFx24 of its own as its
 # only driver, straight over its far loads, a buffer at the far end for two
-# or more far loads, and three times the M7 spacing. In a first build of run
-# T15 this stage's slew repair left two scan enable nets driven by a BUFx4
-# in the band straight into strip registers (344 and 368 ps).
+# or more far loads, and three times the M7 spacing. In build T15b this
+# stage's slew repair left two scan enable nets driven by a BUFx4 in the
+# band straight into strip registers (344 and 368 ps).
 set run_limit_um 300.0
 set run_slew_target 288.0
 unset_case_analysis [get_ports scan_en]
@@ -627,7 +614,7 @@ foreach net [$block getNets] {
             set driver $iterm
         }
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [[$driver getInst] isDoNotTouch]} {
         continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y

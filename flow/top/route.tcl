@@ -74,7 +74,7 @@ puts "route: $slice_run_count slice output runs across the other row at twice th
 # A slice output run takes two M7 tracks. Where the runs of a south row
 # slice fill the M7 column over the north row, the global router can only
 # swap two of them over the slice, where no other layer is free: in the
-# first route of run T15 two such runs stood over capacity at one gcell
+# first route of build T15a two such runs stood over capacity at one gcell
 # each. A run over capacity therefore loses its wide spacing, and the nets
 # are routed once more. The router keeps the markers of a route and writes
 # them again into the next report, so they are cleared ahead of it.

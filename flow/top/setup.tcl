@@ -196,8 +196,9 @@ proc feeds_strip_only {inst} {
 # joins the fence before the legalizer runs, and every other one stays in
 # the band. Adding each cell that feeds only the strip instead, as the
 # placement stage does, also pulled the buffers that the repair had put at
-# the band end of a run into the strip (-225 ps of setup after the tree in
-# a first build of run T15, against -136 ps in run T14).
+# the band end of a run into the strip: build T15a began its timing ECO
+# at -202.7 ps of setup that way, and build T15b at -140.5 ps with this
+# rule.
 proc place_repaired {block} {
     set group [$block findGroup south_strip]
     set strip_top [[lindex [[$group getRegion] getBoundaries] 0] yMax]
