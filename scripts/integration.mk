@@ -4,9 +4,9 @@
 
 INTEGRATION_DOC        ?= doc/integration.rst
 INTEGRATION_BUILD      ?= build/integration
-INTEGRATION_RUN        ?= T14
+INTEGRATION_RUN        ?= T15
 INTEGRATION_SLICE_RUN  ?= S9
-INTEGRATION_SO_RUN     ?= whole run of T14
+INTEGRATION_SO_RUN     ?= whole run of T15
 INTEGRATION_TOP_DEF    ?= build/pleat_sf/final.def
 INTEGRATION_SLICE_DEF  ?= build/sf_slice/final.def
 INTEGRATION_IR         ?= build/pleat_sf/ir_placement.rpt
