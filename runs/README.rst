@@ -54,6 +54,10 @@ S9      sf_slice  ECO           -7.1         -9.0        +11.4       0         0
 T14a    pleat_sf  final ECO     +2.6         0.0         +23.1       0         0      see record   ``port_faults.rst``
 T14b    pleat_sf  timing ECO    n/a          n/a         n/a         0         1,340  see record   ``port_faults.rst``
 T14     pleat_sf  final ECO     0.00         0.00        +25.6       0         0      see record   ``port_faults.rst``
+T15a    pleat_sf  timing ECO    n/a          see record  n/a         0         0      see record   ``strip_runs.rst``
+T15b    pleat_sf  final ECO     -11.45       -18.6       +18.7       0         0      see record   ``strip_runs.rst``
+T15c    pleat_sf  final ECO     n/a          n/a         n/a         0         n/a    see record   ``strip_runs.rst``
+T15     pleat_sf  final ECO     -13.90       -23.1       +16.2       0         0      see record   ``strip_runs.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -80,7 +84,12 @@ levels of the RTL that mends findings D1 to D5 of the design review, with
 the flow of commit 50cda9f; S9a to S9f, T14a and T14b are the trials that
 decided its flow changes. The router's figures of S9 read -7.1 ps, where
 sign-off's slack check reads +2.9 ps; the slice's whole sign-off run is in
-``port_faults.rst``.
+``port_faults.rst``. Run T15 is the top of commit 2f24ff3 on the slice of
+run S9, with the slice's views written on sign-off's extraction and the
+flow changes for the runs across the slice rows; T15a to T15c are the
+builds that decided those changes (T15a was stopped in its last repair
+stage, T15c in its final ECO). The figures of T15b and T15 are those of
+the final reports at SS, hold too (+4.7 ps at FF for T15).
 
 2. Sign-off of run S5
 =====================
