@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_6_eco_final.odb
+read_db $build_dir/5_7_eco_runs.odb
 set block [ord::get_db_block]
 
 # ============================================================================

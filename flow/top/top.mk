@@ -91,7 +91,7 @@ TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF
 
 SLICE_GDS ?= build/sf_slice/final.gds
 
-.PHONY: cts-top route-top eco-top eco-timing-top eco-close-top eco-final-top final-top
+.PHONY: cts-top route-top eco-top eco-timing-top eco-close-top eco-final-top eco-runs-top final-top
 
 cts-top:        $(TOP_BUILD)/4_cts.odb
 route-top:      $(TOP_BUILD)/5_2_route.odb
@@ -99,6 +99,7 @@ eco-top:        $(TOP_BUILD)/5_3_eco.odb
 eco-timing-top: $(TOP_BUILD)/5_4_eco_timing.odb
 eco-close-top:  $(TOP_BUILD)/5_5_eco_close.odb
 eco-final-top:  $(TOP_BUILD)/5_6_eco_final.odb
+eco-runs-top:   $(TOP_BUILD)/5_7_eco_runs.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png \
            $(TOP_BUILD)/final_ss.rpt $(TOP_BUILD)/final_ff.rpt
 
@@ -145,7 +146,14 @@ $(TOP_BUILD)/5_6_eco_final.odb: $(TOP_BUILD)/5_5_eco_close.odb $(TOP_BUILD)/5_5_
         $(call content_stamp,$(TOP_BUILD)/stamps/eco_final.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_final.tcl)
 	$(call top_run,$(TOP_FLOW)/eco_final.tcl,5_6_eco_final)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_6_eco_final.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
+# The runs stage gives the runs across both slice rows that are still slow
+# on the extraction of the last stage's DEF a free M7 lane, and sizes the
+# cells on the setup ends still short there.
+$(TOP_BUILD)/5_7_eco_runs.odb: $(TOP_BUILD)/5_6_eco_final.odb $(TOP_BUILD)/5_6_eco_final_def.spef \
+        $(call content_stamp,$(TOP_BUILD)/stamps/eco_runs.md5,$(TOP_BACK_VIEWS) $(TOP_FLOW)/eco_runs.tcl)
+	$(call top_run,$(TOP_FLOW)/eco_runs.tcl,5_7_eco_runs)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_7_eco_runs.odb $(call content_stamp,$(TOP_BUILD)/stamps/finish.md5, \
         $(TOP_COMMON) $(TOP_FLOW)/finish.tcl)
 	$(call top_run,$(TOP_FLOW)/finish.tcl,6_finish)
 
