@@ -42,9 +42,11 @@ endef
 
 # ---------------------------------------------------------------- floorplan and grid
 # The netlist and the slice's views may not exist yet when this file is
-# read, so they count by their time and join the stamp once they exist.
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(call content_stamp,$(TOP_BUILD)/stamps/floorplan.md5, \
-        $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(wildcard $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB)) $(BUMP_MAP))
+# read, so they count by their time alone. A stamp that took them in once
+# they existed changed between the make that built them and the next one,
+# which then laid out the whole top again.
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(call content_stamp,$(TOP_BUILD)/stamps/floorplan.md5, \
+        $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(BUMP_MAP))
 	$(call top_run,$(TOP_FLOW)/floorplan.tcl,1_floorplan)
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(call content_stamp,$(TOP_BUILD)/stamps/pdn.md5, \
@@ -53,8 +55,7 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(call content_stamp,$(TOP_
 
 # ---------------------------------------------------------------- placement
 TOP_PLACE_STAMP = $(call content_stamp,$(TOP_BUILD)/stamps/place.md5, \
-        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_SDC) \
-        $(wildcard $(SLICE_LIB)))
+        $(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/3_1_tapscan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_PLACE_STAMP)
 	$(call top_run,$(TOP_FLOW)/place.tcl,3_1_tapscan,PLACE_STAGE=tapscan)
@@ -87,7 +88,9 @@ TOP_MAX_SINK_SLEW ?= 60
 # look for it.
 SLICE_LIB_FF := $(SLICE_LIB:_ss.lib=_ff.lib)
 
-TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC) $(wildcard $(SLICE_LIB) $(SLICE_LIB_FF))
+# The slice's views count by their time: the floorplan waits for the slow
+# one and the tree stage for the fast one, and every later stage follows.
+TOP_BACK_VIEWS = $(TOP_COMMON) $(TOP_SDC)
 
 SLICE_GDS ?= build/sf_slice/final.gds
 
