@@ -239,15 +239,19 @@ ir-top-bad: $(IR_INPUTS)
 	@echo "ir-top-bad: $(IR_HEAVY_FACTOR) times the slice power fails as it must"
 
 # ---------------------------------------------------------------- flat timing across the levels
-# The routed slice netlist and SPEF stand in each of the six copies. The
-# top's final netlist and SPEF are used once both exist. Until then a top
+# The routed slice netlist and the extraction of its final DEF, the one
+# sign-off makes and the slice's views are written on, stand in each of the
+# six copies; the router's own extraction of the slice reads the SRAM
+# address path of way 10 at -1.88 ps where this one reads it met. The
+# top's final netlist and SPEF, also its DEF's extraction, are used once
+# both exist. Until then a top
 # stage is written out with its wires estimated, the placed one unless
 # FLAT_TOP_STAGE names another. Without a tree its clocks are taken as a
 # balanced tree at the top's sink slew bound.
 FLAT_BUILD         ?= build/flat_timing
 FLAT_TOP_STAGE     ?= 3_4_detail
 FLAT_SLICE_NETLIST ?= build/sf_slice/final.v
-FLAT_SLICE_SPEF    ?= build/sf_slice/final.spef
+FLAT_SLICE_SPEF    ?= build/sf_slice/final_def.spef
 FLAT_TIGHT_PERIOD  ?= 700
 
 ifneq ($(and $(wildcard $(TOP_BUILD)/final.v),$(wildcard $(TOP_BUILD)/final.spef)),)
