@@ -58,6 +58,7 @@ T15a    pleat_sf  timing ECO    n/a          see record  n/a         0         0
 T15b    pleat_sf  final ECO     -11.45       -18.6       +18.7       0         0      see record   ``strip_runs.rst``
 T15c    pleat_sf  final ECO     n/a          n/a         n/a         0         n/a    see record   ``strip_runs.rst``
 T15     pleat_sf  final ECO     -13.90       -23.1       +16.2       0         0      see record   ``strip_runs.rst``
+T16     pleat_sf  runs stage    0.00         0.0         +15.8       0         0      see record   ``lane_runs.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -89,7 +90,11 @@ run S9, with the slice's views written on sign-off's extraction and the
 flow changes for the runs across the slice rows; T15a to T15c are the
 builds that decided those changes (T15a was stopped in its last repair
 stage, T15c in its final ECO). The figures of T15b and T15 are those of
-the final reports at SS, hold too (+4.7 ps at FF for T15).
+the final reports at SS, hold too (+4.7 ps at FF for T15). Run T16 is run
+T15 through the runs stage of commit 6ab4dc7, which puts the runs across
+both slice rows that are still slow in free M7 lanes and sizes the last
+setup ends; its figures are those of the final reports (hold +5.5 ps at
+FF, setup 0.00 ps at latch ends that borrow time).
 
 2. Sign-off of run S5
 =====================
