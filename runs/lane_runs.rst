@@ -17,6 +17,13 @@ up to the final ECO are those of run T15: the final ECO's DEF of this
 build has the same md5 (28d991cb) as the one that led to run T15's final
 DEF. The final DEF has md5 3490db04 and the GDS md5 ad55659b.
 
+Make built run T15 from the committed files of commit e432a51 on a new
+machine, to the same final DEF (md5 2bfed7f8). The next make found every
+top stage's stamp changed, since the stamps took in the netlist and the
+slice views once they existed, and began to lay out the top again; it was
+stopped, the stages were marked as built (``make -t``) and make built only
+the runs stage and what follows it. Commit c7c3717 mends the stamps.
+
 ==============================  ==========================  ==========================
 item                            run T15                     run T16
 ==============================  ==========================  ==========================
@@ -143,7 +150,14 @@ beside the top's checkout for the levels check.
 
 The whole run of run T16 (``signoff run signoff/pleat_sf.toml -j 8
 --record``, from a checkout of commit 6ab4dc7 with the layouts that make
-built) reported the checks below by the time this record was written.
+built) reported the checks below. At 53 minutes the machine's
+out-of-memory killer ended the sign-off process (a Python process of 11
+GB resident), while the run's own checks, a run of electrical and slack,
+flat timing and the project's simulations shared the 47 GB machine. Power,
+the simulation of the netlists, IR, routing, mutants, DRC, clocks, SDC,
+constraints, exceptions, levels, goals and the record did not report; the
+audit sessions of clocks and SDC were left running and were stopped after
+60 minutes.
 
 .. code-block:: text
 
@@ -178,6 +192,24 @@ With those rows removed, a run of the two checks alone on the same layout
    PASS  electrical   13 of 13 items passed, 1559 s
    PASS  slack        42 of 42 items passed, 1562 s
    figures: period_ns=0.909 setup_slack_ns=0 hold_slack_ns=0.005594
+
+Runs of their own on the same layout, from the same checkout with those
+rows removed, judged some of the checks that the whole run did not reach:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1526 s
+   PASS  drc          3 of 3 items passed, 4416 s
+           note: the deck ran on 574 of the die's 2867 windows; --seed draws others
+   PASS  power        3 of 3 items passed, 1932 s
+   PASS  gatesim      24 of 24 items passed, 2005 s
+   PASS  ir           2 of 2 items passed, 2947 s
+   figures: power_mw=35.319
+
+Routing and DRC ran in one run (``--only routing,drc -j 8``), power, the
+simulation of the netlists and IR in another (``--only power,ir,gatesim
+-j 4``), side by side. Mutants, clocks, SDC, constraints, exceptions, levels,
+goals and the record were not run on run T16.
 
 The setup figure is that of the latch ends that borrow time; the worst end
 at a flop reads +1.4 ps (functional mode, SS), and the worst slew 298.5 ps
