@@ -982,9 +982,9 @@ other ports         ``mc_ready``, ``host_bisnp_ready`` and
                     ``dedup_commit_ready`` stay high
 ==================  ==========================================================
 
-At the bench's seed the window lasts 791 cycles and holds the 1,536 walk
-lookups and 2,288 lookup results of host requests. About half of the host
-requests are ``RD_SHARED``, a third ``RD_OWN`` and a fifth releases.
+About half of the host requests in the window are ``RD_SHARED``, a third
+``RD_OWN`` and a fifth releases. The storm figure of the present design at the
+bench's seed is given in the status table of the Pleat-SF README.
 
 The estimate below takes 2.5 mW for an SRAM at one access a cycle and the SS
 Liberty for the cells. Every figure in it is an estimate.
@@ -1261,7 +1261,7 @@ section 7.2                     the commit point is the transfer on
                                 ``dedup_commit_``, and parked reads replay only
                                 after it
 section 7.2                     the commit is offered only after every lookup
-                                result of the slice made before it has
+                                that the slice made before the walk ended has
                                 transferred on ``mc_``
 section 7.2                     releases are never parked
 section 7.2                     parked reads leave in park order, and a read of a
@@ -1348,8 +1348,8 @@ acknowledgment, the result after a notice
 repeats only those and its meta, and the
 intake compares only the set (section
 7.5)
-the commit waits until every result of a   finding D1, a ``WR_BACK`` result held on
-lookup before it has transferred on        ``mc_`` after the commit (Pleat-SF design
+the commit waits until every lookup made   finding D1, a ``WR_BACK`` result held on
+before the walk ended has transferred on   ``mc_`` after the commit (Pleat-SF design
 ``mc_`` (section 7.2)                      review, section 6)
 the dedup commit output register loads     the clock gate enable from
 only while empty, so commits leave at      ``dedup_commit_ready``, met by 3.2 ps in
