@@ -80,8 +80,7 @@ $(HANDOFF_TOP)/pleat_sf.lef: $(TOP_BUILD)/pleat_sf.lef $(TOP_BUILD)/final.def $(
 
 # ---------------------------------------------------------------- Liberty
 # The corners are checked together, since the clock-to-output must fall
-# from SS to FF. scan_en and test_mode are held by the functional mode, and
-# the top's model has no arc to the forwarded clock axi_aclk.
+# from SS to FF. scan_en and test_mode are held by the functional mode.
 SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/sf_slice_$(corner).lib)
 TOP_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/pleat_sf_$(corner).lib)
 
@@ -93,7 +92,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/sf_slice_$(corner).lib) &: 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/pleat_sf_$(corner).lib) &: $(TOP_LIBS) \
         $(TOP_BUILD)/final.v $(CHECK_STAMP) | $(HANDOFF_TOP)
 	$(CHECK_VIEW) liberty $(TOP_LIBS) --netlist $(TOP_BUILD)/final.v --top pleat_sf --clock clk \
-	    --held scan_en test_mode --listed axi_aclk
+	    --held scan_en test_mode
 	cp -f $(TOP_LIBS) $(HANDOFF_TOP)/
 
 # ---------------------------------------------------------------- netlist

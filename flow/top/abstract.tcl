@@ -204,9 +204,9 @@ read_sdc $build_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
-# The model carries no arc to the forwarded clock, so its delay from clk is
-# given in the log. The check comes ahead of the model, so that a failed
-# session leaves no view that make takes as built.
+# The delay from clk to the forwarded clock is given in the log as well.
+# The check comes ahead of the model, so that a failed session leaves no
+# view that make takes as built.
 with_output_to_variable arrival [list report_arrival -digits 1 [get_ports axi_aclk]]
 if {![regexp {\(axi_aclk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
     error "abstract: no rising arrival at axi_aclk"
@@ -214,3 +214,96 @@ if {![regexp {\(axi_aclk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} 
 puts "abstract $corner: axi_aclk rises $early to $late ps after clk"
 
 write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $build_dir/${top_name}_$corner.lib
+
+# ---------------------------------------------------------------- forwarded clock arc
+# The tool writes no arc to axi_aclk, whose edges come through the clock
+# network, so the arc is measured here on a grid of clk slews and pin loads
+# and added as an early and a late rising_edge arc, in the model's own form.
+# The divider toggles at every clk rise, so a fall of axi_aclk counts from
+# the clk edge one period before it.
+set period  [get_property [get_clocks clk_core] period]
+set slews   {10 40 80 160 320}
+set loads   {0.5 5.76 11.52 46.08 92.16}
+set tables  [dict create]
+foreach slew $slews {
+    set_input_transition $slew [get_ports clk]
+    foreach load $loads {
+        set_load $load [get_ports axi_aclk]
+        with_output_to_variable arrival [list report_arrival -digits 2 [get_ports axi_aclk]]
+        with_output_to_variable slew_text [list report_slews [get_ports axi_aclk]]
+        if {![regexp {\(axi_aclk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> rise_early rise_late]
+            || ![regexp {\(axi_aclk v\) r [-:]+ f ([-0-9.]+):([-0-9.]+)} $arrival -> fall_early fall_late]
+            || ![regexp {axi_aclk \^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $slew_text -> \
+                     rise_slew_early rise_slew_late fall_slew_early fall_slew_late]} {
+            error "abstract: no arrival or slew at axi_aclk for $slew ps and $load fF:\n$arrival$slew_text"
+        }
+        dict lappend tables early_rise $rise_early
+        dict lappend tables late_rise  $rise_late
+        dict lappend tables early_fall [format %.2f [expr {$fall_early - $period}]]
+        dict lappend tables late_fall  [format %.2f [expr {$fall_late - $period}]]
+        if {$slew == [lindex $slews 0]} {
+            dict lappend tables early_rise_slew $rise_slew_early
+            dict lappend tables late_rise_slew  $rise_slew_late
+            dict lappend tables early_fall_slew $fall_slew_early
+            dict lappend tables late_fall_slew  $fall_slew_late
+        }
+    }
+}
+
+proc delay_rows {values count} {
+    set rows {}
+    for {set start 0} {$start < [llength $values]} {incr start $count} {
+        lappend rows "\"[join [lrange $values $start [expr {$start + $count - 1}]] ,]\""
+    }
+    return " values([join $rows ",\\\n "]);"
+}
+
+set arcs {}
+foreach group {early late} {
+    lappend arcs "      timing() {" "        related_pin : \"clk\";" "        timing_type : rising_edge;"
+    if {$group eq "early"} {
+        lappend arcs "        sdf_cond : \"1'b1\";"
+    }
+    foreach {table template key count} [list cell_rise forwarded_delay ${group}_rise [llength $loads] \
+            rise_transition forwarded_slew ${group}_rise_slew [llength $loads] \
+            cell_fall forwarded_delay ${group}_fall [llength $loads] \
+            fall_transition forwarded_slew ${group}_fall_slew [llength $loads]] {
+        lappend arcs "        $table\($template\) {" [delay_rows [dict get $tables $key] $count] "        }"
+    }
+    lappend arcs "      }"
+}
+set templates [list "  lu_table_template(forwarded_delay) {" "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" "    index_1(\"[join $slews ,]\");" \
+    "    index_2(\"[join $loads ,]\");" "  }" "  lu_table_template(forwarded_slew) {" \
+    "    variable_1 : total_output_net_capacitance;" "    index_1(\"[join $loads ,]\");" "  }"]
+
+# ---------------------------------------------------------------- arc written into the model
+set lib_path $build_dir/${top_name}_$corner.lib
+set stream [open $lib_path]
+set lines [split [read $stream] "\n"]
+close $stream
+set first_template [lsearch -regexp $lines {^\s*lu_table_template\(}]
+set pin_line [lsearch -regexp $lines {^\s*pin\("axi_aclk"\)}]
+if {$first_template < 0 || $pin_line < 0} {
+    error "abstract: $lib_path has no table template or no pin axi_aclk"
+}
+set pin_indent [string length [lindex [regexp -inline {^\s*} [lindex $lines $pin_line]] 0]]
+set pin_close "[string repeat { } $pin_indent]\x7d"
+set pin_end -1
+for {set index [expr {$pin_line + 1}]} {$index < [llength $lines]} {incr index} {
+    if {[string trimright [lindex $lines $index]] eq $pin_close} {
+        set pin_end $index
+        break
+    }
+}
+if {$pin_end < 0 || [lsearch -regexp [lrange $lines $pin_line $pin_end] {^\s*timing\(}] >= 0} {
+    error "abstract: pin axi_aclk of $lib_path has no end or already has an arc"
+}
+set lines [concat [lrange $lines 0 [expr {$first_template - 1}]] $templates \
+    [lrange $lines $first_template [expr {$pin_end - 1}]] $arcs [lrange $lines $pin_end end]]
+set stream [open $lib_path.new w]
+puts -nonewline $stream [join $lines "\n"]
+close $stream
+file rename -force $lib_path.new $lib_path
+puts "abstract $corner: arc clk to axi_aclk added, [lindex [dict get $tables early_rise] 0] to\
+    [lindex [dict get $tables late_rise] end] ps rising"
