@@ -50,11 +50,12 @@ type
   -- ahead counts older results of the same line still in the queue, since the memory channel
   -- completes the results of one line in the order they leave on mc_
   Result : record
-    host  : Host;
-    line  : Line;
-    op    : Opcode;
-    meta  : Meta;
-    ahead : 0..RESULT_DEPTH-1;
+    host      : Host;
+    line      : Line;
+    op        : Opcode;
+    meta      : Meta;
+    ahead     : 0..RESULT_DEPTH-1;
+    afterWalk : boolean;
   end;
 
   Snoop : record
@@ -94,12 +95,15 @@ type
     ack     : Result;
   end;
 
+  -- ahead counts the results that had not transferred on mc_ when the slot was found ready
   SplitSlot : record
     active  : boolean;
+    ready   : boolean;
     offered : boolean;
     writer  : Host;
     walk    : WalkIndex;
     acks    : array [Line] of HostSet;
+    ahead   : 0..RESULT_DEPTH;
   end;
 
   HostCache : record
@@ -130,6 +134,9 @@ var
   parked       : array [0..PARK_DEPTH-1] of ParkEntry;
   resultCount  : 0..RESULT_DEPTH;
   results      : array [0..RESULT_DEPTH-1] of Result;
+
+  -- results at the head of the queue that have transferred on mc_ and wait for the memory channel
+  transferred  : 0..RESULT_DEPTH;
 
   -- memory holds the newest data of the line, none of it left in a modified copy
   fresh        : array [Line] of boolean;
@@ -209,6 +216,7 @@ begin
   results[resultCount].op := op;
   results[resultCount].meta := meta;
   results[resultCount].ahead := older;
+  results[resultCount].afterWalk := split.active & split.walk = LINES;
   resultCount := resultCount + 1;
 end;
 
@@ -227,6 +235,7 @@ begin
     endif;
   endfor;
   resultCount := resultCount - 1;
+  transferred := transferred - 1;
   undefine results[resultCount];
 end;
 
@@ -403,7 +412,7 @@ begin
           endexists);
 end;
 
-
+-- a write-back still queued at the host or in the slice, not yet transferred on mc_
 function WriteBackInFlight(h : Host; line : Line) : boolean;
 begin
   return (exists i : 0..RELEASE_DEPTH-1 do
@@ -411,8 +420,18 @@ begin
             & releaseQueue[h].entry[i].op = WR_BACK
           endexists)
        | (exists i : 0..RESULT_DEPTH-1 do
-            i < resultCount & results[i].host = h & results[i].line = line & results[i].op = WR_BACK
+            i >= transferred & i < resultCount
+            & results[i].host = h & results[i].line = line & results[i].op = WR_BACK
           endexists);
+end;
+
+-- a write-back of the line looked up before the walk ended, of any host, not yet on mc_
+function EarlyWriteBackQueued(line : Line) : boolean;
+begin
+  return exists i : 0..RESULT_DEPTH-1 do
+    i >= transferred & i < resultCount
+    & results[i].line = line & results[i].op = WR_BACK & !results[i].afterWalk
+  endexists;
 end;
 
 function HostReading(h : Host) : boolean;
@@ -658,14 +677,17 @@ begin
     fresh[l] := true;
   endfor;
   split.active := false;
+  split.ready := false;
   split.offered := false;
   undefine split.writer;
   split.walk := 0;
   clear split.acks;
+  split.ahead := 0;
   parkCount := 0;
   undefine parked;
   resultCount := 0;
   undefine results;
+  transferred := 0;
 end;
 
 -- ---------------------------------------------------------------- hosts
@@ -728,11 +750,23 @@ ruleset h : Host do
 
 endruleset;
 
--- ---------------------------------------------------------------- memory channel
+-- ---------------------------------------------------------------- mc_ and memory channel
+-- Results transfer on mc_ in queue order. The memory channel then completes them in any order
+-- but that of one line.
+rule "result transfers on mc_"
+  transferred < resultCount
+==>
+begin
+  transferred := transferred + 1;
+  if split.ready & split.ahead > 0 then
+    split.ahead := split.ahead - 1;
+  endif;
+end;
+
 ruleset position : 0..RESULT_DEPTH-1 do
 
-  rule "memory channel takes result"
-    position < resultCount & results[position].ahead = 0
+  rule "memory channel completes result"
+    position < transferred & results[position].ahead = 0
   ==>
   var r : Result;
   begin
@@ -936,10 +970,12 @@ ruleset w : Host do
   begin
     splitBudget := splitBudget - 1;
     split.active := true;
+    split.ready := false;
     split.offered := false;
     split.writer := w;
     split.walk := 0;
     clear split.acks;
+    split.ahead := 0;
   end;
 endruleset;
 
@@ -973,13 +1009,22 @@ begin
   split.walk := split.walk + 1;
 end;
 
--- The commit also waits for the results already on the memory channel port, so that a
--- write-back of the frame reaches memory before the dedup engine remaps it.
-rule "slice offers commit"
-  split.active & !split.offered & split.walk = LINES
+-- The results still in the queue when the slot is found ready are the oldest, and they hold
+-- every write-back looked up before the walk passed its line, which owes no BIRsp. Later
+-- results may leave after the commit.
+rule "slice finds split ready"
+  split.active & !split.ready & split.walk = LINES
   & (forall l : Line do forall g : Host do !split.acks[l][g] endforall endforall)
+==>
+begin
+  split.ready := true;
+  split.ahead := resultCount - transferred;
+end;
+
+rule "slice offers commit"
+  split.ready & !split.offered
   & (forall i : BIIndex do !biEntries[i].busy endforall)
-  & resultCount = 0
+  & split.ahead = 0
 ==>
 begin
   split.offered := true;
@@ -997,10 +1042,19 @@ begin
       endif;
     endfor;
   endfor;
+  for l : Line do
+    assert !EarlyWriteBackQueued(l) "a write-back looked up before the walk ended is not on mc_ at its commit";
+  endfor;
   split.active := false;
+  split.ready := false;
   split.offered := false;
   undefine split.writer;
   split.walk := 0;
+  for i : 0..RESULT_DEPTH-1 do
+    if i < resultCount then
+      results[i].afterWalk := false;
+    endif;
+  endfor;
 end;
 
 -- ---------------------------------------------------------------- properties
@@ -1058,6 +1112,12 @@ cover "eviction of a walked line while the commit is offered"
 
 cover "commit offered with a read parked"
   split.offered & parkCount > 0;
+
+cover "commit counts results ahead"
+  split.ready & split.ahead > 0;
+
+cover "commit offered with a later result queued"
+  split.offered & transferred < resultCount;
 
 cover "read waits behind a release of its line"
   exists h : Host do readQueue[h].count > 0 & ReleasePending(h, readQueue[h].entry[0].line) endexists;
