@@ -188,10 +188,9 @@ begin
   return exists i : 0..PARK_DEPTH-1 do i < parkCount endexists;
 end;
 
-function FrameLookupInFlight() : boolean;
+function WalkInFlight() : boolean;
 begin
-  return (stage5.valid & InFrame(stage5.line))
-       | (stage6.valid & InFrame(stage6.line)) | (stage7.valid & InFrame(stage7.line));
+  return (stage5.valid & stage5.walk) | (stage6.valid & stage6.walk) | (stage7.valid & stage7.walk);
 end;
 
 -- ---------------------------------------------------------------- host side
@@ -709,8 +708,11 @@ ruleset w : Host do
   end;
 endruleset;
 
+-- The walk ends when its last lookup leaves stage 8. Every result ahead of it has then left on
+-- mc_, which is always ready here, so the count of results ahead is zero and lookups still in
+-- stages 5 to 7 do not hold the commit.
 rule "slice offers commit"
-  splitActive & !splitOffered & walk = FRAME_LINES & !FrameLookupInFlight()
+  splitActive & !splitOffered & walk = FRAME_LINES & !WalkInFlight()
   & (forall l : FrameLine do !AnyOf(acks[l]) endforall)
   & (forall i : BIIndex do !(biEntries[i].busy & InFrame(biEntries[i].line)) endforall)
 ==>
@@ -794,6 +796,10 @@ cover "eviction outstanding during a split"
 
 cover "eviction of a frame line while the commit is offered"
   splitOffered & exists i : BIIndex do biEntries[i].busy & InFrame(biEntries[i].line) endexists;
+
+cover "commit offered with a frame lookup in flight"
+  splitOffered & ((stage5.valid & InFrame(stage5.line)) | (stage6.valid & InFrame(stage6.line))
+                  | (stage7.valid & InFrame(stage7.line)));
 
 cover "read parked"
   parkCount > 0;
