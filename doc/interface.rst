@@ -419,6 +419,12 @@ answers a walk snoop comes before the host's BIRsp (section 3.3), so no
 ``WR_BACK`` of a line of the frame from a host other than the writer
 transfers on ``mc_`` after the commit is offered.
 
+The block orders the transfer on ``mc_`` ahead of the commit, not the
+write's completion in memory. The memory channel must complete every
+``WR_BACK`` that has transferred on ``mc_`` before the dedup engine remaps
+its frame, for example by taking the commit through the memory channel's
+write queue or by draining it before the remap.
+
 An eviction of a line that the walk has passed is the exception. The walk
 leaves only the writer in the entry and reads of the frame are parked, so
 such an eviction sends ``BISnpInv`` to the writer alone. Its BISnp and BIRsp
@@ -504,7 +510,9 @@ commit of a split and earlier         offered only after every lookup that the s
 lookup results of its slice           made before the walk ended has transferred on
                                       ``mc_``, as its result or its notice, even while
                                       ``mc_ready`` is low; results of later lookups may
-                                      leave after the commit
+                                      leave after the commit. The memory channel
+                                      completes a ``WR_BACK`` of the frame before the
+                                      remap (section 6).
 several slices' commits               offered in round-robin order of the slices
 several slices' BISnps to one host    round-robin order of the slices; one slice's BISnps
                                       to one host keep their order
