@@ -655,9 +655,9 @@ directed phase that failed before it (testbench known misses, section 1).
        was chosen have left. The top counts the results of that slice held
        in its result port when it first sees the commit and opens the
        commit only when they have transferred on ``mc_``.
-     - test=commit_hold (write-back held on ``mc_`` across a split, of
-       another host and of the writer), and a check of every commit in
-       every run
+     - test=commit_hold (write-back held on ``mc_`` across a split, sent
+       before the split or after it, of another host and of the writer),
+       and a check of every commit in every run
    * - D2
      - Host 0 holds three lines in every slice and holds its BISnp ready
        low while other hosts take the 18 lines. When the ready rises, each

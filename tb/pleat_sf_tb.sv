@@ -2613,6 +2613,80 @@ module pleat_sf_tb;
       wait_quiet(4000);
     end
 
+    // A write-back of the frame's last line is sent once the split has transferred, so that it is
+    // looked up after the allocation and long before the walk reaches its line. Six results of
+    // another frame wait on mc_ ahead of it and fill the top's result port, so that its result
+    // is still in the slice when the walk ends. Two more would leave the write-back at the
+    // intake until the walk had passed its line, because the intake keeps a result queue entry
+    // for every walk lookup in flight. mc_ready then lets one result through every 16 cycles,
+    // which gives an early commit time to show while the write-back waits.
+    for (int own = 0; own < 2; own++) begin
+      logic [39:0] frame = frame_in(2, 3320 + 4 * own);
+      logic [39:0] other = frame_in(2, 3340 + 4 * own);
+      logic [45:0] line = line_in(frame, 63);
+      int          writer = 6;
+      int          host = own ? writer : 3;
+      int          key;
+      longint      first_transfer;
+      longint      offered = 0;
+      longint      passed = 0;
+      longint      released;
+      int          steps = 0;
+
+      phase(own ? "writer's write-back after its split, held on mc_" : "write-back after a split, held on mc_");
+      dirty_percent = 100;
+      tag = enqueue(host, OP_RD_OWN, line);
+      wait_quiet(2000);
+      dirty_percent = 50;
+
+      // results ahead, then the split and the write-back
+      mc_mode[2] = 2;
+      wait_cycles(2);
+      for (int i = 0; i < 6; i++) tag = enqueue(8 + i, OP_RD_SHARED, line_in(other, i));
+      wait_cycles(40);
+      queue_split(frame, writer);
+      while (split_presenting || split_queue.size() != 0) wait_cycles(1);
+      wait_cycles(8);
+      tag = enqueue(host, OP_WR_BACK, line);
+      key = host * 65536 + int'(tag);
+      first_transfer = mc_transfers[2];
+
+      // the walk ends with every result held
+      for (int k = 0; k < 300; k++) begin
+        if (dedup_commit_valid && offered == 0) offered = cycle;
+        wait_cycles(1);
+      end
+
+      // one transfer at a time until the write-back's result has left
+      while (!result_cycle.exists(key) && steps < 24) begin
+        mc_mode[2] = 0;
+        wait_cycles(1);
+        mc_mode[2] = 2;
+        for (int k = 0; k < 16; k++) begin
+          if (dedup_commit_valid && !result_cycle.exists(key) && offered == 0) begin
+            offered = cycle;
+            passed = mc_transfers[2] - first_transfer;
+          end
+          wait_cycles(1);
+        end
+        steps++;
+      end
+      if (offered != 0)
+        model.fail($sformatf("commit of frame %h offered at cycle %0d while the WR_BACK of host %0d, sent after its split, waited in the block (%0d results ahead of it had left mc_ of slice 2)",
+                             frame, offered, host, passed));
+      if (!result_cycle.exists(key))
+        model.fail($sformatf("WR_BACK of host %0d got no result in %0d single cycles of mc_ready on slice 2", host, steps));
+      if (!own && split_snoop_cycle[host].exists(line))
+        model.fail($sformatf("the walk of frame %h snooped host %0d for line %h, so its WR_BACK came after the walk", frame, host, line));
+
+      mc_mode[2] = 0;
+      released = cycle;
+      while (frame_pending.exists(frame) && cycle - released < 1000) wait_cycles(1);
+      if (!result_cycle.exists(key) || !commit_cycle.exists(frame) || commit_cycle[frame] <= result_cycle[key])
+        model.fail($sformatf("commit of frame %h did not follow the WR_BACK result of host %0d on mc_", frame, host));
+      wait_quiet(4000);
+    end
+
     // commit ready toggling with traffic
     random_traffic(0, 15, 2, 170);
     split_frames.delete();
