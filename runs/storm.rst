@@ -481,3 +481,176 @@ exited 1.
 
 The check is not in continuous integration, because it fails on the open
 storm goal.
+
+14. BIRsp path into the slices
+==============================
+
+The mends of findings D1 to D5 took the storm figure at the bench's seed
+from 4.834 to 4.712, and ``make storm-seeds`` gave 4.442 to 5.041 (mean
+4.852) with 21 seeds below 5.0. The study probes (``study/storm``) were
+bound into the compiled bench of commit 312f2eb at seed 1, where the
+figure is 4.903 over a window of 807 cycles. Slices looked up in 88.6% of
+the cycles in which a walk lookup waited, close to the write-buffer bound,
+but in only 62.9% of the 1,313 slice cycles without one. Those cycles lie
+between walks, where the next walk waits until the split before it owes at
+most 8 answers, and after the last walk of each slice, where the commit
+waits for its answers. Each slice's last walk ended owing 24 to 42 answers
+and committed 57 to 90 cycles later.
+
+The answers were slow at the host pins, not in the slices. The response
+lanes at the top were never full and were empty in 24% of the cycles, but
+a host's BIRsp waited with ready low in 36.6% of host cycles. Each lane took
+one BIRsp a cycle from the 16 hosts, about two hosts offered it one in
+every cycle, and a host offered only its older BIRsp, so an answer for an
+idle slice waited behind one for a busy slice. The lines below are from
+``answers.py`` on that run.
+
+.. code-block:: text
+
+   slice cycles with no walk: 1313, drain 3.0%, empty 22.4%, lookup 62.9%, other 10.2%, wait 1.4%
+   slice cycles with walk: 3529, drain 11.0%, lookup 88.6%, wait 0.4%
+   BISnp buffers: 2.74 cycles a host waits for an entry, kept in 12.8% of cycles
+   walk BISnps: 2880, to BIRsp at the pins mean 13.6, median 8, 90% 34; pins to slice mean 6.2, median 5, 90% 11
+   BI entry BISnps: 785, to BIRsp at the pins mean 17.7, median 15, 90% 39; pins to slice mean 6.1, median 5, 90% 11
+   host BIRsp ports: valid 64.9%, valid with ready low 36.6% of host cycles
+   response lanes: full 0.0%, empty 24.1%, 2.06 hosts offer a BIRsp
+
+The BISnp buffer of finding D6 kept an entry for a host that had lost its
+arbitration in 12.8% of the cycles, and a host waited 2.74 cycles for an
+entry, so it adds little to the answers' time. Putting the buffer of commit
+b6f75ad, before the fix of D2, into the RTL of row 3 of the table below
+raised the mean over the seeds by 0.017 only. The fix of D2 stays.
+
+Three changes to the top were made, none to the slice. They are kept
+as ``study/storm/birsp_paths.patch`` with the directed test and the text of
+the specification (section 7.3) and the interface (section 4.3) that go
+with them. The layouts of runs S9 and T16 and their sign-off runs are of
+the RTL without the patch, and the top needs synthesis, layout and a
+whole sign-off run with it.
+
+* Each response lane has a round-robin arbiter and a mux for hosts 0 to 7
+  and another for hosts 8 to 15, and takes a BIRsp of each half in a cycle
+  while its queue has two entries free. With one entry free the halves take
+  turns.
+* An empty lane queue passes its first BIRsp straight to the lane's output
+  register, which takes a cycle off every BIRsp that finds it empty.
+* A host port whose offered BIRsp was not taken offers its other one in the
+  next cycle when that one is for another slice. A BIRsp is passed over
+  once and then offered until taken, so its wait stays bounded, and the
+  BIRsps of one host for one slice keep their order.
+
+The variants below were measured with ``make storm-seeds``. The second pick
+of rows 2 to 4 was the highest-numbered other host, which needs a second
+16-to-1 mux in each lane. Row 5 let the western half go first with one
+entry free, which can keep the eastern half waiting for as long as the
+western hosts answer, and row 8 let a BIRsp be passed over three times.
+
+=============================================  ======  ======  ======  =========  ===========
+RTL                                            min     mean    max     below 5.0  bench's seed
+=============================================  ======  ======  ======  =========  ===========
+commit 312f2eb                                 4.442   4.852   5.041   21         4.712
+1. pass at every loss, one BIRsp a lane        4.808   4.964   5.083   16
+2. two BIRsps a lane, no pass                  4.880   5.042   5.173   7
+3. rows 1 and 2                                4.939   5.060   5.158   3
+4. row 3 with the BISnp buffer before D2       4.959   5.077   5.160   3
+5. pass once, halves, western half first       4.926   5.031   5.130   8          5.018
+6. pass once, halves taking turns              4.948   5.061   5.139   3          4.966
+7. row 6 with the empty-queue bypass (taken)   4.939   5.064   5.145   1          5.094
+8. row 7 with up to three passes               4.968   5.061   5.164   3
+=============================================  ======  ======  ======  =========  ===========
+
+The storm figure at one seed moves by a few hundredths with any change of
+timing, as rows 5 to 7 show at the bench's seed, so the mean and the seeds
+below 5.0 are the better measure. With row 7 the probes at seed 1 of
+the compiled bench give 5.033 over 723 cycles, and the lines below.
+
+.. code-block:: text
+
+   slice cycles with no walk: 761, drain 3.9%, empty 23.7%, lookup 63.7%, other 8.5%, wait 0.1%
+   slice cycles with walk: 3577, drain 11.1%, lookup 88.5%, wait 0.3%
+   walk BISnps: 2880, to BIRsp at the pins mean 4.3, median 4, 90% 5; pins to slice mean 4.8, median 4, 90% 8
+   BI entry BISnps: 702, to BIRsp at the pins mean 8.0, median 5, 90% 17; pins to slice mean 4.9, median 4, 90% 9
+   host BIRsp ports: valid 33.2%, valid with ready low 2.3% of host cycles
+   response lanes: full 0.0%, empty 36.1%, 1.05 hosts offer a BIRsp
+
+The last walks now end owing 11 to 22 answers and commit 24 to 38 cycles
+later, and the slice cycles without a walk lookup fell from 1,313 to 761.
+Their lookup share stays near 63%, since hosts then hold reads whose
+results wait for answers (section 7). The figures of both benches are
+listed below, from the sign-off command's bench group.
+
+===============================  ==============  ==============
+figure                           commit 312f2eb  this change
+===============================  ==============  ==============
+storm, bench's seed              4.712           5.094
+storm-seeds minimum              4.442           4.939
+storm-seeds mean                 4.852           5.064
+storm-seeds maximum              5.041           5.145
+storm-seeds below 5.0            21 of 24        1 of 24
+``max_latency_cycles``           11              11
+``lookups_per_cycle``            5.984           5.984
+``oneway_lookups_per_cycle``     0.652           0.670
+===============================  ==============  ==============
+
+Seed 23 stays below the goal at 4.939 (``make storm-seeds`` exits 2).
+
+Each changed unit and the response crossbar were synthesized alone with
+the open synthesis (generic gates, the clock gate a black box), as below.
+The top gains about 2,700 gates and 44 registers, and the slice none. No
+path across the band gets wider: the lanes read the same 16 BIRsp buses
+and send the same one to each slice.
+
+=======================  ==============  ==============  ================
+unit                     gates before    gates after     registers
+=======================  ==============  ==============  ================
+psf_host_port            2,827           2,864           972 to 974
+psf_response_lane        2,030           2,382           332 to 334
+psf_response_crossbar    12,466          14,591          1,992 to 2,004
+=======================  ==============  ==============  ================
+
+The pass adds a 3-bit compare of the two registered slice fields and a
+select after the lane's pop in each host port. Each lane's eastern arbiter
+now follows the OR of the western requests, and its output register and
+its clock gate enable follow the arbitration when the queue is empty. These
+paths were not timed.
+
+The testbench gains the phase "answer to an idle slice behind one to a
+busy slice" in ``test=birsp``, in which hosts 1 to 15 keep slice 0's lane
+busy with stale answers and host 0 sends one answer for slice 0 and two
+for slice 1. It fails on commit 312f2eb, where host 0's pins took 16
+cycles for the three, and passes here. ``signoff run signoff/pleat_sf.toml
+--only design,bench,coverage -j 4`` and the same for
+``signoff/sf_slice.toml`` passed every item on the RTL of commit 312f2eb
+with the change, with
+1,446 of 1,446 lines and 598 of 600 branches covered at the top (the two
+misses are in ``psf_request_queue``, unchanged) and every line and branch
+at the slice. ``test=random`` passed seeds 1 to 50 on the compiled bench.
+``make proofs`` passed with its bad input failing, and ``make model``
+reported no error in either model of that commit, whose rules this change
+does not touch.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 446 s
+   PASS  coverage     3 of 3 items passed, 467 s
+   figures: bench_max_latency_cycles=11 bench_cycles=7501 bench_lookups_per_cycle=5.984 ... bench_storm_lookups_per_cycle=5.094 bench_oneway_lookups_per_cycle=0.67
+
+The bench notes that its runs took 46 to 56 s in all against 40 s, which
+slows gate simulation and mutants. The machine ran another sign-off run at
+the time, and the runs of commit 312f2eb took 42 s beside it. Synthesis with
+the project's flow, layout, timing, gate simulation, equivalence and
+mutants were not run on the change.
+
+The patch was then applied to the commit that adds it, which also holds
+the new write-back phases of ``test=commit_hold``, and ``signoff run
+signoff/pleat_sf.toml --only design,bench -j 3`` passed there with the
+same storm figure:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 280 s
+   figures: ... bench_storm_start_ns=4248.7 bench_storm_end_ns=4924.1 bench_storm_lookups_per_cycle=5.094 ...
+
+Coverage, mutants and the slice's bench were not run with the patch on
+that commit.
