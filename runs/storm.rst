@@ -654,3 +654,22 @@ same storm figure:
 
 Coverage, mutants and the slice's bench were not run with the patch on
 that commit.
+
+15. Trial layout of the top with the patch
+==========================================
+
+A clone of the commit that adds the patch, with the patch applied and the
+slice of run S9, was laid out with ``make place-top final-top`` at four
+threads. Synthesis gave 79,170 cells with 24,381 registers against 76,480
+and 24,337 for run T16, and its estimate met the clock with 3 ps to spare
+(1 ps for run T16). The tree stage ended at -308.4 ps setup and +13.7 ps
+hold at SS against -220.6 ps and +4.6 ps for run T16, whose route and ECO
+stages later met setup, and the worst end was again a result port's
+``mc_data`` register.
+
+The route stage stopped on its own check: after the retry, global route
+left 4 gcell edges over capacity, each a horizontal edge of no capacity
+over ``u_slice_1`` (near x = 86 to 96 um, y = 303 to 335 um) used by one
+net. The cause was not looked into, and the ECO stages, the extraction
+and sign-off did not run on this trial. The top therefore still has to be
+laid out and signed off with the patch before it can take the RTL.
