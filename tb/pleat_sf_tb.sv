@@ -2351,6 +2351,71 @@ module pleat_sf_tb;
     wait_cycles(1);
     tag = enqueue(6, OP_RD_OWN, line);
     wait_quiet(4000);
+
+    later_conflict_phase();
+  endtask
+
+  task automatic count_snoops(int h, logic [45:0] line, int cycles, inout int count);
+    repeat (cycles) begin
+      if (host_bisnp_valid[h] && host_bisnp_ready[h] && host_bisnp_data[64 * h + 1 +: 46] == line) count++;
+      @(negedge clk);
+    end
+  endtask
+
+  // an eviction's acknowledgment passes a held ownership read, and a later downgrade's must wait
+  task automatic later_conflict_phase();
+    logic [15:0] tag;
+    logic [15:0] own_tag;
+    logic [15:0] shared_tag;
+    logic [39:0] frame;
+    logic [45:0] line;
+    longint      start;
+    int          waited;
+    int          snooped;
+
+    phase("second acknowledgment of a held ownership read, after one that passed it");
+    frame = frame_in(0, 250);
+    line = line_in(frame, 50);
+    set_snoop_delay(1, 3);
+    tag = enqueue(6, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    tag = enqueue(7, OP_RD_SHARED, line);
+    wait_quiet(1000);
+    for (int k = 1; k < WAYS; k++) begin
+      tag = enqueue(9, OP_RD_SHARED, line_in(frame + 40'(24 * k), 50));
+      wait_quiet(1000);
+    end
+
+    // Host 7 answers the eviction late, which holds host 8's read and, through its snoop,
+    // host 6's ownership read.
+    snoop_delay_min[7] = 300;
+    snoop_delay_max[7] = 300;
+    start = cycle;
+    tag = enqueue(10, OP_RD_SHARED, line_in(frame + 40'(24 * WAYS), 50));
+    snooped = 0;
+    count_snoops(6, line, 1, snooped);
+    shared_tag = enqueue(8, OP_RD_SHARED, line);
+    count_snoops(6, line, 1, snooped);
+    own_tag = enqueue(6, OP_RD_OWN, line);
+    count_snoops(6, line, 20, snooped);
+    tag = enqueue(11, OP_RD_SHARED, line);
+
+    // BISnps of the line that reach host 6 before its read result
+    waited = 0;
+    while (sent_ops.exists(6 * 65536 + int'(own_tag)) || host_queue[6].size() != 0 || presenting[6]) begin
+      count_snoops(6, line, 1, snooped);
+      waited++;
+      if (waited > 3000) begin
+        model.fail($sformatf("host 6 tag %h got no result in 3000 cycles", own_tag));
+        break;
+      end
+    end
+    if (snooped < 2)
+      model.fail($sformatf("only %0d BISnps of line %h reached host 6 while its ownership read waited", snooped, line));
+    answered_first(7, start, 8, shared_tag, "a read behind an eviction");
+    answered_first(8, start, 6, own_tag, "an ownership read that snoops a held read");
+    wait_quiet(4000);
+    set_snoop_delay(1, 4);
   endtask
 
   // the owner's BIRsp was taken after the read was sent and before the read's result
