@@ -4,9 +4,9 @@
 include = "signoff/pleat_sf.limits.toml"
 design  = "designs/pleat_sf.json"
 
-# The shift timing session at SS ran over half an hour in the top's last
-# whole run, so every time-out is tripled.
-patience = 3
+# The SS audit sessions of the clocks and SDC checks ran over three hours
+# on run T16, so every time-out is multiplied by five.
+patience = 5
 
 # clk_axi is clk_core divided by 2 in one register, so the two are timed
 # together on their common edges.
