@@ -226,6 +226,66 @@ flat timing read no miss but the top's three; the slice and its router
 extraction were the same then, so that path was likely below zero there
 too and not read, since the check prints only each report's worst end.
 
+A second whole run (``signoff run signoff/pleat_sf.toml -j 8 --record``)
+was made from a checkout of commit 7d94154, which removes those rows, with
+the layouts of runs T16 and S9 and the slice's whole-run report beside it.
+It ran 12,569 s. Simulations of the testbench, the storm study and the
+protocol models, two bench groups and a trial layout of the top at four
+threads shared the machine for parts of it. Every check that reported a
+verdict passed but the goals, which are open on the storm figure alone.
+The clocks, SDC, constraint and exception checks could not run: the SS
+audit session of the functional mode had not finished after 180 minutes,
+the time-out at a patience of 3, and sign-off fails a check that times
+out. The session had then worked through about 2,490 of the top's 3,464
+ports.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  crossings    6 of 6 items passed, 324 s
+   PASS  bench        15 of 15 items passed, 660 s
+   PASS  equiv        6 of 6 items passed, 697 s
+   PASS  grid         7 of 7 items passed, 836 s
+   PASS  coverage     3 of 3 items passed, 1066 s
+   PASS  lvs          7 of 7 items passed, 1222 s
+   PASS  macros       7 of 7 items passed, 1262 s
+   PASS  rtl          7 of 7 items passed, 1301 s
+   PASS  electrical   13 of 13 items passed, 1508 s
+   PASS  parasitics   3 of 3 items passed, 1511 s
+   PASS  slack        42 of 42 items passed, 1517 s
+   PASS  corners      11 of 11 items passed, 1518 s
+   PASS  power        3 of 3 items passed, 2141 s
+   PASS  gatesim      24 of 24 items passed, 2265 s
+   PASS  ir           2 of 2 items passed, 3076 s
+   PASS  routing      6 of 6 items passed, 3214 s
+   PASS  mutants      2 of 2 items passed, 4663 s
+   PASS  drc          3 of 3 items passed, 6438 s
+   ERROR sdc          0 of 1 items passed, 12569 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see build/signoff/pleat_sf/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 12569 s
+   ERROR constrained  0 of 1 items passed, 12569 s
+   ERROR clocks       0 of 1 items passed, 12569 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_storm_lookups_per_cycle: 4.712 (at least 5) [open: ...]
+   figures: ... synth_cells=76474 ... cell_area_um2=19397 wire_length_um=1.7039e+06 power_mw=412.93 period_ns=0.909 setup_slack_ns=0 hold_slack_ns=0.005594
+   SIGNOFF FAIL pleat_sf (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` as the run wrote them. The
+figures of the four checks that timed out (exceptions, excepted and timed
+ends, the largest maximum delay) were not written. The mutant check left
+eight survivors (26 of 30 over all modules, 16 of 20 in control logic),
+which the testbench's known misses list with their reasons.
+
+The configuration now multiplies every time-out by 5 (commit 15c18ba), and
+a run of the four checks alone (``--only clocks,sdc,constrained,exceptions
+-j 8``) was started on the same layout. It had not finished when this
+record was committed, so its result is not known.
+
 6. Not checked
 ==============
 
@@ -236,3 +296,8 @@ not check that the router kept each run in its lane, and its result is
 judged by the extraction of the final DEF. The runs that the stage did
 not move read up to 298.5 ps, 21.5 ps inside the limit, and keep that
 margin only as long as their neighbours do not change.
+
+Port skew, the SDC audit, the constraint and exception checks were not
+judged on run T16 by a finished sign-off run. The ``--early`` run on its
+placed DEF passed the exception, constraint and SDC checks, and the last
+clocks check that passed on the top was that of run T13.
