@@ -88,17 +88,22 @@ def main():
         raise TableError(f"{args.document} has no place for {', '.join(missing)}")
 
     stale = [name for name in fresh if lines[present[name][0]:present[name][1] + 1] != fresh[name]]
+    unchecked = sorted(set(present) - set(fresh))
     if args.check:
         for name in stale:
             print(f"doc_tables: {args.document}: block {name} differs from the generated one", file=sys.stderr)
-        return 1 if stale else 0
+        for name in unchecked:
+            print(f"doc_tables: {args.document}: block {name} was not generated, so it is not checked",
+                  file=sys.stderr)
+        return 1 if stale or unchecked else 0
 
     for name in sorted(fresh, key=lambda name: -present[name][0]):
         start, stop = present[name]
         lines[start:stop + 1] = fresh[name]
     with open(args.document, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"doc_tables: {len(stale)} of {len(fresh)} blocks of {args.document} rewritten")
+    print(f"doc_tables: {len(stale)} of {len(fresh)} blocks of {args.document} rewritten"
+          + (f", {', '.join(unchecked)} left as they were" if unchecked else ""))
     return 0
 
 

@@ -4,14 +4,16 @@
 
 INTEGRATION_DOC        ?= doc/integration.rst
 INTEGRATION_BUILD      ?= build/integration
-INTEGRATION_RUN        ?= T15
+INTEGRATION_RUN        ?= T16
 INTEGRATION_SLICE_RUN  ?= S9
-INTEGRATION_SO_RUN     ?= whole run of T15
+INTEGRATION_SO_RUN     ?= whole run of T16
 INTEGRATION_TOP_DEF    ?= build/pleat_sf/final.def
 INTEGRATION_SLICE_DEF  ?= build/sf_slice/final.def
 INTEGRATION_IR         ?= build/pleat_sf/ir_placement.rpt
 INTEGRATION_CHAINS     ?= build/pleat_sf/scan_chains.tsv
 INTEGRATION_SIGNOFF    ?= build/signoff/pleat_sf
+INTEGRATION_CLOCKS     ?= $(INTEGRATION_SIGNOFF)
+INTEGRATION_CLOCKS_RUN ?= $(INTEGRATION_SO_RUN)
 INTEGRATION_TOP_V      ?= build/pleat_sf/final.v
 INTEGRATION_SLICE_V    ?= build/sf_slice/final.v
 
@@ -40,6 +42,7 @@ integration-generate:
 	python3 scripts/report_tables.py --ir $(INTEGRATION_IR) \
 	    --signoff $(INTEGRATION_SIGNOFF) --top-netlist $(INTEGRATION_TOP_V) --slice-netlist $(INTEGRATION_SLICE_V) \
 	    --run "$(INTEGRATION_RUN)" --slice-run "$(INTEGRATION_SLICE_RUN)" --signoff-run "$(INTEGRATION_SO_RUN)" \
+	    --clock-signoff $(INTEGRATION_CLOCKS) --clock-signoff-run "$(INTEGRATION_CLOCKS_RUN)" \
 	    --tables $(INTEGRATION_BUILD)/reports.rst
 
 integration-tables: integration-generate
@@ -101,7 +104,7 @@ integration-bad: integration-generate
 	python3 scripts/doc_tables.py $(INTEGRATION_BAD)/placement_chains.rst $(INTEGRATION_BAD)/placement_scan.rst
 	@$(call must_fail,python3 scripts/doc_tables.py --check $(INTEGRATION_BAD)/placement_chains.rst \
 	    $(INTEGRATION_TABLES),block scan-chains differs,$(INTEGRATION_BAD)/placement.log)
-	sed 's/6\.91 mV, 1\.10%/1.91 mV, 0.30%/' $(INTEGRATION_DOC) > $(INTEGRATION_BAD)/integration.rst
+	sed 's/^\(u_slice_0  \)[0-9.]* mV, [0-9.]*%/\11.91 mV, 0.30%/' $(INTEGRATION_DOC) > $(INTEGRATION_BAD)/integration.rst
 	! cmp -s $(INTEGRATION_DOC) $(INTEGRATION_BAD)/integration.rst
 	@$(call must_fail,python3 scripts/doc_tables.py --check $(INTEGRATION_BAD)/integration.rst $(INTEGRATION_TABLES),block ir-placements differs,$(INTEGRATION_BAD)/stale.log)
 	@echo "integration-bad: every bad input fails with its message"

@@ -175,6 +175,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the top's whole sign-off run")
     parser.add_argument("--run", required=True, help="run of the layout")
     parser.add_argument("--signoff-run", required=True, help="record of the sign-off run")
+    parser.add_argument("--clock-signoff", help="folder of the run with the clocks check, if not the whole run, "
+                        "or none")
+    parser.add_argument("--clock-signoff-run", help="record of that run")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--slice-run", required=True)
@@ -183,11 +186,18 @@ def main():
 
     ir_basis, ir_rows = ir_table(args.ir)
     so_source = f"scripts/report_tables.py, {args.signoff_run}, report.json"
+    clock_folder = args.clock_signoff or args.signoff
+    clock_source = f"scripts/report_tables.py, {args.clock_signoff_run or args.signoff_run}, report.json"
     blocks = [
         generated_block("ir-power", f"scripts/report_tables.py, {args.run}, ir_placement.rpt", ir_basis),
         generated_block("ir-placements", f"scripts/report_tables.py, {args.run}, ir_placement.rpt", ir_rows),
-        generated_block("clock-arrivals", so_source,
-                        clock_table(f"{args.signoff}/report.json", f"{args.signoff}/timing")),
+    ]
+    if clock_folder == "none":
+        print("report_tables: clock-arrivals left out, since no run with a passing clocks check was given")
+    else:
+        blocks.append(generated_block("clock-arrivals", clock_source,
+                                      clock_table(f"{clock_folder}/report.json", f"{clock_folder}/timing")))
+    blocks += [
         generated_block("storm-power", so_source, power_table(f"{args.signoff}/report.json")),
         generated_block("vt-share", f"scripts/report_tables.py, {args.run} and {args.slice_run}, final.v",
                         vt_table([("top", args.run, args.top_netlist), ("slice", args.slice_run, args.slice_netlist)])),
