@@ -94,7 +94,8 @@ the final reports at SS, hold too (+4.7 ps at FF for T15). Run T16 is run
 T15 through the runs stage of commit 6ab4dc7, which puts the runs across
 both slice rows that are still slow in free M7 lanes and sizes the last
 setup ends; its figures are those of the final reports (hold +5.5 ps at
-FF, setup 0.00 ps at latch ends that borrow time).
+FF, setup 0.00 ps at latch ends that borrow time). Its whole sign-off run
+is in ``lane_runs.rst``, section 5.
 
 2. Sign-off of run S5
 =====================
