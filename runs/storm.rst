@@ -667,9 +667,11 @@ hold at SS against -220.6 ps and +4.6 ps for run T16, whose route and ECO
 stages later met setup, and the worst end was again a result port's
 ``mc_data`` register.
 
-The route stage stopped on its own check: after the retry, global route
-left 4 gcell edges over capacity, each a horizontal edge of no capacity
-over ``u_slice_1`` (near x = 86 to 96 um, y = 303 to 335 um) used by one
-net. The cause was not looked into, and the ECO stages, the extraction
-and sign-off did not run on this trial. The top therefore still has to be
+The route stage stopped on its own check. The first global route left 2
+gcell edges over capacity, each an M6 edge over ``u_slice_1`` (near x = 47
+um), where the slice leaves M6 no capacity, used by one slice run. The
+stage routed those two runs again at the normal spacing, and the retry
+left 4 other such edges over the same slice (near x = 86 to 96 um, y = 303
+to 335 um). The cause was not looked into further, and the ECO stages,
+the extraction and sign-off did not run on this trial. The top therefore still has to be
 laid out and signed off with the patch before it can take the RTL.
