@@ -281,10 +281,17 @@ ends, the largest maximum delay) were not written. The mutant check left
 eight survivors (26 of 30 over all modules, 16 of 20 in control logic),
 which the testbench's known misses list with their reasons.
 
-The configuration now multiplies every time-out by 5 (commit 15c18ba), and
-a run of the four checks alone (``--only clocks,sdc,constrained,exceptions
--j 8``) was started on the same layout. It had not finished when this
-record was committed, so its result is not known.
+The configuration then multiplied every time-out by 5 (commit 15c18ba),
+and a run of the four checks alone (``--only clocks,sdc,constrained,exceptions
+-j 8``) was started on the same layout with the machine nearly idle. The
+functional audit session lists each port it takes in ``audit.tsv``. The
+whole run's session had taken 3,208 ports once (lines ``before-port``) and
+2,486 a second time (``after-port``) when it timed out. In the second run
+the session began its ports 13 minutes in and took them at 19 to 23 a
+minute (305 to 400 in five minutes), so its 6,416 port passes need about
+five and a half hours, more than the 300 minutes of a patience of 5. The
+run was stopped after 45 minutes, and the configuration now multiplies
+every time-out by 8. A whole run of the top takes about six hours.
 
 6. Not checked
 ==============

@@ -4,9 +4,11 @@
 include = "signoff/pleat_sf.limits.toml"
 design  = "designs/pleat_sf.json"
 
-# The SS audit sessions of the clocks and SDC checks ran over three hours
-# on run T16, so every time-out is multiplied by five.
-patience = 5
+# The SS audit session of the clocks and SDC checks takes each of the
+# top's 3,208 audited ports twice, at about 20 ports a minute on run T16,
+# so it needs about five and a half hours, and every time-out is multiplied
+# by eight.
+patience = 8
 
 # clk_axi is clk_core divided by 2 in one register, so the two are timed
 # together on their common edges.
