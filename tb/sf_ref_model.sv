@@ -928,19 +928,34 @@ package sf_ref_model_pkg;
           // after later lookups, so they stay to come.
           // A walk of the victim's frame is the exception. The victim is gone in either order, so
           // both orders stay allowed, and the walk stays to come and later finds no entry.
+          // The own walk is kept open in the same way while a read of the line that has not been
+          // looked up may still pass it. Such a read comes ahead of the walk if the split has no
+          // slot yet, and the walk then removes the reading host. The orders are kept only where
+          // they leave the same set, so the open walk later sends none of the BISnps taken here.
           int          own_only [$];
           int          own_mask = 0;
-          int          victim_mask = 0;
+          int          open_mask = 0;
+          bit          read_may_pass = 0;
           logic [45:0] victim;
           bit          settled = 1;
           entry_t      part_final [16][WAYS];
           int          part_pointer [16];
           snoop_key_t  part_snoops [16][$];
-          foreach (pending[p]) if (pending[p].frame == r.line[45:6] && !forced_after[p]) own_mask |= 1 << p;
+          if (own_pending)
+            foreach (outstanding[k])
+              if (outstanding[k].line == r.line && is_read(outstanding[k].opcode) && !outstanding[k].looked &&
+                  (own_split.first_walk == 0 || outstanding[k].sent < own_split.first_walk))
+                read_may_pass = 1;
+          foreach (pending[p]) begin
+            if (pending[p].frame == r.line[45:6] && !forced_after[p]) begin
+              if (read_may_pass) open_mask |= 1 << p;
+              else own_mask |= 1 << p;
+            end
+          end
           victim = line_of(base[int'(data[39:36])].tag, 8'(set));
           if (data[47])
-            foreach (pending[p]) if (pending[p].frame == victim[45:6]) victim_mask |= 1 << p;
-          foreach (fits[i]) if ((fits[i] & ~(own_mask | victim_mask)) == 0) own_only.push_back(fits[i]);
+            foreach (pending[p]) if (pending[p].frame == victim[45:6]) open_mask |= 1 << p;
+          foreach (fits[i]) if ((fits[i] & ~(own_mask | open_mask)) == 0) own_only.push_back(fits[i]);
           foreach (own_only[i]) begin
             int c = own_only[i];
             for (int w = 0; w < WAYS; w++) work[w] = cand_work[c][w];
