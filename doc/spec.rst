@@ -1207,15 +1207,9 @@ SLVT cells are at most 32% of the cells of each level.
 ==========================
 
 The message and pipeline protocols are checked in two Murphi models, which
-are described in Pleat-SF protocol models. Both verifiers report no error,
-within the 300 s limit of a run, as listed below (2 threads each).
-
-=================  ==========  ============
-model              states      run time
-=================  ==========  ============
-``sf_messages.m``  1,368,558   62 s
-``sf_pipeline.m``  4,346,806   188 to 278 s
-=================  ==========  ============
+are described in Pleat-SF protocol models. Both verifiers report no error
+within the 300 s limit of a run. Their state counts and run times are given
+in Pleat-SF protocol models, section 4.
 
 Each model is kept at the smallest size at which requests collide. What each
 covers and leaves out is given in the table below.
