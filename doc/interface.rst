@@ -281,10 +281,13 @@ order in which they transfer on ``mc_``.
 ``host_birsp_ready`` is high when at least one of the host's two BIRsp input
 registers is free at the start of the cycle and the block is initialized.
 The top takes one BIRsp a cycle from each host while the slice named in it
-has room. Each slice has its own BIRsp queue at the top, and a host's BIRsp
-for a slice whose queue is full delays that host's later BIRsps only for a
-bounded time, because every slice retires at least one BIRsp in every 6
-cycles. ``dedup_split_ready`` is high when the split register is free
+has room. Each slice has its own BIRsp queue at the top, which takes up to
+two BIRsps a cycle. A BIRsp that its slice's queue does not take may be
+passed once by the host's next BIRsp for another slice, and the BIRsps of
+one host for one slice keep their order. A host's BIRsp for a slice whose
+queue is full delays that host's later BIRsps only for a bounded time,
+because every slice retires at least one BIRsp in every 6 cycles.
+``dedup_split_ready`` is high when the split register is free
 and the block is initialized. A BISnp or result waits in the block as long
 as ready is low.
 

@@ -511,13 +511,21 @@ any other split            one every 2 cycles  its acknowledgment row, read and
 =========================  ==================  =================================
 
 The sustained rate of a mix is measured by the testbench. Each host port
-has two BIRsp input registers, written in turn, so it takes one BIRsp a cycle
-with a registered ready. A BIRsp for a slice whose queue at the top is full
-holds the host's BIRsp registers, and so delays that host's BIRsp to other
-slices as well. The delay is bounded, because every slice retires at least
-one BIRsp in every 6 cycles. The longest gap comes when the 4 open rows of a
-walk that has ended are written back between two read-modify-writes, either
-of that split or of another one.
+has two BIRsp input registers, so it takes one BIRsp a cycle with a
+registered ready, and offers one of them to the response crossbar. The
+crossbar has a BIRsp queue for each slice with two round-robin arbiters,
+one for hosts 0 to 7 and one for hosts 8 to 15. A queue takes a BIRsp of
+each half in a cycle while it has two entries free, the halves take turns
+while it has one, and an empty queue passes its first BIRsp straight to its
+output register. When the queue of the offered BIRsp does not take it, the
+port offers its other BIRsp in the next cycle if that one is for another
+slice. A BIRsp is passed over once in this way and is then offered until it
+is taken, and the BIRsps of one host for one slice keep their order. A
+BIRsp for a slice whose queue is full therefore holds the host's BIRsps to
+other slices after the first. The delay is bounded, because every slice
+retires at least one BIRsp in every 6 cycles. The longest gap comes when
+the 4 open rows of a walk that has ended are written back between two
+read-modify-writes, either of that split or of another one.
 
 7.4 BISnp credits
 -----------------
@@ -1360,6 +1368,12 @@ rows no longer wait for a quiet            by answers for the split before it
 acknowledgment SRAM (section 7.2)
 a fail map sized from ``WAYS`` and         finding D5, six SRAMs missing from the
 ``BIST_FAIL3``                             fail map at 16 ways
+a host port passes over a BIRsp that its   review finding B8, the storm goal, with
+slice's queue did not take once for one    answers of the walks held 13.6 cycles
+to another slice, and each slice's BIRsp   at the host pins by a response crossbar
+queue at the top takes two a cycle and     that took one BIRsp a cycle for each
+passes one straight on when empty          slice (storm throughput run record,
+(section 7.3)                              section 14)
 =========================================  ===========================================
 
 

@@ -241,35 +241,74 @@ module psf_host_port
   // ---------------------------------------------------------------- BIRsp input registers
   logic                                birsp_ready_q;
   logic                                birsp_transfer;
-  logic                                birsp_full;
-  logic                                birsp_full_next;
+  logic [1:0]                          birsp_held;
+  logic [1:0]                          birsp_held_next;
+  logic [1:0]                          birsp_kept;
   logic                                birsp_write_index;
   logic                                birsp_read_index;
+  logic                                birsp_read_next;
+  logic                                birsp_other;
+  logic                                birsp_pass;
+  logic                                birsp_passed;
+  logic                                birsp_passed_index;
   logic [1:0]                          birsp_clk;
   logic [1:0][BIRSP_BITS-1:0]          birsp_entry;
 
-  // Two entries written in turn take one BIRsp a cycle with ready from a
-  // register. The pins drive the entries' inputs alone, and the read mux
-  // sits on the crossbar side. Ready is low only while both entries are
-  // full, so a transfer always finds one free, and the transfer then needs
-  // one gate to reach each register.
-  assign host_birsp_ready = birsp_ready_q && port_enable;
-  assign birsp_transfer   = host_birsp_valid && birsp_ready_q && port_open;
-  assign birsp_full_next  = !birsp_pop && (birsp_full || (birsp_transfer && birsp_valid));
+  // Two entries take one BIRsp a cycle with ready from a register. The pins
+  // drive the entries' inputs alone, and the crossbar reads the entry that
+  // the read index names. Ready is low only while both entries are full,
+  // so a transfer always finds one free.
+  assign host_birsp_ready  = birsp_ready_q && port_enable;
+  assign birsp_transfer    = host_birsp_valid && birsp_ready_q && port_open;
+  assign birsp_write_index = birsp_held[0];
+  assign birsp_other       = !birsp_read_index;
+
+  // An entry that its slice's lane did not take is passed over once for the
+  // other entry, when that one is for another slice, so a busy lane does not
+  // hold the host's answer to an idle one. The passed entry is then offered
+  // until it is taken, which keeps its wait bounded, and answers to one
+  // slice keep their order.
+  assign birsp_pass = birsp_valid && !birsp_pop && !birsp_passed && birsp_held[birsp_other] &&
+                      (birsp_entry[0][BITAG_SLICE_LSB +: SLICE_BITS] != birsp_entry[1][BITAG_SLICE_LSB +: SLICE_BITS]);
+
+  assign birsp_kept      = birsp_held & ~({birsp_read_index, !birsp_read_index} & {2{birsp_pop}});
+  assign birsp_held_next = birsp_kept | ({birsp_write_index, !birsp_write_index} & {2{birsp_transfer}});
+
+  always_comb begin
+    if (birsp_pass) begin
+      birsp_read_next = birsp_other;
+    end else if (birsp_kept[birsp_read_index]) begin
+      birsp_read_next = birsp_read_index;
+    end else if (birsp_kept[birsp_other]) begin
+      birsp_read_next = birsp_other;
+    end else begin
+      birsp_read_next = birsp_write_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      birsp_valid       <= 1'b0;
-      birsp_full        <= 1'b0;
-      birsp_ready_q     <= 1'b0;
-      birsp_write_index <= 1'b0;
-      birsp_read_index  <= 1'b0;
+      birsp_valid      <= 1'b0;
+      birsp_held       <= '0;
+      birsp_ready_q    <= 1'b0;
+      birsp_read_index <= 1'b0;
+      birsp_passed     <= 1'b0;
     end else begin
-      birsp_valid       <= birsp_transfer || birsp_full || (birsp_valid && !birsp_pop);
-      birsp_full        <= birsp_full_next;
-      birsp_ready_q     <= !birsp_full_next;
-      birsp_write_index <= birsp_write_index ^ birsp_transfer;
-      birsp_read_index  <= birsp_read_index ^ birsp_pop;
+      birsp_valid      <= birsp_held_next != '0;
+      birsp_held       <= birsp_held_next;
+      birsp_ready_q    <= birsp_held_next != 2'b11;
+      birsp_read_index <= birsp_read_next;
+      if (birsp_pass) begin
+        birsp_passed <= 1'b1;
+      end else if (birsp_pop && (birsp_read_index == birsp_passed_index)) begin
+        birsp_passed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (birsp_pass) begin
+      birsp_passed_index <= birsp_read_index;
     end
   end
 

@@ -19,58 +19,150 @@ module psf_response_lane
 );
 
   localparam int CREDIT_BITS = $clog2(BIRSP_QUEUE_DEPTH + 1);
-  localparam int CARRY_BITS  = BIRSP_BITS - SLICE_BITS;
+  localparam int INDEX_BITS  = $clog2(BIRSP_QUEUE_DEPTH);
+  localparam int HALF        = HOSTS / 2;
 
   logic [HOSTS-1:0]       request;
-  logic                   push;
-  logic [CARRY_BITS-1:0]  selected;
-  logic [HOST_BITS-1:0]   selected_host;
+  logic [HALF-1:0]        west_request;
+  logic [HALF-1:0]        east_request;
+  logic [HALF-1:0]        west_grant;
+  logic [HALF-1:0]        east_grant;
+  logic                   west_wants;
+  logic                   east_wants;
+  logic                   west_any;
+  logic                   east_any;
+  logic                   east_turn;
+  logic [SBIRSP_BITS-1:0] west_word;
+  logic [SBIRSP_BITS-1:0] east_word;
+  logic                   push_first;
+  logic                   push_second;
+  logic [SBIRSP_BITS-1:0] first_word;
   logic                   queue_full;
+  logic                   queue_pair;
   logic                   queue_empty;
   logic [SBIRSP_BITS-1:0] queue_head;
   logic                   send;
   logic                   out_clk;
 
   // ---------------------------------------------------------------- arbitration
-  assign request = target & {HOSTS{!queue_full}};
-  assign push    = |request;
+  // Hosts 0 to 7 and hosts 8 to 15 each have an arbiter and a mux, so the
+  // lane takes two BIRsps a cycle while its queue has two entries free.
+  // With one entry free the halves take turns, so neither waits for long.
+  assign request      = target & {HOSTS{!queue_full}};
+  assign west_wants   = |request[HALF-1:0];
+  assign east_wants   = |request[HOSTS-1:HALF];
+  assign west_any     = west_wants && (queue_pair || !east_wants || !east_turn);
+  assign east_any     = east_wants && (queue_pair || !west_wants || east_turn);
+  assign west_request = request[HALF-1:0] & {HALF{west_any}};
+  assign east_request = request[HOSTS-1:HALF] & {HALF{east_any}};
 
-  psf_rr_arbiter #(
-    .COUNT (HOSTS)
-  ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (request),
-    .advance (1'b1),
-    .grant   (grant)
-  );
-
-  // drop the slice field, add the host
-  always_comb begin
-    selected      = '0;
-    selected_host = '0;
-    for (int host = 0; host < HOSTS; host++) begin
-      selected      = selected | ({CARRY_BITS{grant[host]}} & birsp_data[host][BIRSP_BITS-1:SLICE_BITS]);
-      selected_host = selected_host | ({HOST_BITS{grant[host]}} & HOST_BITS'(host));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_turn <= 1'b0;
+    end else if (!queue_pair && west_wants && east_wants) begin
+      east_turn <= !east_turn;
     end
   end
 
-  // ---------------------------------------------------------------- queue
-  psf_queue #(
-    .WIDTH (SBIRSP_BITS),
-    .DEPTH (BIRSP_QUEUE_DEPTH)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data ({selected_host, selected}),
-    .pop       (send),
-    .head      (queue_head),
-    .empty     (queue_empty),
-    .full      (queue_full),
-    .count     ()
+  psf_rr_arbiter #(
+    .COUNT (HALF)
+  ) u_west_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (west_request),
+    .advance (1'b1),
+    .grant   (west_grant)
   );
+
+  psf_rr_arbiter #(
+    .COUNT (HALF)
+  ) u_east_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (east_request),
+    .advance (1'b1),
+    .grant   (east_grant)
+  );
+
+  assign grant       = {east_grant, west_grant};
+  assign push_first  = west_any || east_any;
+  assign push_second = west_any && east_any;
+
+  // drop the slice field, add the host
+  always_comb begin
+    west_word = '0;
+    east_word = '0;
+    for (int host = 0; host < HALF; host++) begin
+      west_word = west_word | ({SBIRSP_BITS{west_grant[host]}}
+                               & {HOST_BITS'(host), birsp_data[host][BIRSP_BITS-1:SLICE_BITS]});
+      east_word = east_word | ({SBIRSP_BITS{east_grant[host]}}
+                               & {HOST_BITS'(host + HALF), birsp_data[host + HALF][BIRSP_BITS-1:SLICE_BITS]});
+    end
+  end
+
+  assign first_word = west_any ? west_word : east_word;
+
+  // ---------------------------------------------------------------- queue
+  // The second BIRsp of a cycle, always from the eastern half, goes into
+  // the entry after the first.
+  logic [INDEX_BITS-1:0]                         read_index;
+  logic [INDEX_BITS-1:0]                         write_index;
+  logic [INDEX_BITS-1:0]                         next_index;
+  logic [CREDIT_BITS-1:0]                        count;
+  logic [CREDIT_BITS-1:0]                        count_next;
+  logic [BIRSP_QUEUE_DEPTH-1:0][SBIRSP_BITS-1:0] store;
+
+  assign next_index = (write_index == INDEX_BITS'(BIRSP_QUEUE_DEPTH - 1)) ? '0 : write_index + 1'b1;
+  assign count_next = count + CREDIT_BITS'(push_first) + CREDIT_BITS'(push_second) - CREDIT_BITS'(send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index  <= '0;
+      write_index <= '0;
+      count       <= '0;
+      queue_empty <= 1'b1;
+      queue_full  <= 1'b0;
+      queue_pair  <= 1'b1;
+    end else begin
+      if (push_second) begin
+        write_index <= (next_index == INDEX_BITS'(BIRSP_QUEUE_DEPTH - 1)) ? '0 : next_index + 1'b1;
+      end else if (push_first) begin
+        write_index <= next_index;
+      end
+      if (send) begin
+        read_index <= (read_index == INDEX_BITS'(BIRSP_QUEUE_DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count       <= count_next;
+      queue_empty <= count_next == '0;
+      queue_full  <= count_next == CREDIT_BITS'(BIRSP_QUEUE_DEPTH);
+      queue_pair  <= count_next <= CREDIT_BITS'(BIRSP_QUEUE_DEPTH - 2);
+    end
+  end
+
+  for (genvar entry = 0; entry < BIRSP_QUEUE_DEPTH; entry++) begin : entries
+    logic                   write_first;
+    logic                   write_second;
+    logic                   entry_clk;
+    logic [SBIRSP_BITS-1:0] word;
+
+    assign write_first  = push_first && (write_index == INDEX_BITS'(entry));
+    assign write_second = push_second && (next_index == INDEX_BITS'(entry));
+
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_second ? east_word : first_word;
+    end
+
+    assign store[entry] = word;
+  end
+
+  assign queue_head = store[read_index];
 
   // ---------------------------------------------------------------- credits and output register
   logic                   credit_q;
@@ -78,7 +170,8 @@ module psf_response_lane
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
 
-  assign send         = !queue_empty && credit_ok;
+  // An empty queue passes its first BIRsp straight to the output register.
+  assign send         = credit_ok && (!queue_empty || push_first);
   assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_q);
 
   always_ff @(posedge clk) begin
@@ -103,7 +196,7 @@ module psf_response_lane
   );
 
   always_ff @(posedge out_clk) begin
-    birsp_out <= queue_head;
+    birsp_out <= queue_empty ? first_word : queue_head;
   end
 
 endmodule

@@ -1589,6 +1589,7 @@ module pleat_sf_tb;
     birsp_queue[8].push_back({15'h1234, 9'h1A5, 4'h7, 1'b0, 3'd2});
     wait_quiet(2000);
     expect_counters("after a duplicate and a forged BIRsp");
+    passed_answer_phase();
 
     // core reset in mid-split with BISnps unanswered, then the split sent again
     frame = frame_in(4, 94);
@@ -1627,6 +1628,32 @@ module pleat_sf_tb;
     walk_gap_phases();
     late_answer_phase();
     latency_probes(900);
+  endtask
+
+  // Hosts 1 to 15 keep slice 0 busy with stale answers, and then host 0 answers slice 0 once
+  // and slice 1 twice. Its first answer to slice 1 passes the one to slice 0 and frees a
+  // register, so the pins take all three within 8 cycles. Without the pass the two answers to
+  // slice 1 wait until slice 0's lane reaches host 0.
+  task automatic passed_answer_phase();
+    longint start;
+    int     took = 0;
+
+    phase("answer to an idle slice behind one to a busy slice");
+    for (int k = 0; k < 4; k++)
+      for (int h = 1; h < HOSTS; h++) birsp_queue[h].push_back({15'h7F00 + 15'(k), 9'h0F3, 4'(h), 1'b1, 3'd0});
+    wait_cycles(4);
+    birsp_queue[0].push_back({15'h7FFF, 9'h0F3, 4'h0, 1'b1, 3'd0});
+    for (int k = 0; k < 2; k++) birsp_queue[0].push_back({15'h7F00 + 15'(k), 9'h0F3, 4'h0, 1'b1, 3'd1});
+    start = cycle;
+    while ((birsp_queue[0].size() != 0 || birsp_presenting[0]) && cycle - start < 200) wait_cycles(1);
+    took = int'(cycle - start);
+    if (took > 8)
+      model.fail($sformatf("host 0's pins took %0d cycles for an answer to busy slice 0 and two to idle slice 1", took));
+
+    // the 63 answers reach the slices one a cycle at most
+    wait_cycles(200);
+    wait_quiet(2000);
+    expect_counters("after an answer to an idle slice behind one to a busy slice");
   endtask
 
   // Eight hosts share every line of the first frame and one host a line of the second, both of
