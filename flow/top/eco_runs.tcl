@@ -234,6 +234,10 @@ foreach net [$block getNets] {
     if {[llength $far] == 0 || $worst <= $run_slew_limit} {
         continue
     }
+    # A run that the closing stage gave a driver of its own is kept from
+    # repair there, and is let go here to take its lane (run net23290 of
+    # build T17 failed to take its landing buffer otherwise).
+    $net setDoNotTouch 0
     set driver_inst [$driver getInst]
     set lane [nearest_lane $driver_x [$net getName]]
     lappend taken_lanes $lane

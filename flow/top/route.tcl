@@ -76,8 +76,10 @@ puts "route: $slice_run_count slice output runs across the other row at twice th
 # swap two of them over the slice, where no other layer is free: in the
 # first route of build T15a two such runs stood over capacity at one gcell
 # each. A run over capacity therefore loses its wide spacing, and the nets
-# are routed once more. The router keeps the markers of a route and writes
-# them again into the next report, so they are cleared ahead of it.
+# are routed once more, up to four times while runs stay over capacity
+# (build T17 moved the overflow to four other runs of the same column on
+# the first retry). The router keeps the markers of a route and writes them
+# again into the next report, so they are cleared ahead of it.
 proc clear_route_markers {block} {
     set category [$block findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
@@ -97,25 +99,27 @@ proc congested_nets {report} {
     return $names
 }
 
-file delete -force $build_dir/route_congestion.rpt $build_dir/route_congestion_retry.rpt \
-    $build_dir/route_congestion_repaired.rpt
-global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
-set eased {}
-foreach name [congested_nets $build_dir/route_congestion.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "slice_run"} {
-        $net setNonDefaultRule NULL
-        lappend eased $name
+file delete -force {*}[glob -nocomplain $build_dir/route_congestion*.rpt]
+set report $build_dir/route_congestion.rpt
+global_route -congestion_report_file $report -verbose
+for {set retry 1} {$retry <= 4} {incr retry} {
+    set eased {}
+    foreach name [congested_nets $report] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "slice_run"} {
+            $net setNonDefaultRule NULL
+            lappend eased $name
+        }
     }
-}
-if {[llength $eased] > 0} {
+    if {[llength $eased] == 0} {
+        break
+    }
     puts "route: [llength $eased] slice runs over capacity route at normal spacing: $eased"
     clear_route_markers $block
-    global_route -congestion_report_file $build_dir/route_congestion_retry.rpt -verbose
-    check_congestion $build_dir/route_congestion_retry.rpt
-} else {
-    check_congestion $build_dir/route_congestion.rpt
+    set report $build_dir/route_congestion_retry$retry.rpt
+    global_route -congestion_report_file $report -verbose
 }
+check_congestion $report
 check_band_cut $block 90.0
 
 # Each port budget counts from the register nearest the mean clock arrival
