@@ -107,9 +107,13 @@ foreach row [$block getRows] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # M7 wires that reach into the middle of the lane span, from the stage's
-# DEF (signal nets) and from the grid (straps). A lane needs 0.20 um to the
-# next signal wire, the run's three times spacing and a track to spare,
-# and 0.45 um to a strap's edge.
+# DEF (signal nets) and from the grid (straps). A lane needs 0.40 um to the
+# next signal wire and 0.45 um to a strap's edge. The run's three times
+# spacing and a track to spare fit in 0.20 um, but where slice runs fill a
+# column the global router then finds no room for the spacing and sends the
+# run round through another column: in build T17 a lane 0.384 um from its
+# neighbour went 37 um west over slice 1 and back, and its far end read
+# 347.5 ps against 320 ps.
 set lane_y0 [expr {$strip_top + [dbu 2.0]}]
 set lane_y1 [expr {$band_bottom - [dbu 2.0]}]
 set m7_wires {}
@@ -166,7 +170,7 @@ proc lane_free {x net_name} {
     global m7_wires m7_straps taken_lanes
     foreach wire $m7_wires {
         lassign $wire wx name
-        if {$name ne $net_name && abs($wx - $x) < [dbu 0.20]} {
+        if {$name ne $net_name && abs($wx - $x) < [dbu 0.40]} {
             return 0
         }
     }
