@@ -1121,6 +1121,26 @@ module pleat_sf_tb;
     check_bisnp_turns(0, 3 * SLICES);
     wait_quiet(4000);
 
+    // The same with six lines in every slice, so that each slice's BISnp buffer at the top
+    // holds as many BISnps for host 0 as the slice has credits.
+    phase("a full BISnp buffer in every slice for one host");
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < BISNP_CREDITS; i++) tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(s, 4), 16 + i));
+    wait_quiet(2000);
+    snoop_ready_mode[0] = 2;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < BISNP_CREDITS; i++)
+        tag = enqueue(1 + (BISNP_CREDITS * s + i) % 15, OP_RD_OWN, line_in(frame_in(s, 4), 16 + i));
+    wait_cycles(150);
+    traced_host = 0;
+    traced_cycle.delete();
+    traced_slice.delete();
+    snoop_ready_mode[0] = 0;
+    wait_cycles(80);
+    traced_host = -1;
+    check_bisnp_turns(0, BISNP_CREDITS * SLICES);
+    wait_quiet(4000);
+
     // short random run
     random_traffic(0, 15, 2, 100);
     gen_percent = 30;
