@@ -291,7 +291,30 @@ the session began its ports 13 minutes in and took them at 19 to 23 a
 minute (305 to 400 in five minutes), so its 6,416 port passes need about
 five and a half hours, more than the 300 minutes of a patience of 5. The
 run was stopped after 45 minutes, and the configuration now multiplies
-every time-out by 8. A whole run of the top takes about six hours.
+every time-out by 8.
+
+A third whole run (``-j 8 --record``, from a checkout of commit cdb8d66
+with the same layouts) passed every check that reported, 24 in all, with
+the same figures as the second. Its audit sessions began 16 minutes in
+and took the ports at 20 to 150 a minute, about 43 on average, so the
+6,416 port passes of the functional session need about two and a half
+hours, not five and a half. The run was stopped after 144 minutes, with
+5,496 of them done, to give the machine to the whole run of run T17
+(``birsp_layout.rst``), whose layout supersedes this one. Clocks, SDC,
+constraints, exceptions, levels, goals and the record did not report.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 604 s
+   PASS  bench        15 of 15 items passed, 1003 s
+   PASS  electrical   13 of 13 items passed, 1031 s
+   PASS  slack        42 of 42 items passed, 1035 s
+   PASS  gatesim      24 of 24 items passed, 1935 s
+   PASS  power        3 of 3 items passed, 2032 s
+   PASS  ir           2 of 2 items passed, 2743 s
+   PASS  routing      6 of 6 items passed, 3094 s
+   PASS  mutants      2 of 2 items passed, 4120 s
+   PASS  drc          3 of 3 items passed, 5378 s
 
 6. Not checked
 ==============

@@ -5,9 +5,9 @@ include = "signoff/pleat_sf.limits.toml"
 design  = "designs/pleat_sf.json"
 
 # The SS audit session of the clocks and SDC checks takes each of the
-# top's 3,208 audited ports twice, at about 20 ports a minute on run T16,
-# so it needs about five and a half hours, and every time-out is multiplied
-# by eight.
+# top's 3,208 audited ports twice, at 20 to 150 ports a minute on run T16
+# (about 43 on average), so it needs about two and a half hours. Every
+# time-out is multiplied by eight, which leaves room for a loaded machine.
 patience = 8
 
 # clk_axi is clk_core divided by 2 in one register, so the two are timed
