@@ -1610,6 +1610,7 @@ module pleat_sf_tb;
     wait_quiet(2000);
     expect_counters("after a duplicate and a forged BIRsp");
     passed_answer_phase();
+    passed_once_phase();
 
     // core reset in mid-split with BISnps unanswered, then the split sent again
     frame = frame_in(4, 94);
@@ -1674,6 +1675,126 @@ module pleat_sf_tb;
     wait_cycles(200);
     wait_quiet(2000);
     expect_counters("after an answer to an idle slice behind one to a busy slice");
+  endtask
+
+  // Each host in turn answers slice 0 twice and then slice 1 twelve times. The seven other hosts
+  // of its half and four of the other half keep slice 0's lane full, and the last four keep
+  // slice 1's lane full. The two answers to slice 0 stall the host's pins until slice 0 grants
+  // it, and its arbiter then grants each of the seven others once before the host again. Each
+  // grant shows at the granted host's pins one cycle later. The host's second answer to slice 0
+  // waits for that grant and may be passed only once, so its pins take at most two answers
+  // until each of the seven others has had one taken.
+  task automatic passed_once_phase();
+    logic [39:0] held = frame_in(0, 760);
+    logic [39:0] next = frame_in(0, 764);
+    logic [31:0] slow;
+    logic [15:0] tag;
+    int          built [HOSTS];
+    int          rounds = 0;
+    int          worst = 0;
+    int          waited = 0;
+
+    phase("answer to a busy slice passed only once");
+
+    // The answers that fill slice 0's lane name a split that host 3 holds open behind a later
+    // walk, and a line that owes nothing. Each costs a read-modify-write, so the lane drains
+    // at one every 2 cycles and the others of a half take twice as long to be granted.
+    tag = enqueue(3, OP_RD_SHARED, line_in(held, 0));
+    wait_quiet(2000);
+    snoop_delay_min[3] = 1000000;
+    snoop_delay_max[3] = 1000000;
+    queue_split(held, 0);
+    while (snoops[3].size() == 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (snoops[3].size() == 0) begin
+      model.fail($sformatf("no BISnp of frame %h reached host 3", held));
+      return;
+    end
+    slow = {snoops[3][0].data[15:7], 6'd63, snoops[3][0].data[63:47]};
+    queue_split(next, 0);
+    while (frame_pending.exists(next) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (frame_pending.exists(next))
+      model.fail($sformatf("split of frame %h not committed while frame %h was held", next, held));
+
+    // three rounds for each host
+    for (int host = 0; host < HOSTS; host++) begin
+      if (host % 8 == 0) begin
+        for (int h = 0; h < HOSTS; h++) birsp_queue[h].delete();
+        for (int h = 0; h < HOSTS; h++) while (birsp_presenting[h]) wait_cycles(1);
+        wait_cycles(200);
+      end
+      birsp_queue[host].delete();
+      while (birsp_presenting[host]) wait_cycles(1);
+      built[host] = 0;
+      for (int round = 0; round < 3; round++) passed_once_round(host, round, slow, built[host], worst);
+      rounds += built[host];
+      if (built[host] == 0) model.fail($sformatf("answers of host %0d to slice 0 never stalled its pins", host));
+    end
+    phase($sformatf("%0d rounds built, at most %0d BIRsps taken in a round", rounds, worst));
+
+    // release of the held split
+    for (int h = 0; h < HOSTS; h++) birsp_queue[h].delete();
+    foreach (snoops[3][k]) snoops[3][k].due = cycle + 1;
+    set_snoop_delay(1, 6);
+    wait_cycles(400);
+    wait_quiet(4000);
+    expect_counters("after answers to a busy slice passed only once");
+  endtask
+
+  task automatic passed_once_round(int host, int round, logic [31:0] slow, inout int built, inout int worst);
+    localparam int ANSWERS = 12;
+    localparam int BACKLOG = 24;
+    logic [31:0] first = {15'h7D10, 9'h0F3, 4'(host), 1'b1, 3'd1};
+    logic [15:0] seen = '0;
+    longint      start = cycle;
+    longint      last_take = 0;
+    longint      stall_take = 0;
+    int          takes = 1;
+
+    // lanes of slices 0 and 1 kept full
+    for (int h = 0; h < HOSTS; h++) begin
+      if (h == host || h / 8 != host / 8) seen[h] = 1'b1;
+      if (h != host)
+        while (birsp_queue[h].size() < BACKLOG)
+          birsp_queue[h].push_back(h / 8 == host / 8 || h % 8 < 4 ? slow :
+                                   {15'h7E00 + 15'(birsp_queue[h].size()), 9'h0F3, 4'(h), 1'b1, 3'd1});
+    end
+    wait_cycles(24 + 5 * round);
+
+    for (int k = 0; k < 2; k++) birsp_queue[host].push_back({15'h7D00 + 15'(k), 9'h0F3, 4'(host), 1'b1, 3'd0});
+    for (int k = 0; k < ANSWERS; k++) birsp_queue[host].push_back(first + {15'(k), 17'd0});
+
+    // first answer to slice 1, after a stall
+    while (stall_take == 0 && cycle - start < 400) begin
+      wait_cycles(1);
+      if (birsp_cycle[host] == cycle) begin
+        if (last_birsp[host] == first) stall_take = cycle;
+        else last_take = cycle;
+      end
+    end
+
+    // takes until each other host of the half has had one
+    if (stall_take > last_take + 1) begin
+      while (seen != 16'hFFFF && cycle - stall_take < 400) begin
+        wait_cycles(1);
+        for (int h = 0; h < HOSTS; h++) if (h / 8 == host / 8 && birsp_cycle[h] == cycle) seen[h] = 1'b1;
+        if (birsp_cycle[host] == cycle) takes++;
+      end
+      for (int h = 0; h < HOSTS; h++)
+        if (h / 8 == host / 8 && h != host && birsp_queue[h].size() == 0)
+          model.fail($sformatf("host %0d ran out of answers to slice 0 in round %0d of host %0d", h, round, host));
+      if (takes > 2)
+        model.fail($sformatf("host %0d's pins took %0d BIRsps in the %0d cycles before each other host of its half had one taken, after its answer to busy slice 0 was passed (round %0d, at most 2)",
+                             host, takes, cycle - stall_take, round));
+      if (takes > worst) worst = takes;
+      built++;
+    end
+    while ((birsp_queue[host].size() != 0 || birsp_presenting[host]) && cycle - start < 2000) wait_cycles(1);
   endtask
 
   // Eight hosts share every line of the first frame and one host a line of the second, both of
