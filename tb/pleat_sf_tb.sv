@@ -1121,24 +1121,27 @@ module pleat_sf_tb;
     check_bisnp_turns(0, 3 * SLICES);
     wait_quiet(4000);
 
-    // The same with six lines in every slice, so that each slice's BISnp buffer at the top
-    // holds as many BISnps for host 0 as the slice has credits.
+    // Eight lines in every slice, two more than a slice has BISnp credits, so that each
+    // slice's BISnp buffer at the top fills with BISnps for host 0 and the slice holds the
+    // rest until host 0 takes them again. Every one of them must reach host 0.
     phase("a full BISnp buffer in every slice for one host");
     for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < BISNP_CREDITS; i++) tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(s, 4), 16 + i));
+      for (int i = 0; i < BISNP_CREDITS + 2; i++) tag = enqueue(0, OP_RD_SHARED, line_in(frame_in(s, 4), 16 + i));
     wait_quiet(2000);
     snoop_ready_mode[0] = 2;
     for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < BISNP_CREDITS; i++)
-        tag = enqueue(1 + (BISNP_CREDITS * s + i) % 15, OP_RD_OWN, line_in(frame_in(s, 4), 16 + i));
-    wait_cycles(150);
+      for (int i = 0; i < BISNP_CREDITS + 2; i++)
+        tag = enqueue(1 + ((BISNP_CREDITS + 2) * s + i) % 15, OP_RD_OWN, line_in(frame_in(s, 4), 16 + i));
+    wait_cycles(200);
     traced_host = 0;
     traced_cycle.delete();
     traced_slice.delete();
     snoop_ready_mode[0] = 0;
-    wait_cycles(80);
+    wait_cycles(400);
     traced_host = -1;
-    check_bisnp_turns(0, BISNP_CREDITS * SLICES);
+    if (traced_cycle.size() != (BISNP_CREDITS + 2) * SLICES)
+      model.fail($sformatf("host 0 took %0d BISnps after it held its ready low, where %0d were sent to it",
+                           traced_cycle.size(), (BISNP_CREDITS + 2) * SLICES));
     wait_quiet(4000);
 
     // short random run
