@@ -1039,7 +1039,7 @@ every slice entry and between slices, and wherever it changes clock edge.
 The last slice drives ``scan_out`` without a latch. No chain ends
 on a synchronizer's first stage. Clock gates use the ICG behind
 ``sf_clock_gate``, whose test enable is ``scan_en``, so every gate is open in
-shift. In the layouts of runs T14, T15 and S9 a chain holds 15,646 or 15,647
+shift. In the layouts of runs T17 and S9 a chain holds 15,651 or 15,652
 flops and 6 or 7 lockup latches (49 latches in all), as traced through the
 final netlists (Pleat-SF integration notes, section 7.1), so one load takes
 about 157 us at 100 MHz.

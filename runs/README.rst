@@ -59,6 +59,8 @@ T15b    pleat_sf  final ECO     -11.45       -18.6       +18.7       0         0
 T15c    pleat_sf  final ECO     n/a          n/a         n/a         0         n/a    see record   ``strip_runs.rst``
 T15     pleat_sf  final ECO     -13.90       -23.1       +16.2       0         0      see record   ``strip_runs.rst``
 T16     pleat_sf  runs stage    0.00         0.0         +15.8       0         0      see record   ``lane_runs.rst``
+T17a    pleat_sf  runs stage    0.00         0.0         +25.1       0         0      see record   ``birsp_layout.rst``
+T17     pleat_sf  runs stage    0.00         0.0         +25.1       0         0      see record   ``birsp_layout.rst``
 ======  ========  ============  ===========  ==========  ==========  ========  =====  ===========  =========================
 
 Area is the placed cell area with the SRAMs for S1, the cell area in the
@@ -95,7 +97,12 @@ T15 through the runs stage of commit 6ab4dc7, which puts the runs across
 both slice rows that are still slow in free M7 lanes and sizes the last
 setup ends; its figures are those of the final reports (hold +5.5 ps at
 FF, setup 0.00 ps at latch ends that borrow time). Its whole sign-off run
-is in ``lane_runs.rst``, section 5.
+is in ``lane_runs.rst``, section 5. Runs T17a and T17 are the top of
+commit d35e058, with two BIRsps a cycle into each response lane, on the
+slice of run S9: T17a with the flow of commit 7fe365b at six threads from
+the route stage on, T17 with that of commit 185761b, whose run ECO keeps
+lanes 0.40 um clear, built clean at eight threads. Their figures are those
+of the final reports (hold at FF +6.2 ps for T17a and +5.5 ps for T17).
 
 2. Sign-off of run S5
 =====================
