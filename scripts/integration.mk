@@ -4,14 +4,14 @@
 
 INTEGRATION_DOC        ?= doc/integration.rst
 INTEGRATION_BUILD      ?= build/integration
-INTEGRATION_RUN        ?= T16
+INTEGRATION_RUN        ?= T17
 INTEGRATION_SLICE_RUN  ?= S9
-INTEGRATION_SO_RUN     ?= whole run of T16
+INTEGRATION_SO_RUN     ?= power run of T17
 INTEGRATION_TOP_DEF    ?= build/pleat_sf/final.def
 INTEGRATION_SLICE_DEF  ?= build/sf_slice/final.def
 INTEGRATION_IR         ?= build/pleat_sf/ir_placement.rpt
 INTEGRATION_CHAINS     ?= build/pleat_sf/scan_chains.tsv
-INTEGRATION_SIGNOFF    ?= build/signoff/pleat_sf
+INTEGRATION_SIGNOFF    ?= build/signoff/pleat_sf.power
 INTEGRATION_CLOCKS     ?= $(INTEGRATION_SIGNOFF)
 INTEGRATION_CLOCKS_RUN ?= $(INTEGRATION_SO_RUN)
 INTEGRATION_TOP_V      ?= build/pleat_sf/final.v
