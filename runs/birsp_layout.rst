@@ -68,4 +68,69 @@ and the worst slew on the extraction of the stage's DEF is 305.3 ps at
 3. Sign-off
 ===========
 
-Section to be completed with the sign-off runs of run T17.
+A run of the electrical and slack checks alone on run T17
+(``--only electrical,slack -j 4``) passed, with the worst slew at the
+band end of a lane:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 836 s
+   PASS  slack        42 of 42 items passed, 837 s
+   figures: period_ns=0.909 setup_slack_ns=0 hold_slack_ns=0.005306
+
+The same run on run T17a had failed electrical on ``rebuffer21191/A``
+(0.3475 ns at SS, 0.3416 ns at FF against 0.32 ns) and passed slack (hold
++5.1 ps).
+
+The whole run of run T17 (``signoff run signoff/pleat_sf.toml -j 6
+--record``, from a checkout of commit f325b0b with the layout that make
+built and the slice's whole-run report of run S9 beside it) passed 28
+checks in 10,390 s and failed the levels check. The slice's report lists
+among its inputs the top RTL that the slice's bench reads, and two of
+those files changed with the BIRsp path. An earlier start at ``-j 5``
+beside the third run of run T16 was ended by the out-of-memory killer
+after 12 minutes, and the run was made again alone. Its audit sessions
+took 6,416 and 6,418 port passes in about 150 minutes. Its summary lines
+are below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  design       14 of 14 items passed, 182 s
+   PASS  crossings    6 of 6 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 553 s
+   PASS  bench        15 of 15 items passed, 969 s
+   PASS  lvs          7 of 7 items passed, 1111 s
+   PASS  coverage     3 of 3 items passed, 1262 s
+   PASS  grid         7 of 7 items passed, 1286 s
+   PASS  parasitics   3 of 3 items passed, 1351 s
+   PASS  electrical   13 of 13 items passed, 1351 s
+   PASS  slack        42 of 42 items passed, 1355 s
+   PASS  corners      11 of 11 items passed, 1355 s
+   PASS  rtl          7 of 7 items passed, 1417 s
+   PASS  macros       7 of 7 items passed, 1472 s
+   PASS  power        3 of 3 items passed, 2030 s
+   PASS  gatesim      24 of 24 items passed, 2975 s
+   PASS  ir           2 of 2 items passed, 2995 s
+   PASS  routing      6 of 6 items passed, 3522 s
+   PASS  mutants      2 of 2 items passed, 5506 s
+   PASS  drc          3 of 3 items passed, 7406 s
+   PASS  exceptions   3 of 3 items passed, 10388 s
+   PASS  clocks       13 of 13 items passed, 10389 s
+   PASS  constrained  19 of 19 items passed, 10389 s
+   PASS  sdc          20 of 20 items passed, 10390 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sf_slice: build/signoff/sf_slice/report.json says PASS, but changed since: rtl/psf_host_port.sv, rtl/psf_response_lane.sv
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL pleat_sf (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` as the run wrote them (port skew
+24.7 ps, power 415.1 mW). The mutant check left ten survivors (26 of 30
+over all modules, 14 of 20 in control logic); two phases added after it
+catch ``psf_bisnp_buffer.sv:60`` and ``psf_host_port.sv:311``
+(``tb/KNOWN_MISSES.rst``). A whole run of the slice on the present RTL,
+and then one of the top, were not made.
+
