@@ -12,8 +12,8 @@ INTEGRATION_SLICE_DEF  ?= build/sf_slice/final.def
 INTEGRATION_IR         ?= build/pleat_sf/ir_placement.rpt
 INTEGRATION_CHAINS     ?= build/pleat_sf/scan_chains.tsv
 INTEGRATION_SIGNOFF    ?= build/signoff/pleat_sf.power
-INTEGRATION_CLOCKS     ?= $(INTEGRATION_SIGNOFF)
-INTEGRATION_CLOCKS_RUN ?= $(INTEGRATION_SO_RUN)
+INTEGRATION_CLOCKS     ?= build/signoff/pleat_sf
+INTEGRATION_CLOCKS_RUN ?= whole run of T17
 INTEGRATION_TOP_V      ?= build/pleat_sf/final.v
 INTEGRATION_SLICE_V    ?= build/sf_slice/final.v
 
