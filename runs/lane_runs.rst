@@ -294,7 +294,7 @@ run was stopped after 45 minutes, and the configuration now multiplies
 every time-out by 8.
 
 A third whole run (``-j 8 --record``, from a checkout of commit cdb8d66
-with the same layouts) passed every check that reported, 24 in all, with
+with the same layouts) passed every check that reported, 23 in all, with
 the same figures as the second. Its audit sessions began 16 minutes in
 and took the ports at 20 to 150 a minute, about 43 on average, so the
 6,416 port passes of the functional session need about two and a half
