@@ -134,3 +134,25 @@ catch ``psf_bisnp_buffer.sv:60`` and ``psf_host_port.sv:311``
 (``tb/KNOWN_MISSES.rst``). A whole run of the slice on the present RTL,
 and then one of the top, were not made.
 
+
+4. Flat timing
+==============
+
+``make flat-timing`` on run T17, with each slice copy on the extraction of
+the final DEF of run S9, met setup and hold in both modes at SS and FF.
+The script's summary lines are below.
+
+.. code-block:: text
+
+   check_slack: build/flat_timing/ss_func.rpt setup +0.00 ps
+   check_slack: build/flat_timing/ss_func.rpt hold +18.15 ps
+   check_slack: build/flat_timing/ss_shift.rpt setup +211.34 ps
+   check_slack: build/flat_timing/ss_shift.rpt hold +18.15 ps
+   check_slack: build/flat_timing/ff_func.rpt setup +166.14 ps
+   check_slack: build/flat_timing/ff_func.rpt hold +5.46 ps
+   check_slack: build/flat_timing/ff_shift.rpt setup +496.81 ps
+   check_slack: build/flat_timing/ff_shift.rpt hold +5.25 ps
+
+The setup figure at SS is that of latch ends that borrow time, as in
+sign-off's slack check. On run T16 the same script read hold +5.49 ps at
+FF.
