@@ -1546,6 +1546,7 @@ module pleat_sf_tb;
 
     snoop_hold_phases();
     held_conflict_phases();
+    freed_entries_phases();
 
     random_traffic(0, 15, 2, 300);
     split_frames.delete();
@@ -2938,6 +2939,112 @@ module pleat_sf_tb;
     commit_mode = 0;
     wait_quiet(10000);
     latency_probes(900);
+  endtask
+
+  // ---------------------------------------------------------------- a full set of BI entries
+  // Host 14 shares every line and holds its answers, so that 16 ownership reads of slice 0 take
+  // every BI entry. Each round answers the BISnps of two entries next to each other, as their BI
+  // tags name them, and sends two ownership reads 1 to 4 cycles apart, which must take those two
+  // entries. A read that finds no entry free has none to hold its result, so the result leaves
+  // before host 14's answer, and the answer is counted as stale.
+  function automatic logic [45:0] held_line(int n);
+    return line_in(frame_in(0, 260 + n / 64), n % 64);
+  endfunction
+
+  function automatic int entry_snoop(int h, int entry);
+    foreach (snoops[h][i])
+      if (snoops[h][i].data[50] == KIND_BI_ENTRY && snoops[h][i].data[49:47] == 3'd0 && int'(snoops[h][i].data[54:51]) == entry)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_snoop(int h, logic [45:0] line, int limit, output longint seen);
+    int waited = 0;
+    while (!snoop_on_line(h, line)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("no BISnp of line %h reached host %0d in %0d cycles", line, h, limit));
+        break;
+      end
+    end
+    seen = cycle;
+  endtask
+
+  task automatic freed_entries_phases();
+    logic [15:0] tag;
+    int          reader_of [logic [45:0]];
+    logic [15:0] tag_of [logic [45:0]];
+    logic [45:0] answered [2];
+    logic [45:0] line;
+    int          holder;
+    int          lines;
+    int          reader;
+    int          index;
+    longint      first_seen;
+    longint      second_seen;
+
+    holder = 14;
+    lines = BI_ENTRIES + 2 * 4 * (BI_ENTRIES - 1);
+    set_snoop_delay(1, 4);
+    for (int n = 0; n < lines; n++) tag = enqueue(holder, OP_RD_SHARED, held_line(n));
+    wait_quiet(4000);
+    snoop_delay_min[holder] = 1000000;
+    snoop_delay_max[holder] = 1000000;
+
+    // fill
+    reader = 0;
+    for (int n = 0; n < BI_ENTRIES; n++) begin
+      line = held_line(n);
+      reader_of[line] = reader;
+      tag_of[line] = enqueue(reader, OP_RD_OWN, line);
+      reader = (reader + 1) % holder;
+      wait_snoop(holder, line, 200, first_seen);
+    end
+
+    for (int upper = 1; upper < BI_ENTRIES; upper++) begin
+      phase($sformatf("BI entries %0d and %0d of a full slice 0 freed, ownership reads 1 to 4 cycles apart",
+                      upper - 1, upper));
+      for (int gap = 1; gap <= 4; gap++) begin
+        int next = BI_ENTRIES + 2 * (4 * (upper - 1) + gap - 1);
+
+        // answers
+        for (int k = 0; k < 2; k++) begin
+          index = entry_snoop(holder, upper - 1 + k);
+          if (index < 0) begin
+            model.fail($sformatf("host %0d holds no BISnp of BI entry %0d of slice 0", holder, upper - 1 + k));
+            answered[k] = '0;
+          end else begin
+            answered[k] = snoops[holder][index].data[46:1];
+            snoops[holder][index].due = cycle;
+          end
+        end
+        for (int k = 0; k < 2; k++)
+          if (reader_of.exists(answered[k])) wait_result(reader_of[answered[k]], tag_of[answered[k]], 400);
+        wait_cycles(4);
+
+        // two ownership reads
+        for (int k = 0; k < 2; k++) begin
+          line = held_line(next + k);
+          reader_of[line] = reader;
+          tag_of[line] = enqueue(reader, OP_RD_OWN, line);
+          reader = (reader + 1) % holder;
+          if (k == 0) wait_cycles(gap);
+        end
+        wait_snoop(holder, held_line(next), 200, first_seen);
+        wait_snoop(holder, held_line(next + 1), 200, second_seen);
+
+        // The round builds its case only if the slice meets the reads as far apart as they were sent.
+        if (second_seen - first_seen != gap)
+          model.fail($sformatf("BISnps of ownership reads sent %0d cycles apart reached host %0d %0d cycles apart",
+                               gap, holder, second_seen - first_seen));
+      end
+    end
+
+    foreach (snoops[holder][i]) snoops[holder][i].due = cycle;
+    set_snoop_delay(1, 4);
+    wait_quiet(4000);
+    expect_counters("after the freed BI entries of a full slice");
   endtask
 
   // ---------------------------------------------------------------- random
