@@ -103,6 +103,8 @@ slice of run S9: T17a with the flow of commit 7fe365b at six threads from
 the route stage on, T17 with that of commit 185761b, whose run ECO keeps
 lanes 0.40 um clear, built clean at eight threads. Their figures are those
 of the final reports (hold at FF +6.2 ps for T17a and +5.5 ps for T17).
+The whole sign-off runs of T17 and of the slice of run S9 on its RTL, which
+gave SIGNOFF PASS at both levels, are in ``birsp_layout.rst``, section 3.
 
 2. Sign-off of run S5
 =====================

@@ -127,12 +127,81 @@ are below.
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL pleat_sf (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures are in ``runs/signoff.csv`` as the run wrote them (port skew
-24.7 ps, power 415.1 mW). The mutant check left ten survivors (26 of 30
-over all modules, 14 of 20 in control logic); two phases added after it
-catch ``psf_bisnp_buffer.sv:60`` and ``psf_host_port.sv:311``
-(``tb/KNOWN_MISSES.rst``). A whole run of the slice on the present RTL,
-and then one of the top, were not made.
+Its figures were port skew 24.7 ps and power 415.1 mW. The mutant check
+left ten survivors (26 of 30 over all modules, 14 of 20 in control logic).
+Two phases added after it catch ``psf_bisnp_buffer.sv:60`` and
+``psf_host_port.sv:311`` (``tb/KNOWN_MISSES.rst``).
+
+The slice then had a whole run on the present RTL (``signoff run
+signoff/sf_slice.toml -j 6 --record``, from a checkout of commit e139bf4
+with the build of run S9). It gave SIGNOFF PASS with 28 checks passed in
+3,124 s. Its slack, layout and IR figures are those of its earlier runs,
+and its bench figures are now those of the top RTL with two BIRsps a cycle
+per lane (storm 5.094, power 63.93 mW against 62.94 mW). Its mutant check
+caught 28 of 30 and 18 of 20. The survivor ``sf_bi_queue.sv:205`` is caught
+by a phase added after it (commit e001067).
+
+The top's second whole run on run T17 (``signoff run
+signoff/pleat_sf.toml -j 6 --record``, from a checkout of commit 39f9bba
+with the same build and the slice's new report beside it) passed every
+check, the levels check included, in 11,408 s. Other runs shared the
+machine (the bench groups of both levels at three jobs, and for its last
+40 minutes a run of the continuous integration), and its audit sessions
+ended about 17 minutes later than in the first run. Its summary lines are
+below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  placement    4 of 4 items passed, 83 s
+   PASS  design       14 of 14 items passed, 178 s
+   PASS  crossings    6 of 6 items passed, 193 s
+   PASS  grid         7 of 7 items passed, 406 s
+   PASS  equiv        6 of 6 items passed, 682 s
+   PASS  macros       7 of 7 items passed, 683 s
+   PASS  lvs          7 of 7 items passed, 1299 s
+   PASS  bench        15 of 15 items passed, 1349 s
+   PASS  coverage     3 of 3 items passed, 1428 s
+   PASS  rtl          7 of 7 items passed, 1482 s
+   PASS  parasitics   3 of 3 items passed, 1575 s
+   PASS  electrical   13 of 13 items passed, 1575 s
+   PASS  slack        42 of 42 items passed, 1583 s
+   PASS  corners      11 of 11 items passed, 1584 s
+   PASS  gatesim      24 of 24 items passed, 2815 s
+   PASS  power        3 of 3 items passed, 3228 s
+   PASS  ir           2 of 2 items passed, 3819 s
+   PASS  routing      6 of 6 items passed, 3864 s
+   PASS  mutants      2 of 2 items passed, 5772 s
+   PASS  drc          3 of 3 items passed, 7878 s
+   PASS  exceptions   3 of 3 items passed, 11404 s
+   PASS  clocks       13 of 13 items passed, 11406 s
+   PASS  constrained  19 of 19 items passed, 11406 s
+   PASS  sdc          20 of 20 items passed, 11408 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS pleat_sf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` with those of the slice's run. The
+table below compares the two whole runs of the top where they differ.
+
+=============================  ===============  ===============
+figure                         first run        second run
+=============================  ===============  ===============
+levels                         fail             pass
+power, storm window            415.1 mW         421.1 mW
+slice power in the sum         62.94 mW         63.93 mW
+mutants, all / control         26/30, 14/20     26/30, 16/20
+port register skew             24.7 ps          24.7 ps
+setup / hold                   0.0 / +5.3 ps    0.0 / +5.3 ps
+=============================  ===============  ===============
+
+The power rises because each slice now counts at the figure of its own run
+on the present RTL. The control mutants caught rise with the two phases
+added between the runs. The eight survivors are listed in
+``tb/KNOWN_MISSES.rst``. ``make signoff`` from one clean checkout was not
+run.
 
 
 4. Flat timing
